@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in
+it. They worked concrete cases through the plan and reported only faults that
+they could show. A second review added four cases. Each finding below holds for
+the plan as first written, and the plan in doc/plan.rst carries its fix. The
+last column names the test or run that covers it, and says so where that test
+has not run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A bank burst fills a window and puts two requests in the overflow. With
+       refill and issue sharing the macro's one read port, each later request
+       needs two reads, the backlog grows to 32 and hosts stall below eight a
+       cycle.
+     - high
+     - The overflow holds slot, bank, line hash and write flag in flops, so a
+       refill needs no macro read.
+     - bench run conflict (window filled, then eight a cycle measured);
+       window pipeline model
+   * - O2
+     - A write issues at the edge where a read to its line is inserted. The read
+       keeps a dependency bit on the freed position, and a later write inserted
+       there deadlocks against it.
+     - high
+     - Dependency bits count only while their column is valid, and an insert
+       clears its position's column in every row.
+     - window pipeline model (deadlock and order); bench run same_edge
+   * - O3
+     - With ready registered at the pin, four commands follow a falling
+       `phy<c>_ready`, not three.
+     - high
+     - The interface states four and the PHY must accept four.
+     - bench run backpressure, which fails above four
+   * - O4
+     - Host 3 sends a write to line L and host 1 then sends a read to L. The
+       round-robin pointer grants the read first.
+     - high
+     - Order is defined at the channel arbiter. Same-line order is kept per
+       port, and order across ports is free, as the interface states.
+     - bench run order (one port checked in order, two ports in either order);
+       request message model
+   * - O5
+     - Counted alike at both ports, the first pipeline took eight cycles and
+       left no reserve.
+     - medium
+     - The hash moves into the host input path, giving seven cycles.
+     - bench run latency (`FIGURE idle_latency_cycles`); placed timing of the
+       host input path
+   * - M1
+     - From an unknown start with the core clock stopped, a select with only a
+       synchronous reset stays unknown, so no core register ever resets.
+     - high
+     - The reset port forces the select to clk_a, and the switch's flops need
+       no reset of their own.
+     - four-state reset simulation (not built yet); start of the switch
+       simulation (not built yet)
+   * - M2
+     - A ring reset clears a toggle flag, the core sees a change and loads reset
+       values under traffic.
+     - high
+     - Request and acknowledge handshake. The core loads on a rising request
+       only, and tracks the request in a flop without reset.
+     - bench runs for each reset alone, with settings checked unchanged
+   * - M3
+     - A short core reset clears every bank timer, and a request right after
+       reset reaches a bank still busy with a refresh.
+     - high
+     - Reset loads every bank timer with 255 and restarts the refresh sequence.
+     - bench run core_reset, access in the first cycle after reset
+   * - M4
+     - Lowering `scan_en` switched a plain multiplexer to the functional clock at
+       random phase, so capture pulses varied.
+     - high
+     - `scan_mode` is a static strap that puts clk_scan on the tree for shift and
+       capture, through a third clock gate.
+     - scan shift simulation with one capture cycle (not built yet)
+   * - B1
+     - At 170 x 105 um and 53%, 7,826 um2 is left for cells, while 23,000 scan
+       flops need 8,384 um2.
+     - high
+     - The outline is sized from the trial netlist with scan flops and
+       placement's additions.
+     - utilization of the trial placement (own script)
+   * - B2
+     - Switch and port buffer take 165 to 264 ps ahead of a 260 to 300 ps tree,
+       up to 563 ps against 350.
+     - high
+     - One OR3 of three clock gates, SLVT switch cells at the pins, M5 to M7
+       clock wire RC and SLVT tree buffers.
+     - trial clock tree, insertion and skew script in fast and slow
+   * - B3
+     - The pick loop came to 1,270 ps against 1,212 ps.
+     - high
+     - About 1,000 ps of logic and wire, refresh hold folded into the bank-free
+       flags, PHY ready on the final grant only.
+     - placed timing at SS with the pick loop reported by name; SLVT share
+       script
+   * - B4
+     - About 830 wires cross a 25 um north band that holds about 640 tracks.
+     - medium
+     - The band depth is set from a track count, about 35 um.
+     - global route congestion map of the trial
+   * - B5
+     - 65 mW over 0.018 mm2 gives about 3.4% static drop.
+     - medium
+     - The larger outline, and the 3% stated as this block's share from feed
+       points on a 40 um grid on M9.
+     - first routed sign-off run (ir), not run yet
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A slot freed at the pick can be allocated to a waiting request and
+       written at the edge where the macro reads it, through two clock pins up
+       to 80 ps apart. The older request is lost and the newer one issues
+       twice.
+     - high
+     - The slot is freed, and its credit returned, at T5 after the read. The
+       earliest rewrite is at T6.
+     - assertion in the channel against one address read and written on one
+       edge; window pipeline model (ownership)
+   * - S2
+     - Tiles clocked from `clk_core_out` at 160 ps are clocked 160 ps after this
+       block's registers if they spend 350 ps of their own, and a host ready
+       from a flop can then fail hold in the adapter.
+     - high
+     - A maximum delay bounds `clk_core_out`, and the integration notes give the
+       tiles the rest of the 350 ps.
+     - interface timing at both corners (not run yet)
+   * - S3
+     - `scan_en` on the test enables of the switch's clk_a and clk_b gates opens
+       them in shift, so the chains see runt and extra pulses on the tester.
+     - high
+     - The three switch gates have their test enables tied low. `scan_en`
+       drives only the gates below the switch.
+     - scan shift simulation with clk_a and clk_b toggling (not built yet)
+   * - S4
+     - An asynchronously asserted reset drops host ready and command valid
+       inside the tiles' setup window and can cut the clock as the gate's
+       latch closes.
+     - high
+     - Reset assertion is synchronized. Ready and valid fall on one core edge,
+       and the clock is moved to clk_a through the switch's enable
+       synchronizers and keeps running.
+     - bench run core_reset; switch simulation (not built yet)

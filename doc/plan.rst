@@ -1,0 +1,297 @@
+Adour-PCX design plan
+=====================
+
+Adour-PCX is the pseudo-channel interleaving crossbar of an HBM4-class base die.
+It takes memory requests from eight host ports of the die-to-die adapter, spreads
+them over sixteen pseudo-channels with a programmable XOR hash, queues each
+channel's requests in a 32x46 register-file macro, and issues them to the PHY
+sequencer through one 48-bit command port per channel. A scheduler per channel
+issues the oldest request whose bank is free, and a read never passes an older
+write to the same 64-byte line. Four instances on the base die serve the 64
+pseudo-channels of a stack.
+
+The block is implemented flat in ASAP7 at 800 MHz (SS, 0.63 V, 100 C). This plan
+is the specification. The ports, data words, registers and ordering rules that
+you see from outside are in the interface specification (doc/interface.rst),
+which this plan does not repeat.
+
+Targets
+-------
+
+========================================  ==========================================
+item                                      target
+========================================  ==========================================
+core clock                                800 MHz (FAST, clk_a), 533 MHz (SLOW, clk_b)
+setup                                     SS with 5% OCV, 38 ps (FAST), 56 ps (SLOW)
+hold                                      SS and FF, 8 ps uncertainty
+throughput                                8 requests a cycle, 6.4 G requests/s in FAST
+idle latency, host port to PHY port       at most 8 cycles (7 by design)
+clock insertion from a source port        at most 350 ps in FAST and SLOW
+skew within clk_core                      at most 80 ps
+clock switch                              at most 6 clk_b cycles
+SLVT share                                at most 32% of cells
+static IR drop                            at most 3% per rail, this block's share
+size                                      about 48,000 cells plus 16 macros as placed
+========================================  ==========================================
+
+Address mapping
+---------------
+
+The host request carries a 42-bit line address A (one line is 64 bytes). Its
+fields are fixed as follows.
+
+==========  ==========  ===================================
+field       bits of A   use
+==========  ==========  ===================================
+channel     A[3:0]      base of the pseudo-channel number
+bank        A[7:4]      base of the bank number
+column      A[12:8]     column of the line
+row         A[27:13]    row of the line
+upper       A[41:28]    enters only the hash
+==========  ==========  ===================================
+
+The hash input H is A[41:8], 34 bits, which holds every address bit outside the
+two base fields. Channel bit k (k = 0..3) is A[k] XOR the parity of
+(H AND channel_mask_k). Bank bit k is A[4+k] XOR the parity of (H AND bank_mask_k).
+Because H itself is kept in row, column and upper, every mask setting maps
+addresses one-to-one. All masks at zero give the identity mapping.
+
+Two requests are to the same line when they reach the same channel, bank, row
+and column. The upper bits are not carried beyond the hash.
+
+The line hash is an 8-bit fold of row R and column C that the scheduler compares
+instead of the full 20 bits::
+
+    line_hash = {R[2:0], C[4:0]} ^ R[10:3] ^ {4'b0000, R[14:11]}
+
+Two requests to one line always have equal line hashes, so a collision of
+different lines can only delay a request.
+
+Pipeline
+--------
+
+Edges are counted from T0, the core clock edge at which a host transfer happens.
+
+======  ===================================================================
+edge    register written
+======  ===================================================================
+T0      ingress buffer, already hashed (channel one-hot, queue entry, line
+        hash)
+T1      arbitration register of the target channel (grant and payload); the
+        ingress buffer pops
+T2      delivery register at the top of the channel column
+T3      queue macro write at the allocated slot; window insert, or overflow
+        push
+T4      pick register (slot, bank, write flag, or a refresh)
+T5      macro read data; the slot is freed and its credit returned
+T6      command register at the south edge; the PHY captures it at T7
+======  ===================================================================
+
+Idle latency is counted from the transfer edge at the host port to the PHY's
+capture edge, seven cycles against the limit of eight. The spare cycle is kept
+for timing and is spent only where a timing report calls for it.
+
+The hash is computed in the host input path. About 600 ps are free there
+(1250 ps less 560 ps of input delay, 38 ps of uncertainty and the derates), and
+the parity of 34 masked bits needs six levels of XOR.
+
+Ingress
+-------
+
+Each host port has a two-entry buffer with a registered ready. Ready for the next
+cycle is high when at most one entry will be held after this edge, so a buffer
+that pops every cycle keeps ready high and accepts a request every cycle. The
+head entry requests the channel that its one-hot field names.
+
+Crossbar
+--------
+
+Each channel has a round-robin arbiter over the eight ingress heads that name it.
+A grant needs a credit. Each channel's credit counter starts at 32, the number of
+macro slots, falls with each grant and rises with each returned credit, so a
+granted request always finds a free slot at T3. The pointer moves past the
+granted port after each grant. A port's head names one channel, so it is granted
+at most once a cycle, and eight requests on distinct channels are all granted in
+one cycle. Credits come back from T5 through one register stage on their way to
+the north band.
+
+Scheduler
+---------
+
+The queue macro holds every entry of the channel, and its read port serves only
+issue reads. A free-slot bitmap gives the lowest free slot at T3. A slot becomes
+free at T5, the edge at which the macro reads it, and not at the pick. The
+earliest rewrite of that slot is then at T6, so the macro never reads and writes
+one address on one edge. An assertion in the channel checks this.
+
+The window holds WINDOW entries in flops. Each holds valid, bank, line hash,
+write flag, macro slot, an age row and a dependency row. Age bit (i, j) is set
+when entry j is older than entry i, and dependency bit (i, j) is set when entry i
+must wait for entry j.
+
+Insert
+    One entry is inserted per cycle at the lowest position that is invalid in the
+    registered valid bits. A position freed by this cycle's pick is used from the
+    next cycle on. When the overflow holds entries, the overflow head is inserted
+    (a refill) and the arrival is pushed into the overflow. When the overflow is
+    empty, the arrival is inserted if a position is free, and pushed into the
+    overflow otherwise. The window therefore always holds the oldest entries, and
+    a full window with a non-empty overflow keeps WINDOW - 1 or WINDOW entries.
+Age and dependency rows
+    The new entry's age row is the registered valid vector. Its dependency row
+    marks every valid entry with the same bank and line hash where either entry is
+    a write. Inserting at position p clears column p of every age and dependency
+    row. A dependency bit counts only while the valid bit of its column is set.
+    A bit set against an entry that issues on the same edge therefore never
+    blocks a later occupant of that position.
+Overflow
+    A flop FIFO in arrival order whose entries hold slot, bank, line hash and
+    write flag (18 bits). It has 33 - WINDOW entries, which is enough because a
+    non-empty overflow implies at least WINDOW - 1 entries in the window and all
+    entries share 32 slots. A refill needs no macro read, so a full window
+    recovers at the full issue rate.
+Pick
+    Entry i is eligible when it is valid, its bank-free flag is set and no valid
+    entry holds one of its dependency bits. The oldest eligible entry is the one
+    with no eligible entry in its age row. It issues when the registered PHY ready
+    is high and no refresh takes the slot. A read-read pair on one line may issue
+    in either order. A write and any other request to one line issue in arrival
+    order.
+Bank timers
+    Each bank has an 8-bit busy timer. An issue loads it with the read busy time,
+    the write busy time or the refresh busy time. It counts down to zero. The
+    registered bank-free flag for the next cycle is set when the timer is at most
+    two, the bank is not issued to in this cycle, and no refresh is waiting for
+    it. Two commands to one bank are therefore at least the busy time apart, and
+    a busy time below 2 acts as 2.
+Refresh
+    A 12-bit interval counter per channel counts core cycles. When it expires,
+    a refresh is raised for the next bank in round-robin order (0 to 15). From
+    that edge the bank takes no new request. The refresh issues, ahead of any
+    request, when its bank's timer allows it and the registered PHY ready is
+    high. An interval of zero stops refresh.
+
+The pick loop closes in one cycle: registered bank-free flags, eligibility,
+oldest select and the bank timer load. The refresh hold is folded into the
+bank-free flags, and PHY ready gates only the final grant, so neither lengthens
+the loop. The compare against the timer is made one cycle early.
+
+Command path
+------------
+
+At T4 the pick register holds slot, bank, write flag and refresh. The macro read
+address is the picked slot, and the read data appears at T5. At T6 the command
+register takes the read data for a request, or the bank alone for a refresh.
+`phy<c>_ready` is registered at the pin, so commands already in the pipeline
+still appear after it falls. Counting the command launched at the edge where
+ready falls and the three after it, at most four commands follow. The PHY must
+accept them.
+
+Bank timings are in core clock cycles. Busy times are programmed for the 800 MHz
+clock and the refresh interval for the 533 MHz clock, so both are safe in either
+mode without reprogramming at a switch.
+
+Clocks
+------
+
+================  =========  ===============================================
+clock             period     source
+================  =========  ===============================================
+clk_a             1.250 ns   base-die PLL A, the FAST source
+clk_b             1.876 ns   PLL B, asynchronous to clk_a, the SLOW source
+clk_core          either     output of the glitch-free switch
+clk_ring          10 ns      asynchronous to every other clock
+clk_scan          10 ns      tester clock, on the core tree in scan mode
+================  =========  ===============================================
+
+The switch is the OR of three clock gates: clk_a gated by its enable, clk_b gated
+by its enable, and clk_scan gated by `scan_mode`. Each functional enable is
+resynchronized by two flops in its own clock domain, and a source is enabled only
+after the other source's enable has been seen low there. The OR therefore never
+sees two live sources, and the select changes the tree only while both gates are
+closed. The test enables of the three switch gates are tied low, so `scan_en`
+opens none of them. `scan_mode` forces both functional enables low.
+
+The select is the applied clock setting, a core register. While `core_rst_n` is
+low it is forced to clk_a by the reset port itself, so it is never unknown when
+the enables restart after power-up.
+
+A switch is started by a core edge that changes the select. The old source's
+enable falls after two of its own edges, and the new source's enable rises two of
+its edges after that is seen. A switch from clk_a to clk_b takes at most about
+9.5 ns and one from clk_b to clk_a at most about 10.7 ns, within six clk_b
+cycles (11.26 ns), measured at `clk_core_out` from the changing edge to the first
+edge of the new source. The core registers hold their state while the clock
+pauses, so no request is lost or repeated.
+
+The switch cells are SLVT and sit next to the clock pins at the west middle. The
+insertion budget is about 40 ps for the port buffer, 80 ps for the switch and
+230 ps for the tree, against the limit of 350 ps.
+
+Resets
+------
+
+Every reset is synchronized in assertion and release, and no flop has an
+asynchronous reset, because the ASAP7 scan flops have none. A two-flop
+synchronizer on clk_core turns `core_rst_n` into the core reset. On one core edge
+the core reset rises, and from that edge host ready and command valid are low.
+Core registers take their reset values at the next edge. Only control registers
+have resets; payload registers are loaded before they are read.
+
+A core reset has these effects:
+
+* requests not yet issued are discarded, and credits return to 32;
+* every bank timer restarts at 255, the longest busy time that can be
+  programmed, because the DRAM behind the PHY was not reset and a bank may
+  still be busy;
+* the refresh sequence restarts at bank 0 with a full interval;
+* the applied settings return to their defaults (clk_a, identity hash, default
+  timings), and the ring keeps its contents.
+
+The clock does not stop in reset. The forced select moves it to clk_a through the
+switch's normal enable synchronizers, so the tiles that run on `clk_core_out` see
+only whole pulses, and the core registers receive the edges that reset them.
+`core_rst_n` must be held low for at least 16 clk_b cycles (30 ns). After release,
+the core reset falls two core edges later and host ready rises one edge after
+that.
+
+`ring_rst_n` is synchronized on clk_ring and resets only the ring shift register
+(to the default settings) and its update request. The core keeps its applied
+settings until the next update.
+
+In scan mode the reset synchronizers pass the reset ports directly.
+
+Configuration ring
+------------------
+
+The ring is a 309-bit shift register in the clk_ring domain. A `ring_update` pulse
+raises an update request, which a two-flop synchronizer carries into the core
+domain. The core loads the applied settings from the held shift register on a
+rising request only, and returns an acknowledge, which a two-flop synchronizer
+carries back and which clears the request. The core tracks the request in a flop
+that has no reset, so a reset on either side never produces a load, and after a
+core reset a request that is already high counts as seen. `ring_shift` and a
+second `ring_update` must wait eight clk_ring cycles after an update pulse. The
+crossing is qualified: the shift register is stable while the core loads it.
+
+Changing a hash mask with requests in flight leaves the order between old and new
+requests to one line undefined.
+
+Scan and test
+-------------
+
+Scan is inserted in the flow. Flops are swapped to SDFH and stitched by placement
+into 16 core chains on clk_scan (`scan_in[15:0]` to `scan_out[15:0]`) and one
+ring chain on clk_ring (chain 16). The switch's enable flops and the reset
+synchronizers are non-scan: their data comes from another clock domain, and a
+chain through them would break the synchronizer's timing and the clock gating it
+controls. `scan_mode` is a static strap that puts clk_scan on the core tree for
+shift and capture alike, so every test clock pulse comes from the tester. Every
+clock gate below the switch has its test enable on `scan_en`.
+
+Sizing
+------
+
+The window depth WINDOW is the main size parameter. It is planned at 16 and may
+lie between 8 and 24. The first synthesis sets it to come nearest 48,000 cells as
+placed.
