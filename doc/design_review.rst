@@ -166,3 +166,40 @@ Second review
        and the clock is moved to clk_a through the switch's enable
        synchronizers and keeps running.
      - bench run core_reset; switch simulation (not built yet)
+
+Design changes
+--------------
+
+Changes made after the reviews went through the same kind of case analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S5
+     - The dependency rows and the line hash of the plan never change a pick.
+       Two requests to one line share a bank, and all entries of a bank share
+       its free flag, so the oldest entry of a bank is eligible whenever any of
+       them is, and wins the age select. At WINDOW 16 the unused logic was 30%
+       of a channel's cells, about 28,700 cells over the block.
+     - medium
+     - The window keeps valid, bank, write flag, slot and age only. Requests to
+       one bank issue in arrival order, a stronger rule than the plan's, which
+       the interface now states.
+     - window pipeline model (order, without dependency rows); bench run order
+   * - S6
+     - A core reset that falls while a switch to clk_b is in progress forces the
+       select back to clk_a. The clk_b side may already have taken its request,
+       and the clk_a side then sees clk_b's enable still low, so both gates can
+       be open for part of a cycle.
+     - medium
+     - No change to the switch. The interface forbids a falling `core_rst_n`
+       within 10 ns after an update that selects clk_b. A structural fix would
+       need a third flop per side or a handshake that the crossing rules do not
+       accept without review.
+     - open; the switch simulation does not cover a reset inside a switch

@@ -92,8 +92,8 @@ PHY command port
     A command is sent in each cycle where `phy<c>_cmd[0]` is high, for one cycle.
     The PHY captures it at the next edge. `phy<c>_ready` is registered at the pin.
     The command launched at the edge where the PHY's ready falls and at most three
-    after it still appear: the PHY must accept four. After ready rises, commands
-    resume two edges later at the earliest.
+    after it still appear: the PHY must accept four. After ready rises, the first
+    command is launched four edges later at the earliest.
 
 Idle latency is seven cycles: a request transferred at edge T0 to an empty
 channel with a free bank is launched at T6 and captured by the PHY at T7.
@@ -139,15 +139,15 @@ A request is older than another when its channel's arbiter granted it first.
 ==========================================  ===================================================
 case                                        outcome
 ==========================================  ===================================================
-same line, one host port                    a write and any other request issue in port order;
-                                            two reads may issue in either order
+same line, one host port                    requests issue in port order, reads included
 same line, two host ports                   order is free; each request issues exactly once.
                                             An adapter that needs an order sends both on one
                                             port
-same bank, different lines                  oldest first among those whose bank is free; two
-                                            commands to one bank are at least the busy time of
-                                            the first apart
-refresh against requests                    from the edge the refresh is raised, its bank takes
+same bank of one channel                    requests issue in the order that the arbiter
+                                            granted them; two commands to one bank are at
+                                            least the busy time of the first apart
+different banks of one channel              the oldest request whose bank is free issues first
+refresh against requests                    after the edge that raises a refresh, its bank takes
                                             no new request; the refresh issues ahead of any
                                             request once the bank's timer allows it
 many ports to one channel                   round-robin grant among ports with a request, one
@@ -167,7 +167,9 @@ ring reset                                  the ring returns to defaults; applie
 Resets
 ------
 
-`core_rst_n` must stay low for at least 16 clk_b cycles. Host ready and command
+`core_rst_n` must stay low for at least 16 clk_b cycles, and must not fall
+within 10 ns after a ring update that selects clk_b, while that switch is in
+progress. Host ready and command
 valid fall at one core edge, two core edges after `core_rst_n` falls, and stay
 low until one edge after the core reset ends, which is two core edges after
 `core_rst_n` rises. The core clock keeps running on clk_a during reset. A reset

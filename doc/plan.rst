@@ -57,15 +57,9 @@ Because H itself is kept in row, column and upper, every mask setting maps
 addresses one-to-one. All masks at zero give the identity mapping.
 
 Two requests are to the same line when they reach the same channel, bank, row
-and column. The upper bits are not carried beyond the hash.
-
-The line hash is an 8-bit fold of row R and column C that the scheduler compares
-instead of the full 20 bits::
-
-    line_hash = {R[2:0], C[4:0]} ^ R[10:3] ^ {4'b0000, R[14:11]}
-
-Two requests to one line always have equal line hashes, so a collision of
-different lines can only delay a request.
+and column. The upper bits are not carried beyond the hash. Because two requests
+to one line always share a bank, the scheduler keeps order by bank and needs no
+line compare (section Scheduler).
 
 Pipeline
 --------
@@ -75,8 +69,7 @@ Edges are counted from T0, the core clock edge at which a host transfer happens.
 ======  ===================================================================
 edge    register written
 ======  ===================================================================
-T0      ingress buffer, already hashed (channel one-hot, queue entry, line
-        hash)
+T0      ingress buffer, already hashed (channel one-hot and queue entry)
 T1      arbitration register of the target channel (grant and payload); the
         ingress buffer pops
 T2      delivery register at the top of the channel column
@@ -124,10 +117,9 @@ free at T5, the edge at which the macro reads it, and not at the pick. The
 earliest rewrite of that slot is then at T6, so the macro never reads and writes
 one address on one edge. An assertion in the channel checks this.
 
-The window holds WINDOW entries in flops. Each holds valid, bank, line hash,
-write flag, macro slot, an age row and a dependency row. Age bit (i, j) is set
-when entry j is older than entry i, and dependency bit (i, j) is set when entry i
-must wait for entry j.
+The window holds WINDOW entries in flops. Each holds valid, bank, write flag,
+macro slot and an age row. Age bit (i, j) is set when entry j is older than
+entry i.
 
 Insert
     One entry is inserted per cycle at the lowest position that is invalid in the
@@ -137,26 +129,27 @@ Insert
     empty, the arrival is inserted if a position is free, and pushed into the
     overflow otherwise. The window therefore always holds the oldest entries, and
     a full window with a non-empty overflow keeps WINDOW - 1 or WINDOW entries.
-Age and dependency rows
-    The new entry's age row is the registered valid vector. Its dependency row
-    marks every valid entry with the same bank and line hash where either entry is
-    a write. Inserting at position p clears column p of every age and dependency
-    row. A dependency bit counts only while the valid bit of its column is set.
-    A bit set against an entry that issues on the same edge therefore never
-    blocks a later occupant of that position.
+Age rows
+    The new entry's age row is the registered valid vector, because every valid
+    entry is older. Inserting at position p clears column p of every age row.
 Overflow
-    A flop FIFO in arrival order whose entries hold slot, bank, line hash and
-    write flag (18 bits). It has 33 - WINDOW entries, which is enough because a
-    non-empty overflow implies at least WINDOW - 1 entries in the window and all
-    entries share 32 slots. A refill needs no macro read, so a full window
-    recovers at the full issue rate.
+    A flop FIFO in arrival order whose entries hold slot, bank and write flag
+    (10 bits). It has 33 - WINDOW entries, which is enough because a non-empty
+    overflow implies at least WINDOW - 1 entries in the window and all entries
+    share 32 slots. A refill needs no macro read, so a full window recovers at
+    the full issue rate.
 Pick
-    Entry i is eligible when it is valid, its bank-free flag is set and no valid
-    entry holds one of its dependency bits. The oldest eligible entry is the one
-    with no eligible entry in its age row. It issues when the registered PHY ready
-    is high and no refresh takes the slot. A read-read pair on one line may issue
-    in either order. A write and any other request to one line issue in arrival
-    order.
+    Entry i is eligible when it is valid and its bank-free flag is set. The
+    oldest eligible entry is the one with no eligible entry in its age row. It
+    issues when the registered PHY ready is high and no refresh takes the slot.
+Order
+    Every entry of one bank shares that bank's free flag, so whenever any entry of
+    a bank is eligible, the oldest entry of that bank is eligible too and wins the
+    age select. The window holds the oldest entries of the channel, so requests to
+    one bank issue in arrival order. Two requests to one line share a bank, so no
+    request ever passes an older request to its line, reads included. The
+    architecture's dependency rows and line hash would never change a pick under
+    this rule, and are left out (design review, finding S5).
 Bank timers
     Each bank has an 8-bit busy timer. An issue loads it with the read busy time,
     the write busy time or the refresh busy time. It counts down to zero. The
@@ -167,9 +160,13 @@ Bank timers
 Refresh
     A 12-bit interval counter per channel counts core cycles. When it expires,
     a refresh is raised for the next bank in round-robin order (0 to 15). From
-    that edge the bank takes no new request. The refresh issues, ahead of any
-    request, when its bank's timer allows it and the registered PHY ready is
-    high. An interval of zero stops refresh.
+    that edge the bank takes no new request. A request may still issue to the
+    bank at the raising edge itself, because that pick was made before it. The
+    refresh issues, ahead of any request, when its bank's timer allows it and the
+    registered PHY ready is high. When the counter expires while a refresh still
+    waits, it holds until that refresh issues and then reloads, so a late refresh
+    delays the next. An interval of zero stops refresh, and a change from zero
+    raises a refresh at once.
 
 The pick loop closes in one cycle: registered bank-free flags, eligibility,
 oldest select and the bank timer load. The refresh hold is folded into the
@@ -205,24 +202,31 @@ clk_scan          10 ns      tester clock, on the core tree in scan mode
 ================  =========  ===============================================
 
 The switch is the OR of three clock gates: clk_a gated by its enable, clk_b gated
-by its enable, and clk_scan gated by `scan_mode`. Each functional enable is
-resynchronized by two flops in its own clock domain, and a source is enabled only
-after the other source's enable has been seen low there. The OR therefore never
-sees two live sources, and the select changes the tree only while both gates are
-closed. The test enables of the three switch gates are tied low, so `scan_en`
-opens none of them. `scan_mode` forces both functional enables low.
+by its enable, and clk_scan gated by `scan_mode`. Each source has two flops in its
+own domain. The first takes the request for that source, which is the select
+(or its inverse) with the other source's enable low, and the second drives the
+gate. The two flops therefore also synchronize the other source's enable, and a
+source is enabled only after the other's enable has been seen low. The OR never
+sees two live sources. The test enables of the three switch gates are tied low,
+so `scan_en` opens none of them, and `scan_mode` removes both functional
+requests.
 
 The select is the applied clock setting, a core register. While `core_rst_n` is
 low it is forced to clk_a by the reset port itself, so it is never unknown when
 the enables restart after power-up.
 
-A switch is started by a core edge that changes the select. The old source's
-enable falls after two of its own edges, and the new source's enable rises two of
-its edges after that is seen. A switch from clk_a to clk_b takes at most about
-9.5 ns and one from clk_b to clk_a at most about 10.7 ns, within six clk_b
+A switch is started by a core edge that changes the select. With Ta and Tb the
+two periods, the old source's last edge comes two of its periods later, and the
+new source's first edge at most three of its periods after that: 2 Ta + 3 Tb
+(8.1 ns) from clk_a to clk_b and 2 Tb + 3 Ta (7.5 ns) back, within six clk_b
 cycles (11.26 ns), measured at `clk_core_out` from the changing edge to the first
 edge of the new source. The core registers hold their state while the clock
 pauses, so no request is lost or repeated.
+
+The select must not change again while a switch is in progress. Ring updates are
+far enough apart for that, but a core reset forces the select at once, so
+`core_rst_n` must not fall within 10 ns after an update that selects clk_b. A
+reset in that window can leave both enables high for part of a cycle.
 
 The switch cells are SLVT and sit next to the clock pins at the west middle. The
 insertion budget is about 40 ps for the port buffer, 80 ps for the switch and
