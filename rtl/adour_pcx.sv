@@ -1,7 +1,7 @@
 // Adour-PCX top level
 
 module adour_pcx #(
-  parameter int WINDOW = 16
+  parameter int WINDOW = 8
 ) (
   input  logic        host0_valid,
   input  logic [63:0] host0_data,

@@ -1,7 +1,7 @@
 // Channel queue and command path
 
 module pcx_channel #(
-  parameter int WINDOW = 16
+  parameter int WINDOW = 8
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -1,7 +1,7 @@
 // Channel scheduler
 
 module pcx_scheduler #(
-  parameter int WINDOW = 16
+  parameter int WINDOW = 8
 ) (
   input  logic        clk,
   input  logic        rst,
