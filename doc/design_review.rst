@@ -203,3 +203,15 @@ Changes made after the reviews went through the same kind of case analysis.
        need a third flop per side or a handshake that the crossing rules do not
        accept without review.
      - open; the switch simulation does not cover a reset inside a switch
+   * - S7
+     - At WINDOW 8, eight requests a cycle on distinct channels with uniformly
+       random banks at the default busy times are accepted at 5.79 G
+       requests/s, below 6.4. The window fills with requests to busy banks
+       while younger requests to free banks wait in the overflow.
+     - medium
+     - No change to the design. The plan states the throughput condition (no
+       bank asked again within its busy time) and gives the random-bank rates
+       by window depth, which need WINDOW 20 for 6.4. WINDOW stays at 8 for
+       size.
+     - bench run workload (condition of the plan) and a random-bank run that
+       reports its rate

@@ -312,3 +312,31 @@ Even at WINDOW 8 the block is well over 48,000 cells, so WINDOW is 8 and the
 planned size is corrected to the figure measured on the placed design, with the
 function unchanged. The overflow FIFOs, the bank timers and the window entries
 hold most of the flops.
+
+Throughput
+----------
+
+The block accepts eight requests a cycle when each cycle's requests go to
+distinct channels and no bank is asked for a second request within its busy
+time, for example when each channel's requests take its banks in turn. That is
+6.4 G requests/s in FAST, and the window depth does not enter it.
+
+Under bank conflicts throughput falls, and a deeper window recovers part of it,
+because the window holds only the oldest entries. With uniformly random banks at
+the default busy times (16 and 20 cycles), every channel loaded at half a
+request a cycle, the testbench measured these rates:
+
+========  ======================
+WINDOW    G requests/s accepted
+========  ======================
+8         5.79
+10        6.16
+12        6.34
+16        6.38 to 6.40
+20        6.40
+========  ======================
+
+With realistic closed-page busy times (about 36 cycles for a row cycle) no
+window can serve half a request a cycle on random banks, so the 6.4 G figure is
+a property of the crossbar and the queues, and random-bank rates are reported
+separately.
