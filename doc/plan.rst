@@ -293,6 +293,214 @@ controls. `scan_mode` is a static strap that puts clk_scan on the core tree for
 shift and capture alike, so every test clock pulse comes from the tester. Every
 clock gate below the switch has its test enable on `scan_en`.
 
+Model checking
+--------------
+
+The ordering rule of the scheduler is checked with two Murphi models. Both are explicit-state models for rumur at two host
+ports, one channel and two banks. You run them with ``make model`` (the script ``model/run.sh``), which
+generates each verifier with rumur, compiles it with ``cc -O2 -mcx16``, runs it
+on two threads for at most five minutes and passes only when rumur reports no
+error after a complete search. A missing tool, a crash or a time-out is a
+failure. You can also give one model file as the argument. Verifiers and logs
+are written to ``build/model``. The runs are not part of CI.
+
+Request messages
+~~~~~~~~~~~~~~~~
+
+``model/request_order.m`` follows each request from its host through the
+ingress buffer, the round-robin arbiter and the crossbar into the channel queue
+and on to the PHY. Every hop is a message, and a receiver that gets a message
+its state does not expect (a delivery with no free slot, a credit to a full
+counter, a command for a request the channel does not hold) stops the search
+with an error. The checker stamps each request with its grant order and checks
+the following:
+
+* Every request sits in one place, the one that owns it, and credits plus
+  requests in flight plus queued requests always equal the slot count.
+* At the PHY, no request passes an older request to its line, and no request
+  passes an earlier same-line request of its own port.
+* A read returns the data of the last write to its line granted before it.
+* From every state, a state in which every request has reached the PHY can be
+  reached.
+
+Host 0 sends two requests and host 1 sends one, each a read or a write to one
+of three lines. Lines 0 and 1 are in bank 0 and line 2 is in bank 1. The ingress
+buffer holds two entries, the queue two slots, and one refresh of bank 0 can be
+raised at any time. The model has no clock. Bank timers expire at any time, and
+the PHY takes a command as soon as it issues. It leaves out slot numbers, the
+split between window and overflow, PHY backpressure and the command pipeline,
+which the window model covers.
+
+The pick compares no lines, as in the design, and the order check covers read
+pairs too.
+
+Window pipeline
+~~~~~~~~~~~~~~~
+
+``model/window_pipeline.m`` is the scheduler of one channel, edge by edge from
+the host head registers to the macro read at T5. It holds the tables of section
+Scheduler: window positions with valid, bank, write flag, slot and age row, the
+overflow FIFO, the free-slot bitmap, the credit counter with its return
+register, the pick register, the bank timers, the registered bank-free flags and
+the refresh hold on bank 0. Each entry also carries its request number, which
+only the checks read to find its line. PHY ready, refresh requests and host
+requests are free inputs at every edge. The model checks the following:
+
+* Ownership. A slot is written only while free and read only for the request
+  that owns it, the macro never reads and writes one slot on one edge, a
+  delivery always finds a free slot, and the overflow never overflows.
+* Credits. The counter, the return register, the requests in the crossbar and
+  the occupied slots always add up to the slot count.
+* Order. No request issues ahead of an older request to its line, reads
+  included, or ahead of an older request to its bank.
+* Tables. Age rows match grant order, the window holds the oldest requests, and
+  a non-empty overflow implies at least ``WINDOW - 1`` valid positions.
+* Timing. No command issues to a bank inside its busy time or to a bank that
+  waits for refresh.
+* Deadlock. With PHY ready high, no more than three edges in a row pass without
+  a command while work waits.
+
+Three edges is the time a lone request needs from grant to insert. PHY ready
+gates only the final grant and changes no other register, so a bound on edges
+with ready held high also bounds the wait when ready comes and goes.
+
+============================  ============================================
+parameter                     model value
+============================  ============================================
+requests                      two per host port
+lines                         3, lines 0 and 1 in bank 0, line 2 in bank 1
+``WINDOW``                    2
+slots, overflow depth         3 and 2 (slots + 1 - ``WINDOW``)
+read, write, refresh busy     2, 3 and 3 cycles
+refresh                       one, on bank 0, raised at any edge
+============================  ============================================
+
+The window model leaves out the two-entry ingress buffer (each port has one
+head register), the command register at T6 and the number of commands that
+follow a falling PHY ready, macro data, the refresh interval counter and the
+round robin over banks, resets, clock switches and the ring. The testbench
+covers them. A host can start at any edge but then offers each further request
+as soon as its port is free. Gaps after the start multiplied the states by
+twenty and reach no new alignment, because PHY ready already delays every pick
+by any number of edges.
+
+Results
+~~~~~~~
+
+======================  ==========  ===========  ========  ==========
+model                   states      rules fired  time      result
+======================  ==========  ===========  ========  ==========
+request messages        124,676     379,379      3 s       no error
+window pipeline         1,190,372   3,904,636    41 s      no error
+======================  ==========  ===========  ========  ==========
+
+Times are on two threads. Neither model finds a counterexample on the rules of
+this plan.
+
+The dependency rows of the earlier scheduler never changed a pick. Every entry
+of one bank shares that bank's free flag, so the oldest entry of a bank is
+eligible whenever any of them is, and oldest-first already keeps each bank in
+arrival order. A copy of the earlier window model in which no dependency bit was
+ever set reached the same verdict with 1,190,372 states, the count of the
+current model. The rows and the line hash were therefore removed from the
+design. The refresh hold never changes a pick either, because the refresh takes
+the command slot whenever its bank's timer allows it, which is the compare that
+sets the bank-free flag. A copy without the hold passes with the same state
+count.
+
+If you add per-entry eligibility later (a row-hit or read-first priority),
+oldest-first no longer keeps the order of a bank, and the copy with reads first
+below fails at once.
+
+Decisions
+~~~~~~~~~
+
+Writing the models needed these decisions, which the specification takes:
+
+* A request picked at the edge that raises a refresh still issues, and the
+  refresh then waits for the busy time of that request.
+* One refresh waits at a time. The interval counter holds at expiry until the
+  waiting refresh has issued.
+* With a full window and a non-empty overflow, the arrival is pushed into the
+  overflow and no refill takes place on that edge.
+* The slot and its credit return register are freed at T5 and the credit
+  counter counts the credit at T6, so a grant can use it at T7 at the earliest.
+* Bank-free for the next cycle is set when the timer is at most two, which
+  spaces two commands to one bank by the busy time of the first.
+* Order is the grant order at the arbiter.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+The order, table and deadlock checks of the window model were each seen to
+fail on a broken copy. The copies are kept in ``build/model`` and run with
+``model/run.sh``, which exits non-zero on each failure below. The order check
+of the message model fails in the same way on a copy that issues the youngest
+entry first (607 states, eight steps).
+
+===========================================  =========  ================================
+copy                                         states     result
+===========================================  =========  ================================
+no age column clear                          64,580     age-row check fails at edge 6
+same, age-row check removed                  288,888    watchdog fails at edge 9
+same, watchdog also removed                  1,226,708  no error
+reads picked first                           137,384    order check fails at edge 7
+earlier model, no dependency column clear    68,252     dependency check fails at edge 6
+===========================================  =========  ================================
+
+A missing age column clear only leaves stale bits set, which block picks and
+never allow one, so the order check alone cannot see it. The age-row check and
+the watchdog are what catch it.
+
+In every trace, port 1 sends request A, port 0 sends request B one edge later
+and port 1 sends request C one edge after that, all to line 0. They are granted
+at edges 2, 3 and 4, and PHY ready is high from edge 4. A is inserted at position
+0 at edge 4.
+
+Without the age column clear (A, B and C are reads):
+
+====  =======================================================================
+edge  event
+====  =======================================================================
+5     A is picked. B is inserted at position 1 with age row {0}.
+6     A leaves its slot. C is inserted at position 0 with age row {1}, and
+      row 1 keeps its bit for position 0, so B and C each hold the other as
+      older. The age-row check fails.
+9     Without the age-row check, the watchdog fails after edges 6 to 8 pass
+      without a command.
+====  =======================================================================
+
+With reads picked ahead of writes (B is a write):
+
+====  =======================================================================
+edge  event
+====  =======================================================================
+5     A is picked. B is inserted at position 1.
+6     A leaves its slot and C is inserted at position 0. Bank 0 is free again.
+7     C is picked ahead of the older write B to its line. The order check
+      fails.
+====  =======================================================================
+
+In the earlier model without the dependency column clear (B is a write):
+
+====  =======================================================================
+edge  event
+====  =======================================================================
+5     A is picked. B is inserted at position 1 with a dependency on
+      position 0, which A still holds in the registered valid bits.
+6     C is inserted at position 0 and B's bit for it stays set, so B depends
+      on the younger C. The dependency check fails. Without the table checks,
+      the watchdog fails at edge 9.
+====  =======================================================================
+
+Directed tests
+~~~~~~~~~~~~~~
+
+The traces become directed testbench cases on one channel and one bank. Send a
+request to line L on port 1, a second on port 0 one cycle later and a third on
+port 1 one cycle after that, once as three reads and once as read, write, read.
+The commands must appear in grant order, with no gap beyond the busy times.
+
 Sizing
 ------
 

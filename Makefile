@@ -1,0 +1,136 @@
+# Adour-PCX build
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+NUM_CORES ?= 8
+CONFIG := flow/config.mk
+SDC := constraints/adour_pcx.sdc
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/adour_pcx/$(FLOW_VARIANT)
+REPORTS := $(WORK_HOME)/reports/asap7/adour_pcx/$(FLOW_VARIANT)
+STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+OPENROAD := openroad -exit -no_init
+SHELL := /bin/bash
+
+# The platform overwrites DONT_USE_CELLS in its own settings, so the list is
+# given on the command line. DFFHQx4 is barred because it has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+  SDC_FILE=$(CURDIR)/$(SDC) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+  $(if $(WINDOW),WINDOW=$(WINDOW))
+
+# Settings that change every stage's result
+SETTINGS := $(FLOW_VARIANT) $(WINDOW) $(DONT_USE) $(NUM_CORES)
+
+# Stages, their inputs, main output and flow steps
+synth_inputs := $(sort $(wildcard rtl/*.sv)) $(CONFIG) $(SDC)
+synth_output := $(RESULTS)/1_synth.odb
+synth_steps := do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan_inputs := $(STAMPS)/synth.done flow/pins.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/macros.tcl \
+  flow/tapcell.tcl flow/pdn.tcl
+floorplan_output := $(RESULTS)/2_floorplan.odb
+floorplan_steps := do-floorplan
+
+globalplace_inputs := $(STAMPS)/floorplan.done flow/place_pre.tcl flow/scan_stitch.tcl flow/wire_rc.tcl \
+  flow/connect_supplies.tcl
+globalplace_output := $(RESULTS)/3_3_place_gp.odb
+globalplace_steps := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place_inputs := $(STAMPS)/globalplace.done
+place_output := $(RESULTS)/3_place.odb
+place_steps := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts_inputs := $(STAMPS)/place.done flow/cts_pre.tcl flow/cts_post.tcl
+cts_output := $(RESULTS)/4_cts.odb
+cts_steps := do-cts
+
+route_inputs := $(STAMPS)/cts.done
+route_output := $(RESULTS)/5_route.odb
+route_steps := do-route
+
+gds_inputs := $(STAMPS)/route.done
+gds_output := $(RESULTS)/6_final.gds
+gds_steps := do-finish
+
+STAGES := synth floorplan globalplace place cts route gds
+
+# Run a stage when the content of its inputs changes
+# Each stage's hash stamp is rewritten only when its inputs' content changes,
+# and the stage depends on the stamp alone, because a fresh checkout gives
+# every file a new date.
+define stage
+$$(STAMPS)/$(1).hash: FORCE $$(filter $$(STAMPS)/%.done,$$($(1)_inputs))
+	@scripts/stage_hash.sh $$@ $$($(1)_output) "$$(SETTINGS)" $$($(1)_inputs)
+
+$$(STAMPS)/$(1).done: $$(STAMPS)/$(1).hash
+	@echo "stage $(1): running"
+	$$(ORFS) $$($(1)_steps)
+	@scripts/stage_hash.sh $$(STAMPS)/$(1).hash $$($(1)_output) "$$(SETTINGS)" $$($(1)_inputs)
+	cp $$(STAMPS)/$(1).hash $$@
+endef
+$(foreach name,$(STAGES),$(eval $(call stage,$(name))))
+
+.PHONY: synth floorplan place cts route gds
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+gds: $(STAMPS)/gds.done
+
+# Flow checks for CI, through global placement
+# Shift mode is left to the early sign-off run, because OpenSTA passes no
+# clock through a clock gate whose enable is held at 1, so every register
+# would read as unconstrained there.
+CHECK_MODES := flow fast slow
+
+.PHONY: ci-flow
+ci-flow: $(STAMPS)/globalplace.done
+	@echo "ci-flow: constraints, macros and supplies in modes $(CHECK_MODES)"
+	@mkdir -p $(REPORTS); pids=""; \
+	for mode in $(CHECK_MODES); do \
+	  ODB=$(RESULTS)/3_3_place_gp.odb SDC=$(SDC) MODE=$$mode STAGE=global $(OPENROAD) scripts/check_placed.tcl \
+	    > $(REPORTS)/check_placed_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for mode in $(CHECK_MODES); do \
+	  echo "mode $$mode"; grep -h "^check_placed:" $(REPORTS)/check_placed_$$mode.log; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "ci-flow: FAIL"; exit 1; fi
+	ODB=$(RESULTS)/3_3_place_gp.odb CONFIG=$(CONFIG) STAGE=global $(OPENROAD) scripts/check_floorplan.tcl
+	@echo "ci-flow: PASS"
+
+# Floorplan and scan targets on the placed design
+.PHONY: check-floorplan
+check-floorplan: $(STAMPS)/place.done
+	ODB=$(RESULTS)/3_place.odb CONFIG=$(CONFIG) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Own figures
+.PHONY: utilization slvt-share insertion timing outline
+utilization: $(STAMPS)/place.done
+	ODB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/utilization.tcl
+
+slvt-share: $(STAMPS)/place.done
+	ODB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/slvt_share.tcl
+
+insertion: $(STAMPS)/cts.done
+	ODB=$(RESULTS)/4_cts.odb SDC=$(SDC) MODE=fast $(OPENROAD) scripts/clock_insertion.tcl
+	ODB=$(RESULTS)/4_cts.odb SDC=$(SDC) MODE=slow $(OPENROAD) scripts/clock_insertion.tcl
+
+timing: $(STAMPS)/place.done
+	ODB=$(RESULTS)/3_place.odb SDC=$(SDC) MODE=fast $(OPENROAD) scripts/report_timing.tcl
+	ODB=$(RESULTS)/3_place.odb SDC=$(SDC) MODE=slow $(OPENROAD) scripts/report_timing.tcl
+
+outline: $(STAMPS)/synth.done
+	NETLIST=$(RESULTS)/1_2_yosys.v $(OPENROAD) scripts/outline.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# Model checks of the ordering rule, outside CI
+.PHONY: model
+model:
+	model/run.sh
