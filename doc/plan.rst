@@ -537,7 +537,7 @@ request a cycle, the testbench measured these rates:
 ========  ======================
 WINDOW    G requests/s accepted
 ========  ======================
-8         5.79
+8         5.79 (5.59 to 5.86 over 12 seeds)
 10        6.16
 12        6.34
 16        6.38 to 6.40

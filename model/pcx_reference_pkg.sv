@@ -139,6 +139,12 @@ package pcx_reference_pkg;
     return {row[2:0], column} ^ row[10:3] ^ {4'b0000, row[14:11]};
   endfunction
 
+  function automatic string kind(bit write);
+    string text;
+    text = write ? "write" : "read";
+    return text;
+  endfunction
+
   // Data words
 
   function automatic entry_t entry_of(pcx_settings s, logic [63:0] word);
@@ -385,10 +391,9 @@ package pcx_reference_pkg;
         pcx_request q = pending[i];
         if (!granted_before(q, r)) continue;
         if (q.bank == r.bank)
-          return $sformatf("channel %0d %s to bank %0d (port %0d, edge %0d) issued at edge %0d ahead of an older %s%s (port %0d, edge %0d)",
-                           index, r.write ? "write" : "read", r.bank, r.port, r.accepted, now,
-                           q.write ? "write" : "read", q.same_line(r) ? " to the same line" : " to its bank",
-                           q.port, q.accepted);
+          return $sformatf("channel %0d %s to bank %0d (port %0d, edge %0d) issued at edge %0d ahead of an older %s %s (port %0d, edge %0d)",
+                           index, kind(r.write), r.bank, r.port, r.accepted, now,
+                           kind(q.write), q.same_line(r) ? "to the same line" : "to its bank", q.port, q.accepted);
         if (bank_free(q.bank, now)) begin
           suspect_edge.push_back(now);
           suspect_bank.push_back(q.bank);
