@@ -29,7 +29,7 @@ synth_inputs := $(sort $(wildcard rtl/*.sv)) $(CONFIG) $(SDC)
 synth_output := $(RESULTS)/1_synth.odb
 synth_steps := do-yosys-canonicalize do-yosys do-1_synth
 
-floorplan_inputs := $(STAMPS)/synth.done flow/pins.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/macros.tcl \
+floorplan_inputs := $(STAMPS)/synth.done flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/clock_switch.tcl \
   flow/tapcell.tcl flow/pdn.tcl
 floorplan_output := $(RESULTS)/2_floorplan.odb
 floorplan_steps := do-floorplan
@@ -116,9 +116,11 @@ utilization: $(STAMPS)/place.done
 slvt-share: $(STAMPS)/place.done
 	ODB=$(RESULTS)/3_place.odb $(OPENROAD) scripts/slvt_share.tcl
 
+# Each mode and corner in a session of its own, as sign-off times them
 insertion: $(STAMPS)/cts.done
-	ODB=$(RESULTS)/4_cts.odb SDC=$(SDC) MODE=fast $(OPENROAD) scripts/clock_insertion.tcl
-	ODB=$(RESULTS)/4_cts.odb SDC=$(SDC) MODE=slow $(OPENROAD) scripts/clock_insertion.tcl
+	failed=0; for mode in fast slow; do for corner in slow fast; do \
+	  CORNERS=$$corner ODB=$(RESULTS)/4_1_tree.odb SDC=$(SDC) MODE=$$mode $(OPENROAD) scripts/clock_insertion.tcl || failed=1; \
+	done; done; exit $$failed
 
 timing: $(STAMPS)/place.done
 	ODB=$(RESULTS)/3_place.odb SDC=$(SDC) MODE=fast $(OPENROAD) scripts/report_timing.tcl
@@ -127,6 +129,11 @@ timing: $(STAMPS)/place.done
 outline: $(STAMPS)/synth.done
 	NETLIST=$(RESULTS)/1_2_yosys.v $(OPENROAD) scripts/outline.tcl
 
+# Layout and global-route congestion pictures of the clock tree database
+.PHONY: pictures
+pictures: $(STAMPS)/cts.done
+	ODB=$(RESULTS)/4_cts.odb OUT=runs/$(FLOW_VARIANT) ROUTE=1 xvfb-run -a $(OPENROAD) scripts/layout_images.tcl
+
 .PHONY: FORCE
 FORCE:
 
@@ -134,3 +141,23 @@ FORCE:
 .PHONY: model
 model:
 	model/run.sh
+
+# Continuous integration
+# The sign-off groups that need only the sources, the flow through global
+# placement with its checks, and the early sign-off run on that database.
+.PHONY: ci ci-function ci-early
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run signoff/adour_pcx.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+
+ci-early: ci-flow
+	signoff run signoff/adour_pcx.toml --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early
+
+# Own simulations: four-state reset and gate-level clock switch runs
+.PHONY: reset-x switch-sim
+reset-x: $(STAMPS)/synth.done
+	tests/reset_x/run.sh $(RESULTS)/1_2_yosys.v
+
+switch-sim: $(STAMPS)/synth.done
+	SEED=20261220 tests/switch/run.sh $(RESULTS)/1_2_yosys.v

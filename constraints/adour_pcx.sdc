@@ -105,9 +105,13 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
 
-# Ring ports and the ring chain
-set ring_inputs [get_ports {ring_in ring_shift ring_update scan_in[16]}]
-set ring_outputs [get_ports {ring_out scan_out[16]}]
+# Ring ports, and the ring chain where it shifts
+set ring_inputs [get_ports {ring_in ring_shift ring_update}]
+set ring_outputs [get_ports {ring_out}]
+if {$mode in {flow shift}} {
+  lappend ring_inputs {*}[get_ports {scan_in[16]}]
+  lappend ring_outputs {*}[get_ports {scan_out[16]}]
+}
 if {$mode eq "shift"} {
   lappend ring_inputs {*}[get_ports ring_rst_n]
 }
@@ -144,15 +148,16 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -max 440 [get_ports phy*_cmd*]
   set_output_delay {*}$core -min 0 [get_ports phy*_cmd*]
 
-  # Give the core chain ports the whole core cycle. The tester drives and
-  # samples them at 10 ns and only in shift, so here only their hold counts.
+  # Give the chain ports the whole core cycle in the flow, so that the shift
+  # paths get hold repair. In FAST and SLOW scan_en = 0 leaves scan_in
+  # unread and scan_mode = 0 holds scan_out low, so they carry no budget.
   if {$mode eq "flow"} {
     lappend chain_inputs {*}[get_ports scan_en]
+    set_input_delay {*}$core -max 0 $chain_inputs
+    set_input_delay {*}$core -min 0 $chain_inputs
+    set_output_delay {*}$core -max 0 $chain_outputs
+    set_output_delay {*}$core -min 0 $chain_outputs
   }
-  set_input_delay {*}$core -max 0 $chain_inputs
-  set_input_delay {*}$core -min 0 $chain_inputs
-  set_output_delay {*}$core -max 0 $chain_outputs
-  set_output_delay {*}$core -min 0 $chain_outputs
 }
 
 # Forwarded clock

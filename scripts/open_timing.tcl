@@ -1,0 +1,54 @@
+# Timing session on a flow database
+#
+# Sourced with ODB, SDC and MODE (flow, fast, slow or shift) in the environment.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flavors {L R SL}
+foreach name {ODB SDC MODE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "open_timing: $name is not set"
+  }
+}
+foreach path [list $::env(ODB) $::env(SDC)] {
+  if {![file readable $path]} {
+    error "open_timing: cannot read $path"
+  }
+}
+
+# Read the corners, both unless CORNERS names one
+# A session with one corner keeps the slow corner's latencies out of the
+# fast one's, as the sign-off sessions do.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach {corner tag date} {slow SS 220123 fast FF 220123} {
+  if {$corner ni $corners} continue
+  foreach flavor $flavors {
+    foreach group {AO INVBUF OA SIMPLE} {
+      set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_*.lib*]
+      if {![llength $found]} {
+        error "open_timing: no $group $flavor library at $tag"
+      }
+      read_liberty -corner $corner [lindex [lsort $found] 0]
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}VT_${tag}_nldm_$date.lib
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_32x46.lib
+}
+
+# Read the database and the constraints
+# The flow mode is the constraints' reading without SIGNOFF_MODE.
+puts "open_timing: $::env(ODB) in mode $::env(MODE)"
+if {$::env(MODE) eq "flow"} {
+  unset -nocomplain ::env(SIGNOFF_MODE)
+} else {
+  set ::env(SIGNOFF_MODE) $::env(MODE)
+}
+read_db $::env(ODB)
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+source [file dirname [info script]]/../flow/wire_rc.tcl
+estimate_parasitics -placement
