@@ -67,7 +67,7 @@ module pcx_clock_switch (
   );
 
   // Merge and forward
-  OR3x1_ASAP7_75t_SL u_merge (
+  OR3x4_ASAP7_75t_SL u_merge (
     .A (gated_a),
     .B (gated_b),
     .C (gated_scan),
