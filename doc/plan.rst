@@ -293,6 +293,58 @@ controls. `scan_mode` is a static strap that puts clk_scan on the core tree for
 shift and capture alike, so every test clock pulse comes from the tester. Every
 clock gate below the switch has its test enable on `scan_en`.
 
+Floorplan
+---------
+
+The core is a 1.6:1 rectangle sized for 53% utilization, counted as standard
+cells, taps and macros over the core area. Its area comes from the WINDOW 8
+netlist with every flop counted as the scan flop SDFHx1, plus the hold buffers
+that placement adds:
+
+===========================================  ============
+item                                         area (um2)
+===========================================  ============
+cells, flops as SDFHx1                       11,375
+hold buffers (5 per macro input, 1 per 4     611
+flops)
+taps                                         96
+16 queue macros                              1,634
+total                                        13,716
+core at 53%                                  25,937
+===========================================  ============
+
+The core is 203.526 x 127.440 um (1.597:1) inside a die of 207.846 x 131.760 um.
+No allowance is made for timing repair, because the trial placement held the
+netlist's cell area within 0.5%. Before the clock tree the placed utilization
+should read 50.6%, which is 53% less the hold buffers still to come.
+
+=====================  ==================================================
+region                 contents
+=====================  ==================================================
+north edge             host port pins, port 0 at the west
+channel columns        channel c in the c-th of 16 columns (12.7 um each)
+                       from the west
+macro rows             each macro at the east side of its column, R0,
+                       pins facing west into the column; even channels in
+                       a lower row 30 rows (8.1 um) above the core's south
+                       edge, odd channels 8 rows above the top of the lower
+                       row
+south band             command and ready registers under their pins,
+                       each channel's pins above its own column
+west edge middle       clock, reset and ring pins, and the clock switch
+                       fixed next to them; scan pins along the west edge
+=====================  ==================================================
+
+Each gap between macros in a row leaves more than 14 um of rows, so every row
+gets its taps. The macros have a keep-out of 1.0 um on each side and 0.54 um
+above and below. Signals use M1 to M7. No placement region is set for the north
+band, because global routing of the trial showed no crowding there.
+
+The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the
+rows and the macros (the macros' M4 supply pins connect to M5), M7 straps that
+carry the stack up, and M8 and M9 straps at a 20 um pitch that carry the block's
+supply pins. Feed points on a 40 um grid therefore always land on an M9 strap.
+
 Model checking
 --------------
 
@@ -505,15 +557,17 @@ Sizing
 ------
 
 The window depth WINDOW is the main size parameter. It may lie between 8 and 24,
-and trial synthesis sets it to come nearest 48,000 cells as placed. Synthesis of
-the full RTL (Yosys, ASAP7 at SS, flops mapped to the kit's plain flop) gave these
-counts, before scan, clock tree and repair:
+and trial synthesis sets it to come nearest 48,000 cells as placed. The flow's
+synthesis of the full RTL (record trial-window8 under runs/) gave these counts,
+before scan, clock tree and repair. About 10,800 of the cells are inverters
+behind flops, because the kit's scannable flops drive only QN.
 
 ========  ========  ========
 WINDOW    cells     flops
 ========  ========  ========
-8         60,523    14,336
-12        71,067    15,616
+8         77,806    14,336
+12        87,772    15,616
+16        100,314   17,408
 ========  ========  ========
 
 Even at WINDOW 8 the block is well over 48,000 cells, so WINDOW is 8 and the

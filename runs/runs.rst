@@ -1,0 +1,35 @@
+Runs
+====
+
+Setup slack is at SS in FAST, hold at FF, both from ``scripts/report_timing.tcl``
+with ideal clocks before the tree and propagated clocks on it. The setup
+figures leave out the bound on the forwarded clock (clk_core_out) before the
+tree, because that bound is meant for the built tree. Utilization is standard
+cells, taps and macros over the core. Figures that involve the queue macros
+rest on the platform's abstract register file and are estimates. No run has
+reached detailed routing, so DRC counts are not known yet.
+
+==================  ===================  ========  ========  =========  ========  =====  ===========
+run                 stage reached        WNS       TNS       hold WNS   overflow  DRC    utilization
+==================  ===================  ========  ========  =========  ========  =====  ===========
+trial-window8       detailed placement   +6.6 ps   0         -12.7 ps   n/a       n/a    47.4%
+trial-window8       clock tree (before   -385 ps   -974 ps   -143 ps    0         n/a    n/a
+                    repair)
+place-window8       detailed placement   +55.1 ps  0         -12.8 ps   n/a       n/a    50.4%
+tree-window8        clock tree (before   n/a       n/a       n/a        0         n/a    n/a
+                    repair)
+==================  ===================  ========  ========  =========  ========  =====  ===========
+
+Records:
+
+==================  =============================================================
+record              what it decided
+==================  =============================================================
+trial-window8.rst   WINDOW 8, the outline, the switch fixed at the clock pins
+bench.rst           the throughput condition of the workload, and the random-bank
+                    rate reported on its own
+ci-flow.rst         the checks of the flow through global placement
+place-window8.rst   placed timing of the current RTL, with the named paths
+tree-window8.rst    the first measured tree on the current outline, and why it
+                    misses insertion and skew
+==================  =============================================================
