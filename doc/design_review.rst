@@ -57,16 +57,16 @@ First review
        left no reserve.
      - medium
      - The hash moves into the host input path, giving seven cycles.
-     - bench run latency (`FIGURE idle_latency_cycles`); placed timing of the
-       host input path
+     - bench run latency (7 cycles); placed host input path at +55.1 ps in
+       FAST (run place-window8)
    * - M1
      - From an unknown start with the core clock stopped, a select with only a
        synchronous reset stays unknown, so no core register ever resets.
      - high
      - The reset port forces the select to clk_a, and the switch's flops need
        no reset of their own.
-     - four-state reset simulation (not built yet); start of the switch
-       simulation (not built yet)
+     - four-state reset run and the start of the switch run, both passing on
+       the synthesized netlist
    * - M2
      - A ring reset clears a toggle flag, the core sees a change and loads reset
        values under traffic.
@@ -93,26 +93,27 @@ First review
      - high
      - The outline is sized from the trial netlist with scan flops and
        placement's additions.
-     - utilization of the trial placement (own script)
+     - utilization script, 50.4% at global placement against 50.6% before
+       hold buffers (run ci-flow)
    * - B2
      - Switch and port buffer take 165 to 264 ps ahead of a 260 to 300 ps tree,
        up to 563 ps against 350.
      - high
      - One OR3 of three clock gates, SLVT switch cells at the pins, M5 to M7
        clock wire RC and SLVT tree buffers.
-     - trial clock tree, insertion and skew script in fast and slow
+     - trial clock tree (run tree-window8): 746 ps at SS, still open
    * - B3
      - The pick loop came to 1,270 ps against 1,212 ps.
      - high
      - About 1,000 ps of logic and wire, refresh hold folded into the bank-free
        flags, PHY ready on the final grant only.
-     - placed timing at SS with the pick loop reported by name; SLVT share
-       script
+     - placed pick loop at +295.5 ps in FAST at SS (run place-window8); SLVT
+       share 14.4%
    * - B4
      - About 830 wires cross a 25 um north band that holds about 640 tracks.
      - medium
      - The band depth is set from a track count, about 35 um.
-     - global route congestion map of the trial
+     - global route of the trial tree, no overflow (run tree-window8)
    * - B5
      - 65 mW over 0.018 mm2 gives about 3.4% static drop.
      - medium
@@ -165,7 +166,7 @@ Second review
      - Reset assertion is synchronized. Ready and valid fall on one core edge,
        and the clock is moved to clk_a through the switch's enable
        synchronizers and keeps running.
-     - bench run core_reset; switch simulation (not built yet)
+     - bench run core_reset; the switch run passes but holds no reset
 
 Design changes
 --------------
