@@ -31,3 +31,8 @@ decoded after the register, would take about three levels out of it.
 
 Utilization at global placement was 50.4%, against 50.6% expected before hold
 buffers.
+
+The clean clone of commit 15c3f3c (OR3x4 merge gate) placed the same RTL again
+and gave, in FAST at SS: host input +49.9 ps, pick loop +305.5 ps (to the pick
+register +216.0 ps), host ready +145.6 ps, PHY ready +652.9 ps and PHY command
++178.3 ps.

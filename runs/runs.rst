@@ -18,6 +18,8 @@ trial-window8       clock tree (before   -385 ps   -974 ps   -143 ps    0       
 place-window8       detailed placement   +55.1 ps  0         -12.8 ps   n/a       n/a    50.4%
 tree-window8        clock tree (before   n/a       n/a       n/a        0         n/a    n/a
                     repair)
+tree-window8, 2nd   clock tree (before   n/a       n/a       n/a        n/a       n/a    n/a
+                    repair)
 ==================  ===================  ========  ========  =========  ========  =====  ===========
 
 Records:
@@ -30,6 +32,6 @@ bench.rst           the throughput condition of the workload, and the random-ban
                     rate reported on its own
 ci-flow.rst         the checks of the flow through global placement
 place-window8.rst   placed timing of the current RTL, with the named paths
-tree-window8.rst    the first measured tree on the current outline, and why it
-                    misses insertion and skew
+tree-window8.rst    the measured trees on the current outline (746 and 601 ps at
+                    SS), and why they miss insertion and skew
 ==================  =============================================================

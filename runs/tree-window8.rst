@@ -71,7 +71,7 @@ macro clock pins on leaf nets          up to 580 ps
 Fix
 ---
 
-Three changes followed, and the next tree has not been measured yet:
+Three changes followed:
 
 * The merge gate is OR3x4 (RTL).
 * Each macro gets its own clock buffer beside its anchor flop's leaf buffer,
@@ -83,6 +83,27 @@ The clock gates remain the main cause. The tree needs gated branches that
 arrive with the free ones without delay buffers at the root, for example by
 placing the gates of a channel near the top of its column and building its
 tree below them, and this is the work of the first full pass.
+
+Second tree
+-----------
+
+The same flow from a clean clone of commit 15c3f3c (OR3x4 merge gate, a clock
+buffer per macro, the corrected script) built the tree again on its own
+placement. The tree builder still inserted 70 delay buffers for the clock gates:
+
+=====  ======  =========  ======  ===============  ==================
+mode   corner  insertion  skew    source latency   limit
+=====  ======  =========  ======  ===============  ==================
+fast   SS      601 ps     179 ps  93 to 107 ps     350 ps / 80 ps
+fast   FF      376 ps     115 ps  53 to 61 ps      350 ps / 80 ps
+slow   SS      602 ps     177 ps  93 to 107 ps     350 ps / 80 ps
+slow   FF      376 ps     114 ps  54 to 61 ps      350 ps / 80 ps
+=====  ======  =========  ======  ===============  ==================
+
+The merge gate took about 55 ps off the source latency. The latest sink is
+still a macro clock pin (channel 0) and the earliest the clock select register,
+so the macro buffers did not bring the macros in line, and the gated branches
+remain the main cause. Both limits are still missed.
 
 Global route
 ------------

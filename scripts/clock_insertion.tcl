@@ -64,9 +64,11 @@ if {$unclocked} {
   puts "clock_insertion: FAIL $unclocked clock pins see no clock"
   set failed 1
 }
-if {![dict exists $latest "clk_core slow"]} {
-  puts "clock_insertion: FAIL clk_core reaches no pin"
-  set failed 1
+foreach corner $corners {
+  if {![dict exists $latest "clk_core $corner"]} {
+    puts "clock_insertion: FAIL clk_core reaches no pin at $corner"
+    set failed 1
+  }
 }
 
 # Add the source latency of the generated core clock

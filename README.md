@@ -24,8 +24,8 @@ abstract views and are estimates.
 | hold, SS and FF | slack 0 or more | -12.8 ps at FF before hold repair | runs/place-window8.rst |
 | throughput, FAST | 6.4 G requests/s | 6.400 (random banks: 5.788) | testbench, test=workload and test=random_load |
 | idle latency | 8 cycles at most | 7 | testbench, test=latency |
-| clock insertion | 350 ps | 746 ps at SS (miss) | runs/tree-window8.rst |
-| skew within clk_core | 80 ps | 222 ps at SS (miss) | runs/tree-window8.rst |
+| clock insertion | 350 ps | 601 ps at SS, 376 ps at FF (miss) | runs/tree-window8.rst, second tree |
+| skew within clk_core | 80 ps | 179 ps at SS (miss) | runs/tree-window8.rst, second tree |
 | clock switch | 6 clk_b cycles (11.26 ns) | at most 9.37 ns (upper bound) | switch simulation, synthesized netlist |
 | SLVT share | 32% of cells | 14.4% | scripts/slvt_share.tcl on the placed design |
 | starting utilization | 53% | 50.4% before hold buffers | runs/ci-flow.rst |
@@ -35,10 +35,9 @@ abstract views and are estimates.
 | coverage | 90% of lines and branches | 100% and 97.9% | signoff --only coverage |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff --only mutants |
 
-The placement and tree figures come from the RTL of commit 2ec33c7 with the
-flow of commit 576521c, before the OR3x4 merge gate of commit b05f9cf and the
-macro clock buffers, whose tree has not been measured yet. The open items
-stand in signoff/pending. Scan is inserted and stitched, the
+The placed timing comes from the RTL of commit 2ec33c7 with the flow of
+commit 576521c, and the second tree from a clean clone of commit 15c3f3c. The
+open items stand in signoff/pending. Scan is inserted and stitched, the
 constraints pass the early sign-off run in every mode, and the design's own
 four-state reset and clock switch simulations pass on the synthesized netlist.
 
