@@ -163,9 +163,11 @@ Refresh
     that edge the bank takes no new request. A request may still issue to the
     bank at the raising edge itself, because that pick was made before it. The
     refresh issues, ahead of any request, when its bank's timer allows it and the
-    registered PHY ready is high. When the counter expires while a refresh still
-    waits, it holds until that refresh issues and then reloads, so a late refresh
-    delays the next. An interval of zero stops refresh, and a change from zero
+    registered PHY ready is high. The counter reloads at each raise, so raises
+    come exactly one interval apart while nothing holds them. When the counter
+    expires while a refresh still waits, it holds until that refresh issues,
+    and the next refresh is raised on that same edge, so a late refresh delays
+    the next. An interval of zero stops refresh, and a change from zero
     raises a refresh at once.
 
 The pick loop closes in one cycle: registered bank-free flags, eligibility,

@@ -67,7 +67,43 @@ Result
 ``signoff run signoff/adour_pcx.toml --only lock,design,bench`` passes all 12
 runs in about 14 s of simulation. The default mutant draw catches 30 of 30 over
 all modules and 20 of 20 in control logic. A second draw (``--seed 2``) caught
-29 of 30 and 19 of 20. Its survivors are a read busy bit above 31 (no run
-programs a busy time above 31) and a refresh condition in a channel that no run
-keeps busy under a short refresh interval. Both are left for better tests.
-Coverage is 100% of lines and 97.9% of branches.
+29 of 30 and 19 of 20. Coverage is 100% of lines and 97.9% of branches.
+
+Survivors of the second draw
+----------------------------
+
+The two survivors of ``--seed 2`` were these::
+
+    note: survivor 6 (all): rtl/pcx_config.sv:97: bit 6 of the value after '{clock_select, ...} <= RING_DEFAULT;' stuck at 0, in the logic of u_config.read_busy
+    note: survivor 97 (control): rtl/pcx_scheduler.sv:289: g_channel[7].u_channel.u_scheduler.refresh_issue inverted in '!refresh_pending_q || refresh_issue', in the logic of g_channel[7].u_channel.u_scheduler.refresh_free
+
+No run programmed a busy time above 31 or a refresh interval above 511, so
+bits 5 to 7 of the busy times and bits 9 to 11 of the interval were never set.
+The ring run now loads a third setting (read, write and refresh busy 229, 242
+and 200 cycles, interval 3600) and checks that same-bank commands are exactly
+the busy time apart, that a read follows the refresh on its bank by exactly
+the refresh busy time, and that the refresh raised when the interval leaves
+zero is followed by exactly one more, 3600 cycles later, on every channel.
+
+No refresh ever waited past an expiry of its interval counter, so the hold at
+expiry was not exercised on any channel. The refresh run now keeps one bank
+busy on every channel under the short interval, and then holds PHY ready low
+for 100 cycles on every channel. After ready returns, every channel must issue
+the late refresh at once, the held one on the next edge and the following one
+exactly an interval later. The mutant then refreshes the wrong bank::
+
+    BENCH FAIL channel 7 refresh to bank 3 at edge 6146, expected bank 2 (edge 6146, 7684.150 ns)
+
+======================  ==================  ==================
+item                    before              after
+======================  ==================  ==================
+ring run                9.1 us, 1.6 s       16.9 us, 2.6 s
+refresh run             5.6 us, 0.9 s       7.8 us, 1.3 s
+all 12 runs             about 14 s          about 15 s
+``--seed 2`` draw       29 of 30, 19 of 20  30 of 30, 20 of 20
+default draw            30 of 30, 20 of 20  30 of 30, 20 of 20
+======================  ==================  ==================
+
+The held refresh following the late one on the next edge is the reading of
+the plan's hold at expiry (section Scheduler) that the RTL implements. The
+plan does not give that spacing in cycles.

@@ -803,6 +803,25 @@ module adour_pcx_tb;
     end
   endtask
 
+  // A request to the bank that a refresh has just taken issues exactly the refresh busy time after it.
+  task automatic refresh_spacing_check(int port, int channel, int busy);
+    pcx_request list [$];
+    pcx_channel_model m = channels[channel];
+    longint refreshed = last_refresh(channel);
+    int bank;
+    if (refreshed < 0 || !m.history_refresh[m.history_refresh.size() - 1])
+      fail($sformatf("channel %0d launched a command after its refresh", channel));
+    bank = m.history_bank[m.history_bank.size() - 1];
+    phase($sformatf("read to channel %0d bank %0d after its refresh, expecting %0d cycles apart",
+                    channel, bank, effective_busy(busy)));
+    list.push_back(make_request(port, channel, bank, 0, random_next(), random_next()));
+    push(port, list[0]);
+    wait_launched(list);
+    if (list[0].launched - refreshed != effective_busy(busy))
+      fail($sformatf("channel %0d bank %0d read %0d cycles after its refresh, expected %0d",
+                     channel, bank, list[0].launched - refreshed, effective_busy(busy)));
+  endtask
+
   function automatic pcx_settings random_settings(int read_busy, int write_busy, int refresh_busy,
                                                   int interval, bit slow);
     pcx_settings s = new();
@@ -1202,6 +1221,34 @@ module adour_pcx_tb;
     banks_in_turn = 0;
   endtask
 
+  function automatic int hot_bank(int channel);
+    return (channel * 5 + 3) % BANKS;
+  endfunction
+
+  // Refresh takes a busy bank as soon as its timer allows, and holds it for the refresh busy time.
+  function automatic int busy_bank_refreshes(int channel, int bank, longint from_edge, longint to_edge,
+                                             int read_busy, int refresh_busy);
+    pcx_channel_model hot = channels[channel];
+    int count = 0;
+    for (int i = 1; i + 1 < hot.history_edge.size(); i++) begin
+      int earlier = -1;
+      int later = -1;
+      if (!hot.history_refresh[i] || hot.history_bank[i] != bank) continue;
+      if (hot.history_edge[i] < from_edge || hot.history_edge[i] > to_edge) continue;
+      for (int k = i - 1; k >= 0 && earlier < 0; k--) if (hot.history_bank[k] == bank) earlier = k;
+      for (int k = i + 1; k < hot.history_edge.size() && later < 0; k++) if (hot.history_bank[k] == bank) later = k;
+      if (earlier < 0 || later < 0) continue;
+      count++;
+      if (hot.history_edge[i] - hot.history_edge[earlier] > read_busy + 2)
+        fail($sformatf("refresh of busy bank %0d in channel %0d waited %0d cycles after the last read",
+                       bank, channel, hot.history_edge[i] - hot.history_edge[earlier]));
+      if (hot.history_edge[later] - hot.history_edge[i] != refresh_busy)
+        fail($sformatf("read after refresh of busy bank %0d in channel %0d came %0d cycles later, expected %0d",
+                       bank, channel, hot.history_edge[later] - hot.history_edge[i], refresh_busy));
+    end
+    return count;
+  endfunction
+
   task automatic test_refresh();
     pcx_settings quick = new();
     pcx_request stream [$];
@@ -1210,7 +1257,8 @@ module adour_pcx_tb;
     string message;
     int count;
     int expected;
-    pcx_channel_model hot;
+    int busy_count;
+    int busy_total = 0;
     quick.read_busy = 6;
     quick.write_busy = 9;
     quick.refresh_busy = 23;
@@ -1257,27 +1305,64 @@ module adour_pcx_tb;
     end
     phase($sformatf("%0d refreshes a channel at interval 41", count));
 
-    // Refresh takes the busy bank as soon as its timer allows, and holds it for the refresh busy time
-    hot = channels[6];
-    count = 0;
-    for (int i = 1; i + 1 < hot.history_edge.size(); i++) begin
-      int earlier = -1;
-      int later = -1;
-      if (!hot.history_refresh[i] || hot.history_bank[i] != 5) continue;
-      if (hot.history_edge[i] < stream[20].launched || hot.history_edge[i] > stream[stream.size() - 20].launched) continue;
-      for (int k = i - 1; k >= 0 && earlier < 0; k--) if (hot.history_bank[k] == 5) earlier = k;
-      for (int k = i + 1; k < hot.history_edge.size() && later < 0; k++) if (hot.history_bank[k] == 5) later = k;
-      if (earlier < 0 || later < 0) continue;
-      count++;
-      if (hot.history_edge[i] - hot.history_edge[earlier] > quick.read_busy + 2)
-        fail($sformatf("refresh of busy bank 5 waited %0d cycles after the last read",
-                       hot.history_edge[i] - hot.history_edge[earlier]));
-      if (hot.history_edge[later] - hot.history_edge[i] != quick.refresh_busy)
-        fail($sformatf("read after refresh of busy bank 5 came %0d cycles later, expected %0d",
-                       hot.history_edge[later] - hot.history_edge[i], quick.refresh_busy));
-    end
+    count = busy_bank_refreshes(6, 5, stream[20].launched, stream[stream.size() - 20].launched,
+                                quick.read_busy, quick.refresh_busy);
     phase($sformatf("%0d refreshes of the busy bank checked", count));
     if (count == 0) fail("no refresh reached the busy bank");
+
+    // Each port feeds two channels, so every channel holds a full queue of reads to its own bank.
+    phase("short refresh interval with a bank kept busy on every channel");
+    stream.delete();
+    for (int i = 0; i < 240; i++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        pcx_request r = make_request(c % PORTS, c, hot_bank(c), 0, 15'(i), random_next());
+        stream.push_back(r);
+        push(c % PORTS, r);
+      end
+    end
+    from_edge = edge_count + 140;
+    wait_launched(stream, 4000);
+    to_edge = edge_count;
+    drain();
+    for (int c = 0; c < CHANNELS; c++) begin
+      message = channels[c].check_refresh(41, from_edge, to_edge, 9 + 4, count);
+      if (message != "") fail(message);
+      expected = int'((to_edge - from_edge) / 41);
+      if (count < expected - 2 || count > expected + 2)
+        fail($sformatf("channel %0d gave %0d refreshes in %0d cycles", c, count, to_edge - from_edge));
+      busy_count = busy_bank_refreshes(c, hot_bank(c), stream[20 * CHANNELS + c].launched,
+                                       stream[stream.size() - 20 * CHANNELS + c].launched,
+                                       quick.read_busy, quick.refresh_busy);
+      if (busy_count == 0) fail($sformatf("no refresh reached busy bank %0d of channel %0d", hot_bank(c), c));
+      busy_total += busy_count;
+    end
+    phase($sformatf("%0d refreshes a channel at interval 41, %0d refreshes of busy banks checked", count, busy_total));
+
+    // Hold PHY ready low past two intervals, so every counter expires while its refresh waits.
+    phase("PHY ready held low for 100 cycles on every channel");
+    cycles(random_below(41));
+    for (int c = 0; c < CHANNELS; c++) phy_hold[c] = 100;
+    from_edge = edge_count;
+    cycles(101);
+    to_edge = edge_count;
+    cycles(41 * 3);
+    for (int c = 0; c < CHANNELS; c++) begin
+      pcx_channel_model m = channels[c];
+      longint late [$];
+      foreach (m.history_edge[i])
+        if (m.history_refresh[i] && m.history_edge[i] > to_edge) late.push_back(m.history_edge[i]);
+      if (late.size() < 3) fail($sformatf("channel %0d gave %0d refreshes after PHY ready returned", c, late.size()));
+      if (late[0] > to_edge + PHY_RESUME)
+        fail($sformatf("channel %0d refresh waited until edge %0d after PHY ready returned at edge %0d",
+                       c, late[0], to_edge));
+      if (late[1] != late[0] + 1)
+        fail($sformatf("channel %0d refresh held at expiry came %0d cycles after the late one, expected 1",
+                       c, late[1] - late[0]));
+      if (late[2] != late[1] + quick.refresh_interval)
+        fail($sformatf("channel %0d refresh %0d cycles after the held one, expected the interval of %0d",
+                       c, late[2] - late[1], quick.refresh_interval));
+    end
+    phase("every channel held its expired interval until the late refresh issued");
   endtask
 
   task automatic test_backpressure();
@@ -1317,6 +1402,8 @@ module adour_pcx_tb;
   task automatic test_ring();
     pcx_settings first = random_settings(11, 27, 50, 300, 0);
     pcx_settings second = random_settings(0, 1, 5, 0, 0);
+    pcx_settings third = random_settings(229, 242, 200, 3600, 0);
+    longint update_edge;
     longint applied_edge;
     wait_restart();
 
@@ -1349,6 +1436,41 @@ module adour_pcx_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       if (refresh_between(c, applied_edge + 100, edge_count))
         fail($sformatf("channel %0d refreshed with the interval at zero", c));
+    end
+
+    phase("load again, reading back the second settings");
+    random_traffic(50);
+    ring_load(third);
+    drain();
+    update_edge = edge_count;
+    ring_apply();
+    applied_edge = edge_count;
+
+    phase("busy times above 223 after the refresh that the interval's change from zero raises");
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!refresh_between(c, update_edge, applied_edge))
+        fail($sformatf("channel %0d gave no refresh when the interval left zero", c));
+    end
+    fork
+      bank_spacing_check(5, 3, 9, 5, 0, third.read_busy);
+      bank_spacing_check(6, 10, 13, 5, 1, third.write_busy);
+      refresh_spacing_check(7, 0, third.refresh_busy);
+    join
+
+    // Wait for the second refresh, so that every bit of the long interval is seen.
+    phase($sformatf("refresh interval of %0d cycles", third.refresh_interval));
+    while (edge_count < applied_edge + third.refresh_interval + 40) cycles(1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      pcx_channel_model m = channels[c];
+      longint seen [$];
+      foreach (m.history_edge[i])
+        if (m.history_refresh[i] && m.history_edge[i] >= update_edge) seen.push_back(m.history_edge[i]);
+      if (seen.size() != 2)
+        fail($sformatf("channel %0d gave %0d refreshes in %0d cycles at interval %0d",
+                       c, seen.size(), edge_count - update_edge, third.refresh_interval));
+      if (seen[1] - seen[0] != third.refresh_interval)
+        fail($sformatf("channel %0d refreshes %0d cycles apart, expected %0d",
+                       c, seen[1] - seen[0], third.refresh_interval));
     end
   endtask
 

@@ -73,5 +73,6 @@ placed database, and the floorplan and scan check.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make insertion` (insertion delay and skew),
 `make reset-x` and `make switch-sim` (own simulations), `make model` (rumur,
-outside CI). Each flow stage runs again only when the content of its inputs
+outside CI). `make route` and `make gds` exist but have not been run on this
+design yet. Each flow stage runs again only when the content of its inputs
 changes. The build folder is `build/`.
