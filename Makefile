@@ -161,3 +161,9 @@ reset-x: $(STAMPS)/synth.done
 
 switch-sim: $(STAMPS)/synth.done
 	SEED=20261220 tests/switch/run.sh $(RESULTS)/1_2_yosys.v
+
+# Scan shift run through every chain of the placed design
+.PHONY: scan-sim
+scan-sim: $(STAMPS)/place.done
+	ODB=$(RESULTS)/3_place.odb OUT=build/scan/placed.v $(OPENROAD) scripts/write_netlist.tcl
+	CHAIN_REPORT=$(REPORTS)/scan_chains.txt tests/scan/run.sh build/scan/placed.v

@@ -86,7 +86,8 @@ First review
      - high
      - `scan_mode` is a static strap that puts clk_scan on the tree for shift and
        capture, through a third clock gate.
-     - scan shift simulation with one capture cycle (not built yet)
+     - scan shift run through all 17 chains with one capture cycle, passing
+       on the placed netlist
    * - B1
      - At 170 x 105 um and 53%, 7,826 um2 is left for cells, while 23,000 scan
        flops need 8,384 um2.
@@ -157,7 +158,8 @@ Second review
      - high
      - The three switch gates have their test enables tied low. `scan_en`
        drives only the gates below the switch.
-     - scan shift simulation with clk_a and clk_b toggling (not built yet)
+     - scan shift run with clk_a and clk_b toggling throughout, passing on the
+       placed netlist (the core clock followed clk_scan alone)
    * - S4
      - An asynchronously asserted reset drops host ready and command valid
        inside the tiles' setup window and can cut the clock as the gate's

@@ -1,9 +1,10 @@
 Adour-PCX reset and clock switch simulations
 ============================================
 
-Two four-state Icarus runs cover what the sign-off command does not: the reset
-run, in which no control output of `adour_pcx` may be unknown after reset, and
-the gate-level clock switch run of the statement of work. Both testbenches are
+Three four-state Icarus runs cover what the sign-off command does not: the
+reset run, in which no control output of `adour_pcx` may be unknown after reset,
+the gate-level clock switch run of the statement of work, and the scan shift
+run through every chain. Both testbenches are
 written from the interface specification and the plan (sections Clocks, Resets
 and Configuration ring). They see only the top-level ports.
 
@@ -260,3 +261,114 @@ netlist that does not parse            ``reset_x: FAIL (compile, ...)``
 =====================================  ==================================================
 
 A time-out fails through the exit status of ``timeout`` and was not provoked.
+
+Scan shift run
+--------------
+
+The placed design contains 17 scan chains of SDFHx1 flops. Chains 0 to 15 run
+on clk_scan through the clock switch, and chain 16 holds the configuration ring
+on clk_ring. Each SDFHx1 shifts SI into the flop and drives only QN, so every
+stage inverts and a chain of odd length delivers its input inverted at
+`scan_out`. The scan run is a four-state Icarus simulation of the placed netlist
+that shifts patterns through every chain and applies one capture cycle.
+
+You write the netlist from the placed database and then start the runner:
+
+::
+
+    ODB=build/flow/results/asap7/adour_pcx/base/3_place.odb OUT=build/scan/placed.v \
+      openroad -exit -no_init scripts/write_netlist.tcl
+    tests/scan/run.sh [NETLIST] [PLUSARG...]
+
+The netlist is written without tap cells, which have no function. The runner
+reads the chain lengths from the chain order report of the stitch step
+(``build/flow/reports/asap7/adour_pcx/base/scan_chains.txt``, or the file named
+by ``CHAIN_REPORT``) and fails when that report is missing or does not list 17
+chains. It then runs ``tests/common/run_bench.sh`` with the name ``scan`` and a
+time-out of 900 s, so the cell models, compile rules, logs
+(``build/sim/scan``) and the final ``scan: PASS`` line work as in the other
+runs. The pattern seed can be set with ``+seed=``. There is no RTL form of this
+run, because the chains exist only after stitching.
+
+Stimulus
+~~~~~~~~
+
+`scan_mode` is held at 1 from time zero and `scan_en` at 1 except in the
+capture cycle. Both resets stay high (released) throughout. In scan mode the
+reset synchronizers pass the ports directly, so the functional reset is
+inactive during shift and capture. clk_a and clk_b toggle at their own periods
+(1.25 ns and 1.876 ns) for the whole run. clk_scan and clk_ring are driven
+together as one 10 ns tester clock, so chain 16 shifts and captures on the same
+edges as the core chains. Inputs change and outputs are sampled at the falling
+edge. The host and PHY inputs are held at known values (valid low, PHY ready
+high) and the ring controls low.
+
+After two tester cycles, which let the switch drop both functional enables,
+every chain receives a pseudo-random bit stream (xorshift32) for the longest
+chain length plus 128 shifts. The run then writes zeros into the 16 queue
+macros and their read registers, lowers `scan_en` for exactly one clk_scan
+pulse, raises it again, and shifts a second pattern of the same length while
+the captured response comes out.
+
+The queue macros are in no chain, and an entry that was never written reads as
+unknown. Without the preload, 92 response bits were unknown (the command entry
+registers of the channels on chains 0 and 14, loaded from the queue in the
+capture cycle). The testbench reaches the macros by their instance names in the
+netlist (``g_channel[c].u_channel.u_queue.u_macro``), so it needs a netlist in
+which synthesis kept those names.
+
+Checks
+~~~~~~
+
+===================================  ==================================================
+check                                rule
+===================================  ==================================================
+chain length                         measured as the smallest shift count at which
+                                     `scan_out` repeats the input stream, and equal to
+                                     the length in the chain report
+inversion                            the output equals the input delayed by the chain
+                                     length, inverted when the length is odd
+shift, first pattern                 every output after the flush matches the stream
+unknowns                             no `scan_out` bit is unknown at a sample after
+                                     its chain is flushed, nor at any time from the
+                                     end of the first pattern
+capture response                     every bit shifted out after the capture cycle is
+                                     known
+shift, second pattern                every output after the response matches the new
+                                     stream with the same length and inversion
+core clock                           `clk_core_out` changes only with clk_scan and
+                                     equals it, and its rises equal the clk_scan rises
+===================================  ==================================================
+
+The run stops after the first pattern when any chain fails, because the response
+of a broken chain carries no information.
+
+The response is checked for unknowns only, and only with the queue contents
+preloaded. Its values are not compared with a
+model, so the run proves that capture happens on exactly one tester pulse with
+known data but not that each flop captures its functional input. A functional
+clock pulse that falls inside a high phase of clk_scan would be invisible at
+`clk_core_out`, which the port check therefore cannot exclude. The run also
+leaves out the queue macros (not in any chain), the non-scan synchronizer and
+switch enable flops, resets asserted in scan mode, shift timing (the models have
+zero delay apart from the 20 ps flop delay) and the values of `scan_out` with
+`scan_mode` low, which the switch run covers as never unknown.
+
+Results
+~~~~~~~
+
+Run on the placed netlist (81,208 instances, 14,324 scan flops), one core.
+
+=========================  ========  ==========  ======  ======================================
+netlist                    compile   simulate    result  figures
+=========================  ========  ==========  ======  ======================================
+placed                     15 s      629 s       PASS    chains 0 and 8 of 875 flops (inverted),
+                                                         14 of 876, chain 16 of 310, all equal
+                                                         to the report; 0 unknown response
+                                                         bits; 2,009 core clock rises
+=========================  ========  ==========  ======  ======================================
+
+The check was seen to fail on a scratch copy of the netlist in which the SI of
+one flop at position 400 of chain 5 was tied to 0. The run stopped after the
+first pattern with ``chain 5 never shows its input pattern`` and
+``scan: FAIL (1 errors in the first pattern)``.

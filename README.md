@@ -32,6 +32,7 @@ abstract views and are estimates.
 | size | about 48,000 cells | 77,806 synthesized at WINDOW 8 | doc/plan.rst, section Sizing |
 | static IR drop | 3% per rail | not run | |
 | minimum pulse width | clean | not run | |
+| scan chains | 16 core chains and one ring chain | 17 chains shift and capture, the core clock follows clk_scan alone | scan shift run, placed netlist |
 | coverage | 90% of lines and branches | 100% and 97.9% | signoff --only coverage |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff --only mutants |
 
@@ -39,7 +40,8 @@ The placed timing comes from the RTL of commit 2ec33c7 with the flow of
 commit 576521c, and the second tree from a clean clone of commit 15c3f3c. The
 open items stand in signoff/pending. Scan is inserted and stitched, the
 constraints pass the early sign-off run in every mode, and the design's own
-four-state reset and clock switch simulations pass on the synthesized netlist.
+four-state reset and clock switch simulations pass on the synthesized netlist
+and the scan shift run on the placed netlist.
 
 ## Documents
 
@@ -49,7 +51,7 @@ four-state reset and clock switch simulations pass on the synthesized netlist.
 | doc/interface.rst | ports, data words, handshakes, ring map and the outcome wherever requests meet |
 | doc/constraints.rst | clocks, modes, port budgets and every timing exception |
 | doc/integration.rst | what the chip must provide: clocks, reset rules, PHY, power |
-| doc/simulation.rst | the four-state reset run and the gate-level clock switch run |
+| doc/simulation.rst | the four-state reset run, the gate-level clock switch run and the scan shift run |
 | doc/design_review.rst | review findings, their fixes and the tests or runs that cover them |
 | runs/ | the run table and a record of each run that decided something |
 
@@ -72,7 +74,7 @@ placed database, and the floorplan and scan check.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make insertion` (insertion delay and skew),
-`make reset-x` and `make switch-sim` (own simulations), `make model` (rumur,
+`make reset-x`, `make switch-sim` and `make scan-sim` (own simulations), `make model` (rumur,
 outside CI). `make route` and `make gds` exist but have not been run on this
 design yet. Each flow stage runs again only when the content of its inputs
 changes. The build folder is `build/`.
