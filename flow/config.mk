@@ -44,8 +44,9 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # WINDOW or a larger RTL needs a new outline.
 export DIE_AREA   = 0 0 207.846 131.760
 export CORE_AREA  = 2.160 2.160 205.686 129.600
+export PRE_FLOORPLAN_TCL    = $(PCX_FLOW_DIR)/floorplan_pre.tcl
 export FOOTPRINT_TCL        = $(PCX_FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL   = $(PCX_FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL   = $(PCX_FLOW_DIR)/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL  = $(PCX_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 0.54
@@ -74,3 +75,7 @@ export SETUP_SLACK_MARGIN      = 0
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+
+# Final report
+# M8 and M9 need a resistance for the flow's own drop analysis.
+export PRE_FINAL_REPORT_TCL = $(PCX_FLOW_DIR)/wire_rc.tcl
