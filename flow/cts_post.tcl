@@ -1,11 +1,64 @@
 # Clock tree completion and repair
 
+# Count the buffer levels below a clock net
+proc clock_depth {net} {
+  set depth 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    if {![string match BUF* [[$sink getMaster] getName]]} continue
+    set output [[$sink findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set below [clock_depth $output]
+    if {$below + 1 > $depth} { set depth [expr {$below + 1}] }
+  }
+  return $depth
+}
+
+# Find the net that drives a clock net through one buffer
+proc parent_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    return [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Put each clock gate in its proxy's place
+# A gate with up to 16 flops takes the proxy's leaf net. A gate with more is
+# about a leaf buffer slower, so it joins the leaf buffer's input net. A gate
+# with a tree of its own joins as many levels higher as its tree is deep.
+set block [ord::get_db_block]
+set levels_used {}
+foreach {gate_name proxy_name} $::gate_clock_proxy {
+  set gate [$block findInst $gate_name]
+  set proxy [$block findInst $proxy_name]
+  set net [[$proxy findITerm CLK] getNet]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set levels [clock_depth $gated_net]
+  if {$levels == 0 && [llength [$gated_net getITerms]] > 17} {
+    set levels 1
+  }
+  for {set level 0} {$level < $levels} {incr level} {
+    set parent [parent_clock_net $net]
+    if {$parent eq ""} break
+    set net $parent
+  }
+  odb::dbInst_destroy $proxy
+  [$gate findITerm CLK] connect $net
+  dict incr levels_used $levels
+}
+puts "cts_post.tcl: clock gates placed on the tree by levels above the leaf: $levels_used"
+
 # Clock each macro from a buffer beside its anchor flop's leaf buffer
 # The two macro clock pins load 50 fF, several times a leaf net's load, so
 # hanging them on the leaf itself made the macros the latest sinks. A buffer
 # of the leaf's own size, driven from the leaf's input net, keeps the macro at
 # the leaf's latency.
-set block [ord::get_db_block]
 foreach {macro_name flop_name} $::macro_clock_anchor {
   set macro [$block findInst $macro_name]
   set leaf_net [[[$block findInst $flop_name] findITerm CLK] getNet]

@@ -34,6 +34,52 @@ foreach inst [$block getInsts] {
 }
 puts "cts_pre.tcl: clock pins of [expr {[llength $::macro_clock_anchor] / 2}] macros taken off the tree"
 
+# Stand in for the clock gates with register proxies
+# The tree builder treats clock gates like macros, builds them a tree of
+# their own and balances it against the register tree with delay buffers,
+# which put every flop about 100 ps later. A proxy flop at each gate's place
+# lets the builder cluster the gate with the registers around it, and the
+# gate takes the proxy's place on the tree after the build.
+set core_net [$block findNet clk_core]
+if {$core_net eq "NULL"} {
+  error "cts_pre.tcl: no net clk_core"
+}
+set proxy_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_SL]
+set gates {}
+foreach iterm [$core_net getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+    lappend gates [$iterm getInst]
+  }
+}
+set ::gate_clock_proxy {}
+foreach gate $gates {
+  set proxy [odb::dbInst_create $block $proxy_master "cts_proxy_[llength $::gate_clock_proxy]"]
+  $proxy setLocation {*}[$gate getLocation]
+  $proxy setPlacementStatus PLACED
+  [$gate findITerm CLK] disconnect
+  [$proxy findITerm CLK] connect $core_net
+  lappend ::gate_clock_proxy [$gate getName] [$proxy getName]
+}
+puts "cts_pre.tcl: [llength $gates] clock gates stood in for by proxy flops"
+
+# Give the settings register a tree of its own
+# Every other clock gate drives its flops directly, at most 62 of them. The
+# tree builder takes the root and gated nets by name.
+set tree_nets [list clk_core clk_ring]
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {[llength [$gated_net getITerms]] > 65} {
+    lappend tree_nets [$gated_net getName]
+  }
+}
+
+# Set the tree builder's arguments
+# SLVT buffers with a BUFx24 root. CTS_ARGS replaces the flow's defaults.
+set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -distance_between_buffers 60\
+  -buf_list {$buffers} -root_buf BUFx24_ASAP7_75t_SL -delay_buffer_derate 0 -clk_nets {[join $tree_nets { }]}"
+puts "cts_pre.tcl: [llength $tree_nets] clock nets for the tree builder"
+
 # Release the clock switch for the tree builder
 # The builder buffers the clk_a and clk_b nets up to the switch and fails on
 # dont_touch cells there. The switch stays FIRM at the clock pins.
