@@ -29,7 +29,7 @@ synth_inputs := $(sort $(wildcard rtl/*.sv)) $(CONFIG) $(SDC)
 synth_output := $(RESULTS)/1_synth.odb
 synth_steps := do-yosys-canonicalize do-yosys do-1_synth
 
-floorplan_inputs := $(STAMPS)/synth.done flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/clock_switch.tcl \
+floorplan_inputs := $(STAMPS)/synth.done flow/floorplan_pre.tcl flow/floorplan_post.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/clock_switch.tcl \
   flow/tapcell.tcl flow/pdn.tcl
 floorplan_output := $(RESULTS)/2_floorplan.odb
 floorplan_steps := do-floorplan
@@ -53,7 +53,7 @@ route_steps := do-route
 
 gds_inputs := $(STAMPS)/route.done
 gds_output := $(RESULTS)/6_final.gds
-gds_steps := do-finish
+gds_steps := do-finish do-gds
 
 STAGES := synth floorplan globalplace place cts route gds
 
@@ -167,3 +167,53 @@ switch-sim: $(STAMPS)/synth.done
 scan-sim: $(STAMPS)/place.done
 	ODB=$(RESULTS)/3_place.odb OUT=build/scan/placed.v $(OPENROAD) scripts/write_netlist.tcl
 	CHAIN_REPORT=$(REPORTS)/scan_chains.txt tests/scan/run.sh build/scan/placed.v
+
+# Sign-off of the final design
+# The command runs first, then the project's own checks on the final database
+# and netlist. Every check runs even when an earlier one fails, and only
+# SIGNOFF PASS from the command counts as signed off.
+FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_NETLIST := build/final/adour_pcx.v
+SIGNOFF_OUT := build/signoff/adour_pcx
+OWN_CHECKS := final-insertion final-utilization final-slvt-share final-reset-x final-scan-sim final-switch-sim
+
+.PHONY: signoff signoff-command own-checks $(OWN_CHECKS)
+signoff: $(STAMPS)/gds.done
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-command || failed="$$failed signoff-command"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: PASS"
+
+signoff-command: $(STAMPS)/gds.done
+	@mkdir -p build/signoff
+	signoff run signoff/adour_pcx.toml --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/adour_pcx.log
+	@tail -n 1 build/signoff/adour_pcx.log | grep -q "^SIGNOFF PASS" || { echo "signoff-command: not signed off"; exit 1; }
+
+own-checks:
+	$(MAKE) --no-print-directory -k -j 3 $(OWN_CHECKS)
+
+# Insertion and skew with the command's extracted parasitics, one corner a session
+final-insertion: $(STAMPS)/gds.done
+	failed=0; for mode in fast slow; do for corner in slow fast; do \
+	  CORNERS=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef ODB=$(FINAL_ODB) SDC=$(SDC) MODE=$$mode \
+	    $(OPENROAD) scripts/clock_insertion.tcl || failed=1; \
+	done; done; exit $$failed
+
+final-utilization: $(STAMPS)/gds.done
+	ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl
+
+final-slvt-share: $(STAMPS)/gds.done
+	ODB=$(FINAL_ODB) $(OPENROAD) scripts/slvt_share.tcl
+
+$(FINAL_NETLIST): $(STAMPS)/gds.done
+	ODB=$(FINAL_ODB) OUT=$@ $(OPENROAD) scripts/write_netlist.tcl
+
+final-reset-x: $(FINAL_NETLIST)
+	tests/reset_x/run.sh $(FINAL_NETLIST)
+
+final-scan-sim: $(FINAL_NETLIST)
+	CHAIN_REPORT=$(REPORTS)/scan_chains.txt tests/scan/run.sh $(FINAL_NETLIST)
+
+final-switch-sim: $(FINAL_NETLIST)
+	SEED=20261220 tests/switch/run.sh $(FINAL_NETLIST)

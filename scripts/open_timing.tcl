@@ -51,4 +51,17 @@ set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CL
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 source [file dirname [info script]]/../flow/wire_rc.tcl
-estimate_parasitics -placement
+
+# Read extracted parasitics where SPEF names a file, else estimate them
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  if {[llength $corners] != 1} {
+    error "open_timing: SPEF needs exactly one corner in CORNERS"
+  }
+  if {![file readable $::env(SPEF)]} {
+    error "open_timing: cannot read $::env(SPEF)"
+  }
+  read_spef $::env(SPEF)
+  puts "open_timing: parasitics from $::env(SPEF)"
+} else {
+  estimate_parasitics -placement
+}

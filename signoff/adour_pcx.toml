@@ -1,4 +1,4 @@
-include = "signoff/adour_pcx.limits.toml"
+include = ["signoff/adour_pcx.limits.toml", "signoff/adour_pcx.power.toml"]
 design = "design.json"
 
 [[macro]]
