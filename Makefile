@@ -174,7 +174,7 @@ scan-sim: $(STAMPS)/place.done
 # SIGNOFF PASS from the command counts as signed off.
 FINAL_ODB := $(RESULTS)/6_final.odb
 FINAL_NETLIST := build/final/adour_pcx.v
-SIGNOFF_OUT := build/signoff/adour_pcx
+SIGNOFF_OUT := build/signoff/adour_pcx_$(FLOW_VARIANT)
 OWN_CHECKS := final-insertion final-utilization final-slvt-share final-reset-x final-scan-sim final-switch-sim
 
 .PHONY: signoff signoff-command own-checks $(OWN_CHECKS)
@@ -187,8 +187,8 @@ signoff: $(STAMPS)/gds.done
 
 signoff-command: $(STAMPS)/gds.done
 	@mkdir -p build/signoff
-	signoff run signoff/adour_pcx.toml --out $(SIGNOFF_OUT) 2>&1 | tee build/signoff/adour_pcx.log
-	@tail -n 1 build/signoff/adour_pcx.log | grep -q "^SIGNOFF PASS" || { echo "signoff-command: not signed off"; exit 1; }
+	signoff run signoff/adour_pcx.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	@tail -n 1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS" || { echo "signoff-command: not signed off"; exit 1; }
 
 own-checks:
 	$(MAKE) --no-print-directory -k -j 3 $(OWN_CHECKS)
@@ -217,3 +217,18 @@ final-scan-sim: $(FINAL_NETLIST)
 
 final-switch-sim: $(FINAL_NETLIST)
 	SEED=20261220 tests/switch/run.sh $(FINAL_NETLIST)
+
+# Hand-off views
+# Each Liberty view is written in a session with its corner alone, because
+# with both corners loaded the fast view gets the slow clock-to-output.
+VIEWS := build/views
+
+.PHONY: views
+views: $(STAMPS)/gds.done
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(RESULTS)/adour_pcx_$$corner.lib $(VIEWS)/ || exit 1; \
+	done
+	cp $(RESULTS)/adour_pcx.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc \
+	  $(RESULTS)/6_final.spef $(VIEWS)/

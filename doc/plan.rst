@@ -347,6 +347,44 @@ rows and the macros (the macros' M4 supply pins connect to M5), M7 straps that
 carry the stack up, and M8 and M9 straps at a 20 um pitch that carry the block's
 supply pins. Feed points on a 40 um grid therefore always land on an M9 strap.
 
+Clock tree
+----------
+
+The core tree starts at the switch output at the west middle. It is built by
+the tree builder from SLVT buffers (BUFx4 to BUFx16f, with a BUFx24 root), with
+clock wires estimated on M5, and it reaches registers, clock gates and macros
+alike. The builder treats a clock gate like a macro: left to itself it gives
+the 881 gates a tree of their own and balances it against the register tree
+with delay buffers, which made every register about 100 ps later and still
+left the gated branches 80 to 140 ps behind the free ones.
+
+The clock gates are therefore hidden from the builder. Before the build, each
+gate's clock pin is taken off the tree and a proxy flop of the same position
+takes its place, so the builder clusters the gate with the registers around
+it. After the build the gate replaces its proxy:
+
+=========================================  ===============================
+gate                                       clock pin on
+=========================================  ===============================
+up to 16 flops (entries, timers, pick)     the proxy's leaf net
+17 to 62 flops (ingress, crossbar lanes,   the input net of the proxy's
+matrix, command register)                  leaf buffer
+the applied settings (309 flops)           as many levels above the leaf
+                                           as its own tree is deep
+=========================================  ===============================
+
+Every clock gate is an ICGx4 in SLVT and drives its flops directly, except the
+gate of the applied settings, which gets its own tree. Each queue macro is
+clocked from a buffer beside the leaf buffer of its nearest flop, driven from
+that leaf buffer's input, because its two clock pins load 50 fF. The forward
+buffer is taken off the core clock during the build and put back on the root
+net, so `clk_core_out` follows the root and not the slowest branch. The switch
+cells are kept as written from the floorplan on, because the floorplan's timing
+repair sees ideal clocks and had sized the merge gate down.
+
+The scan clock reaches the registers through the same switch and tree, so
+shift timing needs no tree of its own.
+
 Model checking
 --------------
 

@@ -29,8 +29,7 @@ proc parent_clock_net {net} {
 }
 
 # Put each clock gate in its proxy's place
-# A gate with up to 16 flops takes the proxy's leaf net. A gate with more is
-# about a leaf buffer slower, so it joins the leaf buffer's input net. A gate
+# A gate that drives its flops directly takes the proxy's leaf net. The gate
 # with a tree of its own joins as many levels higher as its tree is deep.
 set block [ord::get_db_block]
 set levels_used {}
@@ -40,9 +39,6 @@ foreach {gate_name proxy_name} $::gate_clock_proxy {
   set net [[$proxy findITerm CLK] getNet]
   set gated_net [[$gate findITerm GCLK] getNet]
   set levels [clock_depth $gated_net]
-  if {$levels == 0 && [llength [$gated_net getITerms]] > 17} {
-    set levels 1
-  }
   for {set level 0} {$level < $levels} {incr level} {
     set parent [parent_clock_net $net]
     if {$parent eq ""} break

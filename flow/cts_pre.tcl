@@ -51,6 +51,65 @@ foreach iterm [$core_net getITerms] {
     lappend gates [$iterm getInst]
   }
 }
+
+# Split a list of clock pins by location into groups of at most limit
+proc split_by_location {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+# Split the larger clock gates
+# A gate with more than 16 flops is cloned by location, on the same enables,
+# so that every gate drives at most 16 flops and is as fast as a leaf buffer.
+# The settings register keeps its single gate and gets a tree of its own.
+set clones {}
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] <= 16 || [llength $sinks] > 64} continue
+  set index 0
+  foreach group [split_by_location $sinks 16] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+      incr index
+      continue
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    foreach pin {ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    lappend clones $clone
+    incr index
+  }
+}
+set gates [concat $gates $clones]
+puts "cts_pre.tcl: [llength $clones] clock gate clones for gates of more than 16 flops"
 set ::gate_clock_proxy {}
 foreach gate $gates {
   set proxy [odb::dbInst_create $block $proxy_master "cts_proxy_[llength $::gate_clock_proxy]"]
@@ -63,8 +122,8 @@ foreach gate $gates {
 puts "cts_pre.tcl: [llength $gates] clock gates stood in for by proxy flops"
 
 # Give the settings register a tree of its own
-# Every other clock gate drives its flops directly, at most 62 of them. The
-# tree builder takes the root and gated nets by name.
+# Every other clock gate now drives at most 16 flops directly. The tree
+# builder takes the root and gated nets by name.
 set tree_nets [list clk_core clk_ring]
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]

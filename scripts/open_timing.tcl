@@ -61,6 +61,19 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     error "open_timing: cannot read $::env(SPEF)"
   }
   read_spef $::env(SPEF)
+
+  # Refuse a SPEF that leaves any driver without parasitics
+  # A SPEF of another netlist is read with warnings only, and the nets it
+  # misses would be timed with pin loads alone.
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> missing partial]} {
+    error "open_timing: no annotation report for $::env(SPEF)"
+  }
+  if {$missing || $partial} {
+    error "open_timing: $::env(SPEF) leaves $missing drivers without parasitics and $partial in part"
+  }
   puts "open_timing: parasitics from $::env(SPEF)"
 } else {
   estimate_parasitics -placement

@@ -5,10 +5,13 @@ design = "design.json"
 name = "fakeregfile_32x46"
 model = ["model/fakeregfile_32x46.v"]
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/adour_pcx/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/adour_pcx/base/6_final.odb"
-gds = "build/flow/results/asap7/adour_pcx/base/6_final.gds"
+synth = "build/flow/results/asap7/adour_pcx/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/adour_pcx/$variant/6_final.odb"
+gds = "build/flow/results/asap7/adour_pcx/$variant/6_final.gds"
 
 # Modes, main mode first
 [[mode]]

@@ -1,0 +1,216 @@
+Own layout checks
+=================
+
+Adour-PCX is held to most of its layout targets by the sign-off command. The
+targets that the command does not measure are checked by short OpenROAD scripts
+in ``scripts/``. Each reads a flow database and prints lines that begin with its
+name. A script that finds a fault prints ``FAIL`` with the reason and exits with
+a non-zero code, and a missing or unreadable input fails in the same way. Two of
+the scripts judge no target but write files that other checks read: the feed
+points of the IR-drop run and the netlist of the gate-level simulations.
+
+Running them
+------------
+
+You give each script its inputs in the environment and run it in a session of
+its own, for example:
+
+::
+
+    ODB=build/flow/results/asap7/adour_pcx/base/3_place.odb \
+      openroad -exit -no_init scripts/slvt_share.tcl
+
+The Makefile targets ``utilization``, ``slvt-share``, ``insertion`` and
+``check-floorplan`` run them on the flow's databases, and ``ci-flow`` runs
+``check_floorplan.tcl`` on the global placement database with ``STAGE=global``.
+
+===================  =======================  ==============================  ================================
+script               environment              measures                        limit
+===================  =======================  ==============================  ================================
+utilization.tcl      ``ODB``                  standard cells, taps and        none of its own. It fails when
+                                              macros over the core area       an instance is not placed or no
+                                              (fillers and decaps left out)   standard cell is found
+slvt_share.tcl       ``ODB``                  SLVT cells as a share of the    at most 32% of cells (statement
+                                              logic cells (taps, fillers,     of work, Requirements). A cell
+                                              decaps and macros left out)     of unknown threshold voltage
+                                                                              fails
+clock_insertion.tcl  ``ODB``, ``SDC``,        latest rising clock edge at     insertion at most 350 ps and
+                     ``MODE``, ``CORNERS``,   every flop and macro clock      skew within clk_core at most
+                     ``SPEF`` (optional)      pin, counted from the source    80 ps (statement of work,
+                                              port through the switch, and    Requirements)
+                                              the spread within clk_core
+check_floorplan.tcl  ``ODB``, ``CONFIG``,     outline, routing layers,        outline, utilization, pin sides
+                     ``STAGE`` (optional)     utilization, macros,            and M1 to M7 (statement of
+                                              keep-outs, taps, pins and       work, Requirements), keep-outs,
+                                              scan chains against the flow    macro orientation and chains
+                                              settings                        (statement of work,
+                                                                              Verification and sign-off),
+                                                                              with the rules below
+power_sources.tcl    ``ODB``, ``OUT``         writes the M9 feed points of    none. It fails when a rail has
+                                              the IR-drop run, one for each   fewer than two M9 straps
+                                              bump of a 40 um grid per rail
+write_netlist.tcl    ``ODB``, ``OUT``         writes a Verilog netlist        none. It fails when ``ODB`` or
+                                              without taps, fillers and       ``OUT`` is not set or the
+                                              decaps                          database cannot be read
+===================  =======================  ==============================  ================================
+
+``MODE`` is ``fast`` or ``slow``. ``clock_insertion.tcl`` should be run with one
+corner (``slow`` or ``fast``) in ``CORNERS`` for each session, as the
+``insertion`` target does, so that one corner's latencies do not mix with the
+other's. ``SPEF`` needs exactly one corner. The SPEF must give parasitics for
+every driver of the design, otherwise the run stops and reports how many
+drivers it leaves out.
+
+With ``STAGE=global`` the database is taken as coming from global placement,
+where cells still overlap the macro keep-outs, so only rows are checked against
+them. ``check_floorplan.tcl`` applies these rules:
+
+===================  ============================================================
+item                 rule
+===================  ============================================================
+die and core         equal to ``DIE_AREA`` (within 0.01 um) and ``CORE_AREA``
+                     (within 0.3 um) of the flow settings
+core aspect          1.6 within 0.02
+routing layers       ``MAX_ROUTING_LAYER`` is M7, and no pin lies above M7
+utilization          50.6% within 3 points, which is 53% less 2.4 points for
+                     the hold buffers still to come
+macros               16, in orientation R0 and FIRM, FIXED, LOCKED or COVER,
+                     each inside the column of its channel, even channels in one
+                     row and odd channels in one row above it, at least 5 um
+                     above the core's south edge
+rows between macros  at least 14 um between the keep-outs of channels c and c+2
+keep-outs            ``MACRO_ROWS_HALO_X`` by ``MACRO_ROWS_HALO_Y`` around each
+                     macro, with no row inside and, after legalization, no cell
+taps                 at least one in each row
+pins                 host ports north in port order, command ports south inside
+                     their column and in channel order, clocks, ring and
+                     ``core_rst_n`` on the west edge within 15 um of its middle,
+                     scan ports on the west edge
+scan chains          17 chains from ``scan_in`` to ``scan_out`` through SI and QN,
+                     each SDFH flop in one chain with SE driven from
+                     ``scan_en``, core chains 0 to 15 equal within 1% plus one
+                     flop
+===================  ============================================================
+
+Checks seen to fail
+-------------------
+
+Each script was run once on a good input and once or more on a broken scratch
+input in ``build/faults_flow``, one thread a session. The broken databases are
+copies of the placed database (``3_place.odb``), changed in an OpenROAD session
+with odb commands and written back with ``write_db``:
+
+* all RVT cells swapped for their SLVT twins,
+* one inverter set to UNPLACED,
+* the channel 3 macro moved 13 um east.
+
+The broken flow settings are copies of ``flow/config.mk`` with one line changed.
+The clock tree runs use a trial tree of the placed design (flow variant e12),
+timed in mode fast at the slow corner.
+
+===================  ==================================  ===============================================
+script               broken input                        failure reported
+===================  ==================================  ===============================================
+utilization.tcl      one instance unplaced               ``utilization: FAIL 1 instances are not
+                                                         placed``
+utilization.tcl      synthesized database (no            ``utilization: FAIL 77822 instances are not
+                     floorplan)                          placed``
+utilization.tcl      missing database                    ``utilization: FAIL cannot read the database
+                                                         named by ODB``
+slvt_share.tcl       RVT cells swapped to SLVT           ``SLVT 73.5% (limit 32%)``, then
+                                                         ``slvt_share: FAIL``
+slvt_share.tcl       missing database                    ``slvt_share: FAIL cannot read the database
+                                                         named by ODB``
+clock_insertion.tcl  trial clock tree                    ``clock_insertion: mode fast  corner slow clock
+                                                         clk_core  insertion  402.4 ps  skew  139.1 ps
+                                                         FAIL``, then ``clock_insertion: FAIL (insertion
+                                                         limit 350.0 ps, skew limit 80.0 ps)``
+clock_insertion.tcl  placed database, no clock tree      ``clk_core  insertion 14301.7 ps  skew 10396.7
+                                                         ps  FAIL`` and ``clk_ring  insertion  990.2 ps
+                                                         skew  917.8 ps  FAIL``
+clock_insertion.tcl  missing SPEF                        ``Error: clock_insertion.tcl, 8 open_timing:
+                                                         cannot read build/faults_flow/no_such.spef``
+clock_insertion.tcl  empty SPEF                          ``[ERROR STA-1670] build/faults_flow/empty.spef
+                                                         line 1, syntax error``
+clock_insertion.tcl  SPEF holding one net that is not    ``Error: clock_insertion.tcl, 8 open_timing:
+                     in the design                       build/faults_flow/foreign.spef leaves 78620
+                                                         drivers without parasitics and 0 in part``
+clock_insertion.tcl  SPEF written by                     ``... estimated_slow.spef leaves 1371 drivers
+                     ``estimate_parasitics``, which      without parasitics and 0 in part``
+                     leaves out the clock nets
+check_floorplan.tcl  ``DIE_AREA`` 170 x 105 um and       ``check_floorplan: FAIL die or core differ from
+                     ``CORE_AREA`` to match              DIE_AREA and CORE_AREA in the flow settings``
+check_floorplan.tcl  ``MAX_ROUTING_LAYER`` M9            ``check_floorplan: FAIL MAX_ROUTING_LAYER is M9,
+                                                         not M7``
+check_floorplan.tcl  channel 3 macro moved               ``check_floorplan: FAIL channel 3 macro lies
+                                                         outside column 3``, ``rows between channels 3
+                                                         and 5 are 4.4 um wide``, ``67 rows and 609
+                                                         cells inside the macro keep-outs``, then
+                                                         ``check_floorplan: FAIL (3)``
+check_floorplan.tcl  missing flow settings               ``check_floorplan: FAIL cannot read the file
+                                                         named by CONFIG``
+power_sources.tcl    synthesized database (no power      ``power_sources: FAIL fewer than two M9 straps
+                     grid)                               on VDD``
+power_sources.tcl    missing database                    ``power_sources: FAIL cannot read the database
+                                                         named by ODB``
+write_netlist.tcl    missing database                    ``write_netlist: FAIL cannot read
+                                                         build/faults_flow/no_such.odb``
+write_netlist.tcl    empty file as database              ``[ERROR ORD-0054] odb file
+                                                         build/faults_flow/empty.odb is invalid:
+                                                         basic_ios::clear: iostream error``
+===================  ==================================  ===============================================
+
+All broken runs ended with exit code 1. The good runs gave these results:
+
+===================  ==========================================  ==========================================
+script               good input                                  result
+===================  ==========================================  ==========================================
+utilization.tcl      placed database                             figures printed, exit code 0
+slvt_share.tcl       placed database                             ``slvt_share: PASS``
+check_floorplan.tcl  placed database, ``flow/config.mk``         ``check_floorplan: PASS``
+check_floorplan.tcl  global placement database,                  ``check_floorplan: PASS``
+                     ``STAGE=global``
+power_sources.tcl    floorplan database                          file identical to
+                                                                 ``signoff/adour_pcx.power.toml``
+write_netlist.tcl    placed database                             netlist written, exit code 0
+===================  ==========================================  ==========================================
+
+SPEF of another netlist
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SPEF that holds one unknown net first passed. OpenSTA read it with one
+warning, timed every net with pin loads alone, and the trial tree that fails
+with estimated parasitics passed:
+
+::
+
+    [WARNING STA-1650] build/faults_flow/foreign.spef line 16, net no_such_net not found.
+    clock_insertion: mode fast  corner slow clock clk_core  insertion  225.6 ps  skew   75.6 ps  ok
+    clock_insertion: PASS
+
+``scripts/open_timing.tcl``, which ``clock_insertion.tcl`` reads, now runs
+``report_parasitic_annotation`` after ``read_spef`` and stops when any driver has
+no parasitics or has them only in part. The same input then failed with the line
+in the table above.
+
+=========================================  ==========================  ==========================
+input                                      before the change           after the change
+=========================================  ==========================  ==========================
+SPEF holding one net not in the design     PASS, clk_core 225.6 ps     stopped, 78620 drivers
+                                                                       without parasitics
+SPEF from ``estimate_parasitics``          not run                     stopped, 1371 drivers
+                                                                       without parasitics
+=========================================  ==========================  ==========================
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+No clock tree passes yet, so ``clock_insertion.tcl`` has not been seen to pass,
+and it was run only in mode fast at the slow corner. No routed database exists,
+so the SPEF branch has not been seen to accept a complete extracted SPEF. If the
+extracted SPEF of the routed design leaves some drivers out, the run stops with
+their count, and they must be looked at before the rule is changed.
+``check_floorplan.tcl`` was not given broken pins, taps, chains or utilization,
+and its broken inputs were not run with ``STAGE=global``. ``utilization.tcl``
+prints no ``PASS`` line, because it has no limit of its own. The utilization
+target is judged by ``check_floorplan.tcl``.
