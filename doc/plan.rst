@@ -306,16 +306,20 @@ that placement adds:
 ===========================================  ============
 item                                         area (um2)
 ===========================================  ============
-cells, flops as SDFHx1                       11,375
+cells, flops as SDFHx1                       11,413
 hold buffers (5 per macro input, 1 per 4     611
 flops)
 taps                                         96
 16 queue macros                              1,634
-total                                        13,716
-core at 53%                                  25,937
+total                                        13,754
+core at 53%                                  25,972
 ===========================================  ============
 
-The core is 203.526 x 127.440 um (1.597:1) inside a die of 207.846 x 131.760 um.
+The core is 203.796 x 127.440 um (1.599:1) inside a die of 208.116 x 131.760 um
+(27,421 um2). This outline is fixed from RTL freeze on (commit afe2edb, the last
+change to ``rtl/``). It comes from ``scripts/outline.tcl`` on the frozen
+netlist, whose clock gates are ICGx4 in SLVT. The first full pass was placed
+on the outline of the earlier netlist, 0.27 um narrower.
 No allowance is made for timing repair, because the trial placement held the
 netlist's cell area within 0.5%. Before the clock tree the placed utilization
 should read 50.6%, which is 53% less the hold buffers still to come.
@@ -358,28 +362,24 @@ the 881 gates a tree of their own and balances it against the register tree
 with delay buffers, which made every register about 100 ps later and still
 left the gated branches 80 to 140 ps behind the free ones.
 
-The clock gates are therefore hidden from the builder. Before the build, each
-gate's clock pin is taken off the tree and a proxy flop of the same position
-takes its place, so the builder clusters the gate with the registers around
-it. After the build the gate replaces its proxy:
+The clock gates are therefore hidden from the builder. Before the build, every
+gate of 17 to 64 flops is split by location into clones of at most 16 flops on
+the same enables (240 clones for the 80 gates of the ingress buffers, crossbar
+lanes, age matrices and command registers). Each gate's clock pin is then
+taken off the tree and a proxy flop at the gate's position takes its place, so
+the builder clusters the gate with the registers around it. After the build
+each gate takes its proxy's leaf net. A gate of at most 16 flops is about as
+fast as a leaf buffer, so the gated flops arrive one gate delay (about 30 ps
+at SS) after the free flops on the same leaf. The gate of the applied
+settings (309 flops) keeps a tree of its own and joins as many levels above
+its proxy's leaf net as that tree is deep.
 
-=========================================  ===============================
-gate                                       clock pin on
-=========================================  ===============================
-up to 16 flops (entries, timers, pick)     the proxy's leaf net
-17 to 62 flops (ingress, crossbar lanes,   the input net of the proxy's
-matrix, command register)                  leaf buffer
-the applied settings (309 flops)           as many levels above the leaf
-                                           as its own tree is deep
-=========================================  ===============================
-
-Every clock gate is an ICGx4 in SLVT and drives its flops directly, except the
-gate of the applied settings, which gets its own tree. Each queue macro is
-clocked from a buffer beside the leaf buffer of its nearest flop, driven from
-that leaf buffer's input, because its two clock pins load 50 fF. The forward
-buffer is taken off the core clock during the build and put back on the root
-net, so `clk_core_out` follows the root and not the slowest branch. The switch
-cells are kept as written from the floorplan on, because the floorplan's timing
+Every clock gate is an ICGx4 in SLVT. Each queue macro is clocked from a
+buffer beside the leaf buffer of its nearest flop, driven from that leaf
+buffer's input, because its two clock pins load 50 fF. The forward buffer is
+taken off the core clock during the build and put back on the root net, so
+`clk_core_out` follows the root and not the slowest branch. The switch cells
+are kept as written from the floorplan on, because the floorplan's timing
 repair sees ideal clocks and had sized the merge gate down.
 
 The scan clock reaches the registers through the same switch and tree, so

@@ -42,8 +42,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The outline comes from scripts/outline.tcl on the WINDOW 8 netlist (53%
 # with the hold buffers, 1.6:1) and stays fixed from RTL freeze on. A new
 # WINDOW or a larger RTL needs a new outline.
-export DIE_AREA   = 0 0 207.846 131.760
-export CORE_AREA  = 2.160 2.160 205.686 129.600
+export DIE_AREA   = 0 0 208.116 131.760
+export CORE_AREA  = 2.160 2.160 205.956 129.600
 export PRE_FLOORPLAN_TCL    = $(PCX_FLOW_DIR)/floorplan_pre.tcl
 export FOOTPRINT_TCL        = $(PCX_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL   = $(PCX_FLOW_DIR)/floorplan_post.tcl
