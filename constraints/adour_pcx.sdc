@@ -171,14 +171,12 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -max 4000 [get_ports clk_core_out]
   set_output_delay {*}$core -min 0 [get_ports clk_core_out]
 } else {
-  set_output_delay {*}$core 0 [get_ports clk_core_out]
+  # Time the port against the clock's own edge, not the mean register
+  # arrival. The port carries clk_core itself, which leaves the block before
+  # the registers' tree, so against the mean arrival its hold check would
+  # compare the clock with the tree's latency.
+  set_output_delay -clock clk_core 0 [get_ports clk_core_out]
   set_max_delay 150 -from [get_clocks clk_core] -to [get_ports clk_core_out]
-
-  # Drop the hold check at the forwarded clock. The port carries clk_core
-  # itself, and the tiles clock their registers from it, so no register
-  # captures it as data on a clk_core edge and a hold check compares the
-  # clock with its own later edge.
-  set_false_path -hold -to [get_ports clk_core_out]
 }
 
 # Reset ports

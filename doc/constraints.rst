@@ -142,12 +142,12 @@ reported as an unconstrained output. No generated clock is defined on
 pin that has a clock of its own, so the bound would then cover nothing, and no
 port of this block is timed against the forwarded clock.
 
-The port has no hold check (``set_false_path -hold`` to ``clk_core_out``). The
-path is clk_core itself, and the tiles clock their registers from it, so no
-register captures it as data on a clk_core edge. Timed as data, its hold check
-set the clock's arrival at the port against a later capture edge of the same
-clock and failed by 124 ps at FF on the first tree, and the hold repair of the
-first full pass spent its effort on that endpoint without effect.
+The zero output delay counts from clk_core's own edge, not from the mean clock
+arrival at the registers as the other ports do. The port carries the clock
+itself, which leaves the block ahead of the registers' tree, so against the
+mean arrival its hold check set the clock's arrival at the port against the
+tree's latency and failed by 124 ps at FF on the first tree. Against the
+clock's edge the hold check sees the forward buffer's delay.
 
 Exceptions
 ----------
