@@ -1,5 +1,7 @@
 # Queue macro placement
 
+source $::env(PCX_FLOW_DIR)/macro_tracks.tcl
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
@@ -37,8 +39,10 @@ foreach inst [$block getInsts] {
   }
 
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  set shift [align_macro_pins $inst]
   $inst setPlacementStatus FIRM
-  puts "macros.tcl: channel $channel at ([format %.3f $x], [format %.3f $y])"
+  lassign [$inst getLocation] x_dbu y_dbu
+  puts "macros.tcl: channel $channel at ([format %.3f $x], [format %.3f [ord::dbu_to_microns $y_dbu]]), moved [ord::dbu_to_microns $shift] um onto the M4 tracks"
   incr placed
 }
 
