@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
-NUM_CORES ?= 8
+NUM_CORES ?= 6
 CONFIG := flow/config.mk
 SDC := constraints/adour_pcx.sdc
 WORK_HOME := $(CURDIR)/build/flow
@@ -130,9 +130,13 @@ outline: $(STAMPS)/synth.done
 	NETLIST=$(RESULTS)/1_2_yosys.v $(OPENROAD) scripts/outline.tcl
 
 # Layout and global-route congestion pictures of the clock tree database
-.PHONY: pictures
+.PHONY: pictures final-pictures
 pictures: $(STAMPS)/cts.done
 	ODB=$(RESULTS)/4_cts.odb OUT=runs/$(FLOW_VARIANT) ROUTE=1 xvfb-run -a $(OPENROAD) scripts/layout_images.tcl
+
+final-pictures: $(STAMPS)/gds.done
+	mkdir -p build/pictures
+	ODB=$(FINAL_ODB) OUT=build/pictures/final ROUTED=1 xvfb-run -a $(OPENROAD) scripts/layout_images.tcl
 
 .PHONY: FORCE
 FORCE:

@@ -218,3 +218,27 @@ Changes made after the reviews went through the same kind of case analysis.
        size.
      - bench run workload (condition of the plan) and a random-bank run that
        reports its rate
+   * - S8
+     - The tree builder gives the 881 clock gates a tree of their own, like
+       macros, and balances it against the register tree with delay buffers.
+       Every register is then about 100 ps later and the gated flops still
+       arrive 80 to 140 ps after the free ones (601 ps insertion and 179 ps
+       skew at SS).
+     - high
+     - Every clock gate is an ICGx4 in SLVT. Gates of 17 to 64 flops are cloned
+       by location to at most 16 flops, on the same enable and test enable, so
+       each clone gates exactly the flops of its group as the original did.
+       Proxy flops stand in for the gates during the build, and each gate
+       takes its proxy's leaf net afterwards.
+     - tree runs e4 to e16 (runs/tree-gates.rst): 384 ps and 118 ps at SS,
+       still over 350 and 80; the gate-level runs and sign-off's gate-level
+       bench on the final netlist, which holds the clones
+   * - S9
+     - `clk_core_out` timed as data against the mean register arrival fails
+       hold by 124 ps at FF, since the clock leaves the block ahead of the
+       register tree, and a hold exception there drops a clocked port's check.
+     - medium
+     - The port's zero output delay counts from clk_core's own edge. The
+       150 ps bound stays a maximum delay.
+     - hold +11.8 ps at FF on the e16 tree; sign-off timing of the routed
+       design

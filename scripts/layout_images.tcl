@@ -2,6 +2,7 @@
 #
 # Usage: ODB=4_cts.odb OUT=runs/trial xvfb-run -a openroad -no_init -exit scripts/layout_images.tcl
 # Writes OUT_layout.png, and with ROUTE=1 also routes globally and writes OUT_congestion.png.
+# With ROUTED=1 the layout picture shows the wires of a routed database.
 
 foreach name {ODB OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -12,6 +13,7 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set ::resolution [expr {[ord::dbu_to_microns [[$block getBBox] getDX]] / 480.0}]
 set ::route [expr {[info exists ::env(ROUTE)] && $::env(ROUTE)}]
+set ::routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
 
 # Save the pictures from the GUI, which draws only once it is shown
 proc save_pictures {} {
@@ -23,12 +25,21 @@ proc save_pictures {} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
-  gui::set_heatmap Placement rebuild
-  save_image -resolution $::resolution $::env(OUT)_layout.png
-  gui::set_display_controls "Heat Maps/Placement Density" visible false
+
+  # Show the wires of a routed database, else the placement density
+  if {$::routed} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Layers/M8" visible false
+    gui::set_display_controls "Layers/M9" visible false
+    save_image -resolution $::resolution $::env(OUT)_layout.png
+  } else {
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Heat Maps/Placement Density" visible true
+    gui::set_heatmap Placement rebuild
+    save_image -resolution $::resolution $::env(OUT)_layout.png
+    gui::set_display_controls "Heat Maps/Placement Density" visible false
+  }
 
   # Route globally with the flow's layer settings
   if {$::route} {
