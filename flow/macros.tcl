@@ -39,6 +39,7 @@ foreach inst [$block getInsts] {
   }
 
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  $inst setPlacementStatus PLACED
   set shift [align_macro_pins $inst]
   $inst setPlacementStatus FIRM
   lassign [$inst getLocation] x_dbu y_dbu
