@@ -1,0 +1,106 @@
+First full pass
+===============
+
+This pass took the frozen RTL (WINDOW 8, SLVT ICGx4 clock gates) on the frozen
+outline (core 203.796 x 127.440 um) from synthesis through the clock tree,
+global and detailed routing, fill and GDS. It ran as flow variant p2 on six
+threads. Figures that involve the queue macros rest on their abstract views
+and are estimates.
+
+Synthesis to global route
+-------------------------
+
+=====================================  ==========================================
+stage                                  result
+=====================================  ==========================================
+synthesis                              77,806 cells
+placement                              76,857 cells, 50.5% utilization, SLVT
+                                       15.6%
+clock tree with timing repair          240 gate clones, 13,736 hold buffers in
+                                       1,833 s, 91,352 cells, 55.1%, SLVT 13.8%
+global route with timing repair        no overflow (22.81% of the tracks),
+                                       665,452 um, 3,015 more hold buffers
+=====================================  ==========================================
+
+The tree after repair, from ``scripts/clock_insertion.tcl`` with estimated
+parasitics, one corner a session:
+
+=====  ======  =========  =======  =====================
+mode   corner  insertion  skew     source latency
+=====  ======  =========  =======  =====================
+fast   SS      379.2 ps   118.0 ps 53.7 to 63.8 ps
+fast   FF      249.5 ps   83.0 ps  28.4 to 33.6 ps
+slow   SS      379.3 ps   116.8 ps 54.4 to 63.8 ps
+slow   FF      250.1 ps   82.2 ps  29.2 to 34.0 ps
+=====  ======  =========  =======  =====================
+
+Most hold buffers went onto the scan paths, where a flop's SI is driven
+straight from its neighbour's QN and a gated flop captures one gate delay
+after a free one. The only setup miss in the flow was the bound on
+``clk_core_out`` (-37.3 ps after global route), whose data is the clock itself
+and which the flow times with both corners loaded.
+
+The placement density after global route (route-window8_placed.png) is
+highest along the macro rows, where the macros' input hold buffers and the
+command registers sit.
+
+Global route, flow's own report::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              625935        284167           45.40%             0 /  0 /  0
+    M3              889499        326112           36.66%             0 /  0 /  0
+    M4              686590        160196           23.33%             0 /  0 /  0
+    Total          3803460        867489           22.81%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 665452 um
+
+Detailed route
+--------------
+
+The first detailed route stopped after 25 minutes::
+
+    [WARNING DRT-0419] No routing tracks pass through the center of Term g_channel\[0\].u_channel.u_queue.u_macro/rdata_out[0]
+    [ERROR DRT-0255] Maze Route cannot find path of net g_channel\[14\].u_channel.read_data\[11\] in worker of routeBox ( 183540 7980 ) ( 187530 11970 ).
+
+Thirteen nets of the macros of channels 2, 4, 12 and 14 could not be
+reached. The macro pins are 24 nm tall on M4, whose tracks lie every 48 nm
+from y = 12 nm. In the lower row (y = 10.260 um) every pin centre lay 12 nm
+off a track, so a track only touched each pin's edge, and in the upper row
+(y = 29.430 um) 6 nm off. The floorplan (``flow/macros.tcl``) now moves each
+macro by at most 24 nm onto the nearest position where every pin is centred on
+a track, which gives y = 10.272 um and 29.424 um.
+
+Rather than start the pass again from the floorplan, the globally routed
+database was moved in the same way by ``flow/eco_macro_tracks.tcl`` (flow
+variant p2e): the macros moved 12 nm up and 6 nm down, the power grid was
+built again for the new macro vias, and global routing ran again without
+further repair. The keep-outs around the macros are 0.54 um or more, so no
+cell moved. A clean build from the committed scripts places the macros there
+from the start and therefore differs from this pass in its placement and
+repair.
+
+The second global route had no overflow (23.00% of the tracks, 672,182 um),
+and no pin reported DRT-0419 any more, against 1,001 before. Detailed routing
+on twelve threads then counted, by the router's own lines::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 34208.
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 5279.
+
+Status
+------
+
+When this record was written the detailed route was still in its later
+iterations, so fill, GDS, the sign-off run and the project's own checks on the
+final database had not run. Their results, the worst paths by class, the DRC
+count and the layout picture of the routed design belong here once they exist.
+
+=====================================  ==========================  ==========================
+figure                                 trial tree (tree-window8)   this pass
+=====================================  ==========================  ==========================
+insertion at SS / FF                   601 / 376 ps                379 / 250 ps (after repair)
+skew within clk_core at SS / FF        179 / 115 ps                118 / 83 ps (after repair)
+global route overflow                  0                           0
+detailed route violations              not run                     5,279 after two iterations
+=====================================  ==========================  ==========================
+
