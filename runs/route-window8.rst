@@ -86,13 +86,17 @@ on twelve threads then counted, by the router's own lines::
     [INFO DRT-0199]   Number of violations = 34208.
     [INFO DRT-0195] Start 1st optimization iteration.
     [INFO DRT-0199]   Number of violations = 5279.
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [INFO DRT-0199]   Number of violations = 4573.
 
 Status
 ------
 
-When this record was written the detailed route was still in its later
-iterations, so fill, GDS, the sign-off run and the project's own checks on the
-final database had not run. Their results, the worst paths by class, the DRC
+When this record was written the detailed route was in its fourth iteration
+and converging slowly (5,279 to 4,573 violations), so fill, GDS, the sign-off
+run and the project's own checks on the final database had not run. Where the
+remaining violations lie was not read yet, because the router writes its
+report only at the end. Their results, the worst paths by class, the DRC
 count and the layout picture of the routed design belong here once they exist.
 
 =====================================  ==========================  ==========================
@@ -101,6 +105,6 @@ figure                                 trial tree (tree-window8)   this pass
 insertion at SS / FF                   601 / 376 ps                379 / 250 ps (after repair)
 skew within clk_core at SS / FF        179 / 115 ps                118 / 83 ps (after repair)
 global route overflow                  0                           0
-detailed route violations              not run                     5,279 after two iterations
+detailed route violations              not run                     4,573 after three iterations
 =====================================  ==========================  ==========================
 

@@ -25,8 +25,8 @@ tree-gates e4-e16   clock tree (before   n/a       n/a       n/a        n/a     
                     repair)
 route-window8, p2   detailed route,      n/a       n/a       n/a        0         n/a    55.1% after
                     stopped (DRT-0255)                                                   the tree
-route-window8, p2e  detailed route,      n/a       n/a       n/a        0         5,279  55.1% after
-                    running                                                after 2    the tree
+route-window8, p2e  detailed route,      n/a       n/a       n/a        0         4,573  55.1% after
+                    not finished                                           after 3    the tree
                                                                            iterations
 ==================  ===================  ========  ========  =========  ========  =====  ===========
 

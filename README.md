@@ -35,7 +35,7 @@ estimates.
 | starting utilization | 53% | 50.5% placed before hold buffers, 55.1% after the tree | runs/route-window8.rst |
 | size | about 48,000 cells | 77,806 synthesized at WINDOW 8 | doc/plan.rst, section Sizing |
 | global route | no overflow | 0 overflow, 23.0% of the tracks | runs/route-window8.rst |
-| detailed route | no violations | 5,279 after the second iteration, still running | runs/route-window8.rst |
+| detailed route | no violations | 4,573 after three iterations, not finished | runs/route-window8.rst |
 | static IR drop | 3% per rail | not run yet | |
 | minimum pulse width | clean | not run yet | |
 | scan chains | 16 core chains and one ring chain | 17 chains shift and capture, the core clock follows clk_scan alone | scan shift run, placed netlist |
