@@ -134,9 +134,9 @@ outline: $(STAMPS)/synth.done
 pictures: $(STAMPS)/cts.done
 	ODB=$(RESULTS)/4_cts.odb OUT=runs/$(FLOW_VARIANT) ROUTE=1 xvfb-run -a $(OPENROAD) scripts/layout_images.tcl
 
-final-pictures: $(STAMPS)/gds.done
+final-pictures: $(FINAL_DEP)
 	mkdir -p build/pictures
-	ODB=$(FINAL_ODB) OUT=build/pictures/final ROUTED=1 xvfb-run -a $(OPENROAD) scripts/layout_images.tcl
+	ODB=$(FINAL_ODB) OUT=build/pictures/final ROUTED=1 WIDTH=1000 xvfb-run -a $(OPENROAD) scripts/layout_images.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -177,40 +177,44 @@ scan-sim: $(STAMPS)/place.done
 # and netlist. Every check runs even when an earlier one fails, and only
 # SIGNOFF PASS from the command counts as signed off.
 FINAL_ODB := $(RESULTS)/6_final.odb
-FINAL_NETLIST := build/final/adour_pcx.v
+# The final design's stage chain. A variant written by the ECO below has no
+# stages of its own: give FINAL_DEP= (empty) with its FLOW_VARIANT.
+FINAL_DEP ?= $(STAMPS)/gds.done
+FINAL_NETLIST := build/final/adour_pcx_$(FLOW_VARIANT).v
 SIGNOFF_OUT := build/signoff/adour_pcx_$(FLOW_VARIANT)
 OWN_CHECKS := final-insertion final-utilization final-slvt-share final-reset-x final-scan-sim final-switch-sim
 
 .PHONY: signoff signoff-command own-checks $(OWN_CHECKS)
-signoff: $(STAMPS)/gds.done
+signoff: $(FINAL_DEP)
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-command || failed="$$failed signoff-command"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
 
-signoff-command: $(STAMPS)/gds.done
+signoff-command: $(FINAL_DEP)
 	@mkdir -p build/signoff
-	signoff run signoff/adour_pcx.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run signoff/adour_pcx.toml -D variant=$(FLOW_VARIANT) $(if $(RECORD),--record) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 	@tail -n 1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS" || { echo "signoff-command: not signed off"; exit 1; }
 
 own-checks:
 	$(MAKE) --no-print-directory -k -j 3 $(OWN_CHECKS)
 
 # Insertion and skew with the command's extracted parasitics, one corner a session
-final-insertion: $(STAMPS)/gds.done
+final-insertion: $(FINAL_DEP)
 	failed=0; for mode in fast slow; do for corner in slow fast; do \
-	  CORNERS=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef ODB=$(FINAL_ODB) SDC=$(SDC) MODE=$$mode \
+	  spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+	  CORNERS=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef ODB=$(FINAL_ODB) SDC=$(SDC) MODE=$$mode \
 	    $(OPENROAD) scripts/clock_insertion.tcl || failed=1; \
 	done; done; exit $$failed
 
-final-utilization: $(STAMPS)/gds.done
+final-utilization: $(FINAL_DEP)
 	ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl
 
-final-slvt-share: $(STAMPS)/gds.done
+final-slvt-share: $(FINAL_DEP)
 	ODB=$(FINAL_ODB) $(OPENROAD) scripts/slvt_share.tcl
 
-$(FINAL_NETLIST): $(STAMPS)/gds.done
+$(FINAL_NETLIST): $(FINAL_DEP)
 	ODB=$(FINAL_ODB) OUT=$@ $(OPENROAD) scripts/write_netlist.tcl
 
 final-reset-x: $(FINAL_NETLIST)
@@ -222,13 +226,36 @@ final-scan-sim: $(FINAL_NETLIST)
 final-switch-sim: $(FINAL_NETLIST)
 	SEED=20261220 tests/switch/run.sh $(FINAL_NETLIST)
 
+# Sign-off ECO on a routed variant
+# flow/eco_signoff.tcl reads the final database of ECO_FROM and the parasitics
+# that the sign-off command extracted from it (make signoff first), and writes
+# the variant ECO_TO, whose final report and GDS the flow then writes. Sign it
+# off with: make signoff FLOW_VARIANT=<ECO_TO> FINAL_DEP=
+ECO_FROM ?= $(FLOW_VARIANT)
+ECO_TO ?= $(ECO_FROM)-eco
+ECO_RESULTS := $(WORK_HOME)/results/asap7/adour_pcx
+ORFS_ECO := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_TO),$(ORFS))
+
+.PHONY: eco
+eco:
+	test -f $(ECO_RESULTS)/$(ECO_FROM)/6_final.odb
+	test -f build/signoff/adour_pcx_$(ECO_FROM)/parasitics/SS.spef
+	mkdir -p $(ECO_RESULTS)/$(ECO_TO)
+	cp $(ECO_RESULTS)/$(ECO_FROM)/1_2_yosys.v $(ECO_RESULTS)/$(ECO_TO)/
+	mkdir -p $(WORK_HOME)/reports/asap7/adour_pcx/$(ECO_TO)
+	cp $(WORK_HOME)/reports/asap7/adour_pcx/$(ECO_FROM)/scan_chains.txt $(WORK_HOME)/reports/asap7/adour_pcx/$(ECO_TO)/
+	ECO_ODB=$(ECO_RESULTS)/$(ECO_FROM)/6_final.odb ECO_SPEF_DIR=$(CURDIR)/build/signoff/adour_pcx_$(ECO_FROM)/parasitics \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_signoff.tcl RUN_LOG_NAME_STEM=eco_signoff
+	grep -q "eco_signoff: done" $(WORK_HOME)/logs/asap7/adour_pcx/$(ECO_TO)/eco_signoff.log
+	$(ORFS_ECO) do-6_report do-gds
+
 # Hand-off views
 # Each Liberty view is written in a session with its corner alone, because
 # with both corners loaded the fast view gets the slow clock-to-output.
 VIEWS := build/views
 
 .PHONY: views
-views: $(STAMPS)/gds.done
+views: $(FINAL_DEP)
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
 	  $(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \

@@ -68,15 +68,17 @@ if {$mode eq "shift"} {
 
   # Hold scan_en high, because the chains shift on every tester clock
   set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$mode ne "flow"} {
   # Hold scan_mode low, since it is a strap that only the tester raises
   set_case_analysis 0 [get_ports scan_mode]
 
-  # Hold scan_en low in FAST and SLOW. The flow leaves it free.
-  if {$mode ne "flow"} {
-    set_case_analysis 0 [get_ports scan_en]
-  }
+  # Hold scan_en low in FAST and SLOW
+  set_case_analysis 0 [get_ports scan_en]
 }
+# The flow leaves scan_mode and scan_en free. Held at 0, scan_mode made the
+# test-only logic constant (the scan input gates and the reset bypass), so the
+# flow neither buffered it nor repaired its hold, and sign-off found both in
+# shift mode (run route-window8, p2e).
 
 # Uncertainty
 if {$mode in {flow fast}} {
@@ -167,15 +169,13 @@ if {$mode eq "shift"} {
 # the port and the switch (about 120 ps), and the forward buffer adds about 30.
 # No generated clock is put on the port, because the timer would then stop the
 # clock's data path there and the bound would cover nothing.
-if {$mode eq "shift"} {
-  set_output_delay {*}$core -max 4000 [get_ports clk_core_out]
-  set_output_delay {*}$core -min 0 [get_ports clk_core_out]
-} else {
-  # Time the port against the clock's own edge, not the mean register
-  # arrival. The port carries clk_core itself, which leaves the block before
-  # the registers' tree, so against the mean arrival its hold check would
-  # compare the clock with the tree's latency.
-  set_output_delay -clock clk_core 0 [get_ports clk_core_out]
+# Time the port against the clock's own edge, not the mean register arrival,
+# in every mode. The port carries clk_core itself, which leaves the block
+# before the registers' tree, so against the mean arrival its hold check would
+# compare the clock with the tree's latency (-149 ps in shift at SS, run
+# route-window8, p2e). The bound serves the functional modes' insertion budget.
+set_output_delay -clock clk_core 0 [get_ports clk_core_out]
+if {$mode ne "shift"} {
   set_max_delay 150 -from [get_clocks clk_core] -to [get_ports clk_core_out]
 }
 
@@ -184,6 +184,16 @@ if {$mode eq "shift"} {
 # enter only two-flop synchronizers, and core_rst_n also the switch's enable
 # flops through the forced select. The zero input delay only starts the path.
 # In shift the resets bypass the synchronizers and get the tester's budget.
+# The flow leaves scan_mode free (see Test straps), which opens the scan-mode
+# reset bypass from core_rst_n straight to the host ready and PHY command
+# outputs. Those paths exist only with scan_mode = 1: shift mode times them
+# against the tester's budget, and in FAST and SLOW the case analysis
+# scan_mode = 0 removes them (the sign-off run of route-window8, p2e, reports
+# no such path in either). The flow drops them so that repair does not size
+# paths of a mode that it does not time; no sign-off mode reads this line.
+if {$mode eq "flow"} {
+  set_false_path -from [get_ports core_rst_n] -to [all_outputs]
+}
 if {$mode ne "shift"} {
   set_input_delay {*}$core 0 [get_ports core_rst_n]
   set_input_delay {*}$ring 0 [get_ports ring_rst_n]

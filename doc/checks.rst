@@ -202,14 +202,31 @@ SPEF from ``estimate_parasitics``          not run                     stopped, 
                                                                        without parasitics
 =========================================  ==========================  ==========================
 
+Extracted SPEF of the routed design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's SPEF of the first routed pass (variant p2e) stopped the
+run with ``leaves 235 drivers without parasitics and 0 in part``. All 235 were
+the outputs of the tree builder's dummy loads (``clkload*``), which drive no
+pin and so have no wire to extract. The rule now counts only drivers whose net
+has a load: a driver with none is counted apart, and the run stops if the two
+counts do not add up to the timer's own. Runs on variant p2e, mode fast, slow
+corner:
+
+=========================================  ==========================================
+input                                      result
+=========================================  ==========================================
+sign-off SPEF at SS                        read, ``235 drivers without a load have
+                                           none``; insertion 351.6 ps, skew 117.0 ps
+its first 300,185 lines (three nets)       stopped, ``leaves 95427 loaded drivers
+                                           without parasitics and 0 in part``
+=========================================  ==========================================
+
 What was not run
 ~~~~~~~~~~~~~~~~
 
-No clock tree passes yet, so ``clock_insertion.tcl`` has not been seen to pass,
-and it was run only in mode fast at the slow corner. No routed database exists,
-so the SPEF branch has not been seen to accept a complete extracted SPEF. If the
-extracted SPEF of the routed design leaves some drivers out, the run stops with
-their count, and they must be looked at before the rule is changed.
+No clock tree meets both limits yet, so ``clock_insertion.tcl`` has not been
+seen to end in ``PASS``; its lines for clk_a, clk_b and clk_ring read ``ok``.
 ``check_floorplan.tcl`` was not given broken pins, taps, chains or utilization,
 and its broken inputs were not run with ``STAGE=global``. ``utilization.tcl``
 prints no ``PASS`` line, because it has no limit of its own. The utilization

@@ -4,7 +4,8 @@ Adour-PCX timing constraints
 One SDC file, ``constraints/adour_pcx.sdc``, holds the constraints of every
 mode. Sign-off reads it once for each mode with ``SIGNOFF_MODE`` set to
 ``fast``, ``slow`` or ``shift``. The flow reads it without that variable and
-then times FAST with ``scan_en`` left free (mode ``flow`` below). Times are in
+then times FAST with ``scan_en`` and ``scan_mode`` left free (mode ``flow``
+below). Times are in
 ps and loads in fF, the units of the ASAP7 libraries.
 
 Clocks
@@ -48,7 +49,8 @@ slow   from clk_b   OR input from the clk_a gate = 0,         56 ps             
 shift  from         OR inputs from the clk_a and clk_b        56 ps             8 ps
        clk_scan     gates = 0, ``scan_mode`` = 1,
                     ``scan_en`` = 1
-flow   from clk_a   as fast, with ``scan_en`` free            38 ps             8 ps
+flow   from clk_a   as fast, with ``scan_en`` and             38 ps             8 ps
+                    ``scan_mode`` free
 =====  ===========  ========================================  ================  ==============
 
 The switch lets exactly one source through in every mode, so the OR input of
@@ -58,8 +60,14 @@ CTS-0114), and it keeps the idle source from being timed against the core.
 The idle source still runs and clocks its own enable flops.
 
 The flow leaves ``scan_en`` free so that the shift paths through the scan
-inputs of the flops get hold repair on the same tree. Sign-off holds it by
-case analysis in every mode.
+inputs of the flops get hold repair on the same tree. It leaves ``scan_mode``
+free too. Held at 0 in the flow, as in FAST, it made the test-only logic
+constant: the scan input gates, the scan output gates and the scan-mode reset
+bypass. The flow then neither buffered the test ports nor repaired that
+logic, and the sign-off run of the first routed pass (runs/route-window8.rst,
+variant p2e) found a 7.7 ns slew on the bypass, 31 unbuffered test ports and
+hold misses of up to 36 ps at the scan inputs in shift. Sign-off holds both
+straps by case analysis in every mode.
 
 Every cell and net delay is derated by 5%, early and late. The queue macro
 ``fakeregfile_32x46`` has a typical view only and is derated by 10%.
@@ -147,15 +155,19 @@ arrival at the registers as the other ports do. The port carries the clock
 itself, which leaves the block ahead of the registers' tree, so against the
 mean arrival its hold check set the clock's arrival at the port against the
 tree's latency and failed by 124 ps at FF on the first tree. Against the
-clock's edge the hold check sees the forward buffer's delay.
+clock's edge the hold check sees the forward buffer's delay. Shift mode times
+the port the same way, without the bound: with the tester's budget from the
+mean arrival its hold failed by 149 ps at SS in the sign-off run of variant
+p2e.
 
 Exceptions
 ----------
 
 Every crossing and asynchronous input keeps a bound. It is a
 ``set_max_delay -ignore_clock_latency`` of 1250 ps (one clk_a period, the
-shortest on the block) together with ``set_false_path -hold``. No full false
-path, multicycle path or clock group is used.
+shortest on the block) together with ``set_false_path -hold``. No multicycle
+path or clock group is used, and the one full false path is in the flow's own
+mode, which no sign-off mode reads (last row below).
 
 ==============================================  ============  ====================================
 paths                                           modes         reason
@@ -175,6 +187,15 @@ clk_a to clk_b and clk_b to clk_a               fast, slow,   each source's enab
                                                 flow          synchronizers (``core_rst_n`` also into
                                                               the switch's enable synchronizers
                                                               through the forced select)
+``core_rst_n`` to every output (full false      flow          only through the scan-mode reset
+path)                                                         bypass, which exists with
+                                                              ``scan_mode`` = 1; shift times these
+                                                              paths with the tester's budget, and
+                                                              in FAST and SLOW STA finds no path
+                                                              from ``core_rst_n`` to an output
+                                                              (``find_timing_paths`` on variant
+                                                              p2e); without it the flow sized 161
+                                                              cells for a mode it does not time
 ==============================================  ============  ====================================
 
 The reset ports carry a zero input delay only so that the timer starts a path

@@ -347,9 +347,13 @@ above and below. Signals use M1 to M7. No placement region is set for the north
 band, because global routing of the trial showed no crowding there.
 
 The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the
-rows and the macros (the macros' M4 supply pins connect to M5), M7 straps that
-carry the stack up, and M8 and M9 straps at a 20 um pitch that carry the block's
-supply pins. Feed points on a 40 um grid therefore always land on an M9 strap.
+rows and the macros (the macros' M4 supply pins connect to M5), M7 straps at a
+20 um pitch that carry the stack up, and M8 and M9 straps of 1.8 um at an 8 um
+pitch for each net that carry the block's supply pins. Feed points on a 40 um
+grid therefore always land on an M9 strap. M8 and M9 carry no signals, so their
+straps are close to the kit's widest metal (2 um). The first routed pass had
+1.6 um straps at a 20 um pitch and dropped 14.9% on VDD, with the worst point
+at a queue macro (runs/route-window8.rst).
 
 Clock tree
 ----------

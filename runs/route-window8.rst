@@ -25,14 +25,14 @@ global route with timing repair        no overflow (22.81% of the tracks),
 The tree after repair, from ``scripts/clock_insertion.tcl`` with estimated
 parasitics, one corner a session:
 
-=====  ======  =========  =======  =====================
-mode   corner  insertion  skew     source latency
-=====  ======  =========  =======  =====================
-fast   SS      379.2 ps   118.0 ps 53.7 to 63.8 ps
-fast   FF      249.5 ps   83.0 ps  28.4 to 33.6 ps
-slow   SS      379.3 ps   116.8 ps 54.4 to 63.8 ps
-slow   FF      250.1 ps   82.2 ps  29.2 to 34.0 ps
-=====  ======  =========  =======  =====================
+=====  ======  =========  ========  =====================
+mode   corner  insertion  skew      source latency
+=====  ======  =========  ========  =====================
+fast   SS      379.2 ps   118.0 ps  53.7 to 63.8 ps
+fast   FF      249.5 ps   83.0 ps   28.4 to 33.6 ps
+slow   SS      379.3 ps   116.8 ps  54.4 to 63.8 ps
+slow   FF      250.1 ps   82.2 ps   29.2 to 34.0 ps
+=====  ======  =========  ========  =====================
 
 Most hold buffers went onto the scan paths, where a flop's SI is driven
 straight from its neighbour's QN and a gated flop captures one gate delay
@@ -80,7 +80,8 @@ repair.
 
 The second global route had no overflow (23.00% of the tracks, 672,182 um),
 and no pin reported DRT-0419 any more, against 1,001 before. Detailed routing
-on twelve threads then counted, by the router's own lines::
+on twelve threads converged in five iterations and 79 minutes (13.6 hours of
+processor time, 30.7 GB at its peak), by the router's own lines::
 
     [INFO DRT-0195] Start 0th optimization iteration.
     [INFO DRT-0199]   Number of violations = 34208.
@@ -88,6 +89,75 @@ on twelve threads then counted, by the router's own lines::
     [INFO DRT-0199]   Number of violations = 5279.
     [INFO DRT-0195] Start 2nd optimization iteration.
     [INFO DRT-0199]   Number of violations = 4573.
+    [INFO DRT-0195] Start 3rd optimization iteration.
+    [INFO DRT-0199]   Number of violations = 225.
+    [INFO DRT-0195] Start 4th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 513285 um.
+    Total number of vias = 987815.
+    [INFO ANT-0002] Found 0 net violations.
+
+Most wire is on M2 to M4 (125,053, 198,091 and 129,344 um), 37,435 um on M5,
+22,532 um on M6 and 828 um on M7. Fill and GDS followed with the flow's own
+steps.
+
+Sign-off of the routed design (variant p2e)
+-------------------------------------------
+
+``signoff run signoff/adour_pcx.toml -D variant=p2e --record`` ran every check
+in 49 minutes and ended ``SIGNOFF FAIL``: 24 checks passed, four failed (ir,
+slack, clocks, electrical), and frozen, antenna, rebuilt, levels, faults and
+record had nothing to judge. The passes include DRC (the deck on 59 of the
+die's 294 windows, 29,538 markers in 17 rules that stock blocks break too, not
+judged), LVS (metal and vias traced to the cells' pins; the kit has no LVS
+deck), routing, grid, placement, equivalence, the RTL proof (320 of 45,501
+compare points on 20,000 random cycles), gate-level simulation on the
+synthesized and the final netlist, crossings, power (113.09 mW at TT, an
+estimate that rests on the macros' abstract views), sdc, exceptions and
+constrained. The failures, by class, with the command's own lines:
+
+=================================  ===========================================================
+class                              figure
+=================================  ===========================================================
+slew and capacitance (all modes)   901 pins over at SS, worst 7.667 ns against 0.32 ns on
+                                   ``_127643_/B1``; 396 fF on ``_104719_/Y`` in shift against
+                                   46.08 fF: the NAND of ``scan_mode`` and the reset, 392 loads
+port buffers                       32 ports meet logic with no buffer: clk_a, clk_b, 13 scan
+                                   inputs, the 17 scan outputs
+clock tree                         clk_a, clk_b each drive two registers with no tree between
+setup, FAST at SS                  -6.8 ps, ``host5_data[9]`` to ``head_channel[12]``,
+                                   8 endpoints
+clk_core_out bound at SS           -22.5 ps (FAST), -42.0 ps (SLOW), -1.6 ps (SLOW at TT)
+shift, output setup                -1.791 ns, ``core_rst_n`` to ``phy6_cmd[0]`` through the
+                                   slow NAND above, 24 endpoints
+shift, hold                        -36.2 ps at SS, -34.1 ps at FF, ``scan_in[0]`` to an SI pin
+                                   through its scan_mode gate, 7 to 8 endpoints
+shift, clk_core_out hold           -148.9 ps at SS: timed from the mean register arrival
+static IR drop                     VDD 14.88% (104 mV at the macro of channel 6), VSS 8.14%
+                                   (57 mV at the macro of channel 15), against 3%
+=================================  ===========================================================
+
+All but the last two classes have one cause: the flow held ``scan_mode`` at 0,
+so the test-only logic was constant there and was neither buffered nor
+repaired. FAST and SLOW hold passed at every corner, and no setup path of the
+core clock failed apart from the eight host inputs.
+
+The project's own checks on this database (runs on variant p2e):
+
+=================================  ===========================================================
+check                              result
+=================================  ===========================================================
+utilization                        56.0% (94,365 cells, 16 macros, 4,330 taps)
+SLVT share                         13.3%, PASS
+four-state reset run               PASS, first command at edge 261
+gate-level switch run              PASS, 20 switches, longest 9.371 ns against 11.256 ns
+scan shift run                     FAIL: time-out at 900 s during the second pattern; the
+                                   time-out is now 3,600 s
+insertion and skew with the        FAIL: 351.6 / 117.0 ps (FAST, SS), 352.8 / 116.0 ps
+command's SPEF                     (SLOW, SS), 235.1 / 85.2 ps (FAST, FF), 236.4 / 84.4 ps
+                                   (SLOW, FF)
+=================================  ===========================================================
 
 Status
 ------

@@ -3,6 +3,7 @@
 # Usage: ODB=4_cts.odb OUT=runs/trial xvfb-run -a openroad -no_init -exit scripts/layout_images.tcl
 # Writes OUT_layout.png, and with ROUTE=1 also routes globally and writes OUT_congestion.png.
 # With ROUTED=1 the layout picture shows the wires of a routed database.
+# WIDTH sets the picture's width in pixels (480 unless set).
 
 foreach name {ODB OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -11,7 +12,8 @@ foreach name {ODB OUT} {
 }
 read_db $::env(ODB)
 set block [ord::get_db_block]
-set ::resolution [expr {[ord::dbu_to_microns [[$block getBBox] getDX]] / 480.0}]
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 480}]
+set ::resolution [expr {[ord::dbu_to_microns [[$block getBBox] getDX]] / double($width)}]
 set ::route [expr {[info exists ::env(ROUTE)] && $::env(ROUTE)}]
 set ::routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
 

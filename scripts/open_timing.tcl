@@ -62,19 +62,46 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   }
   read_spef $::env(SPEF)
 
-  # Refuse a SPEF that leaves any driver without parasitics
+  # Refuse a SPEF that leaves any loaded driver without parasitics
   # A SPEF of another netlist is read with warnings only, and the nets it
-  # misses would be timed with pin loads alone.
+  # misses would be timed with pin loads alone. A driver with no load, such
+  # as the tree builder's dummy loads (clkload*), has no wire to extract and
+  # is left out of the count.
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> missing partial]} {
+  if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> listed partial]} {
     error "open_timing: no annotation report for $::env(SPEF)"
   }
-  if {$missing || $partial} {
-    error "open_timing: $::env(SPEF) leaves $missing drivers without parasitics and $partial in part"
+  set missing 0
+  set unloaded 0
+  set in_list 0
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} { set in_list 1; continue }
+    if {[regexp {^Found \d+ partially} $line]} { set in_list 0; continue }
+    if {!$in_list || [string trim $line] eq ""} continue
+    set pin [get_pins -quiet [string trim $line]]
+    set loads {}
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        lappend loads {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
+      }
+    }
+    if {$pin ne "" && [llength $loads] == 0} {
+      incr unloaded
+    } else {
+      incr missing
+    }
   }
-  puts "open_timing: parasitics from $::env(SPEF)"
+  if {$missing + $unloaded != $listed} {
+    error "open_timing: read $missing + $unloaded of $listed unannotated drivers"
+  }
+  if {$missing || $partial} {
+    error "open_timing: $::env(SPEF) leaves $missing loaded drivers without parasitics and $partial in part"
+  }
+  puts "open_timing: parasitics from $::env(SPEF) ($unloaded drivers without a load have none)"
 } else {
   estimate_parasitics -placement
 }

@@ -1,5 +1,8 @@
 include = ["signoff/adour_pcx.limits.toml", "signoff/adour_pcx.power.toml"]
 design = "design.json"
+# Each tool's time-out times three: the flat design has about 93,000 cells
+# after repair, twice the planned size.
+patience = 3
 
 [[macro]]
 name = "fakeregfile_32x46"

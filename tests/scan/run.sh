@@ -19,4 +19,6 @@ if [ "$(echo "$lengths" | wc -w)" -ne 17 ]; then
 fi
 echo "scan: chain lengths from $report"
 
-exec tests/common/run_bench.sh scan 900 "$design" $lengths "$@"
+# The time-out is a guard against a hung run. The routed netlist, with its
+# hold buffers, took over 900 s in Icarus (route-window8, p2e).
+exec tests/common/run_bench.sh scan 3600 "$design" $lengths "$@"

@@ -1,0 +1,231 @@
+# Sign-off ECO on the routed database
+#
+# Run through the flow's Makefile, so that the platform's settings are set:
+#   ECO_ODB=.../6_final.odb ECO_SPEF_DIR=build/signoff/NAME/parasitics \
+#   make -f $FLOW_HOME/Makefile ... FLOW_VARIANT=NEW run RUN_SCRIPT=flow/eco_signoff.tcl
+# It writes 6_1_fill.odb and 6_1_fill.sdc of the new variant, from which the
+# flow's do-6_report and do-gds write the final database and GDS.
+#
+# What it mends, each from the sign-off run of the routed design:
+# - the test-only logic that the flow saw as constant while scan_mode was held
+#   at 0: the test ports had no buffers, and the NAND of scan_mode and the
+#   reset, which drives 392 loads, had a slew of 7.7 ns (electrical, all
+#   modes) and made core_rst_n to the PHY commands miss by 1.79 ns in shift;
+# - hold of the scan inputs through their scan_mode gates (-36 ps in shift);
+# - the last setup misses of the host inputs (-6.8 ps in FAST at SS);
+# - the switch's enable flops, clocked from the source ports with no tree
+#   between (clocks, all modes);
+# - the static drop (14.9% on VDD): the power grid is built again from
+#   flow/pdn.tcl, whose M8 and M9 straps changed. M1 to M7 keep their shapes,
+#   so no signal wire moves.
+# Timing uses the sign-off command's extracted parasitics at SS and FF, with
+# the constraints in the flow's mode, where scan_mode and scan_en are free.
+# Cells that were placed before and keep their master stay where they are,
+# and only nets whose pins changed or moved lose their wires and are routed
+# again.
+
+foreach name {ECO_ODB ECO_SPEF_DIR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco_signoff: $name is not set"
+  }
+}
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(PCX_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PCX_FLOW_DIR)/wire_rc.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+foreach {corner file} {slow SS fast FF} {
+  set spef $::env(ECO_SPEF_DIR)/$file.spef
+  if {![file exists $spef]} {
+    error "eco_signoff: $spef is missing"
+  }
+  read_spef -corner $corner $spef
+}
+
+proc report_state {label} {
+  puts "eco_signoff: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+}
+report_state "before"
+
+# Pins of every net, with their positions, and each instance's master
+proc net_signatures {} {
+  set result [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set pins {}
+    foreach it [$net getITerms] {
+      set inst [$it getInst]
+      lappend pins "[$inst getName]/[[$it getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]"
+    }
+    foreach bt [$net getBTerms] {
+      lappend pins "port:[$bt getName]"
+    }
+    dict set result [$net getName] [lsort $pins]
+  }
+  return $result
+}
+set nets_before [net_signatures]
+set masters_before [dict create]
+set status_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set status_before [$inst getName] [$inst getPlacementStatus]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Buffer every port that meets logic
+# The flow's buffer_ports left scan_mode, 13 scan inputs and the 17 scan
+# outputs on their AND gates (electrical, port_buffers). Their logic was
+# constant in the flow while scan_mode was held at 0; that this is why
+# buffer_ports passed them by was not traced. The clock ports keep the
+# switch's gates at the pins.
+set core_box [$block getCoreArea]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [string match clk_* [$bterm getName]]} continue
+  set logic 0
+  foreach it [$net getITerms] {
+    if {![string match BUF* [[[$it getInst] getMaster] getName]]} { set logic 1 }
+  }
+  if {!$logic} continue
+  lassign [$bterm getFirstPinLocation] found px py
+  if {!$found} {
+    error "eco_signoff: port [$bterm getName] has no placed pin"
+  }
+  set bx [expr {min(max($px, [$core_box xMin] + 1000), [$core_box xMax] - 1000)}]
+  set by [expr {min(max($py, [$core_box yMin] + 1000), [$core_box yMax] - 1000)}]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name eco_port_buffer \
+    -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]]
+  incr buffered
+}
+puts "eco_signoff: $buffered ports buffered"
+
+# Clock the switch's enable flops through a clock buffer
+# Each source port drove its two enable flops with no tree between, which the
+# sign-off clocks check fails. The buffer delays the flops' clock by a few
+# picoseconds against the gate that their enable feeds, which lengthens the
+# enable's hold path and shortens its setup path by as much.
+foreach port {clk_a clk_b} {
+  set net [$block findNet $port]
+  set pins {}
+  set insts {}
+  set sx 0
+  set sy 0
+  foreach it [$net getITerms] {
+    set inst [$it getInst]
+    if {![string match DFF* [[$inst getMaster] getName]]} continue
+    lappend pins [get_pins [$inst getName]/[[$it getMTerm] getName]]
+    lappend insts $inst
+    lassign [$inst getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  if {[llength $insts] == 0} {
+    error "eco_signoff: no flop on $port"
+  }
+  set n [llength $insts]
+  foreach inst $insts { $inst setDoNotTouch 0 }
+  insert_buffer -net $port -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_SL \
+    -buffer_name eco_${port}_buffer -net_name eco_${port}_flops \
+    -location [list [ord::dbu_to_microns [expr {$sx / $n}]] [ord::dbu_to_microns [expr {$sy / $n}]]]
+  foreach inst $insts { $inst setDoNotTouch 1 }
+  puts "eco_signoff: $port drives $n flops through eco_${port}_buffer"
+}
+
+# Slew, capacitance and fanout, then hold and setup
+# The hold margin is 5 ps, not the flow's 20: timing here rests on the
+# extracted parasitics, and at 20 ps the repair stalled on scan paths that
+# sign-off passes.
+repair_design_helper
+repair_timing -hold -hold_margin 5 -verbose
+repair_timing -setup -setup_margin 0 -verbose
+report_state "after repair"
+
+# Place what changed, with every other cell held
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] in {PLACED}} {
+      $inst setPlacementStatus LOCKED
+      lappend moved $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Build the power grid again, with its pins, which are its M8 and M9 straps
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+}
+source $::env(PCX_FLOW_DIR)/pdn.tcl
+pdngen
+global_connect
+
+# Remove the wires of nets whose pins changed or moved
+set nets_after [net_signatures]
+set destroyed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_after $name]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $masters_before [$inst getName]]} { incr added }
+}
+puts "eco_signoff: [dict size $nets_after] nets, $destroyed wires removed, $added instances added"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Route in detail as the flow does
+set drt_args {}
+append_env_var drt_args dbProcessNode -db_process_node 1
+append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$drt_args -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "eco_signoff: the design has unrouted nets"
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "eco_signoff: done"
