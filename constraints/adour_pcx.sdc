@@ -78,7 +78,13 @@ if {$mode eq "shift"} {
 # The flow leaves scan_mode and scan_en free. Held at 0, scan_mode made the
 # test-only logic constant (the scan input gates and the reset bypass), so the
 # flow neither buffered it nor repaired its hold, and sign-off found both in
-# shift mode (run route-window8, p2e).
+# shift mode (run route-window8, p2e). The scan clock's gate still gets its
+# enable held at 0 in the flow: clk_scan is held low, so the gate has no clock
+# to check the enable against, and FAST holds the same enable at 0 through
+# scan_mode.
+if {$mode eq "flow"} {
+  set_case_analysis 0 [get_pins u_clock_switch.u_gate_scan/ENA]
+}
 
 # Uncertainty
 if {$mode in {flow fast}} {

@@ -50,7 +50,8 @@ shift  from         OR inputs from the clk_a and clk_b        56 ps             
        clk_scan     gates = 0, ``scan_mode`` = 1,
                     ``scan_en`` = 1
 flow   from clk_a   as fast, with ``scan_en`` and             38 ps             8 ps
-                    ``scan_mode`` free
+                    ``scan_mode`` free, and the enable of
+                    the clk_scan gate = 0
 =====  ===========  ========================================  ================  ==============
 
 The switch lets exactly one source through in every mode, so the OR input of
@@ -67,7 +68,11 @@ bypass. The flow then neither buffered the test ports nor repaired that
 logic, and the sign-off run of the first routed pass (runs/route-window8.rst,
 variant p2e) found a 7.7 ns slew on the bypass, 31 unbuffered test ports and
 hold misses of up to 36 ps at the scan inputs in shift. Sign-off holds both
-straps by case analysis in every mode.
+straps by case analysis in every mode. With ``scan_mode`` free, the enable of
+the clk_scan gate is held at 0 by a case analysis on its pin instead: clk_scan
+is held low outside shift, so the gate has no clock to check the enable
+against, and CI's check of the flow mode reported it as an unconstrained
+endpoint.
 
 Every cell and net delay is derated by 5%, early and late. The queue macro
 ``fakeregfile_32x46`` has a typical view only and is derated by 10%.

@@ -159,6 +159,40 @@ command's SPEF                     (SLOW, SS), 235.1 / 85.2 ps (FAST, FF), 236.4
                                    (SLOW, FF)
 =================================  ===========================================================
 
+Sign-off ECO (variant p2f)
+--------------------------
+
+``flow/eco_signoff.tcl`` (``make eco``) mends the failures above on the routed
+database of p2e, with the command's SPEF at SS and FF and the constraints in
+the flow's mode, now with ``scan_mode`` free. The flow's SDC changed with it,
+so that a new build repairs the test logic itself (doc/constraints.rst). The
+ECO's own lines::
+
+    eco_signoff: 31 ports buffered
+    eco_signoff: clk_a drives 2 flops through eco_clk_a_buffer
+    eco_signoff: clk_b drives 2 flops through eco_clk_b_buffer
+    [INFO RSZ-0038] Inserted 32 buffers in 3 nets.
+    [INFO RSZ-0032] Inserted 42 hold buffers.
+    [INFO RSZ-0051] Resized 14 instances: 1 up, 0 up match, 0 down, 13 VT
+    [INFO RSZ-0049] Cloned 1 instances.
+    eco_signoff: 95540 nets, 66 wires removed, 108 instances added
+
+The worst slacks that the ECO's session reports after repair are -20.1 ps
+(setup) and -14.9 ps (hold), both on ``clk_core_out``, which that session
+times with both corners loaded; sign-off times one corner at a time. Every
+other cell kept its place. The power grid was built again from
+``flow/pdn.tcl`` with M8 and M9 straps of 1.8 um every 8 um for each net (M1
+to M7 unchanged), and the power feed points were generated again for it.
+Detailed routing of the changed nets took 40 minutes on twelve threads::
+
+    [INFO DRT-0199]   Number of violations = 1163.
+    [INFO DRT-0199]   Number of violations = 63.
+    [INFO DRT-0199]   Number of violations = 46.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 513479 um.
+    Total number of vias = 988929.
+    [INFO ANT-0002] Found 0 net violations.
+
 Status
 ------
 

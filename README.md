@@ -9,7 +9,7 @@ glitch-free switch runs the core on clk_a (800 MHz, FAST) or clk_b (533 MHz,
 SLOW), and a configuration ring on clk_ring carries the hash, timing and clock
 settings. The block is one flat level in ASAP7.
 
-![Placement density of the WINDOW 8 design after the clock tree and global route](runs/route-window8_placed.png)
+![Routed layout of the first full pass (M1 to M7, variant p2e)](runs/route-window8_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit afe2edb, and
 the outline is fixed from the frozen netlist at 53% starting utilization: a
@@ -17,28 +17,36 @@ die of 208.116 x 131.760 um (27,421 um2) around a core of 203.796 x 127.440 um.
 Later RTL changes need a reason from a report, a review or a failing test.
 
 The first full pass (runs/route-window8.rst) took the frozen design through
-scan, the clock tree, timing repair, routing, fill and GDS. The table names the
-run that gave each figure, and the open items stand in signoff/pending.
-Figures that involve the queue macros rest on their abstract views and are
-estimates.
+scan, the clock tree, timing repair, routing, fill and GDS, and the sign-off
+command ran every check on it (variant p2e): SIGNOFF FAIL, with 24 checks
+passed and ir, slack, clocks and electrical failed. A scripted ECO on the
+routed database (`make eco`, flow/eco_signoff.tcl) mends the slack, clocks
+and electrical failures that the flow left in the test logic and widens the
+top power straps (variant p2f). The table names the run that gave each
+figure, and the open items stand in signoff/pending. Figures that involve the
+queue macros rest on their abstract views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, FAST and SLOW, SS | slack 0 or more | sign-off timing of the routed design not run yet; in the flow only the bound on clk_core_out misses (-37.3 ps after global route) | runs/route-window8.rst |
-| hold, SS and FF | slack 0 or more | repaired in the flow with a 20 ps margin (16,751 hold buffers); sign-off not run yet | runs/route-window8.rst |
+| setup, FAST and SLOW, SS | slack 0 or more | -6.8 ps on 8 host inputs in FAST; clk_core_out bound -22.5 ps (FAST), -42.0 ps (SLOW) | signoff, variant p2e |
+| setup and hold, shift | slack 0 or more | setup -1.791 ns (reset bypass to the PHY commands), hold -36.2 ps (scan inputs), clk_core_out hold -148.9 ps | signoff, variant p2e |
+| hold, FAST and SLOW, every corner | slack 0 or more | met | signoff, variant p2e |
 | throughput, FAST | 6.4 G requests/s | 6.400 (random banks: 5.788) | testbench, test=workload and test=random_load |
 | idle latency | 8 cycles at most | 7 | testbench, test=latency |
-| clock insertion | 350 ps | 379 ps at SS, 250 ps at FF (miss) | runs/route-window8.rst, tree after repair |
-| skew within clk_core | 80 ps | 118 ps at SS, 83 ps at FF (miss) | runs/route-window8.rst, tree after repair |
-| clock switch | 6 clk_b cycles (11.26 ns) | at most 9.37 ns (upper bound) | switch simulation, synthesized netlist |
-| SLVT share | 32% of cells | 13.8% | scripts/slvt_share.tcl after the tree |
-| starting utilization | 53% | 50.5% placed before hold buffers, 55.1% after the tree | runs/route-window8.rst |
+| clock insertion | 350 ps | 351.6 ps (FAST) and 352.8 ps (SLOW) at SS, 236.4 ps at FF (miss) | scripts/clock_insertion.tcl with the command's SPEF, variant p2e |
+| skew within clk_core | 80 ps | 117.0 ps at SS, 85.2 ps at FF (miss) | scripts/clock_insertion.tcl with the command's SPEF, variant p2e |
+| clock switch | 6 clk_b cycles (11.26 ns) | at most 9.371 ns (upper bound) | switch simulation, routed netlist of variant p2e |
+| SLVT share | 32% of cells | 13.3% | scripts/slvt_share.tcl, variant p2e |
+| starting utilization | 53% | 50.5% placed before hold buffers, 56.0% routed | runs/route-window8.rst |
 | size | about 48,000 cells | 77,806 synthesized at WINDOW 8 | doc/plan.rst, section Sizing |
 | global route | no overflow | 0 overflow, 23.0% of the tracks | runs/route-window8.rst |
-| detailed route | no violations | 4,573 after three iterations, not finished | runs/route-window8.rst |
-| static IR drop | 3% per rail | not run yet | |
-| minimum pulse width | clean | not run yet | |
-| scan chains | 16 core chains and one ring chain | 17 chains shift and capture, the core clock follows clk_scan alone | scan shift run, placed netlist |
+| detailed route | no violations | 0 after five iterations; antennas 0 | runs/route-window8.rst, variant p2e |
+| DRC and LVS | clean | pass (DRC on 59 of 294 windows; LVS traces metal to pins, no LVS deck in the kit) | signoff, variant p2e |
+| static IR drop | 3% per rail | VDD 14.88%, VSS 8.14% (miss) | signoff, variant p2e |
+| slew and capacitance | Liberty and SDC limits | 901 pins over (the scan-mode reset NAND, 7.667 ns) | signoff, variant p2e |
+| minimum pulse width | clean | met (slack check, every mode and corner) | signoff, variant p2e |
+| scan chains | 16 core chains and one ring chain | 17 chains shift and capture on the placed netlist; on the routed netlist the run hit its 900 s time-out | scan shift run |
+| reset to known outputs | no unknown control output | pass | four-state reset run, routed netlist of variant p2e |
 | coverage | 90% of lines and branches | 100% and 98.9% | signoff --only coverage, in CI |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff --only mutants, in CI |
 
@@ -83,11 +91,21 @@ switch run. It takes several hours. `make views` writes the hand-off views
 (GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC) into
 `build/views`.
 
+    make eco ECO_FROM=base ECO_TO=base-eco
+    make signoff FLOW_VARIANT=base-eco FINAL_DEP=
+
+runs the sign-off ECO (flow/eco_signoff.tcl) on the routed database of
+`ECO_FROM` with the parasitics that `make signoff` extracted from it, writes
+the final database and GDS of `ECO_TO`, and signs that off. `RECORD=1` makes
+the command write its figures to runs/signoff.csv. Figures of a sign-off run
+that stand in runs/ name the variant that gave them.
+
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make insertion` (insertion delay and skew on the
 tree before repair), `make reset-x`, `make switch-sim` and `make scan-sim`
 (own simulations on the synthesized or placed netlist), `make pictures` and
 `make final-pictures`, and `make model` (rumur, outside CI). Each flow stage
 runs again only when the content of its inputs changes, on `NUM_CORES` threads
-(6 unless set, the count that the recorded runs used). The build folder is
+(6 unless set, the count that the recorded runs used up to the clock tree;
+the recorded detailed routes ran on 12). The build folder is
 `build/`.
