@@ -175,13 +175,19 @@ if {$mode eq "shift"} {
 # the port and the switch (about 120 ps), and the forward buffer adds about 30.
 # No generated clock is put on the port, because the timer would then stop the
 # clock's data path there and the bound would cover nothing.
-# Time the port against the clock's own edge, not the mean register arrival,
-# in every mode. The port carries clk_core itself, which leaves the block
-# before the registers' tree, so against the mean arrival its hold check would
-# compare the clock with the tree's latency (-149 ps in shift at SS, run
-# route-window8, p2e). The bound serves the functional modes' insertion budget.
-set_output_delay -clock clk_core 0 [get_ports clk_core_out]
-if {$mode ne "shift"} {
+# In shift the port takes the tester's budget from the mean register arrival,
+# as the specification's limits give every port in shift. Its hold check
+# there compares the clock with the tree's latency and fails by construction
+# (-149 ps at SS in run route-window8, p2e); signoff/pending holds it.
+if {$mode eq "shift"} {
+  set_output_delay {*}$core -max 4000 [get_ports clk_core_out]
+  set_output_delay {*}$core -min 0 [get_ports clk_core_out]
+} else {
+  # Time the port against the clock's own edge, not the mean register
+  # arrival. The port carries clk_core itself, which leaves the block before
+  # the registers' tree, so against the mean arrival its hold check would
+  # compare the clock with the tree's latency.
+  set_output_delay -clock clk_core 0 [get_ports clk_core_out]
   set_max_delay 150 -from [get_clocks clk_core] -to [get_ports clk_core_out]
 }
 
@@ -200,11 +206,16 @@ if {$mode ne "shift"} {
 if {$mode eq "flow"} {
   set_false_path -from [get_ports core_rst_n] -to [all_outputs]
 }
+# The flow keeps the resets' hold check, because shift times the resets as
+# tester inputs into the same synchronizer flops: without it the ECO of
+# route-window8 (p2f) left them 10.6 ps short of hold in shift at FF.
 if {$mode ne "shift"} {
   set_input_delay {*}$core 0 [get_ports core_rst_n]
   set_input_delay {*}$ring 0 [get_ports ring_rst_n]
   set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
-  set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+  if {$mode ne "flow"} {
+    set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+  }
 }
 
 # Clock domain crossings

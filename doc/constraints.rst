@@ -160,10 +160,13 @@ arrival at the registers as the other ports do. The port carries the clock
 itself, which leaves the block ahead of the registers' tree, so against the
 mean arrival its hold check set the clock's arrival at the port against the
 tree's latency and failed by 124 ps at FF on the first tree. Against the
-clock's edge the hold check sees the forward buffer's delay. Shift mode times
-the port the same way, without the bound: with the tester's budget from the
-mean arrival its hold failed by 149 ps at SS in the sign-off run of variant
-p2e.
+clock's edge the hold check sees the forward buffer's delay. In shift the
+port takes the tester's budget of 4000 ps from the mean arrival, because the
+specification's limits give that budget to every port in shift, and the
+sign-off command's sdc check fails any other. Its hold check there compares
+the clock with the tree's latency and fails by construction: -148.9 ps at SS
+in the sign-off run of variant p2e. signoff/pending lists it as a limit that
+does not fit a forwarded clock.
 
 Exceptions
 ----------

@@ -6,7 +6,7 @@ it. They worked concrete cases through the plan and reported only faults that
 they could show. A second review added four cases. Each finding below holds for
 the plan as first written, and the plan in doc/plan.rst carries its fix. The
 last column names the test or run that covers it, and says so where that test
-has not run yet.
+has not run yet or has run and missed.
 
 First review
 ------------
@@ -102,7 +102,9 @@ First review
      - high
      - One OR3 of three clock gates, SLVT switch cells at the pins, M5 to M7
        clock wire RC and SLVT tree buffers.
-     - trial clock tree (run tree-window8): 746 ps at SS, still open
+     - insertion with the sign-off command's SPEF on the routed pass
+       (runs/route-window8.rst, variant p2e): 351.6 ps in FAST and 352.8 ps
+       in SLOW at SS, against 350; still open (signoff/pending)
    * - B3
      - The pick loop came to 1,270 ps against 1,212 ps.
      - high
@@ -120,7 +122,9 @@ First review
      - medium
      - The larger outline, and the 3% stated as this block's share from feed
        points on a 40 um grid on M9.
-     - first routed sign-off run (ir), not run yet
+     - sign-off run of the routed pass, check ir (runs/route-window8.rst):
+       VDD 14.88% and VSS 8.14% at 113 mW in variant p2e, worst at the queue
+       macros; still open (signoff/pending)
 
 Second review
 -------------
@@ -151,7 +155,10 @@ Second review
      - high
      - A maximum delay bounds `clk_core_out`, and the integration notes give the
        tiles the rest of the 350 ps.
-     - interface timing at both corners (not run yet)
+     - the bound on ``clk_core_out`` in the sign-off run of the routed pass
+       (runs/route-window8.rst, variant p2e): met at FF, missed at SS by
+       22.5 ps (FAST) and 42.0 ps (SLOW) and at TT by 1.6 ps (SLOW); interface
+       timing with the tiles' views not run; still open (signoff/pending)
    * - S3
      - `scan_en` on the test enables of the switch's clk_a and clk_b gates opens
        them in shift, so the chains see runt and extra pulses on the tester.

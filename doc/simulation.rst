@@ -226,6 +226,38 @@ synchronizers. Both stay within the limit.
 
 No fault of the design was found.
 
+Runs on the routed netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs the reset and switch runs on the netlist written from the
+final database (``scripts/write_netlist.tcl``, without taps and fill). Runs of
+the first full pass (runs/route-window8.rst), one job per core beside the
+sign-off command:
+
+=========================  ========  ==========  ======  ======================================
+run                        compile   simulate    result  figures
+=========================  ========  ==========  ======  ======================================
+reset, variant p2e         23 s      44 s        PASS    request accepted at edge 4, issued at
+                                                         edge 261
+switch, variant p2e        not kept  790 s       PASS    seed 20261220, 37,416 requests,
+                                                         20 switches, longest 9.371 ns
+reset, variant p2f         21 s      42 s        PASS    same figures as p2e
+switch, variant p2f        not kept  901 s       FAIL    time-out of 900 s after 15 switches,
+                                                         none wrong until then
+switch, p2f, second run    38 s      1,138 s     PASS    time-out 3,600 s; seed 20261220,
+                                                         37,416 requests, 20 switches, longest
+                                                         9.371 ns, narrowest clk_core_out phase
+                                                         0.625 ns
+=========================  ========  ==========  ======  ======================================
+
+The time-out of the switch runner is now 3,600 s as well, as a guard against a
+hung run only: the failing run shared the machine with the sign-off command
+and CI.
+
+The switch run on the routed netlist of p2e also printed
+``note, 4144 idle command words had unknown payload bits``: the payload of a
+command word whose valid is low is not checked, and the bench counts it.
+
 Checks seen to fail
 -------------------
 
@@ -366,7 +398,15 @@ placed                     15 s      629 s       PASS    chains 0 and 8 of 875 f
                                                          14 of 876, chain 16 of 310, all equal
                                                          to the report; 0 unknown response
                                                          bits; 2,009 core clock rises
+routed, variant p2e        not kept  900 s       FAIL    time-out during the second pattern
+                                                         (shift 800 of 1,004)
+routed, variant p2f        24 s      1,351 s     PASS    as on the placed netlist; 2,009
+                                                         clk_core_out and clk_scan rises
 =========================  ========  ==========  ======  ======================================
+
+The routed netlist, with about 13,000 cells more than the placed one (most of
+them hold buffers), runs past the first time-out of 900 s, so the runner's
+time-out is now 3,600 s, as a guard against a hung run only.
 
 The check was seen to fail on a scratch copy of the netlist in which the SI of
 one flop at position 400 of chain 5 was tied to 0. The run stopped after the

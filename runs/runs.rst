@@ -25,9 +25,8 @@ tree-gates e4-e16   clock tree (before   n/a       n/a       n/a        n/a     
                     repair)
 route-window8, p2   detailed route,      n/a       n/a       n/a        0         n/a    55.1% after
                     stopped (DRT-0255)                                                   the tree
-route-window8, p2e  detailed route,      n/a       n/a       n/a        0         4,573  55.1% after
-                    not finished                                           after 3    the tree
-                                                                           iterations
+route-window8, p2e  sign-off (FAIL)      -6.8 ps   -30.6 ps  -36.2 ps   0         0      56.0%
+route-window8, p2f  sign-off ECO         P2F_WNS   P2F_TNS   P2F_HOLD   0         0      P2F_UTIL
 ==================  ===================  ========  ========  =========  ========  =====  ===========
 
 Records:
