@@ -11,7 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 8 um apart, so feed points on a 40 um grid always land on one. M8 and M9
 # carry no signals, so their straps are near the kit's widest (2 um): at
 # 1.6 um every 20 um, the static drop was 14.9% on VDD (run route-window8,
-# p2e), and 8.7% with these straps on the same layout.
+# p2e), and 8.4% with these straps after the ECO of the same layout (p2f).
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -3,9 +3,11 @@ First full pass
 
 This pass took the frozen RTL (WINDOW 8, SLVT ICGx4 clock gates) on the frozen
 outline (core 203.796 x 127.440 um) from synthesis through the clock tree,
-global and detailed routing, fill and GDS. It ran as flow variant p2 on six
-threads. Figures that involve the queue macros rest on their abstract views
-and are estimates.
+global and detailed routing, fill and GDS, and ran the whole sign-off on it.
+It ran as flow variant p2 on six threads up to global route, as p2e (macros
+moved onto the M4 tracks) through detailed routing on twelve, and as p2f (the
+sign-off ECO). Figures that involve the queue macros rest on their abstract
+views and are estimates.
 
 Synthesis to global route
 -------------------------
@@ -193,22 +195,109 @@ Detailed routing of the changed nets took 40 minutes on twelve threads::
     Total number of vias = 988929.
     [INFO ANT-0002] Found 0 net violations.
 
+Sign-off of the ECO (variant p2f)
+---------------------------------
+
+``make signoff-command FLOW_VARIANT=p2f FINAL_DEP= RECORD=1`` ran every check
+in 61 minutes beside the own checks and CI, and ended
+``SIGNOFF FAIL adour_pcx (not signed off): 24 passed; failed: slack,
+electrical, sdc; open: ir``. The clocks check now passes (a tree to every one
+of the 14,352 clock pins; clock-pin slew 47.2 ps at TT against 60 ps; port
+registers within 34.2 ps of the mean arrival at SS against 62.5 ps in FAST).
+DRC, LVS, routing, grid, equivalence, the RTL proof, gate-level simulation,
+crossings and power (113.08 mW) pass as in p2e. The command's figures went to
+runs/signoff.csv (``--record``).
+
+Worst slack by class, the command's items (ns):
+
+=====================  ==========  ==========  ==========  ============================================
+class                  SS          TT          FF          worst path
+=====================  ==========  ==========  ==========  ============================================
+setup, FAST            +0.0024     +0.2006     +0.3070     ``host0_data[11]`` to ``head_channel[15]``
+setup, SLOW            +0.6104     +0.8086     +0.9150     same
+setup, shift           +0.9911     +1.0767     +1.1147     ring register to ``bank_mask``
+hold, FAST and SLOW    +0.0246     +0.0182     +0.0072     ``host*_data`` into the skid entries
+hold, shift            -0.0094     -0.0098     -0.0106     ``ring_rst_n``, ``core_rst_n`` into their
+                                                           synchronizers' first flop
+clk_core_out, FAST     -0.0202     +0.0193     +0.0412     the 150 ps bound
+clk_core_out, SLOW     -0.0394     +0.0004     +0.0224     the 150 ps bound
+clk_core_out hold      +0.0238     +0.0154     +0.0103     FAST; shift +0.0248 at SS, see below
+output, shift          +1.297      +1.485      +1.581      ``core_rst_n`` to ``phy6_cmd[0]``
+=====================  ==========  ==========  ==========  ============================================
+
+The failures, by class:
+
+=================================  ===========================================================
+class                              figure
+=================================  ===========================================================
+slew (all modes)                   40 pins over at SS, worst 0.779 ns on
+                                   ``scan_output_gate_15/B``: the scan_mode net behind its new
+                                   port buffer, which the ECO's repair saw without wire
+                                   parasitics (new nets are not in the SPEF)
+shift, hold                        -10.6 ps at FF, -9.4 ps at SS: the reset inputs into their
+                                   synchronizers, 2 to 4 endpoints; the flow's mode, in which
+                                   the ECO repaired, did not check the resets' hold
+clk_core_out bound                 -20.2 ps (FAST) and -39.4 ps (SLOW) at SS
+sdc, shift                         ``output_delay/shift: clk_core_out: [0.1902, 0.1902] ns
+                                   against the mean clock arrival at SS (min at most 0, max at
+                                   least 4)``: this run timed the forwarded clock from its own
+                                   edge in shift, which the specification's limits reject; the
+                                   SDC gives it the tester's budget again, and its hold miss
+                                   (-148.9 ps at SS in p2e) stands in signoff/pending
+static IR drop (open)              VDD 8.43% (59 mV at the macro of channel 6), VSS 8.62%
+                                   (60 mV at the macro of channel 15), against 3%
+=================================  ===========================================================
+
+The project's own checks on the p2f database and netlist:
+
+=================================  ===========================================================
+check                              result
+=================================  ===========================================================
+utilization                        56.0% (94,473 cells, 16 macros, 4,330 taps)
+SLVT share                         13.3% (12,600 of 94,473 cells), PASS
+four-state reset run               PASS
+scan shift run                     PASS in 1,351 s, 17 chains, 0 unknown response bits
+gate-level switch run              FAIL at its 900 s time-out beside the sign-off run; PASS
+                                   in 1,138 s with a time-out of 3,600 s, longest switch
+                                   9.371 ns
+insertion and skew with the        INSERTION_TABLE
+command's SPEF
+=================================  ===========================================================
+
 Status
 ------
 
-When this record was written the detailed route was in its fourth iteration
-and converging slowly (5,279 to 4,573 violations), so fill, GDS, the sign-off
-run and the project's own checks on the final database had not run. Where the
-remaining violations lie was not read yet, because the router writes its
-report only at the end. Their results, the worst paths by class, the DRC
-count and the layout picture of the routed design belong here once they exist.
+The design is routed and streamed at full size and has had a full sign-off
+run in every mode (fast, slow, shift) at SS, TT and FF, twice: SIGNOFF FAIL
+both times. What stays open after p2f, and what comes next:
 
-=====================================  ==========================  ==========================
-figure                                 trial tree (tree-window8)   this pass
-=====================================  ==========================  ==========================
-insertion at SS / FF                   601 / 376 ps                379 / 250 ps (after repair)
-skew within clk_core at SS / FF        179 / 115 ps                118 / 83 ps (after repair)
-global route overflow                  0                           0
-detailed route violations              not run                     4,573 after three iterations
-=====================================  ==========================  ==========================
+* static IR drop, 8.4% and 8.6% against 3%, worst at the queue macros. The
+  macros draw 1.2 mW each on 6 x 17 um through one M5 strap of each net; the
+  next floorplan needs a denser macro grid or straps on M5 and M6 over the
+  macros, and the feed points' phase against the block's edges. A trial with
+  M5 straps every 1.08 um over the macros on the same layout read 7.6% and
+  6.6%, so the grid above M7 and the sources' reach matter as much.
+* the 40 slew pins and the reset inputs' hold in shift: the next ECO round or
+  build repairs them, since the flow's mode now keeps the resets' hold and
+  leaves scan_mode free from the start, so a new build buffers the test ports
+  itself;
+* the bound on clk_core_out at SS (-20 to -39 ps) and its hold in shift
+  against the mean arrival, both in signoff/pending;
+* insertion and skew against 350 and 80 ps (own check, above);
+* a clean build from the committed scripts (``make signoff``) has not run:
+  the base variant reached global route this session and was stopped there,
+  and the constraints changed after it.
 
+=====================================  ==========================  ==========================  ==========================
+figure                                 trial tree (tree-window8)   p2e                         p2f
+=====================================  ==========================  ==========================  ==========================
+insertion at SS / FF (own check)       601 / 376 ps (estimated)    351.6 / 236.4 ps            INS_SS / INS_FF ps
+skew within clk_core at SS / FF        179 / 115 ps (estimated)    117.0 / 85.2 ps             SKEW_SS / SKEW_FF ps
+global route overflow                  0                           0                           0 (incremental)
+detailed route violations              not run                     0                           0
+sign-off checks passed                 not run                     24, 4 failed                24, 3 failed, 1 open
+worst setup, FAST at SS                n/a                         -6.8 ps                     +2.4 ps
+worst hold, every mode                 n/a                         -36.2 ps (shift)            -10.6 ps (shift)
+slew violations at SS                  n/a                         901 pins                    40 pins
+static IR drop VDD / VSS               not run                     14.88 / 8.14%               8.43 / 8.62%
+=====================================  ==========================  ==========================  ==========================

@@ -7,8 +7,11 @@ figures leave out the bound on the forwarded clock (clk_core_out) before the
 tree, because that bound is meant for the built tree. Utilization is standard
 cells, taps and macros over the core. Figures that involve the queue macros
 rest on the platform's abstract register file and are estimates. The routed
-pass gives WNS and hold from the sign-off command's own timing, with extracted
-parasitics.
+rows (p2e, p2f) give the sign-off command's own figures with extracted
+parasitics: WNS and TNS of setup in FAST at SS without the bound on
+clk_core_out (listed in the record), the worst hold over every mode and
+corner, and the router's violation count under DRC (the command's DRC passed
+on both).
 
 ==================  ===================  ========  ========  =========  ========  =====  ===========
 run                 stage reached        WNS       TNS       hold WNS   overflow  DRC    utilization
@@ -26,7 +29,7 @@ tree-gates e4-e16   clock tree (before   n/a       n/a       n/a        n/a     
 route-window8, p2   detailed route,      n/a       n/a       n/a        0         n/a    55.1% after
                     stopped (DRT-0255)                                                   the tree
 route-window8, p2e  sign-off (FAIL)      -6.8 ps   -30.6 ps  -36.2 ps   0         0      56.0%
-route-window8, p2f  sign-off ECO         P2F_WNS   P2F_TNS   P2F_HOLD   0         0      P2F_UTIL
+route-window8, p2f  sign-off (FAIL)      +2.4 ps   0         -10.6 ps   0         0      56.0%
 ==================  ===================  ========  ========  =========  ========  =====  ===========
 
 Records:
@@ -44,5 +47,5 @@ tree-window8.rst    the measured trees on the current outline (746 and 601 ps at
 tree-gates.rst      clock gates on the register tree through proxy flops, and
                     the larger gates cloned (384 ps and 118 ps at SS)
 route-window8.rst   the first full pass to GDS, the macros moved onto the M4
-                    tracks, and its sign-off
+                    tracks, its sign-off, the sign-off ECO and the open items
 ==================  =============================================================

@@ -9,7 +9,7 @@ glitch-free switch runs the core on clk_a (800 MHz, FAST) or clk_b (533 MHz,
 SLOW), and a configuration ring on clk_ring carries the hash, timing and clock
 settings. The block is one flat level in ASAP7.
 
-![Routed layout of the first full pass (M1 to M7, variant p2e)](runs/route-window8_routed.png)
+![Routed layout of the first full pass after the sign-off ECO (M1 to M7, variant p2f)](runs/route-window8_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit afe2edb, and
 the outline is fixed from the frozen netlist at 53% starting utilization: a
@@ -18,35 +18,36 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 The first full pass (runs/route-window8.rst) took the frozen design through
 scan, the clock tree, timing repair, routing, fill and GDS, and the sign-off
-command ran every check on it (variant p2e): SIGNOFF FAIL, with 24 checks
-passed and ir, slack, clocks and electrical failed. A scripted ECO on the
-routed database (`make eco`, flow/eco_signoff.tcl) mends the slack, clocks
-and electrical failures that the flow left in the test logic and widens the
-top power straps (variant p2f). The table names the run that gave each
-figure, and the open items stand in signoff/pending. Figures that involve the
-queue macros rest on their abstract views and are estimates.
+command ran every check on it (variant p2e): SIGNOFF FAIL, 24 checks passed,
+four failed. A scripted ECO on the routed database (`make eco`,
+flow/eco_signoff.tcl) mended most of what the flow had left in the test logic
+and widened the top power straps (variant p2f): SIGNOFF FAIL, 24 checks
+passed, slack, electrical and sdc failed, ir open. The table names the run that
+gave each figure, and the open items stand in signoff/pending. Figures that
+involve the queue macros rest on their abstract views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, FAST and SLOW, SS | slack 0 or more | -6.8 ps on 8 host inputs in FAST; clk_core_out bound -22.5 ps (FAST), -42.0 ps (SLOW) | signoff, variant p2e |
-| setup and hold, shift | slack 0 or more | setup -1.791 ns (reset bypass to the PHY commands), hold -36.2 ps (scan inputs), clk_core_out hold -148.9 ps | signoff, variant p2e |
-| hold, FAST and SLOW, every corner | slack 0 or more | met | signoff, variant p2e |
+| setup, FAST and SLOW, every corner | slack 0 or more | +2.4 ps (FAST, SS); the clk_core_out bound misses by 20.2 ps (FAST) and 39.4 ps (SLOW) at SS | signoff, variant p2f |
+| hold, FAST and SLOW, every corner | slack 0 or more | +7.2 ps (FF) | signoff, variant p2f |
+| setup and hold, shift | slack 0 or more | setup +0.991 ns; hold -10.6 ps on the reset inputs (miss); clk_core_out hold against the mean arrival -148.9 ps (p2e, pending) | signoff, variants p2f and p2e |
 | throughput, FAST | 6.4 G requests/s | 6.400 (random banks: 5.788) | testbench, test=workload and test=random_load |
 | idle latency | 8 cycles at most | 7 | testbench, test=latency |
-| clock insertion | 350 ps | 351.6 ps (FAST) and 352.8 ps (SLOW) at SS, 236.4 ps at FF (miss) | scripts/clock_insertion.tcl with the command's SPEF, variant p2e |
-| skew within clk_core | 80 ps | 117.0 ps at SS, 85.2 ps at FF (miss) | scripts/clock_insertion.tcl with the command's SPEF, variant p2e |
-| clock switch | 6 clk_b cycles (11.26 ns) | at most 9.371 ns (upper bound) | switch simulation, routed netlist of variant p2e |
-| SLVT share | 32% of cells | 13.3% | scripts/slvt_share.tcl, variant p2e |
+| clock insertion | 350 ps | INS_README | scripts/clock_insertion.tcl with the command's SPEF, variant p2f |
+| skew within clk_core | 80 ps | SKEW_README (miss) | scripts/clock_insertion.tcl with the command's SPEF, variant p2f |
+| port-register skew | 62.5 ps in FAST (the command's 5% of the period) | 34.2 ps at SS | signoff clocks, variant p2f |
+| clock switch | 6 clk_b cycles (11.26 ns) | at most 9.371 ns (upper bound) | switch simulation, routed netlist of variant p2f |
+| SLVT share | 32% of cells | 13.3% | scripts/slvt_share.tcl, variant p2f |
 | starting utilization | 53% | 50.5% placed before hold buffers, 56.0% routed | runs/route-window8.rst |
 | size | about 48,000 cells | 77,806 synthesized at WINDOW 8 | doc/plan.rst, section Sizing |
 | global route | no overflow | 0 overflow, 23.0% of the tracks | runs/route-window8.rst |
-| detailed route | no violations | 0 after five iterations; antennas 0 | runs/route-window8.rst, variant p2e |
-| DRC and LVS | clean | pass (DRC on 59 of 294 windows; LVS traces metal to pins, no LVS deck in the kit) | signoff, variant p2e |
-| static IR drop | 3% per rail | VDD 14.88%, VSS 8.14% (miss) | signoff, variant p2e |
-| slew and capacitance | Liberty and SDC limits | 901 pins over (the scan-mode reset NAND, 7.667 ns) | signoff, variant p2e |
-| minimum pulse width | clean | met (slack check, every mode and corner) | signoff, variant p2e |
-| scan chains | 16 core chains and one ring chain | 17 chains shift and capture on the placed netlist; on the routed netlist the run hit its 900 s time-out | scan shift run |
-| reset to known outputs | no unknown control output | pass | four-state reset run, routed netlist of variant p2e |
+| detailed route | no violations | 0 (p2e after five iterations, p2f after the ECO); antennas 0 | runs/route-window8.rst |
+| DRC and LVS | clean | pass (DRC on 59 of 294 windows; LVS traces metal to pins, the kit has no LVS deck) | signoff, variants p2e and p2f |
+| static IR drop | 3% per rail | VDD 8.43%, VSS 8.62% (miss; 14.88% and 8.14% in p2e) | signoff, variant p2f |
+| slew and capacitance | Liberty and SDC limits | 40 pins over on the scan_mode net, 0.779 ns (miss) | signoff, variant p2f |
+| minimum pulse width | clean | met (slack check, every mode and corner) | signoff, variant p2f |
+| scan chains | 16 core chains and one ring chain | 17 chains shift and capture, 0 unknown response bits | scan shift run, routed netlist of variant p2f |
+| reset to known outputs | no unknown control output | pass | four-state reset run, routed netlist of variant p2f |
 | coverage | 90% of lines and branches | 100% and 98.9% | signoff --only coverage, in CI |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff --only mutants, in CI |
 
