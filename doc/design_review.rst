@@ -103,8 +103,9 @@ First review
      - One OR3 of three clock gates, SLVT switch cells at the pins, M5 to M7
        clock wire RC and SLVT tree buffers.
      - insertion with the sign-off command's SPEF on the routed pass
-       (runs/route-window8.rst, variant p2e): 351.6 ps in FAST and 352.8 ps
-       in SLOW at SS, against 350; still open (signoff/pending)
+       (runs/route-window8.rst): 351.6 ps and 352.8 ps at SS in variant p2e,
+       348.0 ps (FAST) and 348.5 ps (SLOW) in variant p2f, within 350 by
+       1.5 ps; skew within clk_core still misses (signoff/pending)
    * - B3
      - The pick loop came to 1,270 ps against 1,212 ps.
      - high
@@ -123,8 +124,9 @@ First review
      - The larger outline, and the 3% stated as this block's share from feed
        points on a 40 um grid on M9.
      - sign-off run of the routed pass, check ir (runs/route-window8.rst):
-       VDD 14.88% and VSS 8.14% at 113 mW in variant p2e, worst at the queue
-       macros; still open (signoff/pending)
+       VDD 14.88% and VSS 8.14% at 113 mW in variant p2e, 8.43% and 8.62% in
+       variant p2f with wider M8 and M9 straps, worst at the queue macros;
+       still open (signoff/pending)
 
 Second review
 -------------
@@ -156,9 +158,9 @@ Second review
      - A maximum delay bounds `clk_core_out`, and the integration notes give the
        tiles the rest of the 350 ps.
      - the bound on ``clk_core_out`` in the sign-off run of the routed pass
-       (runs/route-window8.rst, variant p2e): met at FF, missed at SS by
-       22.5 ps (FAST) and 42.0 ps (SLOW) and at TT by 1.6 ps (SLOW); interface
-       timing with the tiles' views not run; still open (signoff/pending)
+       (runs/route-window8.rst): met at FF and TT, missed at SS by 20.2 ps
+       (FAST) and 39.4 ps (SLOW) in variant p2f; interface timing with the
+       tiles' views not run; still open (signoff/pending)
    * - S3
      - `scan_en` on the test enables of the switch's clk_a and clk_b gates opens
        them in shift, so the chains see runt and extra pulses on the tester.

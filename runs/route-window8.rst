@@ -260,8 +260,9 @@ scan shift run                     PASS in 1,351 s, 17 chains, 0 unknown respons
 gate-level switch run              FAIL at its 900 s time-out beside the sign-off run; PASS
                                    in 1,138 s with a time-out of 3,600 s, longest switch
                                    9.371 ns
-insertion and skew with the        INSERTION_TABLE
-command's SPEF
+insertion and skew with the        FAIL on skew: 348.0 / 116.4 ps (FAST, SS), 348.5 / 115.3 ps
+command's SPEF                     (SLOW, SS), 233.1 / 85.0 ps (FAST, FF), 234.0 / 84.2 ps
+                                   (SLOW, FF); insertion within 350 ps
 =================================  ===========================================================
 
 Status
@@ -283,7 +284,8 @@ both times. What stays open after p2f, and what comes next:
   itself;
 * the bound on clk_core_out at SS (-20 to -39 ps) and its hold in shift
   against the mean arrival, both in signoff/pending;
-* insertion and skew against 350 and 80 ps (own check, above);
+* skew within clk_core, 116.4 ps at SS against 80 ps (own check, above);
+  insertion is now within 350 ps, by 1.5 ps;
 * a clean build from the committed scripts (``make signoff``) has not run:
   the base variant reached global route this session and was stopped there,
   and the constraints changed after it.
@@ -291,8 +293,8 @@ both times. What stays open after p2f, and what comes next:
 =====================================  ==========================  ==========================  ==========================
 figure                                 trial tree (tree-window8)   p2e                         p2f
 =====================================  ==========================  ==========================  ==========================
-insertion at SS / FF (own check)       601 / 376 ps (estimated)    351.6 / 236.4 ps            INS_SS / INS_FF ps
-skew within clk_core at SS / FF        179 / 115 ps (estimated)    117.0 / 85.2 ps             SKEW_SS / SKEW_FF ps
+insertion at SS / FF (own check)       601 / 376 ps (estimated)    351.6 / 236.4 ps            348.5 / 234.0 ps
+skew within clk_core at SS / FF        179 / 115 ps (estimated)    117.0 / 85.2 ps             116.4 / 85.0 ps
 global route overflow                  0                           0                           0 (incremental)
 detailed route violations              not run                     0                           0
 sign-off checks passed                 not run                     24, 4 failed                24, 3 failed, 1 open

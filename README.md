@@ -33,8 +33,8 @@ involve the queue macros rest on their abstract views and are estimates.
 | setup and hold, shift | slack 0 or more | setup +0.991 ns; hold -10.6 ps on the reset inputs (miss); clk_core_out hold against the mean arrival -148.9 ps (p2e, pending) | signoff, variants p2f and p2e |
 | throughput, FAST | 6.4 G requests/s | 6.400 (random banks: 5.788) | testbench, test=workload and test=random_load |
 | idle latency | 8 cycles at most | 7 | testbench, test=latency |
-| clock insertion | 350 ps | INS_README | scripts/clock_insertion.tcl with the command's SPEF, variant p2f |
-| skew within clk_core | 80 ps | SKEW_README (miss) | scripts/clock_insertion.tcl with the command's SPEF, variant p2f |
+| clock insertion | 350 ps | 348.0 ps (FAST) and 348.5 ps (SLOW) at SS, 234.0 ps at FF (met, by 1.5 ps) | scripts/clock_insertion.tcl with the command's SPEF, variant p2f |
+| skew within clk_core | 80 ps | 116.4 ps at SS, 85.0 ps at FF (miss) | scripts/clock_insertion.tcl with the command's SPEF, variant p2f |
 | port-register skew | 62.5 ps in FAST (the command's 5% of the period) | 34.2 ps at SS | signoff clocks, variant p2f |
 | clock switch | 6 clk_b cycles (11.26 ns) | at most 9.371 ns (upper bound) | switch simulation, routed netlist of variant p2f |
 | SLVT share | 32% of cells | 13.3% | scripts/slvt_share.tcl, variant p2f |
