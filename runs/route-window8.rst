@@ -140,9 +140,9 @@ static IR drop                     VDD 14.88% (104 mV at the macro of channel 6)
                                    (57 mV at the macro of channel 15), against 3%
 =================================  ===========================================================
 
-All but the last two classes have one cause: the flow held ``scan_mode`` at 0,
-so the test-only logic was constant there and was neither buffered nor
-repaired. FAST and SLOW hold passed at every corner, and no setup path of the
+The slew, port-buffer (but for clk_a and clk_b) and shift setup and hold
+classes have one cause: the flow held ``scan_mode`` at 0, so the test-only
+logic was constant there and was neither buffered nor repaired. FAST and SLOW hold passed at every corner, and no setup path of the
 core clock failed apart from the eight host inputs.
 
 The project's own checks on this database (runs on variant p2e):
@@ -164,7 +164,8 @@ command's SPEF                     (SLOW, SS), 235.1 / 85.2 ps (FAST, FF), 236.4
 Sign-off ECO (variant p2f)
 --------------------------
 
-``flow/eco_signoff.tcl`` (``make eco``) mends the failures above on the routed
+``flow/eco_signoff.tcl`` (``make eco``) mends the failures above, but for the
+bound on clk_core_out and the forwarded clock's hold in shift, on the routed
 database of p2e, with the command's SPEF at SS and FF and the constraints in
 the flow's mode, now with ``scan_mode`` free. The flow's SDC changed with it,
 so that a new build repairs the test logic itself (doc/constraints.rst). The
@@ -182,7 +183,7 @@ ECO's own lines::
 The worst slacks that the ECO's session reports after repair are -20.1 ps
 (setup) and -14.9 ps (hold), both on ``clk_core_out``, which that session
 times with both corners loaded; sign-off times one corner at a time. Every
-other cell kept its place. The power grid was built again from
+cell that kept its master kept its place. The power grid was built again from
 ``flow/pdn.tcl`` with M8 and M9 straps of 1.8 um every 8 um for each net (M1
 to M7 unchanged), and the power feed points were generated again for it.
 Detailed routing of the changed nets took 40 minutes on twelve threads::
@@ -275,9 +276,13 @@ both times. What stays open after p2f, and what comes next:
 * static IR drop, 8.4% and 8.6% against 3%, worst at the queue macros. The
   macros draw 1.2 mW each on 6 x 17 um through one M5 strap of each net; the
   next floorplan needs a denser macro grid or straps on M5 and M6 over the
-  macros, and the feed points' phase against the block's edges. A trial with
-  M5 straps every 1.08 um over the macros on the same layout read 7.6% and
-  6.6%, so the grid above M7 and the sources' reach matter as much.
+  macros, and the feed points' phase against the block's edges. Two trials
+  on copies of the p2e layout, with the grid rebuilt and signal wires left as
+  they were: M8 and M9 straps of 2 um every 8 um read 8.69% and 7.85%
+  (``signoff run --only ir``); the same with M5 straps every 1.08 um over
+  the macros read 7.59% and 6.61% (the command's drop script from that run,
+  pointed at the second copy). The lower layers near the macros and the feed
+  points' reach both matter.
 * the 40 slew pins and the reset inputs' hold in shift: the next ECO round or
   build repairs them, since the flow's mode now keeps the resets' hold and
   leaves scan_mode free from the start, so a new build buffers the test ports
