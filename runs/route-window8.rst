@@ -276,13 +276,10 @@ both times. What stays open after p2f, and what comes next:
 * static IR drop, 8.4% and 8.6% against 3%, worst at the queue macros. The
   macros draw 1.2 mW each on 6 x 17 um through one M5 strap of each net; the
   next floorplan needs a denser macro grid or straps on M5 and M6 over the
-  macros, and the feed points' phase against the block's edges. Two trials
-  on copies of the p2e layout, with the grid rebuilt and signal wires left as
-  they were: M8 and M9 straps of 2 um every 8 um read 8.69% and 7.85%
-  (``signoff run --only ir``); the same with M5 straps every 1.08 um over
-  the macros read 7.59% and 6.61% (the command's drop script from that run,
-  pointed at the second copy). The lower layers near the macros and the feed
-  points' reach both matter.
+  macros, and the feed points' phase against the block's edges. A trial on a
+  copy of the p2e layout, with M8 and M9 straps of 2 um every 8 um and signal
+  wires left as they were, read 8.69% and 7.85% (``signoff run --only ir``),
+  so wider top straps alone do not reach 3%.
 * the 40 slew pins and the reset inputs' hold in shift: the next ECO round or
   build repairs them, since the flow's mode now keeps the resets' hold and
   leaves scan_mode free from the start, so a new build buffers the test ports
