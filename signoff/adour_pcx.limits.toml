@@ -121,3 +121,9 @@ min = 6.4
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: die 208.116 x 131.760 um, 1.6:1, from the
+# frozen netlist at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 27421.4
