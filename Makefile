@@ -51,11 +51,19 @@ route_inputs := $(STAMPS)/cts.done
 route_output := $(RESULTS)/5_route.odb
 route_steps := do-route
 
-gds_inputs := $(STAMPS)/route.done
-gds_output := $(RESULTS)/6_final.gds
-gds_steps := do-finish do-gds
+# The sign-off ECO is a stage of the chain: it reads the routed database,
+# extracts its parasitics and repairs with them (flow/eco_signoff.tcl), and
+# writes the filled database from which the final report and GDS are written.
+eco_inputs := $(STAMPS)/route.done flow/eco_signoff.tcl flow/pdn.tcl
+eco_output := $(RESULTS)/6_1_fill.odb
+eco_env := ECO_ODB=$(RESULTS)/5_route.odb
+eco_steps := run RUN_SCRIPT=$(CURDIR)/flow/eco_signoff.tcl RUN_LOG_NAME_STEM=eco_signoff
 
-STAGES := synth floorplan globalplace place cts route gds
+gds_inputs := $(STAMPS)/eco.done
+gds_output := $(RESULTS)/6_final.gds
+gds_steps := do-6_final.sdc do-6_report do-gds
+
+STAGES := synth floorplan globalplace place cts route eco gds
 
 # Run a stage when the content of its inputs changes
 # Each stage's hash stamp is rewritten only when its inputs' content changes,
@@ -67,18 +75,19 @@ $$(STAMPS)/$(1).hash: FORCE $$(filter $$(STAMPS)/%.done,$$($(1)_inputs))
 
 $$(STAMPS)/$(1).done: $$(STAMPS)/$(1).hash
 	@echo "stage $(1): running"
-	$$(ORFS) $$($(1)_steps)
+	$$($(1)_env) $$(ORFS) $$($(1)_steps)
 	@scripts/stage_hash.sh $$(STAMPS)/$(1).hash $$($(1)_output) "$$(SETTINGS)" $$($(1)_inputs)
 	cp $$(STAMPS)/$(1).hash $$@
 endef
 $(foreach name,$(STAGES),$(eval $(call stage,$(name))))
 
-.PHONY: synth floorplan place cts route gds
+.PHONY: synth floorplan place cts route eco gds
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 gds: $(STAMPS)/gds.done
 
 # Flow checks for CI, through global placement
@@ -177,8 +186,8 @@ scan-sim: $(STAMPS)/place.done
 # and netlist. Every check runs even when an earlier one fails, and only
 # SIGNOFF PASS from the command counts as signed off.
 FINAL_ODB := $(RESULTS)/6_final.odb
-# The final design's stage chain. A variant written by the ECO below has no
-# stages of its own: give FINAL_DEP= (empty) with its FLOW_VARIANT.
+# The final design's stage chain, the sign-off ECO included. A variant
+# copied in by hand has no stages of its own: give FINAL_DEP= (empty).
 FINAL_DEP ?= $(STAMPS)/gds.done
 FINAL_NETLIST := build/final/adour_pcx_$(FLOW_VARIANT).v
 SIGNOFF_OUT := build/signoff/adour_pcx_$(FLOW_VARIANT)
@@ -225,29 +234,6 @@ final-scan-sim: $(FINAL_NETLIST)
 
 final-switch-sim: $(FINAL_NETLIST)
 	SEED=20261220 tests/switch/run.sh $(FINAL_NETLIST)
-
-# Sign-off ECO on a routed variant
-# flow/eco_signoff.tcl reads the final database of ECO_FROM and the parasitics
-# that the sign-off command extracted from it (make signoff first), and writes
-# the variant ECO_TO, whose final report and GDS the flow then writes. Sign it
-# off with: make signoff FLOW_VARIANT=<ECO_TO> FINAL_DEP=
-ECO_FROM ?= $(FLOW_VARIANT)
-ECO_TO ?= $(ECO_FROM)-eco
-ECO_RESULTS := $(WORK_HOME)/results/asap7/adour_pcx
-ORFS_ECO := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_TO),$(ORFS))
-
-.PHONY: eco
-eco:
-	test -f $(ECO_RESULTS)/$(ECO_FROM)/6_final.odb
-	test -f build/signoff/adour_pcx_$(ECO_FROM)/parasitics/SS.spef
-	mkdir -p $(ECO_RESULTS)/$(ECO_TO)
-	cp $(ECO_RESULTS)/$(ECO_FROM)/1_2_yosys.v $(ECO_RESULTS)/$(ECO_TO)/
-	mkdir -p $(WORK_HOME)/reports/asap7/adour_pcx/$(ECO_TO)
-	cp $(WORK_HOME)/reports/asap7/adour_pcx/$(ECO_FROM)/scan_chains.txt $(WORK_HOME)/reports/asap7/adour_pcx/$(ECO_TO)/
-	ECO_ODB=$(ECO_RESULTS)/$(ECO_FROM)/6_final.odb ECO_SPEF_DIR=$(CURDIR)/build/signoff/adour_pcx_$(ECO_FROM)/parasitics \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_signoff.tcl RUN_LOG_NAME_STEM=eco_signoff
-	grep -q "eco_signoff: done" $(WORK_HOME)/logs/asap7/adour_pcx/$(ECO_TO)/eco_signoff.log
-	$(ORFS_ECO) do-6_report do-gds
 
 # Hand-off views
 # Each Liberty view is written in a session with its corner alone, because

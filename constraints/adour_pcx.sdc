@@ -169,27 +169,16 @@ if {$mode eq "shift"} {
 }
 
 # Forwarded clock
-# Bound clk_core_out at 150 ps from the source port, so that the adapter and
-# PHY tiles keep 200 ps of the 350 ps insertion budget for their own trees.
-# The clock is timed here as data from clk_core, whose source latency covers
-# the port and the switch (about 120 ps), and the forward buffer adds about 30.
-# No generated clock is put on the port, because the timer would then stop the
-# clock's data path there and the bound would cover nothing.
-# In shift the port takes the tester's budget from the mean register arrival,
-# as the specification's limits give every port in shift. Its hold check
-# there compares the clock with the tree's latency and fails by construction
-# (-149 ps at SS in run route-window8, p2e); signoff/pending holds it.
-if {$mode eq "shift"} {
-  set_output_delay {*}$core -max 4000 [get_ports clk_core_out]
-  set_output_delay {*}$core -min 0 [get_ports clk_core_out]
-} else {
-  # Time the port against the clock's own edge, not the mean register
-  # arrival. The port carries clk_core itself, which leaves the block before
-  # the registers' tree, so against the mean arrival its hold check would
-  # compare the clock with the tree's latency.
-  set_output_delay -clock clk_core 0 [get_ports clk_core_out]
-  set_max_delay 150 -from [get_clocks clk_core] -to [get_ports clk_core_out]
-}
+# clk_core_out is clk_core forwarded to the adapter and PHY tiles, which
+# clock their interface registers from it. It is a generated clock on its
+# own output port, in every mode, as the sign-off command's timing help
+# (section timing) models a forwarded clock: a clock source, with no port
+# budget. Its latency from each source port, against the 150 ps that the
+# tiles' budget leaves it, is measured by scripts/clock_insertion.tcl, and
+# the tiles' registers at that latency are timed against the host and PHY
+# ports by scripts/interface_timing.tcl.
+create_generated_clock -name clk_core_out -source $switch_out -master_clock clk_core \
+  -divide_by 1 -combinational [get_ports clk_core_out]
 
 # Reset ports
 # Bound the raw resets at one clk_a period and drop their hold check. Both

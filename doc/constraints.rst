@@ -133,12 +133,19 @@ clk_ring in every mode and takes the ring budget.
 Forwarded clock
 ---------------
 
-``clk_core_out`` is the switch output through one buffer. In FAST and SLOW its
-delay from the active source port is bounded at 150 ps with a
-``set_max_delay`` from clk_core to the port. The clock is timed there as data
-from clk_core, so the path includes clk_core's source latency (port, gate and
-OR) and the forward buffer. The bound follows from the insertion budget in
-the design plan:
+``clk_core_out`` is the switch output through one buffer. The adapter and PHY
+tiles clock their interface registers from it, so the SDC defines it in every
+mode as a generated clock on its own output port, with clk_core as master and
+the switch output as source. A clock source takes no port budget, so the
+port has no output delay, and the timer carries the clock's latency through
+the forward buffer to the port.
+
+Its latency from the active source port is held to 150 ps, so that the tiles
+keep 200 ps of the 350 ps insertion budget for their own trees. The latency
+is a property of the clock, not a data path, so it is measured by
+scripts/clock_insertion.tcl at one corner, without derate and without the
+setup uncertainty, which belongs to the interface paths. The budget follows
+from the insertion budget in the design plan:
 
 =====================================  ==========
 item                                   delay
@@ -146,27 +153,15 @@ item                                   delay
 clock port buffer                      about 40 ps
 switch (ICG and OR3, SLVT)             about 80 ps
 forward buffer and wire to the pin     about 30 ps
-bound at ``clk_core_out``              150 ps
+latency at ``clk_core_out``            150 ps
 =====================================  ==========
 
-The port carries a zero output delay against clk_core so that it is not
-reported as an unconstrained output. No generated clock is defined on
-``clk_core_out`` in this block's SDC. OpenSTA stops the clock's data path at a
-pin that has a clock of its own, so the bound would then cover nothing, and no
-port of this block is timed against the forwarded clock.
-
-The zero output delay counts from clk_core's own edge, not from the mean clock
-arrival at the registers as the other ports do. The port carries the clock
-itself, which leaves the block ahead of the registers' tree, so against the
-mean arrival its hold check set the clock's arrival at the port against the
-tree's latency and failed by 124 ps at FF on the first tree. Against the
-clock's edge the hold check sees the forward buffer's delay. In shift the
-port takes the tester's budget of 4000 ps from the mean arrival, because the
-specification's limits give that budget to every port in shift, and the
-sign-off command's sdc check fails any other. Its hold check there compares
-the clock with the tree's latency and fails by construction: -148.9 ps at SS
-in the sign-off run of variant p2e. signoff/pending lists it as a limit that
-does not fit a forwarded clock.
+Until the sign-off runs of variant p2f the port was timed as data from
+clk_core, with a ``set_max_delay`` of 150 ps in FAST and SLOW and the
+tester's budget in shift. That bound took the setup uncertainty too, and in
+shift the hold check against the mean register arrival compared the clock
+with the tree's latency and failed by construction (-148.9 ps at SS in the
+sign-off run of variant p2e).
 
 Exceptions
 ----------
@@ -221,5 +216,4 @@ new source's synchronizer). With the worst cases of the switch
 bound gives at most 9.4 ns and 8.8 ns, within six clk_b cycles (11.26 ns).
 
 The case analysis on the switch's OR inputs, on ``clk_scan``, ``scan_mode``
-and ``scan_en``, and the ``set_max_delay`` at ``clk_core_out`` are the other
-exceptions. Each has its reason in a comment above it in the SDC.
+and ``scan_en`` are the other exceptions. Each has its reason in a comment above it in the SDC.

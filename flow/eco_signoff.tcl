@@ -1,33 +1,29 @@
 # Sign-off ECO on the routed database
 #
 # Run through the flow's Makefile, so that the platform's settings are set:
-#   ECO_ODB=.../6_final.odb ECO_SPEF_DIR=build/signoff/NAME/parasitics \
-#   make -f $FLOW_HOME/Makefile ... FLOW_VARIANT=NEW run RUN_SCRIPT=flow/eco_signoff.tcl
-# It writes 6_1_fill.odb and 6_1_fill.sdc of the new variant, from which the
-# flow's do-6_report and do-gds write the final database and GDS.
+#   ECO_ODB=.../5_route.odb [ECO_SPEF_DIR=build/signoff/NAME/parasitics] \
+#   make -f $FLOW_HOME/Makefile ... run RUN_SCRIPT=flow/eco_signoff.tcl
+# The project's Makefile runs it as the stage eco, after route. It writes
+# 6_1_fill.odb and 6_1_fill.sdc, from which the flow's do-6_report and do-gds
+# write the final database and GDS.
 #
-# What it mends, each from the sign-off run of the routed design:
-# - the test-only logic that the flow saw as constant while scan_mode was held
-#   at 0: the test ports had no buffers, and the NAND of scan_mode and the
-#   reset, which drives 392 loads, had a slew of 7.7 ns (electrical, all
-#   modes) and made core_rst_n to the PHY commands miss by 1.79 ns in shift;
-# - hold of the scan inputs through their scan_mode gates (-36 ps in shift);
-# - the last setup misses of the host inputs (-6.8 ps in FAST at SS);
+# What it mends, each first seen in a sign-off run of a routed design
+# (runs/route-window8.rst):
+# - ports that meet logic with no buffer between (electrical, port_buffers);
+# - slew, capacitance and fanout, then hold and setup, judged on the routed
+#   wires' parasitics rather than the router's estimates;
 # - the switch's enable flops, clocked from the source ports with no tree
 #   between (clocks, all modes);
-# - the static drop (14.9% on VDD): the power grid is built again from
-#   flow/pdn.tcl, whose M8 and M9 straps changed. M1 to M7 keep their shapes,
-#   so no signal wire moves.
-# Timing uses the sign-off command's extracted parasitics at SS and FF, with
+# - the power grid, built again from flow/pdn.tcl with the cells that the
+#   repair added, so that every new cell has its rails.
+# Timing uses parasitics extracted from the routed wires at SS and FF, with
 # the constraints in the flow's mode, where scan_mode and scan_en are free.
 # Cells that were placed before and keep their master stay where they are,
 # and only nets whose pins changed or moved lose their wires and are routed
 # again.
 
-foreach name {ECO_ODB ECO_SPEF_DIR} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "eco_signoff: $name is not set"
-  }
+if {![info exists ::env(ECO_ODB)] || ![file readable $::env(ECO_ODB)]} {
+  error "eco_signoff: ECO_ODB does not name a readable database"
 }
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -41,12 +37,38 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(PCX_FLOW_DIR)/wire_rc.tcl
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
-foreach {corner file} {slow SS fast FF} {
-  set spef $::env(ECO_SPEF_DIR)/$file.spef
-  if {![file exists $spef]} {
-    error "eco_signoff: $spef is missing"
+# Parasitics
+# Given ECO_SPEF_DIR, the sign-off command's SS and FF files are read.
+# Otherwise the routed wires are extracted here with the kit's extraction
+# rules, with the via resistances that the sign-off command's layout help
+# (section parasitics) gives for ASAP7; the kit has one set of rules, so
+# both corners read the same file.
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  foreach {corner file} {slow SS fast FF} {
+    set spef $::env(ECO_SPEF_DIR)/$file.spef
+    if {![file exists $spef]} {
+      error "eco_signoff: $spef is missing"
+    }
+    read_spef -corner $corner $spef
   }
-  read_spef -corner $corner $spef
+} else {
+  set tech [ord::get_db_tech]
+  set saved_resistance {}
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    set tech_layer [$tech findLayer $layer]
+    dict set saved_resistance $layer [$tech_layer getResistance]
+    $tech_layer setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/eco_extracted.spef
+  write_spef $spef
+  dict for {layer ohms} $saved_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc report_state {label} {

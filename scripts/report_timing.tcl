@@ -54,9 +54,6 @@ worst "register to host ready" -scenes slow -to [get_ports host*_ready]
 worst "PHY ready to register" -scenes slow -from [get_ports phy*_ready]
 worst "register to PHY command" -scenes slow -to [get_ports phy*_cmd*]
 
-# Forwarded clock
-worst "forwarded clock" -scenes slow -to [get_ports clk_core_out]
-
 # Hold
 puts "\n==== worst hold endpoints"
 report_checks -path_delay min -group_path_count 8 -endpoint_path_count 1 -format end -scenes fast
