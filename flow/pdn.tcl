@@ -7,19 +7,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps over rows and macros
-# The block's supply pins are the M8 and M9 straps. Each net's M9 straps lie
-# 8 um apart, so feed points on a 40 um grid always land on one. M8 and M9
-# carry no signals, so their straps are near the kit's widest (2 um): at
-# 1.6 um every 20 um, the static drop was 14.9% on VDD (run route-window8,
-# p2e), and 8.4% with these straps after the ECO of the same layout (p2f).
+# The block's supply pins are the M8 and M9 straps, 5 um apart for each net,
+# so feed points on a 40 um grid always land on one; at 1.5 um they keep the
+# kit's 1 um spacing between wide straps. M5 every 2.7 um puts two straps of
+# each net over every queue macro, and M7 every 5.4 um meets every M6 strap.
+# With M5 and M7 at 5.4 and 20 um and M8 and M9 of 1.8 um every 8 um, the
+# static drop was 8.4% on VDD (run route-window8, p2f); this grid gave 2.65%
+# on the same layout (runs/grid.rst).
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 9.456 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core_grid -layer M8 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 1.0
-add_pdn_stripe -grid core_grid -layer M9 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 1.0
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core_grid -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.0
+add_pdn_stripe -grid core_grid -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.0
 
 # Vias between layers
 # Default via arrays from M6 up break the cut spacing rules (V6 and V8), so

@@ -84,29 +84,25 @@ placed database, and the floorplan and scan check.
 
     make signoff
 
-rebuilds the design from synthesis to GDS and runs the sign-off command, then
-the project's own checks on the final database and netlist: insertion delay
+rebuilds the design from synthesis through routing, the sign-off ECO
+(flow/eco_signoff.tcl, which extracts the routed wires and repairs with them)
+and GDS, and runs the sign-off command, then the project's own checks on the final database and netlist: insertion delay
 and skew in both functional modes at both corners, utilization, the SLVT
 share, the four-state reset run, the scan shift run and the gate-level clock
 switch run. It takes several hours. `make views` writes the hand-off views
 (GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC) into
 `build/views`.
 
-    make eco ECO_FROM=base ECO_TO=base-eco
-    make signoff FLOW_VARIANT=base-eco FINAL_DEP=
-
-runs the sign-off ECO (flow/eco_signoff.tcl) on the routed database of
-`ECO_FROM` with the parasitics that `make signoff` extracted from it, writes
-the final database and GDS of `ECO_TO`, and signs that off. `RECORD=1` makes
+`RECORD=1` makes
 the command write its figures to runs/signoff.csv. Figures of a sign-off run
 that stand in runs/ name the variant that gave them.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make gds`, `make insertion` (insertion delay and skew on the
+`make route`, `make eco`, `make gds`, `make insertion` (insertion delay and skew on the
 tree before repair), `make reset-x`, `make switch-sim` and `make scan-sim`
 (own simulations on the synthesized or placed netlist), `make pictures` and
 `make final-pictures`, and `make model` (rumur, outside CI). Each flow stage
 runs again only when the content of its inputs changes, on `NUM_CORES` threads
-(6 unless set, the count that the recorded runs used up to the clock tree;
-the recorded detailed routes ran on 12). The build folder is
+(8 unless set; runs recorded before the ECO joined the chain used 6 up to the
+clock tree and 12 for detailed routing). The build folder is
 `build/`.
