@@ -346,14 +346,34 @@ gets its taps. The macros have a keep-out of 1.0 um on each side and 0.54 um
 above and below. Signals use M1 to M7. No placement region is set for the north
 band, because global routing of the trial showed no crowding there.
 
-The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch over the
-rows and the macros (the macros' M4 supply pins connect to M5), M7 straps at a
-20 um pitch that carry the stack up, and M8 and M9 straps of 1.8 um at an 8 um
-pitch for each net that carry the block's supply pins. Feed points on a 40 um
-grid therefore always land on an M9 strap. M8 and M9 carry no signals, so their
-straps are close to the kit's widest metal (2 um). The first routed pass had
-1.6 um straps at a 20 um pitch and dropped 14.9% on VDD, with the worst point
-at a queue macro (runs/route-window8.rst).
+The power grid has M1 and M2 rails, M5 straps every 2.7 um and M6 straps
+every 5.4 um over the rows and the macros (the macros' M4 supply pins connect
+to M5, two straps of each net over every macro), M7 straps every 5.4 um that
+carry the stack up, and M8 and M9 straps of 1.5 um every 5 um for each net
+that carry the block's supply pins. Feed points on a 40 um grid therefore
+always land on an M9 strap. M8 and M9 carry no signals, and 1.5 um straps keep
+the kit's 1 um spacing between wide metal at that pitch.
+
+The static drop limit of 3% (21 mV of 0.7 V at the command's power corner) is
+this block's share of the chip's drop. It is budgeted by layer as follows, from
+the drop at the worst queue macro (runs/grid.rst):
+
+==========================================  ==========
+part of the path                            budget
+==========================================  ==========
+feed point spreading on M9 and M8           8 mV
+M7 and M6                                   4 mV
+M5, the macro's M4 pins and their vias      6 mV
+via stacks from M5 to M9                    2 mV
+M1 and M2 rails and the M2 to M5 stacks     1 mV
+total                                       21 mV
+==========================================  ==========
+
+On the routed layout of variant p2f the old grid (M5 and M6 every 5.4 um, M7
+every 20 um, M8 and M9 of 1.8 um every 8 um) dropped 59 mV at the macro of
+channel 6: 27 mV on M9 and M8, 14 mV on M7 and M6, 9 mV on M5 and the macro
+pins, and 9 mV in vias. The present grid gave 2.65% on VDD and 2.98% on VSS
+on the same layout.
 
 Clock tree
 ----------
