@@ -3,64 +3,327 @@ Adour-PCX integration notes
 
 Adour-PCX is one flat block, `adour_pcx`, with its own clock switch, reset
 synchronizers and configuration ring. You place four instances on the base die,
-each serving 16 pseudo-channels. This note lists what the chip must provide and
-what it can rely on. Ports and protocols are in the interface specification, and
-the timing budgets are in the timing constraints.
+each serving 16 pseudo-channels, and each instance's outline is 208.116 x
+131.760 um. This note gives what the chip must provide and what it can rely on.
+Ports, handshakes and the ring map are in the interface specification, and the
+port budgets and timing exceptions in the timing constraints. The block is not
+signed off yet, and signoff/pending lists what is open.
 
 Clocks
 ------
 
-clk_a (800 MHz) and clk_b (533 MHz) come from the base-die PLLs and may be
-asynchronous to each other. Both must run whenever the block is out of scan
-mode, because each source clocks its own half of the switch. clk_ring runs at
-100 MHz and clk_scan only on the tester.
+==========  =========  ================================================
+clock       period     source
+==========  =========  ================================================
+clk_a       1.250 ns   base-die PLL A, the FAST source
+clk_b       1.876 ns   PLL B, asynchronous to clk_a, the SLOW source
+clk_ring    10 ns      ring clock, asynchronous to the others
+clk_scan    10 ns      tester clock, held low outside test
+==========  =========  ================================================
 
-The adapter and PHY tiles clock their interface registers from `clk_core_out`.
-The block bounds `clk_core_out` at 150 ps from the active source port. Your
-chip wiring and the tiles' own trees get the rest of the 350 ps insertion
-budget, 200 ps, and the tiles' registers must be balanced to the mean clock
-arrival at this block's registers, because every port budget counts from that
-arrival. In the chip SDC, define `clk_core_out` as a generated clock of the
-block's active source with a division of one.
+clk_a and clk_b must both run whenever `scan_mode` is low. Each source clocks
+its own half of the switch, and a source is enabled only after its half has seen
+the other source's enable fall. If the new source of a switch is stopped, the
+core clock stops with it. clk_ring must run while you program the ring and
+while `ring_rst_n` is low.
 
-Resets
-------
+Every input of the block was timed as driven by a BUFx4_ASAP7_75t_R and every
+output as loading 10 fF, clock ports included.
 
-`core_rst_n` and `ring_rst_n` may be asserted and released at any time, with
-these rules:
+Forwarded clock
+~~~~~~~~~~~~~~~
 
-* hold `core_rst_n` low for at least 16 clk_b cycles (30 ns);
-* do not assert `core_rst_n` within 10 ns after a ring update that selects
-  clk_b, while that clock switch is in progress;
-* after a core reset, the applied settings are the defaults, so repeat the
-  last ring update if you need other settings.
+`clk_core_out` is the core clock after the switch, through one buffer, and the
+adapter and PHY tiles clock their interface registers from it. The block's
+constraints define it in every mode as a generated clock on its own output
+port, divided by one from clk_core, which follows clk_a in FAST, clk_b in SLOW
+and clk_scan in shift. Define it the same way at the instance pin in the chip
+constraints.
 
-Both resets are synchronized in assertion and release, so the tiles see host
-ready and command valid fall and rise on core clock edges, and the core clock
-keeps running on clk_a.
+The tiles' interface registers must be balanced to the mean clock arrival at
+this block's registers, because every host and PHY port budget counts from that
+arrival. The insertion limit of 350 ps from a source port is split as follows.
+
+=============================================  ==========
+segment                                        budget
+=============================================  ==========
+source port to `clk_core_out`, in this block   150 ps
+`clk_core_out` to the tiles' registers         200 ps
+=============================================  ==========
+
+The figures below come from the first full pass (run route-window8). A cell
+that reads "not yet measured on the final database" has no run behind it. Before
+`clk_core_out` became a generated clock, its delay was timed as data against a
+150 ps bound. The two rows of that bound give its slack, which includes the
+setup uncertainty (38 ps in FAST, 56 ps in SLOW), and not the latency itself.
+Insertion and skew include the clock pins of the queue macros and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - figure
+     - budget
+     - measured
+   * - latency from clk_a to `clk_core_out` (FAST), SS and FF
+     - 150 ps
+     - not yet measured on the final database
+   * - latency from clk_b to `clk_core_out` (SLOW), SS and FF
+     - 150 ps
+     - not yet measured on the final database
+   * - earlier bound on `clk_core_out`, FAST, slack
+     - 0 or more
+     - -20.2 ps at SS, +19.3 ps at TT, +41.2 ps at FF (sign-off, variant p2f)
+   * - earlier bound on `clk_core_out`, SLOW, slack
+     - 0 or more
+     - -39.4 ps at SS, +0.4 ps at TT, +22.4 ps at FF (sign-off, variant p2f)
+   * - source latency of clk_core, port to switch output
+     - part of the 150 ps
+     - 53.7 to 63.8 ps (FAST) and 54.4 to 63.8 ps (SLOW) at SS, 28.4 to
+       34.0 ps at FF, with estimated parasitics after the tree's repair
+       (variant p2)
+   * - mean clock arrival at this block's registers
+     - the tiles' target
+     - not yet measured on the final database
+   * - insertion at this block's registers
+     - 350 ps
+     - 348.0 ps (FAST) and 348.5 ps (SLOW) at SS, 233.1 and 234.0 ps at FF,
+       with the sign-off command's parasitics (variant p2f)
+   * - skew within clk_core
+     - 80 ps
+     - 116.4 ps (FAST) and 115.3 ps (SLOW) at SS, 85.0 and 84.2 ps at FF
+       (variant p2f), a miss
+   * - port registers against the mean arrival
+     - 62.5 ps (FAST)
+     - within 34.2 ps at SS (sign-off, variant p2f)
+   * - `clk_core_out` to the tiles' registers
+     - 200 ps
+     - chip level
+
+Interface timing
+~~~~~~~~~~~~~~~~
+
+The block's own sign-off sees only its side of the host and PHY interfaces.
+scripts/interface_timing.tcl times both sides as the chip clocks them, in FAST
+or SLOW at one corner a session, with extracted parasitics. It clocks the
+adapter's and the PHY's registers at the arrival of `clk_core_out` at its port
+plus the tiles' tree, 200 ps late and 181 ps early, which is the same tree
+under the 5% derates (`TILE_TREE` sets the late figure). It then gives every host and PHY port the specification's budget
+from those registers, with the core clock's uncertainty, and checks setup and
+hold of every port. It fails on a negative slack, on a port without a check and
+on an input that starts from any clock other than `clk_core_out`. It also
+prints the latency of `clk_core_out` from the source port.
+
+Switching the core clock
+------------------------
+
+Software switches the core clock over the ring, at run time, under traffic and
+without a reset. To move the core to clk_b:
+
+#. Shift in all 309 ring bits with bit 308 (clock select) at 1 and every other
+   setting at its applied value.
+#. Pulse `ring_update` for one clk_ring cycle.
+#. Wait eight clk_ring cycles (80 ns) before the next shift or update.
+
+To return to clk_a, you do the same with bit 308 at 0. The interface
+specification gives the bit order and the update timing (section Configuration
+ring).
+
+The core loads the select a few core cycles after the update. The old source
+then gives two more edges at `clk_core_out`, which stays low until the first
+edge of the new source. With Ta and Tb the two periods, a switch takes at most
+2 Ta + 3 Tb (8.1 ns) to clk_b and 2 Tb + 3 Ta (7.5 ns) back, against the
+specification's six clk_b cycles (11.26 ns). The gate-level switch run on the
+routed netlist of variant p2f measured at most 9.371 ns in 20 switches. That
+figure is an upper bound, because the run cannot see the core edge that
+changes the select and starts counting earlier.
+
+The core and the tiles see one longer gap between two clock edges. Host ready
+and command valid hold across it, every pulse is whole (the narrowest phase in
+the switch run was 0.625 ns, half a clk_a period), and no request is lost,
+repeated or reordered. Bank busy times are programmed in cycles of the 800 MHz
+clock and the refresh interval in cycles of the 533 MHz clock, so both are
+safe in either mode and nothing is reprogrammed at a switch.
 
 PHY sequencer
 -------------
 
-Each command port can deliver four commands after `phy<c>_ready` falls,
-counting the command launched at the edge where ready falls. The PHY must
-accept them. Bank busy times are programmed in cycles of the 800 MHz clock and
-the refresh interval in cycles of the 533 MHz clock, so both stay safe after a
-clock switch without reprogramming.
+Each PHY command port must accept the commands that still follow a fall of
+`phy<c>_ready`, whose number the interface specification gives (section
+Handshakes). The refreshes of every bank come from the block, as commands with
+bit 1 set and only the bank field filled, at the interval programmed in the
+ring.
 
-Power
+Resets
+------
+
+Each reset can be asserted alone, at any time and under traffic. Each is
+synchronized in assertion and release in its own domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - reset
+     - resets
+     - keeps
+   * - `core_rst_n`
+     - the core domain. Requests not yet issued are discarded, credits return
+       to 32, every bank timer restarts at the longest busy time that can be
+       programmed, refresh restarts at bank 0, and the applied settings return
+       to their defaults (clk_a, identity hash, default timings).
+     - the ring shift register and everything on clk_ring
+   * - `ring_rst_n`
+     - the ring shift register, to the default settings, and its update
+       request
+     - the applied settings, traffic and the core clock
+
+While `core_rst_n` is low, the clock select is forced to clk_a by the port
+itself, and the core clock moves to clk_a through the switch and keeps running.
+The tiles on `clk_core_out` see whole pulses throughout. The interface
+specification gives the minimum widths of both resets, the edges at which host
+ready and command valid fall and rise, and the first command after a core
+reset (sections Order and outcomes, and Resets).
+
+After a core reset the applied settings are the defaults, but the ring still
+holds the settings last shifted in. One `ring_update` pulse applies them
+again. If the ring was reset in the meantime, you shift them in first.
+
+At power-up, hold both resets low while clk_a, clk_b and clk_ring run, with
+`scan_mode`, `scan_en` and `clk_scan` low, and then release them. The
+four-state reset run releases both together after the minimum width, and on
+the routed netlist of variant p2f it finds no control output unknown.
+
+Scan
+----
+
+Flops are swapped to SDFHx1 scan flops and stitched by placement into 17
+chains. An SDFHx1 drives only QN, so every stage inverts, and a chain of odd
+length delivers its input inverted at its output.
+
+=======  ==================================  =========  ================================
+chain    ports                               clock      flops
+=======  ==================================  =========  ================================
+0..15    `scan_in[c]` to `scan_out[c]`       clk_scan   875 (chains 0 and 8) or 876
+16       `scan_in[16]` to `scan_out[16]`     clk_ring   310, the configuration ring
+=======  ==================================  =========  ================================
+
+The lengths are those of the placed netlist and of variant p2f. The chain
+order report of the stitch step (scan_chains.txt among the flow's reports)
+lists every chain flop by flop for the netlist at hand. The tester runs a
+session as the scan shift run does:
+
+#. Hold `clk_scan` low and both resets high. Set `scan_mode` to 1 and keep it
+   there for the whole session. clk_a and clk_b must give at least two more
+   cycles each before the first clk_scan pulse, so that the switch drops both
+   functional enables, and may run on.
+#. Set `scan_en` to 1 and shift, with `clk_scan` and `clk_ring` driven as one
+   10 ns tester clock so that chain 16 moves with the core chains. Change the
+   inputs and sample the outputs at the falling edge.
+#. Capture with `scan_en` at 0 for exactly one tester pulse, then set it back
+   to 1.
+#. Shift the response out while the next pattern goes in.
+
+In scan mode the reset synchronizers pass `core_rst_n` and `ring_rst_n`
+straight to the registers, and a low reset port resets them at the next tester
+edge. Every clock gate below the switch is open while `scan_en` is high. The
+three gates of the switch have their test enables tied low, and only clk_scan
+reaches the core tree. In shift every data port has the tester's budget of
+4 ns.
+While `scan_mode` is low, gates at both ends of every chain ignore `scan_in`
+and hold `scan_out` at zero.
+
+The queue macros are in no chain. An entry that was never written holds no
+defined value, and the command registers capture it. Write the macros first
+or mask those response bits. The switch's enable flops, the reset
+synchronizers and the synchronizers of the ring crossing are non-scan, because
+their data comes from another clock domain.
+
+To leave test mode, hold `clk_scan` low, set `scan_en` to 0, assert both
+resets, set `scan_mode` to 0, and release the resets as at power-up. The scan
+shift run does not cover this exit.
+
+Pins and layers
+---------------
+
+flow/pins.tcl places the signal pins on the M4 and M5 tracks, and flow/pdn.tcl
+builds the supply pins. Signals use M1 to M7, and M8 and M9 carry only the
+supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - pins
+     - layer
+     - place
+   * - `host<i>_valid`, `host<i>_data`, `host<i>_ready`
+     - M5
+     - north edge, each port's 66 pins spread over one eighth of the core
+       width, port 0 at the west
+   * - `phy<c>_cmd`, `phy<c>_ready`
+     - M5
+     - south edge, each channel's 49 pins spread over its own sixteenth of the
+       core width, channel 0 at the west
+   * - clocks, resets, ring, `scan_mode`, `scan_en`
+     - M4
+     - middle of the west edge, 0.96 um apart, from north to south:
+       `ring_out`, `ring_update`, `ring_shift`, `ring_in`, `ring_rst_n`,
+       `clk_ring`, `clk_scan`, `clk_a`, `clk_b`, `clk_core_out`,
+       `core_rst_n`, `scan_mode`, `scan_en`
+   * - `scan_in[16:0]`
+     - M4
+     - west edge below the middle group, `scan_in[0]` nearest the south
+   * - `scan_out[16:0]`
+     - M4
+     - west edge above the middle group, `scan_out[0]` nearest the north
+   * - VDD, VSS
+     - M8, M9
+     - straps over the whole block, 1.8 um wide, every 8 um for each net, M9
+       running north to south
+
+Power and IR drop
+-----------------
+
+The sign-off command's power check measured 113.08 mW at the typical corner in
+FAST, on the routed netlist of variant p2f with its extracted parasitics and
+the activity of the testbench's sustained workload (test=workload, eight
+requests a cycle on distinct channels, each channel's banks in turn). This is
+an estimate. It includes the specification's 1.2 mW for each queue macro
+(19.2 mW), which the command adds to the macros' abstract views. The sign-off
+configuration sets no window on the run, and the reset at its start and the
+wait for the bank timers after it count in the average.
+
+The static drop is computed at that power from feed points that stand for the
+base die's bumps, one per rail on a 40 um grid on M9, with the two rails offset
+by half a pitch (15 points on VDD and 24 on VSS). scripts/power_sources.tcl
+places them on the M9 straps of the floorplan database and writes them into
+signoff/adour_pcx.power.toml, which the sign-off configuration includes.
+
+Because the drops of the chip's levels add up, the specification's limit of 3%
+per rail is divided between the levels. It applies to this block's own share,
+from the feed points down. The drop in the base die's grid and bumps above
+those points is outside it and must be budgeted at chip level. The sign-off run
+of variant p2f found 8.43% (59 mV) on VDD and 8.62% (60 mV) on VSS, worst at
+the queue macros. The block misses its share for now.
+
+Estimates
+---------
+
+The queue macros are the platform's abstract register file
+(`fakeregfile_32x46`), with a typical timing view only, which the constraints
+derate by 10% at every corner. These figures rest on them and are estimates:
+
+* power and static IR drop
+* timing of the paths into and out of the macros
+* clock insertion and skew, whose sinks include the macros' clock pins
+* area and utilization, which count the macros' abstract outline
+
+Views
 -----
 
-The block has its supply pins on M8 and M9 straps. Its static IR drop limit of
-3% is this block's own share, computed from feed points on a 40 um grid on M9
-that stand for the base die's bumps. The drop in the base die's own grid above
-those points is outside this share and must be budgeted at chip level. Figures
-that rest on the queue macros' abstract views (1.2 mW each at 800 MHz) are
-estimates.
-
-Timing across levels
---------------------
-
-The block is one flat level, so timing across a hierarchy of hardened blocks
-does not apply inside it. At chip level it is timed from its own Liberty view
-and the interface budgets above.
+`make views` writes the hand-off views into build/views: GDS, an abstract LEF,
+Liberty for each corner, the netlist, SPEF and the SDC. The block is one flat
+level. At chip level you time it from its Liberty view against the port
+budgets of the timing constraints.

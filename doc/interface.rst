@@ -3,8 +3,8 @@ Adour-PCX interface
 
 This is what you see at the ports and in the configuration ring of `adour_pcx`.
 Host and PHY ports are synchronous to the core clock, which leaves the block on
-`clk_core_out`. Ring ports are synchronous to `clk_ring`. Every rule here is
-checked by the testbench.
+`clk_core_out`. Ring ports are synchronous to `clk_ring`. The testbench and its
+reference model are written from this document.
 
 Ports
 -----
@@ -24,12 +24,12 @@ ring_out               out    1       clk_ring        serial settings out
 clk_a                  in     1                       800 MHz source
 clk_b                  in     1                       533 MHz source
 clk_ring               in     1                       100 MHz ring clock
-clk_scan               in     1                       100 MHz test clock
+clk_scan               in     1                       100 MHz test clock, low outside test
 clk_core_out           out    1                       forwarded core clock
 core_rst_n             in     1       none            core reset, low active
 ring_rst_n             in     1       none            ring reset, low active
-scan_en                in     1       clk_scan        shift enable
-scan_mode              in     1       static          test strap
+scan_en                in     1       clk_scan        shift enable, low outside test
+scan_mode              in     1       static          test strap, low outside test
 scan_in                in     17      clk_scan        chain inputs, chain 16 on clk_ring
 scan_out               out    17      clk_scan        chain outputs, chain 16 on clk_ring
 =====================  =====  ======  ==============  ===========================================
@@ -37,6 +37,9 @@ scan_out               out    17      clk_scan        chain outputs, chain 16 on
 Host ports sit on the north edge with port 0 at the west, command ports along
 the south edge in channel order with channel 0 at the west, and clocks, resets
 and the ring at the middle of the west edge.
+
+Outside test, `scan_in` is ignored and `scan_out` reads zero. The test sequence
+is given in the integration notes, section Scan.
 
 Data words
 ----------
@@ -51,6 +54,10 @@ bits     field
 61:58    opcode (bit 58 set for a write)
 63:62    length
 =======  ===============================
+
+Only opcode bit 0 (bit 58) is interpreted, as the write flag. Tag, opcode and
+length reach the PHY unchanged. Address bits 41:28 enter only the hash and are
+not passed on.
 
 Queue entry, 46 bits, as stored and as sent to the PHY:
 
@@ -77,17 +84,21 @@ bits     field
 =======  =======================================================
 
 Bits 47:1 carry meaning only while bit 0 is high. The channel is the port number.
-Address mapping, hash and line hash are given in the design plan, section Address
-mapping.
+The address mapping and the hash are given in the design plan, section Address
+mapping. Two requests are to the same line when they reach the same channel,
+bank, row and column, which under one hash setting means the same line address.
 
 Handshakes
 ----------
 
 Host port
     A request transfers at a core edge where `host<i>_valid` and `host<i>_ready`
-    are both high. Ready is registered, so it may fall one cycle after a transfer
-    that fills the buffer. Valid may stay high without a transfer, and the data
-    must then hold.
+    are both high. Each port buffers two requests. Ready comes from a register.
+    It is low in the cycle after a transfer that fills the second entry, and
+    high again in the cycle after the older request is granted to its channel.
+    Valid may stay high without a transfer, and the data must then hold. A port
+    offers its requests to the crossbar one at a time and in order, so a request
+    that waits for its channel also holds back the requests behind it.
 PHY command port
     A command is sent in each cycle where `phy<c>_cmd[0]` is high, for one cycle.
     The PHY captures it at the next edge. `phy<c>_ready` is registered at the pin.
@@ -95,8 +106,9 @@ PHY command port
     after it still appear: the PHY must accept four. After ready rises, the first
     command is launched four edges later at the earliest.
 
-Idle latency is seven cycles: a request transferred at edge T0 to an empty
-channel with a free bank is launched at T6 and captured by the PHY at T7.
+Idle latency is seven cycles. A request transferred at edge T0 to an empty
+channel with a free bank, while PHY ready is high and no refresh waits, is
+launched at T6 and captured by the PHY at T7.
 
 Configuration ring
 ------------------
@@ -106,6 +118,13 @@ towards bit 0, `ring_in` enters bit 308 and `ring_out` shows bit 0, so you shift
 bit 0 in first and read the old contents out in the same order. A one-cycle pulse
 on `ring_update` applies the ring to the core. Wait eight clk_ring cycles after
 an update pulse before the next shift or update.
+
+An update loads every setting on one core edge. To change one setting you
+therefore shift in all 309 bits, with the others at their applied values. The
+core loads at the third or fourth core edge after the clk_ring edge that
+samples `ring_update`, depending on when its synchronizer resolves. `ring_out`
+shows the shift register, not the applied settings, and the shift register
+keeps its contents through a core reset.
 
 ==========  ======  =====================  =======
 bits        width   setting                default
@@ -129,39 +148,85 @@ Mask bit n stands for address bit 8 + n. Clock select 0 is clk_a (FAST) and 1 is
 clk_b (SLOW). Busy times count core cycles and are programmed for the 800 MHz
 clock. The refresh interval counts core cycles between per-bank refreshes and is
 programmed for the 533 MHz clock. An interval of zero stops refresh. Busy times
-below 2 act as 2.
+below 2 act as 2. New busy times apply to commands issued after the load. A new
+refresh interval applies from the next refresh raise. Once an interval of zero
+has stopped refresh, the first raise comes at once when a new interval is
+loaded.
 
 Order and outcomes
 ------------------
 
 A request is older than another when its channel's arbiter granted it first.
+Requests to different channels have no order between them.
 
 ==========================================  ===================================================
 case                                        outcome
 ==========================================  ===================================================
-same line, one host port                    requests issue in port order, reads included
-same line, two host ports                   order is free; each request issues exactly once.
-                                            An adapter that needs an order sends both on one
-                                            port
+same line, one host port                    requests issue in port order, reads included,
+                                            unless the hash masks change between them
+same line, two host ports                   order is free, and each request issues exactly
+                                            once. An adapter that needs an order sends both
+                                            on one port
+many ports to one channel                   round-robin grant among the ports whose waiting
+                                            request names the channel, one a cycle. After a
+                                            core reset port 0 comes first, and a waiting
+                                            request is granted after at most seven grants to
+                                            other ports. Requests to distinct channels are
+                                            granted in the same cycle
+channel full                                a channel holds at most 32 requests, counted from
+                                            the grant to the edge at which the PHY captures
+                                            the command. While it holds 32, its arbiter grants
+                                            nothing
 same bank of one channel                    requests issue in the order that the arbiter
-                                            granted them; two commands to one bank are at
-                                            least the busy time of the first apart
-different banks of one channel              the oldest request whose bank is free issues first
-refresh against requests                    after the edge that raises a refresh, its bank takes
-                                            no new request; the refresh issues ahead of any
-                                            request once the bank's timer allows it
-many ports to one channel                   round-robin grant among ports with a request, one
-                                            a cycle, while credits last
-hash change with requests in flight         order between old and new requests to one line is
-                                            undefined; wait until the block is idle
-clock switch                                no request is lost, repeated or reordered; the clock
-                                            pauses for at most six clk_b cycles
-core reset                                  requests not yet issued are discarded; settings
-                                            return to defaults; every bank timer restarts at
-                                            255, so no command issues for at least 250 core
-                                            cycles after the core reset ends
-ring reset                                  the ring returns to defaults; applied settings and
-                                            traffic are unchanged
+                                            granted them. Two commands to one bank, refreshes
+                                            included, are at least the busy time of the first
+                                            apart
+different banks of one channel              one command leaves a cycle. Only the channel's
+                                            oldest requests are candidates, the eight oldest
+                                            (WINDOW), or the seven oldest in a cycle that
+                                            follows the issue of a request. The oldest
+                                            candidate whose bank is free issues. A younger
+                                            request waits even when its bank is free
+refresh against requests                    refreshes are raised one interval apart for banks
+                                            0 to 15 in turn, one at a time, and a refresh that
+                                            waits holds back the next. From the edge that
+                                            raises a refresh, no request issues to its bank
+                                            until the refresh has issued and its busy time has
+                                            passed. A request chosen at that same edge still
+                                            issues, and the refresh waits for its busy time.
+                                            The refresh takes the command slot in the first
+                                            cycle that its bank's timer and PHY ready allow,
+                                            and no request issues in that cycle
+PHY backpressure                            nothing new issues while the registered ready is
+                                            low, refreshes included, and the commands given
+                                            under Handshakes still appear. The channel takes
+                                            requests until it is full, and then a host port
+                                            whose next request names it stops as well, while
+                                            the other ports go on
+hash change with requests in flight         requests transferred after the core loads the new
+                                            masks are hashed with them, and those accepted
+                                            before keep their old channel and bank. Each
+                                            request issues exactly once, but the order between
+                                            requests hashed with the old and the new masks is
+                                            free, even on one port to one line. To keep it,
+                                            send nothing to such a line until the earlier
+                                            requests to it have issued
+clock switch                                no request is lost, repeated or reordered. The
+                                            select changes at the core edge that loads it, and
+                                            the switch ends within six clk_b cycles (11.26 ns),
+                                            counted at `clk_core_out` from that edge to the
+                                            first edge of the new source. `clk_core_out`
+                                            carries only whole pulses and stays low in between
+core reset                                  every request whose command has not appeared at the
+                                            PHY port is discarded. Credits return to 32, the
+                                            refresh sequence restarts at bank 0 with a full
+                                            interval, and the settings return to their
+                                            defaults. Every bank timer restarts at 255, so the
+                                            first command appears at the 257th core edge after
+                                            the core reset ends at the earliest
+ring reset                                  the ring returns to its defaults, and an update
+                                            pulse sampled during the reset is ignored. Applied
+                                            settings and traffic are unchanged
 ==========================================  ===================================================
 
 Resets
@@ -175,3 +240,7 @@ low until one edge after the core reset ends, which is two core edges after
 `core_rst_n` rises. The core clock keeps running on clk_a during reset. A reset
 of the ring alone changes nothing in the core. A ring update in progress at a
 reset of either side does not load the core.
+
+`ring_rst_n` must stay low for at least two clk_ring cycles (20 ns). The first
+shift or update pulse taken after it is the one sampled at the third clk_ring
+edge that sees `ring_rst_n` high.
