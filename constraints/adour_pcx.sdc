@@ -61,6 +61,19 @@ if {$mode eq "shift"} {
 create_generated_clock -name clk_core -source [get_ports $core_source] -master_clock $core_source \
   -divide_by 1 -combinational $switch_out
 
+# Forwarded clock
+# clk_core_out is clk_core forwarded to the adapter and PHY tiles, which
+# clock their interface registers from it. It is a generated clock on its
+# own output port, in every mode, as the sign-off command's timing help
+# (section timing) models a forwarded clock: a clock source, with no port
+# budget. Its latency from each source port, against the 150 ps that the
+# tiles' budget leaves it, is measured by scripts/clock_insertion.tcl, and
+# the tiles' registers at that latency are timed against the host and PHY
+# ports by scripts/interface_timing.tcl. It is defined ahead of the
+# uncertainty, which [all_clocks] then gives it too.
+create_generated_clock -name clk_core_out -source $switch_out -master_clock clk_core \
+  -divide_by 1 -combinational [get_ports clk_core_out]
+
 # Test straps
 if {$mode eq "shift"} {
   # Hold scan_mode high in shift, so clk_scan drives the tree
@@ -167,18 +180,6 @@ if {$mode eq "shift"} {
     set_output_delay {*}$core -min 0 $chain_outputs
   }
 }
-
-# Forwarded clock
-# clk_core_out is clk_core forwarded to the adapter and PHY tiles, which
-# clock their interface registers from it. It is a generated clock on its
-# own output port, in every mode, as the sign-off command's timing help
-# (section timing) models a forwarded clock: a clock source, with no port
-# budget. Its latency from each source port, against the 150 ps that the
-# tiles' budget leaves it, is measured by scripts/clock_insertion.tcl, and
-# the tiles' registers at that latency are timed against the host and PHY
-# ports by scripts/interface_timing.tcl.
-create_generated_clock -name clk_core_out -source $switch_out -master_clock clk_core \
-  -divide_by 1 -combinational [get_ports clk_core_out]
 
 # Reset ports
 # Bound the raw resets at one clk_a period and drop their hold check. Both
