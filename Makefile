@@ -191,7 +191,7 @@ FINAL_ODB := $(RESULTS)/6_final.odb
 FINAL_DEP ?= $(STAMPS)/gds.done
 FINAL_NETLIST := build/final/adour_pcx_$(FLOW_VARIANT).v
 SIGNOFF_OUT := build/signoff/adour_pcx_$(FLOW_VARIANT)
-OWN_CHECKS := final-insertion final-utilization final-slvt-share final-reset-x final-scan-sim final-switch-sim
+OWN_CHECKS := final-insertion final-interface final-utilization final-slvt-share final-reset-x final-scan-sim final-switch-sim
 
 .PHONY: signoff signoff-command own-checks $(OWN_CHECKS)
 signoff: $(FINAL_DEP)
@@ -215,6 +215,14 @@ final-insertion: $(FINAL_DEP)
 	  spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
 	  CORNERS=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef ODB=$(FINAL_ODB) SDC=$(SDC) MODE=$$mode \
 	    $(OPENROAD) scripts/clock_insertion.tcl || failed=1; \
+	done; done; exit $$failed
+
+# Tiles' interface registers on clk_core_out, one mode and corner a session
+final-interface: $(FINAL_DEP)
+	failed=0; for mode in fast slow; do for corner in slow fast; do \
+	  spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+	  CORNERS=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef ODB=$(FINAL_ODB) SDC=$(SDC) MODE=$$mode \
+	    $(OPENROAD) scripts/interface_timing.tcl || failed=1; \
 	done; done; exit $$failed
 
 final-utilization: $(FINAL_DEP)

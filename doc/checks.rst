@@ -24,35 +24,40 @@ The Makefile targets ``utilization``, ``slvt-share``, ``insertion`` and
 ``check-floorplan`` run them on the flow's databases, and ``ci-flow`` runs
 ``check_floorplan.tcl`` on the global placement database with ``STAGE=global``.
 
-===================  =======================  ==============================  ================================
-script               environment              measures                        limit
-===================  =======================  ==============================  ================================
-utilization.tcl      ``ODB``                  standard cells, taps and        none of its own. It fails when
-                                              macros over the core area       an instance is not placed or no
-                                              (fillers and decaps left out)   standard cell is found
-slvt_share.tcl       ``ODB``                  SLVT cells as a share of the    at most 32% of cells (statement
-                                              logic cells (taps, fillers,     of work, Requirements). A cell
-                                              decaps and macros left out)     of unknown threshold voltage
-                                                                              fails
-clock_insertion.tcl  ``ODB``, ``SDC``,        latest rising clock edge at     insertion at most 350 ps and
-                     ``MODE``, ``CORNERS``,   every flop and macro clock      skew within clk_core at most
-                     ``SPEF`` (optional)      pin, counted from the source    80 ps (statement of work,
-                                              port through the switch, and    Requirements)
-                                              the spread within clk_core
-check_floorplan.tcl  ``ODB``, ``CONFIG``,     outline, routing layers,        outline, utilization, pin sides
-                     ``STAGE`` (optional)     utilization, macros,            and M1 to M7 (statement of
-                                              keep-outs, taps, pins and       work, Requirements), keep-outs,
-                                              scan chains against the flow    macro orientation and chains
-                                              settings                        (statement of work,
-                                                                              Verification and sign-off),
-                                                                              with the rules below
-power_sources.tcl    ``ODB``, ``OUT``         writes the M9 feed points of    none. It fails when a rail has
-                                              the IR-drop run, one for each   fewer than two M9 straps
-                                              bump of a 40 um grid per rail
-write_netlist.tcl    ``ODB``, ``OUT``         writes a Verilog netlist        none. It fails when ``ODB`` or
-                                              without taps, fillers and       ``OUT`` is not set or the
-                                              decaps                          database cannot be read
-===================  =======================  ==============================  ================================
+=====================  =======================  ==============================  ================================
+script                 environment              measures                        limit
+=====================  =======================  ==============================  ================================
+utilization.tcl        ``ODB``                  standard cells, taps and        none of its own. It fails when
+                                                macros over the core area       an instance is not placed or no
+                                                (fillers and decaps left out)   standard cell is found
+slvt_share.tcl         ``ODB``                  SLVT cells as a share of the    at most 32% of cells (statement
+                                                logic cells (taps, fillers,     of work, Requirements). A cell
+                                                decaps and macros left out)     of unknown threshold voltage
+                                                                                fails
+clock_insertion.tcl    ``ODB``, ``SDC``,        latest rising clock edge at     insertion at most 350 ps and
+                       ``MODE``, ``CORNERS``,   every flop and macro clock      skew within clk_core at most
+                       ``SPEF`` (optional)      pin, counted from the source    80 ps (statement of work,
+                                                port through the switch, and    Requirements)
+                                                the spread within clk_core
+interface_timing.tcl   ``ODB``, ``SDC``,        setup and hold slack of every   slack 0 or more in FAST and SLOW
+                       ``MODE``, ``CORNERS``,   host and PHY port against a     (statement of work, Requirements:
+                       ``SPEF``, ``TILE_TREE``  tile register on                the interfaces cross without
+                       and ``LIMITS``           ``clk_core_out`` plus the       retiming), with the windows and
+                       (optional)               tile's tree                     tree in the timing constraints
+check_floorplan.tcl    ``ODB``, ``CONFIG``,     outline, routing layers,        outline, utilization, pin sides
+                       ``STAGE`` (optional)     utilization, macros,            and M1 to M7 (statement of
+                                                keep-outs, taps, pins and       work, Requirements), keep-outs,
+                                                scan chains against the flow    macro orientation and chains
+                                                settings                        (statement of work,
+                                                                                Verification and sign-off),
+                                                                                with the rules below
+power_sources.tcl      ``ODB``, ``OUT``         writes the M9 feed points of    none. It fails when a rail has
+                                                the IR-drop run, one for each   fewer than two M9 straps
+                                                bump of a 40 um grid per rail
+write_netlist.tcl      ``ODB``, ``OUT``         writes a Verilog netlist        none. It fails when ``ODB`` or
+                                                without taps, fillers and       ``OUT`` is not set or the
+                                                decaps                          database cannot be read
+=====================  =======================  ==============================  ================================
 
 ``MODE`` is ``fast`` or ``slow``. ``clock_insertion.tcl`` should be run with one
 corner (``slow`` or ``fast``) in ``CORNERS`` for each session, as the

@@ -217,3 +217,246 @@ bound gives at most 9.4 ns and 8.8 ns, within six clk_b cycles (11.26 ns).
 
 The case analysis on the switch's OR inputs, on ``clk_scan``, ``scan_mode``
 and ``scan_en`` are the other exceptions. Each has its reason in a comment above it in the SDC.
+
+Interface timing with the tiles
+-------------------------------
+
+The adapter and PHY tiles clock their interface registers from
+``clk_core_out``, not from this block's tree. A tile register is clocked at
+the forwarded clock's arrival at the port plus the tile's own tree, which is
+not the mean register arrival that the port budgets above count from.
+``scripts/interface_timing.tcl`` times every host and PHY port against such a
+register. You run it on a routed database with the sign-off command's
+parasitics, one mode and one corner a session (SS with ``slow``, FF with
+``fast``), for example:
+
+::
+
+    ODB=build/flow/results/asap7/adour_pcx/p2f/6_final.odb \
+      SPEF=build/signoff/adour_pcx_p2f/parasitics/SS.spef CORNERS=slow \
+      SDC=constraints/adour_pcx.sdc MODE=fast \
+      openroad -exit -no_init scripts/interface_timing.tcl
+
+``MODE`` is ``fast`` or ``slow``. ``TILE_TREE`` changes the tile tree (200 ps
+by default) and ``LIMITS`` the limits file.
+
+The script reads the constraints as before the clock tree, so that no port
+delay has a reference pin yet, because OpenSTA cannot replace such a delay.
+It then propagates every clock and gives each host and PHY port new delays
+against ``clk_core_out``, with the clock's arrival at the ``clk_core_out``
+port as reference pin. The timer adds the latency from the source port
+through the switch and the forward buffer, with the 5% derates, and credits
+the common path of the core tree and the forwarded clock, which ends at the
+output of the switch's OR3.
+
+Assumptions
+~~~~~~~~~~~
+
+The tiles' own clock-to-output, setup and hold times and the wire between
+port and tile register are not known to this block. The port windows of the
+specification's limits are taken as everything that the tile side consumes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - item
+     - value
+     - basis
+   * - tile tree, late
+     - 200 ps
+     - the tiles' share of the 350 ps insertion limit (integration notes).
+       Like that limit it is a late, derated figure.
+   * - tile tree, early
+     - 181.0 ps
+     - the same tree under the early derate, 200 x 0.95 / 1.05
+   * - tile tree at FF
+     - 200 ps, as at SS
+     - the integration notes give one figure
+   * - input window
+     - host 0 to 560 ps, PHY 0 to 440 ps
+     - the tile register's clock-to-output and the wire to this block's
+       port, at their shortest and longest
+   * - output window
+     - host 0 to 520 ps, PHY 0 to 440 ps
+     - the wire to the tile register plus its setup time (maximum). The
+       shortest wire covers its hold time (minimum of 0).
+   * - uncertainty
+     - setup 38 ps (FAST) and 56 ps (SLOW), hold 8 ps
+     - clk_core's, read from a host input path and set on
+       ``clk_core_out`` too
+   * - driver and load
+     - BUFx4_ASAP7_75t_R, 10 fF
+     - as the constraints set them on every port
+
+The forwarded clock takes the uncertainty that the constraints give every
+clock. The script sets clk_core's values on it once more, because it captures
+the output paths. (The runs below were made before the constraints defined
+``clk_core_out`` ahead of the uncertainty, when this copy was the only one.)
+
+An input changes no earlier than the input window's minimum after the tile
+register's earliest clock, and settles no later than the window's maximum
+after its latest clock. An output must settle the output window's maximum
+before the tile register's earliest clock, and must not change before its
+latest clock less the window's minimum. This gives the following delays
+against the arrival of ``clk_core_out`` at its port, in ps.
+
+======================================  ==============  ==============  ==============  ===============
+ports                                   input max       input min       output max      output min
+======================================  ==============  ==============  ==============  ===============
+``host<i>_valid``, ``host<i>_data``     560 + 200       0 + 181.0
+``host<i>_ready``                                                       520 - 181.0     0 - 200
+``phy<c>_ready``                        440 + 200       0 + 181.0
+``phy<c>_cmd``                                                          440 - 181.0     0 - 200
+======================================  ==============  ==============  ==============  ===============
+
+The script fails when a slack is negative, when a group has no setup or hold
+path, when a port has no check or an input starts from any clock other than
+``clk_core_out``, when the SPEF leaves a loaded driver without parasitics, and
+when it cannot read or parse the limits or a report.
+
+Results
+~~~~~~~
+
+The runs below were made on variant p2f with the sign-off command's SPEF of
+that variant (SS.spef and FF.spef) and the working constraints, which define
+``clk_core_out`` as a generated clock. Variant p2f was routed with the older
+constraints, which timed ``clk_core_out`` as data. The interface paths start
+and end at flops. Only the load that the queue macros' clock pins put on the
+tree rests on their abstract views. Latencies are the derated rising arrivals
+at the ``clk_core_out`` port.
+
+=====  ======  ==========================  ==========================  ======
+mode   corner  clk_core_out latency, min   clk_core_out latency, max   result
+=====  ======  ==========================  ==========================  ======
+FAST   SS      86.3 ps                     99.9 ps                     FAIL
+FAST   FF      47.4 ps                     54.6 ps                     FAIL
+SLOW   SS      87.1 ps                     100.1 ps                    PASS
+SLOW   FF      48.2 ps                     55.1 ps                     FAIL
+=====  ======  ==========================  ==========================  ======
+
+=====  ======  =====  ===========  ============  ==========  ===========
+mode   corner  check  host inputs  host outputs  PHY inputs  PHY outputs
+=====  ======  =====  ===========  ============  ==========  ===========
+FAST   SS      setup  -36.6        236.0         512.5       256.9
+FAST   SS      hold   72.2         33.4          84.8        19.3
+FAST   FF      setup  228.8        490.4         586.1       541.8
+FAST   FF      hold   86.5         -43.5         95.1        -59.9
+SLOW   SS      setup  571.4        844.0         1120.5      864.9
+SLOW   SS      hold   72.2         33.4          84.8        19.3
+SLOW   FF      setup  836.8        1098.4        1194.1      1149.8
+SLOW   FF      hold   86.5         -43.5         95.1        -59.9
+=====  ======  =====  ===========  ============  ==========  ===========
+
+Slacks are in ps. The worst paths were the same in both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 40 34
+
+   * - group
+     - check
+     - from
+     - to
+   * - host inputs
+     - setup
+     - ``host0_data[11]`` (SS), ``host0_data[10]`` (FF)
+     - ``g_ingress[0].u_ingress.head_channel``
+   * - host inputs
+     - hold
+     - ``host7_data[60]`` (SS), ``host0_data[52]`` (FF)
+     - ingress skid entry
+   * - host outputs
+     - setup
+     - ``u_core_reset_sync.held``
+     - ``host4_ready``
+   * - host outputs
+     - hold
+     - ``g_ingress[2].u_ingress.ready_q``
+     - ``host2_ready``
+   * - PHY inputs
+     - setup
+     - ``phy6_ready`` (SS), ``phy4_ready`` (FF)
+     - the channel's ``ready_q``
+   * - PHY inputs
+     - hold
+     - ``phy11_ready``
+     - the channel's ``ready_q``
+   * - PHY outputs
+     - setup
+     - ``u_core_reset_sync.held``
+     - ``phy6_cmd[0]``
+   * - PHY outputs
+     - hold
+     - ``g_channel[14].u_channel.command_valid_q``
+     - ``phy14_cmd[0]``
+
+The host input misses setup in FAST at SS because the tile register launches
+late. It is clocked 299.9 ps after the source edge (99.9 ps of forwarded
+clock and 200 ps of tile tree), while the capturing flop behind its clock gate
+clone is clocked at 222.2 ps. The 560 ps of the window and about 597 ps from
+the port through the hash to the flop then come 36.6 ps too late. In SLOW the
+longer period covers it.
+
+The outputs miss hold at FF because the tile register is clocked about
+120 ps after this block's port flops. For ``host2_ready`` the flop is clocked
+at 132.0 ps and its data reaches the port at 214.5 ps, while the tile captures
+at 254.6 ps (54.6 ps of forwarded clock and 200 ps of tile tree), plus 8 ps
+of uncertainty and less 4.7 ps of common path credit. This is the case that
+the design review raised (case S2). The check takes the tile tree as 200 ps
+at FF too, which a tile built to 200 ps at SS will not reach, so it is
+pessimistic there. With a tile tree scaled as this block's own insertion
+scales (233.1 ps at FF against 348.0 ps at SS, so 134 ps), the FAST run at FF
+passed with +22.5 ps on the host outputs and +6.1 ps on the PHY outputs, and
+the host input hold fell to +26.8 ps. The verdict at FF therefore rests on a
+figure for the tiles' tree at FF, which the integration notes do not give.
+The miss in FAST at SS does not depend on it.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Besides the misses above, the script was run on broken inputs in
+``build/interface``, in mode fast at SS on variant p2f. Every run ended with
+exit code 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - input
+     - failure reported
+   * - ``TILE_TREE=600``
+     - host input setup -436.6 ps, host output hold -366.6 ps, PHY output
+       hold -380.7 ps, then ``interface_timing: FAIL (mode fast, corner
+       slow, tile tree 600 ps)``
+   * - SPEF cut after its first 2,699,609 lines, at a net boundary
+     - ``interface_timing: FAIL open_timing: ... leaves 56392 loaded drivers
+       without parasitics and 0 in part``
+   * - SPEF cut inside a net
+     - ``[ERROR STA-1670] ... syntax error``, then ``interface_timing: FAIL
+       STA-1670``
+   * - constraints with every path from ``phy<c>_ready`` false
+     - ``16 ports of phy_inputs do not start from clk_core_out alone``,
+       ``16 ports of phy_inputs have no setup check``, ``phy_inputs has no
+       setup path``, and the same for hold
+   * - limits without the ``phy*`` entry
+     - ``no [[timing.port]] entry names phy* in mode fast``
+   * - limits with ``input_ns = 0.0 to 0.56``
+     - ``the host* entry has no two-value input_ns``
+   * - limits with ``load_ff: 10``
+     - ``cannot parse the limits line: load_ff: 10``
+   * - ``MODE=shift``, ``SPEF`` unset, a missing SPEF, ``TILE_TREE=abc``
+     - ``MODE must be fast or slow``, ``SPEF is not set ...``, ``cannot read
+       ...``, ``TILE_TREE is not a delay in ps``
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+Shift mode is not checked, because the tester drives and samples every port
+there against its own budget. The TT corner was not run. No view of the
+adapter or the PHY tile was used, so the figures hold only for tiles that
+stay inside the windows and the tree above.
+
+In the path reports that the script prints for a miss, OpenSTA leaves out the
+line of the input external delay when the delay has a reference pin. The delay
+is still in the arrival time.

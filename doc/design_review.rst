@@ -155,12 +155,13 @@ Second review
        block's registers if they spend 350 ps of their own, and a host ready
        from a flop can then fail hold in the adapter.
      - high
-     - A maximum delay bounds `clk_core_out`, and the integration notes give the
-       tiles the rest of the 350 ps.
-     - the bound on ``clk_core_out`` in the sign-off run of the routed pass
-       (runs/route-window8.rst): met at FF and TT, missed at SS by 20.2 ps
-       (FAST) and 39.4 ps (SLOW) in variant p2f; interface timing with the
-       tiles' views not run; still open (signoff/pending)
+     - `clk_core_out` is a generated clock on its port. Its latency from the
+       source port is held to 150 ps, and the integration notes give the tiles
+       200 ps for their own tree.
+     - scripts/interface_timing.tcl on variant p2f: SLOW at SS passes; host
+       input setup misses by 36.6 ps in FAST at SS, and host and PHY output
+       hold by 43.5 ps and 59.9 ps at FF with the 200 ps tile tree kept at FF;
+       still open (signoff/pending)
    * - S3
      - `scan_en` on the test enables of the switch's clk_a and clk_b gates opens
        them in shift, so the chains see runt and extra pulses on the tester.
@@ -247,7 +248,6 @@ Changes made after the reviews went through the same kind of case analysis.
        hold by 124 ps at FF, since the clock leaves the block ahead of the
        register tree, and a hold exception there drops a clocked port's check.
      - medium
-     - The port's zero output delay counts from clk_core's own edge. The
-       150 ps bound stays a maximum delay.
-     - hold +11.8 ps at FF on the e16 tree; sign-off timing of the routed
-       design
+     - The port is a generated clock of clk_core in every mode, as a forwarded
+       clock is modelled, so it has no port budget and no data check.
+     - the sign-off run of the clean build
