@@ -54,6 +54,7 @@ p2f    M5 and M6 every 5.4 um, M7 0.544 um every 20 um,              8.43%      
        M8 and M9 1.8 um every 8 um
 g2r    M5 every 2.7 um, M7 every 5.4 um, M8 and M9 as p2f            5.09%      4.42%
 g1r    M5 every 2.7 um, M7 every 5.4 um, M8 and M9 1.5 um every 5 um 2.65%      2.98%
+g3r    g1r, and M5 straps every 1.35 um over each queue macro       2.17%      2.47%
 =====  ===========================================================  =========  =========
 
 The g1r worst points are still the queue macros (channels 6, 15 and 9 within
@@ -62,9 +63,13 @@ set by one feed point. Its loss by layer fell to 0.4 mW on M9 and 0.3 mW or
 less on every other layer.
 
 Grid g1 went into flow/pdn.tcl and signoff/adour_pcx.power.toml at commit
-1b7a196. Its margin on VSS is 0.02 points of the supply, on p2f's power of
-113 mW (an estimate that rests on the abstract queue macro views), so the
-clean build's own ir figure decides. M5 at 2.7 um takes about 9% of M5 and M7
+1b7a196, and the clean build of commit 2e711c1 uses it. Its margin on VSS is
+0.02 points of the supply, on p2f's power of 113 mW (an estimate that rests on
+the abstract queue macro views). Grid g3 adds M5 straps of each net every
+1.35 um over each macro (macro grid), which take the macro current off its
+0.096 um M4 pin stripes sooner, and gives half a point more margin on both
+rails. It went into flow/pdn.tcl after that build started, so no layout has
+been placed and routed with it yet. M5 at 2.7 um takes about 9% of M5 and M7
 at 5.4 um about 20% of M7; the clean build's global route shows what that
 costs the signal routing.
 
