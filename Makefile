@@ -244,16 +244,11 @@ final-switch-sim: $(FINAL_NETLIST)
 	SEED=20261220 tests/switch/run.sh $(FINAL_NETLIST)
 
 # Hand-off views
-# Each Liberty view is written in a session with its corner alone, because
-# with both corners loaded the fast view gets the slow clock-to-output.
+# scripts/write_views.sh writes each view from the final database and the
+# parasitics that make signoff extracted, then reads every one back. Each
+# Liberty view comes from a session with its corner alone.
 VIEWS := build/views
 
 .PHONY: views
 views: $(FINAL_DEP)
-	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS) CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(RESULTS)/adour_pcx_$$corner.lib $(VIEWS)/ || exit 1; \
-	done
-	cp $(RESULTS)/adour_pcx.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc \
-	  $(RESULTS)/6_final.spef $(VIEWS)/
+	FLOW_HOME=$(FLOW_HOME) scripts/write_views.sh $(FLOW_VARIANT) $(VIEWS)

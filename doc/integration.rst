@@ -324,6 +324,7 @@ Views
 -----
 
 `make views` writes the hand-off views into build/views: GDS, an abstract LEF,
-Liberty for each corner, the netlist, SPEF and the SDC. The block is one flat
-level. At chip level you time it from its Liberty view against the port
+Liberty for FAST and SLOW at SS, TT and FF, the netlist, SPEF for each corner
+and SDC for FAST, SLOW and shift. doc/views.rst says how each is written and
+what the read-back checks. The block is one flat level. At chip level you time it from its Liberty view against the port
 budgets of the timing constraints.

@@ -90,8 +90,9 @@ and GDS, and runs the sign-off command, then the project's own checks on the fin
 and skew in both functional modes at both corners, utilization, the SLVT
 share, the four-state reset run, the scan shift run and the gate-level clock
 switch run. It takes several hours. `make views` writes the hand-off views
-(GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC) into
-`build/views`.
+(GDS, abstract LEF, Liberty for each functional mode at SS, TT and FF,
+netlist, SPEF for each corner and SDC for each mode) into `build/views` and
+reads each back (doc/views.rst).
 
 `RECORD=1` makes
 the command write its figures to runs/signoff.csv. Figures of a sign-off run
