@@ -33,6 +33,36 @@ if {[llength $::unmatched]} {
 set report [with_output_to_variable setup_report {
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 }]
+# Pass over output ports that are clock sources
+# A forwarded clock is a generated clock on its own port and takes no output
+# delay, yet the timer lists the port as an unconstrained endpoint.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [$clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set kept {}
+set forwarded {}
+set header ""
+foreach line [split $setup_report \n] {
+  set name [string trim $line]
+  if {[regexp {unconstrained endpoint} $line]} {
+    set header $line
+  } elseif {$header ne "" && $name in $clock_sources && [llength [get_ports -quiet $name]]} {
+    lappend forwarded $name
+  } elseif {$name ne ""} {
+    lappend kept $line
+  }
+}
+if {$header ne "" && ![llength $kept]} {
+  set setup_report ""
+} elseif {$header ne ""} {
+  set setup_report [join [linsert $kept 0 $header] \n]
+}
+foreach name $forwarded {
+  puts "check_placed: note port $name is the source of a generated clock and has no data check"
+}
 set problems [regexp -all -line {^\s*\S} $setup_report]
 if {$problems} {
   puts $setup_report
