@@ -173,7 +173,9 @@ reset-x: $(STAMPS)/synth.done
 	tests/reset_x/run.sh $(RESULTS)/1_2_yosys.v
 
 switch-sim: $(STAMPS)/synth.done
-	SEED=20261220 tests/switch/run.sh $(RESULTS)/1_2_yosys.v
+	failed=0; for case in switch resets reset_switch; do \
+	  CASE=$$case tests/switch/run.sh $(RESULTS)/1_2_yosys.v || failed=1; \
+	done; exit $$failed
 
 # Scan shift run through every chain of the placed design
 .PHONY: scan-sim
@@ -191,7 +193,7 @@ FINAL_ODB := $(RESULTS)/6_final.odb
 FINAL_DEP ?= $(STAMPS)/gds.done
 FINAL_NETLIST := build/final/adour_pcx_$(FLOW_VARIANT).v
 SIGNOFF_OUT := build/signoff/adour_pcx_$(FLOW_VARIANT)
-OWN_CHECKS := final-insertion final-interface final-utilization final-slvt-share final-reset-x final-scan-sim final-switch-sim
+OWN_CHECKS := final-insertion final-interface final-utilization final-slvt-share final-reset-x final-scan-sim final-switch-sim final-switch-sdf
 
 .PHONY: signoff signoff-command own-checks $(OWN_CHECKS)
 signoff: $(FINAL_DEP)
@@ -241,7 +243,22 @@ final-scan-sim: $(FINAL_NETLIST)
 	CHAIN_REPORT=$(REPORTS)/scan_chains.txt tests/scan/run.sh $(FINAL_NETLIST)
 
 final-switch-sim: $(FINAL_NETLIST)
-	SEED=20261220 tests/switch/run.sh $(FINAL_NETLIST)
+	failed=0; for case in switch resets reset_switch; do \
+	  CASE=$$case tests/switch/run.sh $(FINAL_NETLIST) || failed=1; \
+	done; exit $$failed
+
+# Switch run with the layout's delays on the switch and the clock port buffers
+# Icarus cannot annotate the whole netlist in useful time (doc/simulation.rst).
+final-switch-sdf: $(FINAL_NETLIST)
+	failed=0; for corner in slow fast; do \
+	  spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+	  value=$$(case $$corner in slow) echo max;; fast) echo min;; esac); \
+	  sdf=build/final/adour_pcx_$(FLOW_VARIANT)_$$corner.sdf; \
+	  ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef CORNERS=$$corner OUT=$$sdf \
+	    $(OPENROAD) scripts/write_sdf.tcl || { failed=1; continue; }; \
+	  SDF=$$sdf SDF_VALUE=$$value SDF_SCOPE='^(esc_u_clock_switch_|eco_clk_[ab]_buffer)' RUN_TAG=sdf_$$corner \
+	    tests/switch/run.sh $(FINAL_NETLIST) || failed=1; \
+	done; exit $$failed
 
 # Hand-off views
 # scripts/write_views.sh writes each view from the final database and the

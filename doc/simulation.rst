@@ -3,10 +3,11 @@ Adour-PCX reset and clock switch simulations
 
 Three four-state Icarus runs cover what the sign-off command does not: the
 reset run, in which no control output of `adour_pcx` may be unknown after reset,
-the gate-level clock switch run of the statement of work, and the scan shift
-run through every chain. Both testbenches are
-written from the interface specification and the plan (sections Clocks, Resets
-and Configuration ring). They see only the top-level ports.
+the gate-level clock switch run of the statement of work with its two reset
+cases, and the scan shift run through every chain. The testbenches are written
+from the interface specification and the plan (sections Clocks, Resets and
+Configuration ring). They see only the top-level ports, and the switch bench
+also watches the root of the core clock tree (`clk_core` inside the top level).
 
 Running them
 ------------
@@ -20,17 +21,69 @@ are passed to the simulator as plusargs.
 
     tests/reset_x/run.sh [NETLIST | rtl]
     SEED=4242 tests/switch/run.sh [NETLIST | rtl]
+    CASE=resets tests/switch/run.sh [NETLIST | rtl]
+    CASE=reset_switch tests/switch/run.sh [NETLIST | rtl]
 
 Each runner prints its progress and ends with ``PASS`` or ``FAIL`` and a
 non-zero exit code on failure. A missing netlist, a compile message other than
-the one known message of the kit models, a simulator crash or the time-out
-(600 s and 900 s) fails the run. Logs and compiled images are written to
-``build/sim/reset_x`` and ``build/sim/switch``.
+the known messages of the kit models, a simulator crash or the time-out (600 s
+for the reset run, 3,600 s for the switch and scan runs, 10,800 s for an
+annotated switch run) fails the run. The
+simulator is killed 30 s after the time-out if it ignores the first signal,
+as vvp did while it read a large SDF.
+
+The runners read these variables:
+
+=============  ===========================================  =====================
+variable       use                                          default
+=============  ===========================================  =====================
+CASE           switch bench case: ``switch``, ``resets``    ``switch``
+               or ``reset_switch``
+SEED           seed of the switch bench                     the case's first seed
+                                                            in Test inputs
+RING_PERIOD    clk_ring period of the switch bench, ns      0.8
+SIM_OUT        folder for models, compiled images and logs  ``build/sim``
+RUN_TAG        added to the names of the compiled image     the case name in the
+               and the log                                  switch runner
+SDF            SDF of the netlist (see Annotated runs)      none, zero delay
+SDF_VALUE      ``min`` or ``max`` value of each SDF triple  ``max``
+SDF_SCOPE      pattern of instance names that keep their    every instance
+               SDF delays
+=============  ===========================================  =====================
+
+Logs and compiled images are written to ``$SIM_OUT/NAME``, for example
+``build/sim/switch/netlist_resets.log``. The switch bench also takes these
+plusargs: ``+round_trips=``, ``+resets=``, ``+reset_offset=`` and
+``+pause_offset=`` (ns, see Reset cases) and ``+stop_after=`` (errors before it
+stops).
+
+Test inputs
+-----------
+
+The inputs that the project writes itself are kept in ``tests/cases``. No file
+is taken from elsewhere, so ``tests/fixtures`` does not exist.
+
+==========================  ==================================================
+file                        contents
+==========================  ==================================================
+``ring_defaults.hex``       ring image with every setting at its reset value
+                            (clock select 0); the switch case sets bit 308
+                            for each switch, and every case expects this image
+                            back after power-up and after a ring reset
+``ring_programmed.hex``     ring image with read busy 24, write busy 28,
+                            refresh busy 40, refresh interval 90 and clock
+                            select 1, loaded before and between the resets
+``switch_seeds.txt``        the seeds that the runs below name, one per line
+                            with its case; the first of a case is its default
+==========================  ==================================================
+
+The images are read with ``$readmemh``, most significant digit first, and the
+runs take them from ``+defaults=`` and ``+programmed=`` when given.
 
 Cell models
 ~~~~~~~~~~~
 
-``tests/sim_cells.sh`` builds the models in ``build/sim/cells`` at every run.
+``tests/sim_cells.sh`` builds the models in ``$SIM_OUT/cells`` at every run.
 The RVT models are read from the kit, and the LVT and SLVT flavours that the
 netlist uses are made by renaming the RVT modules. Icarus accepts the kit's
 ``altos_dff`` and ``altos_latch`` primitives, and the ICG latch behaves as
@@ -92,10 +145,10 @@ Rises are counted at the clean 0 to 1 transitions of `clk_core_out`, and outputs
 are sampled just before each rise. You can move clk_b and clk_ring with
 ``+phase_b=`` and ``+phase_ring=`` (ns), and the reset width with ``+hold=``.
 
-The run leaves out a reset in mid-traffic, a reset of one domain alone and
-scan mode, which the bench and the scan shift run cover. The specification
-gives no minimum width for `ring_rst_n`. The run holds it as long as
-`core_rst_n`.
+The run leaves out scan mode, which the scan shift run covers, and resets in
+mid-traffic, which the reset cases of the switch bench cover. The
+specification gives no minimum width for `ring_rst_n`. The run holds it as long
+as `core_rst_n`.
 
 Switch run
 ----------
@@ -111,12 +164,13 @@ high.
 
 Once 1,000 commands have issued, the ring is loaded 20 times with the default
 settings, with bit 308 set and cleared in turn, giving ten FAST to SLOW and
-back round trips. Each load shifts 309 bits, waits a random 0 to 5 ns, pulses
-`ring_update` and then waits 80 ns, the eight clk_ring cycles of the
-specification at 100 MHz. clk_b starts at a random phase from the seed, and the
-two periods (1.25 and 1.876 ns) share no short common multiple, so each update
-meets the two sources at a different phase. After the last switch, traffic stops and the
-queues drain.
+back round trips. Each load shifts 309 bits, reads the old contents from
+`ring_out` as it shifts, waits a random 0 to 5 ns, pulses `ring_update` and
+then waits 80 ns, the eight clk_ring cycles of the specification at 100 MHz.
+clk_b starts at a random phase from the seed, and the two periods (1.25 and
+1.876 ns) share no short common multiple, so each update meets the two sources
+at a different phase. After the last switch, traffic stops and the queues
+drain.
 
 ==============================================  ==========================================
 check                                           rule
@@ -130,20 +184,28 @@ command word                                    all 48 bits as expected: valid, 
 refresh words                                   only the bank field set
 switch time                                     within 6 clk_b cycles (11.256 ns), measured
                                                 as below
-pulse width                                     every high and low phase of clk_core_out at
-                                                least 0.5 ns (40% of the clk_a period)
-clock source                                    every rise of clk_core_out coincides with a
-                                                rise of the selected source, and none comes
-                                                from both or neither
+pulse width                                     every high and low phase of clk_core_out
+                                                and of the tree root at least 0.5 ns (40%
+                                                of the clk_a period)
+clock source                                    every rise of clk_core_out and of the tree
+                                                root follows a rise of the selected source,
+                                                and none comes from neither; every fall
+                                                follows a fall of the source of the rise
+                                                before it, so a pulse that one source
+                                                starts and the other ends fails
+ring contents                                   the bits shifted out of `ring_out` equal
+                                                the image shifted in before
 unknowns                                        host ready, command valid, scan_out,
-                                                clk_core_out at all times after release,
-                                                ring_out at clk_ring edges; every bit of a
-                                                valid command word
+                                                clk_core_out and the tree root at all
+                                                times after release, ring_out at clk_ring
+                                                edges; every bit of a valid command word
 ==============================================  ==========================================
 
-Bits 47:1 of an idle command word carry no meaning, so unknowns there are
-counted and reported but do not fail the run. They occur only in the first 259
-cycles after reset, before each command register is first loaded.
+A rise that both sources make at once cannot be told apart and is taken as the
+selected source's. In a zero-delay run an edge follows its source in the same
+instant. Bits 47:1 of an idle command word carry no meaning, so unknowns there
+are counted and reported but do not fail the run. They occur only in the first
+259 cycles after reset, before each command register is first loaded.
 
 Measuring the switch time
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -164,8 +226,158 @@ after the changing edge) the select therefore changes at the third rise, and
 the true switch time is the bound less one old period. The log also prints
 the pause, from the last old rise to the first new rise.
 
+Reset cases
+-----------
+
+The sign-off command already simulates each reset alone on netlists. Its
+gate-level check runs the bench's twelve runs on the synthesized and the final
+netlist with Verilator, cells from Liberty without delay, from three random
+starts and from all ones. Its ``core_reset`` run asserts `core_rst_n` in
+mid-traffic while the core runs on clk_a, checks ready and valid in reset and a
+transfer in the first cycle after the reset, and pulses an update during a
+core reset. Its ``ring_reset`` run asserts `ring_rst_n` in mid-traffic while
+the core runs on clk_b, then loads the ring from the first clk_ring cycle
+after the ring's synchronizer releases. Those runs are two-state, use no kit
+cell models, never assert the core reset while the core runs on clk_b or
+inside a switch, and check neither the clock pulses nor the clock source
+during a reset. The switch bench adds two cases for that, with the traffic,
+the scoreboard and every check of the switch run.
+
+Case ``resets`` takes each reset alone in mid-traffic:
+
+#. a core reset while the core runs on clk_a;
+#. after the programmed image is loaded and applied (a switch to clk_b), a ring
+   reset while the core runs on clk_b, followed at once by a load of the
+   programmed image that must read back the reset image, and an update that
+   must not move the clock;
+#. a core reset while the core runs on clk_b, which must bring it back to
+   clk_a;
+#. a load that must read back the programmed image (the core reset kept the
+   ring's contents) and switch to clk_b again, and a load of the reset image
+   that switches back.
+
+Case ``reset_switch`` asserts the core reset inside switches, 12 times by
+default (``+resets=``), alternating between switches to clk_b and back to
+clk_a. For half of them the bench waits until `clk_core_out` misses an edge of
+the old source, which is where the enables change, and asserts the reset at a
+random time up to 5.6 ns later. ``+pause_offset=`` fixes that time for a
+directed run. For the other half it asserts the reset at a random time up to
+14 ns (``+reset_offset=``) after the update edge, which also covers the cycles
+before the select changes. Note that this breaks the interface rule that
+`core_rst_n` must not fall within 10 ns after an update that selects clk_b.
+The case is the failing case S6 of the design review and is expected to fail
+until the switch is changed.
+
+Every core reset is held low for a random 16 to 24 clk_b cycles, and the bench
+waits 300 core cycles after it before the next step. Edges are counted at the
+rises of `clk_core_out`: E1 is the first rise after `core_rst_n` falls and R1
+the first rise after it rises.
+
+==============================================  ==========================================
+check                                           rule
+==============================================  ==========================================
+no transfer in reset                            host ready is 0 at every rise from E3 to
+                                                R3, so a port that holds valid high
+                                                through the reset transfers nothing
+no command in reset                             command valid is 0 from E3 to R3
+first cycle after the reset                     every port that holds a request transfers
+                                                it at R4
+discarded requests                              requests not issued by E2 are dropped from
+                                                the scoreboard, so any of them issued
+                                                later fails as not pending
+bank timers                                     no command (request or refresh) from R1 to
+                                                R252
+refresh sequence                                the first refresh of each channel after a
+                                                core reset goes to bank 0
+clock source in reset                           clk_core_out changes source at most once
+                                                for a reset on clk_b or inside a switch
+                                                back to clk_a, twice for a reset inside a
+                                                switch to clk_b, and never for a reset on
+                                                clk_a; at least three clk_a rises reach it
+                                                in reset; its last rise before
+                                                `core_rst_n` rises comes from clk_a
+clock after the reset                           every rise after `core_rst_n` rises comes
+                                                from clk_a until the next update
+ring reset                                      the ring reads back the reset image; the
+                                                core clock stays on clk_b; traffic goes on
+                                                without loss
+core reset and ring                             the ring reads back the image last loaded
+==============================================  ==========================================
+
+The pulse-width, fall and unknown checks of the switch run apply throughout the
+reset, on `clk_core_out` and on the tree root. The interface does not say when
+the ring can be shifted after `ring_rst_n` rises. From the plan's two-flop
+synchronizer the bench takes the third clk_ring edge after the release as the
+first that shifts.
+
+Annotated runs
+--------------
+
+The glitch-free property depends on the delays between the switch's enable
+flops, its three clock gates and the merge gate, which the zero-delay runs
+leave out. ``scripts/write_sdf.tcl`` writes an SDF of a routed database with
+its extracted parasitics, one corner per session, through the project's common
+timing set-up:
+
+::
+
+    ODB=build/flow/results/asap7/adour_pcx/p2f/6_final.odb \
+      SPEF=build/signoff/adour_pcx_p2f/parasitics/SS.spef CORNERS=slow \
+      OUT=build/sdf/p2f_slow.sdf openroad -exit -no_init scripts/write_sdf.tcl
+
+Use ``FF.spef`` with ``CORNERS=fast`` for the fast corner. The script reads the
+constraints in FAST (``MODE``, ``fast`` unless set), and it fails when the
+SPEF leaves a loaded driver without parasitics. You then give the runner the
+netlist written from the same database and the SDF:
+
+::
+
+    SDF=build/sdf/p2f_slow.sdf SDF_SCOPE='^(esc_u_clock_switch_|eco_clk_[ab]_buffer)' \
+      tests/switch/run.sh build/final/adour_pcx_p2f.v
+
+The runner compiles with ``-gspecify -ginterconnect`` and the models at 1 ps
+precision instead of the kit's 10 ps, and the bench calls ``$sdf_annotate``.
+Before that, ``tests/common/sdf_for_icarus.py`` prepares copies of the netlist
+and the SDF, because Icarus cannot read the SDF as OpenSTA writes it:
+
+* It splits a path at every dot, escaped or not, so it cannot find a flattened
+  name such as ``\u_clock_switch.u_gate_a`` in an INTERCONNECT ("Submodule
+  u_clock_switch in port path not found!"). Every escaped name is renamed in
+  both files (``esc_u_clock_switch_u_gate_a``).
+* It reads every number in the unit of the models and ignores
+  ``(TIMESCALE 1ps)``, so a 30 ps delay became 30 ns. The delays are scaled to
+  ns.
+* It stops reading the file at a condition such as ``(COND (ENA) | (~ENA &
+  SE)`` ("Invalid/malformed COND", then "Invalid DELAYFILE format"), and it
+  ignores timing checks. Conditional delays and timing checks are left out.
+  Every conditional arc also has an unconditional entry, which is kept.
+* The typical value of each triple is empty, so the compile selects the late
+  (``max``) or early (``min``) value with ``-T``.
+
+An annotation of the whole netlist (about 1.3 million delays, 160,000 of them
+wires at the top level) had printed nothing and not reached time zero after 15
+minutes, when it was stopped. ``SDF_SCOPE`` therefore keeps the cells of the
+switch (enable flops, clock gates, merge gate and forward buffer) and the clk_a
+and clk_b port buffers, with the wires that end at them. The rest of the design
+stays at zero delay behind the switch, so every register sees the same delayed
+root, ahead of `clk_core_out`, which also passes the forward buffer. An
+annotated run therefore samples the ports at the rises of the tree root, where
+a zero-delay run samples them at the rises of `clk_core_out`. An ``SDF ERROR``
+in the log fails the run, and the warnings are counted by kind.
+
+With delays the bench cannot match edges by time alone. It learns how far
+each watched clock follows clk_a from the first 16 edges after reset, when
+only clk_a can drive it, adds 25 ps on either side, and then takes an edge
+within that window after a source edge as coming from that source.
+
+The annotated runs leave out the kit's timing checks (Icarus does not support
+them), so a setup or hold violation at an enable flop is not reported and
+metastability is not modelled. They also leave out wire and cell delays
+outside the switch, the conditional delays of the ICG, and the delays of the
+logic that forms the two requests.
+
 What was cut
-~~~~~~~~~~~~
+------------
 
 A ring load takes 3.09 us at 100 MHz, so 20 loads need 62 us of simulated time,
 about 35 minutes on the synthesized netlist. The runner therefore clocks the
@@ -176,16 +388,143 @@ about 340 ns between switches (about 270 FAST or 180 SLOW cycles). Nothing
 else is cut. You can run the ring at its specified period with
 ``RING_PERIOD=10`` at roughly ten times the run time.
 
-The run leaves out PHY backpressure, hash settings other than identity,
-order across host ports (free by the specification), bank timing and a reset
-during a switch.
+The switch bench leaves out PHY backpressure, hash settings other than
+identity, order across host ports (free by the specification) and the spacing
+of commands to one bank. The reset cases check that the settings return to
+their defaults through the clock select, the bank timers and the refresh
+sequence only. Busy times and the refresh interval after a reset are not
+measured, and neither is a ring update in progress at a reset, which the
+sign-off command's bench covers. The ring reset is held for 2 to 7 clk_ring
+cycles, because the specification gives no minimum.
 
 Results
 -------
 
-Runs on the synthesized netlist of the trial flow (WINDOW 8, 77,806 cells,
-14,336 flops, before the switch's merge gate was resized to OR3x4) and on the
-RTL, one job per core. RTL compile times include 6 s of elaboration.
+Runs of the present bench
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs on variant p2f, one job per core with up to three jobs at once: its
+synthesized netlist (``1_2_yosys.v``), the netlist written from its final
+database (``build/final/adour_pcx_p2f.v``) and the RTL. The p2f netlists hold
+the clock switch as committed. One RTL run of case ``reset_switch`` read the
+committed switch and the other a working copy in which the switch had been
+rewritten as a handshake, so the two differ in design and not only in result.
+The clk_ring period was 0.8 ns throughout.
+
+====================================  ========  ==========  ======  ========================================
+run                                   compile   simulate    result  figures
+====================================  ========  ==========  ======  ========================================
+reset, synthesized                    16 s      21 s        PASS    request accepted at edge 4, issued at
+                                                                    edge 261
+reset, final                          24 s      44 s        PASS    same figures
+switch, final                         27 s      737 s       PASS    seed 20261220, 37,416 requests, 20
+                                                                    switches, longest 9.371 ns, narrowest
+                                                                    phase 0.625 ns at clk_core_out and at
+                                                                    the tree root
+switch, synthesized                   15 s      355 s       PASS    same seed and figures as the final
+                                                                    netlist
+switch, RTL with the handshake        2 s       317 s       PASS    same seed, 37,456 requests, longest
+                                                                    switch 11.215 ns against 11.256 ns
+resets, final                         24 s      308 s       PASS    seed 20261222, 10,952 requests, 219
+                                                                    discarded by 2 core resets, 16 transfers
+                                                                    in the first cycles after them, on clk_a
+                                                                    6.935 ns after `core_rst_n` fell on
+                                                                    clk_b, ring read back as expected after
+                                                                    both resets
+resets, synthesized                   14 s      131 s       PASS    same seed and figures
+resets, RTL as committed              3 s       96 s        PASS    same seed and figures
+reset_switch, final                   24 s      1,047 s     FAIL    seed 20261221, ``clk_core_out falls
+                                                                    without clk_a after a rise from clk_a``
+                                                                    at 728.065 ns (core reset 1, 0.833 ns
+                                                                    into the pause of a switch to clk_b),
+                                                                    the same for the tree root; every
+                                                                    request rule held (45,552 requests,
+                                                                    1,002 discarded by 12 core resets, 96
+                                                                    first-cycle transfers)
+reset_switch, synthesized             18 s      531 s       FAIL    same seed, errors and figures
+reset_switch, RTL as committed        3 s       not kept    FAIL    same seed and errors; the runner then
+                                                                    stopped with a shell error, because it
+                                                                    was edited during the run
+reset_switch, RTL with the handshake  3 s       385 s       PASS    same seed, 45,517 requests, 960
+                                                                    discarded by 12 core resets, longest
+                                                                    switch 10.326 ns, back on clk_a at most
+                                                                    14.062 ns after `core_rst_n` fell
+switch, final, SS delays              53 s      2,255 s     PASS    seed 20261220, 37,408 requests, 20
+                                                                    switches, longest 10.453 ns, narrowest
+                                                                    phase 0.655 ns high and 0.595 ns low at
+                                                                    clk_core_out (0.651 and 0.599 ns at the
+                                                                    tree root), 180 rises taken as both
+                                                                    sources
+reset_switch, final, SS delays        51 s      1,128 s     PASS    seed 20261221, ``+resets=4``, none of
+                                                                    the resets met the window below;
+                                                                    narrowest phase 0.655 ns high and 0.595
+                                                                    ns low at clk_core_out (0.651 and 0.599
+                                                                    ns at the tree root)
+reset_switch, final, SS, directed     47 s      395 s       FAIL    ``+resets=1 +pause_offset=0.8``,
+                                                                    ``clk_core_out falls without clk_b after
+                                                                    a rise from clk_b`` at 722.623 ns, the
+                                                                    same for the tree root, two source
+                                                                    changes in the reset
+switch, final, FF delays              55 s      638 s       PASS    seed 20261220, two round trips, 8,432
+                                                                    requests, 4 switches, longest 8.527 ns,
+                                                                    narrowest phase 0.641 ns high and 0.609
+                                                                    ns low at clk_core_out (0.639 and 0.611
+                                                                    ns at the tree root), 52 rises taken as
+                                                                    both sources
+reset_switch, final, FF, directed     53 s      409 s       FAIL    as the SS run, ``clk_core_out falls
+                                                                    without clk_b after a rise from clk_b``
+                                                                    at 722.563 ns, two source changes in the
+                                                                    reset
+resets, final, SS delays              53 s      823 s       PASS    seed 20261222, 10,912 requests, 213
+                                                                    discarded by 2 core resets, 16
+                                                                    first-cycle transfers, on clk_a 4.607 ns
+                                                                    after `core_rst_n` fell on clk_b, ring
+                                                                    read back as expected
+====================================  ========  ==========  ======  ========================================
+
+The annotated runs read the SDFs of ``scripts/write_sdf.tcl`` from the final
+database and the SS and FF parasitics of the sign-off run of p2f, with
+``SDF_SCOPE`` as in Annotated runs, the late values at SS and the early values
+at FF. `clk_core_out` followed its source by 93 ps on a rise and 123 ps on a
+fall at SS (47 and 63 ps at FF), and the tree root by 52 and 78 ps (25 and
+39 ps). A rise within 50 ps of a rise of the other source matches both
+windows and is taken as the selected source's, which was the case for 3.7% of
+the rises at SS and 4.0% at FF. The FF run was cut to two round trips for
+time. The longest switch at SS (10.453 ns) is 1.082 ns longer than in the
+zero-delay runs with the same seed, and the cause was not examined.
+
+The handshake switch in the working copy of the RTL passed case
+``reset_switch`` but took up to 11.215 ns to switch in case ``switch``, 41 ps
+inside the limit. The figure is an upper bound (see Measuring the switch time),
+but the margin is small.
+
+In the failing case the reset fell while the clk_b side had taken its request
+but not yet opened its gate. The clk_a side then saw clk_b's enable still low
+and opened its own gate, and for part of a cycle both gates were open, so one
+source started a pulse of clk_core_out and the other ended it. The merged
+pulse was longer, not shorter, in the zero-delay runs and in the SS run, so the
+pulse-width check did not see it and the fall rule did. Only the first of the
+three resets that the random runs placed in the pause of a switch to clk_b hit
+that window, which is about one clk_b period wide. The directed SS and FF runs
+place their reset 0.8 ns after the pause is seen, inside the window.
+
+The first annotated run sampled the ports at `clk_core_out` and failed with
+order errors before the first switch (``phy8 tag 06ae from port 6 bank 0
+issued as number 1 of its port and bank, 0 expected``). The registers behind
+the zero-delay tree had already changed when `clk_core_out` rose, so the bench
+read each command one cycle late. The bench now samples at the tree root when
+it annotates. A first attempt on the whole netlist with the SDF as OpenSTA
+writes it gave 85,000 ``SDF ERROR`` lines (``Submodule u_clock_switch in port
+path not found!``) before it was stopped, which led to the renaming.
+
+Earlier runs
+~~~~~~~~~~~~
+
+These runs used the bench before the reset cases, the tree root, the fall rule
+and the ring read-back were added. Runs on the synthesized netlist of the trial
+flow (WINDOW 8, 77,806 cells, 14,336 flops, before the switch's merge gate was
+resized to OR3x4) and on the RTL, one job per core. RTL compile times include
+6 s of elaboration.
 
 =========================  ========  ==========  ======  ======================================
 run                        compile   simulate    result  figures
@@ -226,13 +565,10 @@ synchronizers. Both stay within the limit.
 
 No fault of the design was found.
 
-Runs on the routed netlist
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
 ``make signoff`` runs the reset and switch runs on the netlist written from the
 final database (``scripts/write_netlist.tcl``, without taps and fill). Runs of
-the first full pass (runs/route-window8.rst), one job per core beside the
-sign-off command:
+the first full pass (runs/route-window8.rst) with the earlier bench, one job per
+core beside the sign-off command:
 
 =========================  ========  ==========  ======  ======================================
 run                        compile   simulate    result  figures
@@ -261,11 +597,45 @@ command word whose valid is low is not checked, and the bench counts it.
 Checks seen to fail
 -------------------
 
-Each check was run once on a broken scratch copy in ``build/sim/faults``.
-``make_faults.py`` there writes netlist copies with one gate input tied to a
-constant or to X, and a port wrapper that disturbs the 101st request command
-on phy3 or halves clk_b (selected with ``+fault=``). The switch faults were run
-with seed 11 and one round trip. The wrapper without a fault passes.
+The checks of the present bench were run once each on broken scratch copies of
+the synthesized netlist of variant p2f, in case ``resets`` with seed 20261222
+and ``+stop_after=3``. The netlist copies have one gate input tied to a
+constant, and a port wrapper around the netlist disturbs a port only around a
+core reset (selected with ``+fault=``).
+
+=====================================  ==================================================
+broken copy                            failure reported
+=====================================  ==================================================
+host3_ready high in a core reset       ``host ready 00001000 in core reset 1``
+phy5_cmd valid high in a core reset    ``phy5_cmd valid 1 in core reset 1``, after a
+                                       ``not pending`` error for the forced word
+host0_ready low 5 edges after reset    ``host0_ready 0 in the first cycle after core
+                                       reset 1``
+refresh on phy7 101 edges after reset  ``phy7_cmd 000000000003 at edge 101 after
+                                       core_rst_n rose, none expected within 250 cycles
+                                       of the reset``
+ring_out driver input tied to 0        ``ring read back 1fff...ff, expected
+                                       0082401410...00``
+clk_a gate off, clk_b gate on          ``core tree clock follows clk_b, clk_a selected``
+clk_b gate on with clk_a               ``core tree clock low phase of 0.018 ns``,
+                                       ``clk_core_out low phase of 0.018 ns``
+committed switch, case reset_switch    ``clk_core_out falls without clk_a after a rise
+                                       from clk_a``, and the same for the tree root
+=====================================  ==================================================
+
+These checks were not seen to fail, because no broken copy was made for them:
+the source-change count in a reset, the clk_a rises in a reset, the rule that
+the last rise before `core_rst_n` rises comes from clk_a, a discarded request
+issued after a reset (the same ``not pending`` rule as a repeated command), the
+bank of the first refresh after a reset, and the learned delay windows of an
+annotated run. A wrong SDF name, unit or condition fails the preparation or
+the ``SDF ERROR`` rule, as the first annotated attempts showed.
+
+The remaining checks were seen to fail with the earlier bench on broken
+scratch copies of the trial netlist. ``make_faults.py`` there wrote netlist
+copies with one gate input tied to a constant or to X, and a port wrapper that
+disturbs the 101st request command on phy3 or halves clk_b. The switch faults
+were run with seed 11 and one round trip. The wrapper without a fault passed.
 
 =====================================  ==================================================
 broken copy                            failure reported
@@ -293,6 +663,7 @@ netlist that does not parse            ``reset_x: FAIL (compile, ...)``
 =====================================  ==================================================
 
 A time-out fails through the exit status of ``timeout`` and was not provoked.
+
 
 Scan shift run
 --------------

@@ -9,13 +9,32 @@ localparam int RING_BITS = 309;
 localparam int SELECT_BIT = 308;
 localparam real SWITCH_LIMIT = 6 * PERIOD_B;
 localparam real RUNT_LIMIT = 0.4 * PERIOD_A;
+localparam real RESET_LOW = 16 * PERIOD_B;
+localparam int QUIET_EDGES = 252;
 
 // Run options
 int unsigned seed;
+string test_case;
 int  round_trips;
+int  reset_count;
 real ring_period;
 real update_wait;
+real offset_limit;
+real pause_offset;
+string sdf_file;
+bit  annotated = 0;
+
+// Sample the ports at the rises of clk_core_out. With SDF delays the tree
+// beyond the switch is at zero delay and leaves the registers ahead of
+// clk_core_out, so the ports are then sampled at the rises of the tree root.
+int  sample_clock = 0;
 int  errors = 0;
+int  stop_after;
+
+// Ring images
+logic [RING_BITS-1:0] image_file [0:0];
+logic [RING_BITS-1:0] defaults_image;
+logic [RING_BITS-1:0] programmed_image;
 
 // Random numbers from a seeded xorshift, so a run repeats from its seed
 int unsigned random_state;
@@ -30,22 +49,59 @@ endfunction
 task automatic fail(input string message);
   errors++;
   if (errors <= 40) $display("switch: ERROR at %0.3f ns: %s", $realtime, message);
+  if (stop_after > 0 && errors >= stop_after) begin
+    $display("switch: FAIL (stopped after %0d errors)", errors);
+    $finish;
+  end
 endtask
 
+// Read the options and the ring images
 initial begin
+  string path;
   if (!$value$plusargs("seed=%d", seed)) seed = 1;
+  if (!$value$plusargs("case=%s", test_case)) test_case = "switch";
   if (!$value$plusargs("round_trips=%d", round_trips)) round_trips = 10;
+  if (!$value$plusargs("resets=%d", reset_count)) reset_count = 12;
   if (!$value$plusargs("ring_period=%f", ring_period)) ring_period = PERIOD_RING;
   if (!$value$plusargs("update_wait=%f", update_wait)) update_wait = 8 * PERIOD_RING;
+  if (!$value$plusargs("reset_offset=%f", offset_limit)) offset_limit = 14.0;
+  if (!$value$plusargs("stop_after=%d", stop_after)) stop_after = 0;
+  if (!$value$plusargs("pause_offset=%f", pause_offset)) pause_offset = -1.0;
   random_state = seed * 32'h9e3779b9 + 32'h6a09e667;
   if (random_state == 0) random_state = 1;
-  $display("switch: seed %0d, %0d round trips, clk_ring period %0.3f ns, %0.1f ns after each update",
-           seed, round_trips, ring_period, update_wait);
+
+  if (!$value$plusargs("defaults=%s", path)) path = "tests/cases/ring_defaults.hex";
+  image_file[0] = 'x;
+  $readmemh(path, image_file);
+  defaults_image = image_file[0];
+  if (!$value$plusargs("programmed=%s", path)) path = "tests/cases/ring_programmed.hex";
+  image_file[0] = 'x;
+  $readmemh(path, image_file);
+  programmed_image = image_file[0];
+  if ($isunknown(defaults_image) || $isunknown(programmed_image)) begin
+    $display("switch: FAIL (ring images not read)");
+    $finish;
+  end
+
+  // Annotate before time advances
+`ifdef SDF
+  if ($value$plusargs("sdf=%s", sdf_file)) begin
+    $sdf_annotate(sdf_file, dut);
+    annotated = 1;
+    sample_clock = 1;
+  end
+`endif
+  $display("switch: case %s, seed %0d, %0d round trips, %0d resets, clk_ring period %0.3f ns, %0.1f ns after each update",
+           test_case, seed, round_trips, reset_count, ring_period, update_wait);
+  if (annotated) $display("switch: delays from %s", sdf_file);
+  else $display("switch: zero delay");
 end
 
-// Clocks, with the rise time of each source kept for edge matching
+// Clocks, with the last rise and fall of each source kept for edge matching
 real rise_a = -1.0;
 real rise_b = -1.0;
+real fall_a = -1.0;
+real fall_b = -1.0;
 real phase_b;
 
 initial begin
@@ -55,6 +111,7 @@ initial begin
     rise_a = $realtime;
     clk_a = 1'b1;
     #(PERIOD_A / 2);
+    fall_a = $realtime;
     clk_a = 1'b0;
     #(PERIOD_A / 2);
   end
@@ -70,6 +127,7 @@ initial begin
     rise_b = $realtime;
     clk_b = 1'b1;
     #(PERIOD_B / 2);
+    fall_b = $realtime;
     clk_b = 1'b0;
     #(PERIOD_B / 2);
   end
@@ -95,56 +153,199 @@ int  rises_since_update;
 real select_bound;
 real last_old_rise;
 real switch_worst = 0.0;
+event update_done;
 
-// Forwarded clock: runt pulses, unknowns and the source of each rise
+// Core reset bookkeeping
 bit  released = 0;
-real last_change = 0.0;
-logic core_level = 1'bx;
+bit  reset_window = 0;
+int  reset_number = 0;
+real reset_fall_time;
+int  allowed_changes;
+int  source_changes;
+int  window_rises_a;
+real forced_switch;
+real forced_worst = 0.0;
+int  reset_edges = -1;
+int  release_edges = -1;
+int  discarded = 0;
+int  first_cycle_transfers = 0;
+bit  refresh_restart [0:15];
+
+// Watched clocks: 0 is clk_core_out, 1 is the root of the core tree
+logic watch_level [0:1];
+real watch_change [0:1];
+real narrowest_high [0:1];
+real narrowest_low [0:1];
+real rise_low [0:1];
+real rise_high [0:1];
+real fall_low [0:1];
+real fall_high [0:1];
+int  learned [0:1];
+int  last_source [0:1];
 int  core_rises = 0;
 int  rises_a = 0;
 int  rises_b = 0;
 real core_rise_time = -1.0;
-bit  core_rise_from_b = 0;
-real narrowest_high = 1.0e9;
-real narrowest_low = 1.0e9;
 
-always @(clk_core_out) begin
-  if ($isunknown(clk_core_out)) begin
-    if (released) fail("clk_core_out unknown");
-  end else if (released && core_level !== 1'bx && clk_core_out !== core_level) begin
-    if (core_level === 1'b1 && $realtime - last_change < narrowest_high) narrowest_high = $realtime - last_change;
-    if (core_level === 1'b0 && $realtime - last_change < narrowest_low) narrowest_low = $realtime - last_change;
-    if ($realtime - last_change < RUNT_LIMIT && core_level === 1'b1)
-      fail($sformatf("clk_core_out high phase of %0.3f ns", $realtime - last_change));
-    if ($realtime - last_change < RUNT_LIMIT && core_level === 1'b0)
-      fail($sformatf("clk_core_out low phase of %0.3f ns", $realtime - last_change));
-    if (clk_core_out === 1'b1) begin
-      core_rises++;
-      core_rise_time = $realtime;
-      if (rise_a == $realtime && rise_b != $realtime) begin
-        rises_a++;
-        core_rise_from_b = 0;
-      end else if (rise_b == $realtime && rise_a != $realtime) begin
-        rises_b++;
-        core_rise_from_b = 1;
-      end else if (rise_a == $realtime) begin
-        core_rise_from_b = current_select;
-      end else begin
-        fail("clk_core_out rises with neither source");
-      end
-      note_rise(core_rise_from_b);
-      core_edge();
-    end
+function automatic string clock_name(input int k);
+  return k == 0 ? "clk_core_out" : "core tree clock";
+endfunction
+
+// Delays from source to watched clock. Without SDF both windows are the
+// zero-delay instant. With SDF they are learned from the first 16 edges after
+// reset, when only clk_a can drive the core clock.
+localparam int LEARN_EDGES = 16;
+localparam real LEARN_MARGIN = 0.025;
+
+initial begin
+  for (int k = 0; k < 2; k++) begin
+    watch_level[k] = 1'bx;
+    watch_change[k] = 0.0;
+    narrowest_high[k] = 1.0e9;
+    narrowest_low[k] = 1.0e9;
+    rise_low[k] = 1.0e9;
+    rise_high[k] = -1.0e9;
+    fall_low[k] = 1.0e9;
+    fall_high[k] = -1.0e9;
+    learned[k] = 0;
+    last_source[k] = -1;
   end
-  if (!$isunknown(clk_core_out)) begin
-    if (clk_core_out !== core_level) last_change = $realtime;
-    core_level = clk_core_out;
+  #0.0005;
+  if (!annotated) begin
+    for (int k = 0; k < 2; k++) begin
+      rise_low[k] = 0.0;
+      rise_high[k] = 0.0;
+      fall_low[k] = 0.0;
+      fall_high[k] = 0.0;
+      learned[k] = LEARN_EDGES;
+    end
   end
 end
 
-task automatic note_rise(input bit from_b);
+function automatic bit in_window(input real delay, input real low, input real high);
+  return delay >= low - 0.0005 && delay <= high + 0.0005;
+endfunction
+
+// Source of a rise: 0 clk_a, 1 clk_b, 2 both, -1 neither
+function automatic int rise_source(input int k, input real now);
+  bit from_a;
+  bit from_b;
+  from_a = rise_a >= 0.0 && in_window(now - rise_a, rise_low[k], rise_high[k]);
+  from_b = rise_b >= 0.0 && in_window(now - rise_b, rise_low[k], rise_high[k]);
+  if (from_a && from_b) return 2;
+  if (from_a) return 0;
+  if (from_b) return 1;
+  return -1;
+endfunction
+
+// Learn the delay windows from the clean clk_a edges after reset
+task automatic learn_edge(input int k, input logic level, input real now);
+  real delay;
+  delay = level ? now - rise_a : now - fall_a;
+  if (level) begin
+    if (delay < rise_low[k]) rise_low[k] = delay;
+    if (delay > rise_high[k]) rise_high[k] = delay;
+  end else begin
+    if (delay < fall_low[k]) fall_low[k] = delay;
+    if (delay > fall_high[k]) fall_high[k] = delay;
+    learned[k]++;
+  end
+  if (learned[k] == LEARN_EDGES) begin
+    rise_low[k] -= LEARN_MARGIN;
+    rise_high[k] += LEARN_MARGIN;
+    fall_low[k] -= LEARN_MARGIN;
+    fall_high[k] += LEARN_MARGIN;
+    $display("switch: %s follows its source by %0.3f to %0.3f ns (rise) and %0.3f to %0.3f ns (fall), margins included",
+             clock_name(k), rise_low[k], rise_high[k], fall_low[k], fall_high[k]);
+  end
+endtask
+
+// Check each edge of a watched clock: unknowns, phase widths and the source
+task automatic watch_edge(input int k, input logic level);
+  real now;
+  real width;
+  int  source;
+  now = $realtime;
+  if ($isunknown(level)) begin
+    if (released) fail($sformatf("%s unknown", clock_name(k)));
+    return;
+  end
+  if (level === watch_level[k]) return;
+
+  // Phase widths
+  width = now - watch_change[k];
+  if (released && watch_level[k] !== 1'bx) begin
+    if (watch_level[k] === 1'b1 && width < narrowest_high[k]) narrowest_high[k] = width;
+    if (watch_level[k] === 1'b0 && width < narrowest_low[k]) narrowest_low[k] = width;
+    if (width < RUNT_LIMIT && watch_level[k] === 1'b1)
+      fail($sformatf("%s high phase of %0.3f ns", clock_name(k), width));
+    if (width < RUNT_LIMIT && watch_level[k] === 1'b0)
+      fail($sformatf("%s low phase of %0.3f ns", clock_name(k), width));
+  end
+  watch_change[k] = now;
+  watch_level[k] = level;
+  if (!released) return;
+
+  if (learned[k] < LEARN_EDGES) begin
+    learn_edge(k, level, now);
+    if (!level) return;
+    source = 0;
+  end else if (level) begin
+    source = rise_source(k, now);
+  end else begin
+    // A fall must end the pulse of the source that raised it
+    if (last_source[k] == 0 && !in_window(now - fall_a, fall_low[k], fall_high[k]))
+      fail($sformatf("%s falls without clk_a after a rise from clk_a", clock_name(k)));
+    if (last_source[k] == 1 && !in_window(now - fall_b, fall_low[k], fall_high[k]))
+      fail($sformatf("%s falls without clk_b after a rise from clk_b", clock_name(k)));
+    return;
+  end
+
+  if (source < 0) begin
+    fail($sformatf("%s rises with neither source", clock_name(k)));
+    last_source[k] = -1;
+    return;
+  end
+  if (source < 2) last_source[k] = source;
+  if (k == 0) begin
+    core_rises++;
+    core_rise_time = now;
+    if (source == 0) rises_a++;
+    if (source == 1) rises_b++;
+    note_rise(source);
+  end else if (!switch_open && !reset_window && source < 2 && source != current_select && learned[0] >= LEARN_EDGES) begin
+    fail($sformatf("core tree clock follows clk_%s, clk_%s selected", source ? "b" : "a", current_select ? "b" : "a"));
+  end
+  if (k == sample_clock) core_edge();
+endtask
+
+always @(clk_core_out) watch_edge(0, clk_core_out);
+always @(dut.clk_core) watch_edge(1, dut.clk_core);
+
+// Source rules at clk_core_out
+int  previous_source = -1;
+
+task automatic note_rise(input int source);
+  bit from_b;
+  from_b = (source == 2) ? current_select : source[0];
+
+  // A reset moves the clock to clk_a by itself
+  if (reset_window) begin
+    if (source < 2 && previous_source >= 0 && source != previous_source) begin
+      source_changes++;
+      if (source_changes > allowed_changes)
+        fail($sformatf("core reset %0d: clk_core_out changes source %0d times, %0d expected at most",
+                       reset_number, source_changes, allowed_changes));
+      if (source == 0 && forced_switch < 0.0) forced_switch = $realtime - reset_fall_time;
+    end
+    if (source == 0) window_rises_a++;
+    if (source < 2) previous_source = source;
+    return;
+  end
+  if (source < 2) previous_source = source;
+
   if (!switch_open) begin
-    if (released && from_b != current_select && core_rises > 4)
+    if (from_b != current_select && core_rises > 4)
       fail($sformatf("clk_core_out follows clk_%s, clk_%s selected", from_b ? "b" : "a", current_select ? "b" : "a"));
     return;
   end
@@ -168,30 +369,31 @@ task automatic note_rise(input bit from_b);
   switch_open = 0;
 endtask
 
+// Ring contents as the testbench last left them
+logic [RING_BITS-1:0] ring_model;
+
 // Ring word with default settings and the given clock select
 function automatic logic [RING_BITS-1:0] ring_word(input bit select);
   logic [RING_BITS-1:0] word;
-  word = '0;
-  word[279:272] = 8'd16;
-  word[287:280] = 8'd20;
-  word[295:288] = 8'd64;
-  word[307:296] = 12'd130;
+  word = defaults_image;
   word[SELECT_BIT] = select;
   return word;
 endfunction
 
-// Shift a word in, bit 0 first, and apply it
-task automatic program_ring(input bit select);
-  logic [RING_BITS-1:0] word;
-  word = ring_word(select);
+// Shift a word in, bit 0 first, check the old contents and apply it
+task automatic program_ring(input logic [RING_BITS-1:0] word);
+  logic [RING_BITS-1:0] old;
   @(negedge clk_ring);
   ring_shift = 1'b1;
   for (int n = 0; n < RING_BITS; n++) begin
+    old[n] = ring_out;
     ring_in = word[n];
     @(negedge clk_ring);
   end
   ring_shift = 1'b0;
   ring_in = 1'b0;
+  if (old !== ring_model) fail($sformatf("ring read back %h, expected %h", old, ring_model));
+  ring_model = word;
 
   // Wait a random time, so the update meets the sources at random phase
   #((next_random() % 5000) / 1000.0);
@@ -199,12 +401,25 @@ task automatic program_ring(input bit select);
   ring_update = 1'b1;
   @(posedge clk_ring);
   update_time = $realtime;
-  switch_number++;
-  rises_since_update = 0;
-  last_old_rise = core_rise_time;
-  switch_open = 1;
+  if (word[SELECT_BIT] != current_select) begin
+    switch_number++;
+    rises_since_update = 0;
+    last_old_rise = core_rise_time;
+    switch_open = 1;
+  end
+  -> update_done;
   @(negedge clk_ring);
   ring_update = 1'b0;
+endtask
+
+// Wait for the switch of the last update to end
+task automatic finish_switch();
+  while (switch_open && $realtime - update_time < 100.0) #1;
+  if (switch_open) begin
+    fail($sformatf("switch %0d did not complete within 100 ns", switch_number));
+    switch_open = 0;
+    current_select = ~current_select;
+  end
 endtask
 
 // Traffic state
@@ -270,6 +485,15 @@ task automatic accept(input int port, input logic [63:0] word);
   sent_in_mode[current_select]++;
 endtask
 
+// Drop every request not yet issued, as a core reset does
+task automatic discard_pending();
+  for (int t = 0; t < 65536; t++) pending[t] = 0;
+  for (int k = 0; k < 2048; k++) issued_per_key[k] = sent_per_key[k];
+  discarded += pending_count;
+  $display("switch: core reset %0d discards %0d requests not yet issued", reset_number, pending_count);
+  pending_count = 0;
+endtask
+
 // Check one command word
 task automatic take_command(input int channel, input logic [47:0] cmd);
   logic [15:0] tag;
@@ -282,6 +506,9 @@ task automatic take_command(input int channel, input logic [47:0] cmd);
     if ($isunknown(cmd)) payload_unknown++;
     return;
   end
+  if (release_edges >= 1 && release_edges <= QUIET_EDGES)
+    fail($sformatf("phy%0d_cmd %h at edge %0d after core_rst_n rose, none expected within 250 cycles of the reset",
+                   channel, cmd, release_edges));
   if ($isunknown(cmd)) begin
     fail($sformatf("phy%0d_cmd %h has unknown bits", channel, cmd));
     return;
@@ -289,11 +516,14 @@ task automatic take_command(input int channel, input logic [47:0] cmd);
   if (cmd[1]) begin
     refreshes++;
     if ((cmd & ~48'h0000_03c0_0003) != 0) fail($sformatf("phy%0d refresh word %h", channel, cmd));
+    if (refresh_restart[channel] && cmd[25:22] != 0)
+      fail($sformatf("phy%0d first refresh after the core reset to bank %0d, bank 0 expected", channel, cmd[25:22]));
+    refresh_restart[channel] = 0;
     return;
   end
   tag = cmd[41:26];
   if (!pending[tag]) begin
-    fail($sformatf("phy%0d_cmd %h with tag %h not pending (duplicate or unknown)", channel, cmd, tag));
+    fail($sformatf("phy%0d_cmd %h with tag %h not pending (duplicate, discarded or unknown)", channel, cmd, tag));
     return;
   end
   if (tag_channel[tag] != channel || expected[tag] !== cmd) begin
@@ -319,14 +549,41 @@ task automatic core_edge();
   logic [15:0] used;
   int start;
   int channel;
+  bit blocked;
   begin
     cycle++;
     cycles_in_mode[current_select]++;
+    if (reset_edges >= 0) reset_edges++;
+    if (release_edges >= 0) release_edges++;
 
     // Check the control outputs
     if ($isunknown(host_ready)) fail($sformatf("host ready %b unknown", host_ready));
     if ($isunknown(scan_out)) fail($sformatf("scan_out %b unknown", scan_out));
+
+    // Ready and valid stay low from the second edge after core_rst_n falls to
+    // the third after it rises
+    blocked = reset_edges >= 3 || (release_edges >= 1 && release_edges <= 3);
+    if (blocked) begin
+      if (host_ready !== 8'h00)
+        fail($sformatf("host ready %b in core reset %0d", host_ready, reset_number));
+      for (int c = 0; c < 16; c++)
+        if (phy_bus[c*48] !== 1'b0) fail($sformatf("phy%0d_cmd valid %b in core reset %0d", c, phy_bus[c*48], reset_number));
+    end
     for (int c = 0; c < 16; c++) take_command(c, phy_bus[c*48 +: 48]);
+    if (reset_edges == 3) discard_pending();
+
+    // Every waiting port transfers in the first cycle after the reset ends
+    if (release_edges == 4) begin
+      int taken;
+      taken = 0;
+      for (int p = 0; p < 8; p++) begin
+        if (host_valid[p] && host_ready[p] !== 1'b1)
+          fail($sformatf("host%0d_ready %b in the first cycle after core reset %0d", p, host_ready[p], reset_number));
+        if (host_valid[p] && host_ready[p] === 1'b1) taken++;
+      end
+      first_cycle_transfers += taken;
+      $display("switch: core reset %0d, %0d requests transferred at the first edge after the reset", reset_number, taken);
+    end
 
     // Record transfers and keep requests that were not taken
     holding = 8'h00;
@@ -363,10 +620,170 @@ endtask
 
 // Check the ring output
 always @(posedge clk_ring) begin
-  if (released && $isunknown(ring_out)) fail("ring_out unknown");
+  if (released && ring_rst_n && $isunknown(ring_out)) fail("ring_out unknown");
 end
 
-// Reset, traffic and the switches
+// Pulse the core reset at the current time
+task automatic core_reset(input real low_ns);
+  string state;
+
+  // Assert
+  reset_number++;
+  reset_fall_time = $realtime;
+  if (switch_open) begin
+    allowed_changes = current_select ? 1 : 2;
+    state = $sformatf("in switch %0d to clk_%s, %0.3f ns after its update", switch_number,
+                      current_select ? "a" : "b", $realtime - update_time);
+    switch_open = 0;
+  end else begin
+    allowed_changes = current_select ? 1 : 0;
+    state = current_select ? "on clk_b" : "on clk_a";
+  end
+  source_changes = 0;
+  window_rises_a = 0;
+  forced_switch = -1.0;
+  reset_window = 1;
+  reset_edges = 0;
+  release_edges = -1;
+  core_rst_n = 1'b0;
+  $display("switch: core reset %0d asserted at %0.3f ns %s, %0.3f ns low", reset_number, $realtime, state, low_ns);
+
+  // Release
+  #(low_ns);
+  if (previous_source != 0)
+    fail($sformatf("core reset %0d: clk_core_out still follows clk_b as core_rst_n rises", reset_number));
+  if (window_rises_a < 3)
+    fail($sformatf("core reset %0d: %0d clk_a rises of clk_core_out in reset, at least 3 expected", reset_number, window_rises_a));
+  if (forced_switch > forced_worst) forced_worst = forced_switch;
+  core_rst_n = 1'b1;
+  reset_window = 0;
+  current_select = 0;
+  reset_edges = -1;
+  release_edges = 0;
+  for (int c = 0; c < 16; c++) refresh_restart[c] = 1;
+  if (forced_switch >= 0.0)
+    $display("switch: core reset %0d released at %0.3f ns, %0d source changes, on clk_a %0.3f ns after core_rst_n fell",
+             reset_number, $realtime, source_changes, forced_switch);
+  else
+    $display("switch: core reset %0d released at %0.3f ns, %0d source changes", reset_number, $realtime, source_changes);
+endtask
+
+// Random reset width from the minimum to 24 clk_b cycles
+function automatic real reset_width();
+  return RESET_LOW + (next_random() % 15000) / 1000.0;
+endfunction
+
+// Wait out the bank timers after a core reset
+task automatic wait_after_reset();
+  while (release_edges >= 0 && release_edges < QUIET_EDGES + 48) @(posedge clk_core_out);
+  #(update_wait);
+  $display("switch: after core reset %0d, %0d requests sent, %0d issued, %0d pending, %0d discarded",
+           reset_number, sent, issued, pending_count, discarded);
+endtask
+
+// Pulse the ring reset, then shift in the first cycle after its synchronizer
+// releases. The ring reset has a two-flop synchronizer on clk_ring, so the
+// third clk_ring edge after ring_rst_n rises is the first that shifts.
+task automatic ring_reset(input int low_cycles, input logic [RING_BITS-1:0] word);
+  $display("switch: ring reset asserted at %0.3f ns, clock on clk_%s", $realtime, current_select ? "b" : "a");
+  @(negedge clk_ring);
+  ring_rst_n = 1'b0;
+  repeat (low_cycles) @(negedge clk_ring);
+  ring_rst_n = 1'b1;
+  ring_model = defaults_image;
+  $display("switch: ring reset released at %0.3f ns", $realtime);
+  @(negedge clk_ring);
+  program_ring(word);
+endtask
+
+// Case switch: ten round trips
+task automatic run_switches();
+  for (int n = 0; n < 2 * round_trips; n++) begin
+    program_ring(ring_word(n % 2 == 0));
+    finish_switch();
+    #(update_wait);
+    $display("switch: after switch %0d, %0d requests sent, %0d issued, %0d pending, %0d refreshes",
+             switch_number, sent, issued, pending_count, refreshes);
+  end
+  if (switch_number != 2 * round_trips) fail($sformatf("%0d switches made, %0d expected", switch_number, 2 * round_trips));
+endtask
+
+// Case resets: each reset alone in mid-traffic
+task automatic run_resets();
+
+  // Core reset in FAST
+  #((next_random() % 20000) / 1000.0);
+  core_reset(reset_width());
+  wait_after_reset();
+
+  // Program and move to SLOW
+  program_ring(programmed_image);
+  finish_switch();
+  #(update_wait);
+
+  // Ring reset in SLOW; the applied settings stay
+  #((next_random() % 20000) / 1000.0);
+  ring_reset(2 + next_random() % 6, programmed_image);
+  finish_switch();
+  #(update_wait);
+  if (current_select != 1) fail("ring reset moved the core clock");
+
+  // Core reset in SLOW
+  #((next_random() % 20000) / 1000.0);
+  core_reset(reset_width());
+  wait_after_reset();
+
+  // The ring kept its contents: read them back and apply them again
+  program_ring(programmed_image);
+  finish_switch();
+  #(update_wait);
+  program_ring(defaults_image);
+  finish_switch();
+  #(update_wait);
+endtask
+
+// Case reset_switch: core reset inside switches in both directions. Half
+// the resets fall at a random time in the pause of the forwarded clock, where
+// the enables change, and half at a random time after the update edge, which
+// also covers the cycles before the select changes.
+task automatic run_reset_switches();
+  logic [RING_BITS-1:0] word;
+  real offset;
+  real old_period;
+  for (int n = 0; n < reset_count; n++) begin
+    bit to_b;
+    bit in_pause;
+    to_b = (n % 2 == 0);
+    in_pause = (n % 4 < 2);
+    if (!to_b) begin
+      program_ring(programmed_image);
+      finish_switch();
+      #(update_wait);
+    end
+    word = programmed_image;
+    word[SELECT_BIT] = to_b;
+    fork
+      program_ring(word);
+      begin
+        @(update_done);
+        if (in_pause) begin
+          old_period = to_b ? PERIOD_A : PERIOD_B;
+          while ($realtime - update_time < 30.0 && $realtime - core_rise_time < old_period + 0.1) #0.01;
+          offset = pause_offset >= 0.0 ? pause_offset : (next_random() % 5600) / 1000.0;
+          $display("switch: clk_core_out paused %0.3f ns after the update, core reset %0.3f ns later",
+                   $realtime - update_time, offset);
+        end else begin
+          offset = (next_random() % int'(offset_limit * 1000.0 + 1.0)) / 1000.0;
+        end
+        #(offset);
+        core_reset(reset_width());
+      end
+    join
+    wait_after_reset();
+  end
+endtask
+
+// Reset, traffic and the case
 real started;
 
 initial begin
@@ -381,7 +798,10 @@ initial begin
   scan_en = 1'b0;
   scan_mode = 1'b0;
   scan_in = '0;
-  for (int c = 0; c < 16; c++) next_bank[c] = 0;
+  for (int c = 0; c < 16; c++) begin
+    next_bank[c] = 0;
+    refresh_restart[c] = 0;
+  end
   for (int k = 0; k < 256; k++) last_line[k] = 0;
   for (int k = 0; k < 2048; k++) begin
     sent_per_key[k] = 0;
@@ -392,30 +812,24 @@ initial begin
   sent_in_mode[1] = 0;
   cycles_in_mode[0] = 0;
   cycles_in_mode[1] = 0;
+  #1;
+  ring_model = defaults_image;
 
-  #(16 * PERIOD_B);
+  #(16 * PERIOD_B - 1);
   core_rst_n = 1'b1;
   ring_rst_n = 1'b1;
   released = 1;
   traffic_on = 1;
   $display("switch: reset released at %0.3f ns, traffic on all eight ports", $realtime);
 
-  // Start switching once commands flow, after the bank timers of the reset
+  // Start once commands flow, after the bank timers of the reset
   while (issued < 1000) @(posedge clk_core_out);
-  $display("switch: %0d requests issued at %0.3f ns, switching starts", issued, $realtime);
+  $display("switch: %0d requests issued at %0.3f ns, case %s starts", issued, $realtime, test_case);
 
-  for (int n = 0; n < 2 * round_trips; n++) begin
-    program_ring(n % 2 == 0);
-    while (switch_open && $realtime - update_time < 100.0) #1;
-    if (switch_open) begin
-      fail($sformatf("switch %0d did not complete within 100 ns", switch_number));
-      switch_open = 0;
-      current_select = ~current_select;
-    end
-    #(update_wait);
-    $display("switch: after switch %0d, %0d requests sent, %0d issued, %0d pending, %0d refreshes",
-             switch_number, sent, issued, pending_count, refreshes);
-  end
+  if (test_case == "switch") run_switches();
+  else if (test_case == "resets") run_resets();
+  else if (test_case == "reset_switch") run_reset_switches();
+  else fail($sformatf("unknown case %s", test_case));
 
   // Drain the queues
   traffic_on = 0;
@@ -435,14 +849,18 @@ initial begin
         shown++;
       end
   end
-  if (switch_number != 2 * round_trips) fail($sformatf("%0d switches made, %0d expected", switch_number, 2 * round_trips));
 
-  $display("switch: %0d requests sent, %0d issued, %0d refreshes, %0d core cycles", sent, issued, refreshes, cycle);
+  $display("switch: %0d requests sent, %0d issued, %0d discarded by %0d core resets, %0d refreshes, %0d core cycles",
+           sent, issued, discarded, reset_number, refreshes, cycle);
   $display("switch: FAST %0d requests in %0d cycles, SLOW %0d requests in %0d cycles",
            sent_in_mode[0], cycles_in_mode[0], sent_in_mode[1], cycles_in_mode[1]);
   $display("switch: clk_core_out rises %0d from clk_a, %0d from clk_b, narrowest high %0.3f ns, low %0.3f ns (limit %0.3f)",
-           rises_a, rises_b, narrowest_high, narrowest_low, RUNT_LIMIT);
+           rises_a, rises_b, narrowest_high[0], narrowest_low[0], RUNT_LIMIT);
+  $display("switch: core tree clock narrowest high %0.3f ns, low %0.3f ns", narrowest_high[1], narrowest_low[1]);
   $display("switch: longest switch %0.3f ns against %0.3f ns", switch_worst, SWITCH_LIMIT);
+  if (reset_number > 0)
+    $display("switch: %0d requests transferred in first cycles after core resets, latest return to clk_a %0.3f ns after core_rst_n fell",
+             first_cycle_transfers, forced_worst);
   if (payload_unknown > 0) $display("switch: note, %0d idle command words had unknown payload bits", payload_unknown);
   if (errors == 0) $display("switch: PASS");
   else $display("switch: FAIL (%0d errors)", errors);
