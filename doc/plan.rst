@@ -378,36 +378,90 @@ on the same layout.
 Clock tree
 ----------
 
-The core tree starts at the switch output at the west middle. It is built by
-the tree builder from SLVT buffers (BUFx4 to BUFx16f, with a BUFx24 root), with
-clock wires estimated on M5, and it reaches registers, clock gates and macros
-alike. The builder treats a clock gate like a macro: left to itself it gives
-the 881 gates a tree of their own and balances it against the register tree
-with delay buffers, which made every register about 100 ps later and still
-left the gated branches 80 to 140 ps behind the free ones.
+The core tree starts at the switch output at the west middle and ends at the
+leaf drivers, so that every flop and macro clock pin is exactly one leaf
+driver below a leaf buffer of the tree. A leaf driver is one of the
+following:
 
-The clock gates are therefore hidden from the builder. Before the build, every
-gate of 17 to 64 flops is split by location into clones of at most 16 flops on
-the same enables (240 clones for the 80 gates of the ingress buffers, crossbar
-lanes, age matrices and command registers). Each gate's clock pin is then
-taken off the tree and a proxy flop at the gate's position takes its place, so
-the builder clusters the gate with the registers around it. After the build
-each gate takes its proxy's leaf net. A gate of at most 16 flops is about as
-fast as a leaf buffer, so the gated flops arrive one gate delay (about 30 ps
-at SS) after the free flops on the same leaf. The gate of the applied
-settings (309 flops) keeps a tree of its own and joins as many levels above
-its proxy's leaf net as that tree is deep.
+* a clock gate (ICGx4 in SLVT) with at most 16 flops,
+* a cluster buffer for a group of at most 16 free flops,
+* a BUFx16f for one macro clock pin.
 
-Every clock gate is an ICGx4 in SLVT. Each queue macro is clocked from a
-buffer beside the leaf buffer of its nearest flop, driven from that leaf
-buffer's input, because its two clock pins load 50 fF. The forward buffer is
-taken off the core clock during the build and put back on the root net, so
-`clk_core_out` follows the root and not the slowest branch. The switch cells
-are kept as written from the floorplan on, because the floorplan's timing
-repair sees ideal clocks and had sized the merge gate down.
+The tree builder sees only the inputs of the leaf drivers and builds the tree
+above them from SLVT buffers (BUFx4 to BUFx16f, with a BUFx24 root), with
+clock wires estimated on M5. A gated flop therefore arrives with the free
+flops around it and not one gate delay later. Left to itself, the builder
+treats a clock gate like a macro, gives the gates a tree of their own and
+balances it against the register tree with delay buffers, which made every
+register about 100 ps later. To avoid that, each leaf driver's input is taken
+off ``clk_core`` before the build and a proxy flop at the driver's position
+stands in for it. After the build the driver takes its proxy's leaf net.
 
-The scan clock reaches the registers through the same switch and tree, so
-shift timing needs no tree of its own.
+The leaf drivers are made alike, because their delay spread adds directly to
+the skew:
+
+* A gate with more than 16 flops, or with more than four flops spread over a
+  box of more than 24 um (width plus height), is split by location into clones
+  on the same enables. The gate of the applied settings (309 flops) is split
+  like the others.
+* Free flops are grouped by location, at most 16 within 24 um. The cluster
+  buffer is a BUFx2 for up to three flops, a BUFx3 for up to eight and a
+  BUFx4f above, which gives about the delay of a gate with 8 to 12 flops
+  (28 ps at SS).
+* Each macro clock pin loads about 25 fF and gets a BUFx16f of its own at the
+  macro's west edge, where the pins are.
+
+The forward buffer is taken off the core clock during the build and put back
+on the root net, so ``clk_core_out`` follows the root and not the slowest
+branch. The switch cells are kept as written from the floorplan on, because
+the floorplan's timing repair sees ideal clocks and had sized the merge gate
+down. The scan clock reaches the registers through the same switch and tree,
+so shift timing needs no tree of its own.
+
+The insertion delay at SS divides as follows on the tree of run t5
+(runs/tree-skew.rst, placement parasitics, so an estimate):
+
+======================================  ============
+stage                                   delay at SS
+======================================  ============
+clock port and switch (ICG and OR3x4)   60 ps
+switch output to leaf driver input      165 to 183 ps
+leaf driver and its wire                19 to 36 ps
+latest flop or macro clock pin          275 ps
+======================================  ============
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay is the latency of the rising clock edge at a flop or macro
+clock pin, counted from the active source port (``clk_a`` in FAST, ``clk_b``
+in SLOW) through the port buffer, the switch and the tree. Skew within
+``clk_core`` is the latest minus the earliest of these arrivals over every
+clock pin of ``clk_core``. Both are measured as a clock tree is judged: at one
+corner, on the parasitics of the stage (extracted for the final database,
+estimated from placement for the tree alone), and without derate. The 5% OCV
+derate belongs to the timing checks, which apply it to the launch and capture
+paths. The limits are 350 ps of insertion and 80 ps of skew, at SS and FF in
+both functional modes. The latency of ``clk_core_out`` at its port, from the
+same source port, must stay within 150 ps (see the constraints document,
+section Forwarded clock).
+
+``scripts/clock_insertion.tcl`` takes every arrival from the timer's late
+analysis with the derate removed. It prints the derated spread (latest late
+against earliest early arrival) beside each figure, marked as not judged. It
+fails on a clock pin that sees no propagated clock, on a ``clk_core`` that
+reaches no pin, on a missing ``clk_core_out`` clock, on arrivals that do not
+include the source port and the switch, and on a SPEF that leaves a loaded
+driver without parasitics. You run it with ``make insertion`` on the tree and
+with ``make final-insertion`` on the final database with the sign-off
+command's SPEF. Run it with one corner a session, as those targets do.
+
+Note that the timer's clock arrivals already count from the source port. Its
+clock latency report shows the port and switch part as source latency and
+adds it a second time in the total latency, so that total must not be used.
+Without derate the early analysis still puts the earliest pin up to about
+13 ps sooner than the late analysis does, because its slews at the clock port
+are smaller. That difference is part of the hold checks, not of the tree.
 
 Model checking
 --------------

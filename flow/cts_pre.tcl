@@ -2,75 +2,98 @@
 
 source $::env(PCX_FLOW_DIR)/wire_rc.tcl
 
-# Take the queue macros off the clock net
-# The tree builder would give them a macro tree of their own, clocked well
-# ahead of the flops. Each macro is hung on the leaf net of its nearest flop
-# once the tree is built.
 set block [ord::get_db_block]
-set ::macro_clock_anchor {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set clock_net [[$inst findITerm wclk] getNet]
-  lassign [$inst getLocation] macro_x macro_y
-  set nearest ""
-  set best_distance 0
-  foreach iterm [$clock_net getITerms] {
-    set sink [$iterm getInst]
-    if {![string match SDFH* [[$sink getMaster] getName]]} continue
-    lassign [$sink getLocation] x y
-    set distance [expr {abs($x - $macro_x) + abs($y - $macro_y)}]
-    if {$nearest eq "" || $distance < $best_distance} {
-      set nearest $sink
-      set best_distance $distance
-    }
-  }
-  if {$nearest eq ""} {
-    error "cts_pre.tcl: no flop shares the clock of [$inst getName]"
-  }
-  foreach pin {rclk wclk} {
-    [$inst findITerm $pin] disconnect
-  }
-  lappend ::macro_clock_anchor [$inst getName] [$nearest getName]
-}
-puts "cts_pre.tcl: clock pins of [expr {[llength $::macro_clock_anchor] / 2}] macros taken off the tree"
-
-# Stand in for the clock gates with register proxies
-# The tree builder treats clock gates like macros, builds them a tree of
-# their own and balances it against the register tree with delay buffers,
-# which put every flop about 100 ps later. A proxy flop at each gate's place
-# lets the builder cluster the gate with the registers around it, and the
-# gate takes the proxy's place on the tree after the build.
 set core_net [$block findNet clk_core]
 if {$core_net eq "NULL"} {
   error "cts_pre.tcl: no net clk_core"
 }
-set proxy_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_SL]
+
+# Split a list of clock pins by location into groups
+# A group holds at most limit pins, and a group of more than four pins lies
+# within a box of at most span um (width plus height). Smaller groups are
+# left whole, because a gate or buffer with one or two flops is fast enough
+# to set the earliest arrival. Each entry is a list of the pin and its x and y.
+proc split_by_location {sinks limit span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && ([llength $sinks] <= 4 || $width + $height <= [ord::microns_to_dbu $span])} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $half end] $limit $span]]
+}
+
+# Find the mean location of a group of pins
+proc group_center {group} {
+  set count [expr {double([llength $group])}]
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / $count)}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / $count)}]
+  return [list $x $y]
+}
+
+# Create a clock driver between the core clock and a group of pins
+proc add_clock_driver {block master name input output pins x y} {
+  set driver [odb::dbInst_create $block $master $name]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$driver findITerm $input] connect [$block findNet clk_core]
+  [$driver findITerm $output] connect $net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $driver
+}
+
+# Clock every flop and macro pin through a leaf driver
+# The tree builder reaches only the inputs of the leaf drivers: the clock
+# gates, a buffer for each group of free flops and a buffer for each macro
+# pin. A gated flop and a free flop then pass the same number of stages, and
+# the gated one no longer arrives one gate delay later.
+set db [ord::get_db]
+set leaf_drivers {}
+
+# Clock each queue macro pin from a buffer of its own
+# Each clock pin loads about 25 fF, so a BUFx16f gives about the delay of a
+# clock gate with 8 to 12 flops. The buffers are placed at the macro's west
+# edge, where its pins are.
+set macro_buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
+set macros 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin_name {rclk wclk} {
+    set pin [$inst findITerm $pin_name]
+    if {[$pin getNet] ne $core_net} {
+      error "cts_pre.tcl: [$inst getName]/$pin_name is not clocked by clk_core"
+    }
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {!$found} {
+      error "cts_pre.tcl: no shape of [$inst getName]/$pin_name"
+    }
+    set x [expr {[[$inst getBBox] xMin] - [ord::microns_to_dbu 2.0]}]
+    set name "clkbuf_macro_[string map {. _ [ _ ] _ \\ {}} [$inst getName]]_$pin_name"
+    lappend leaf_drivers [add_clock_driver $block $macro_buffer $name A Y [list $pin] $x $pin_y] A
+  }
+  incr macros
+}
+puts "cts_pre.tcl: $macros queue macros clocked by buffers of their own"
+
+# Split the larger clock gates
+# A gate with more than 16 flops, or with more than four flops spread over
+# more than 24 um, is cloned by location on the same enables, so that every
+# gate drives a small, compact group.
 set gates {}
 foreach iterm [$core_net getITerms] {
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
     lappend gates [$iterm getInst]
   }
 }
-
-# Split a list of clock pins by location into groups of at most limit
-proc split_by_location {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_location [lrange $sorted $half end] $limit]]
-}
-
-# Split the larger clock gates
-# A gate with more than 16 flops is cloned by location, on the same enables,
-# so that every gate drives at most 16 flops and is as fast as a leaf buffer.
-# The settings register keeps its single gate and gets a tree of its own.
 set clones {}
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -80,11 +103,11 @@ foreach gate $gates {
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $iterm $x $y]
   }
-  if {[llength $sinks] <= 16 || [llength $sinks] > 64} continue
+  set groups [split_by_location $sinks 16 24]
+  if {[llength $groups] == 1} continue
   set index 0
-  foreach group [split_by_location $sinks 16] {
-    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+  foreach group $groups {
+    lassign [group_center $group] x y
     if {$index == 0} {
       $gate setLocation $x $y
       incr index
@@ -93,7 +116,7 @@ foreach gate $gates {
     set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
     $clone setLocation $x $y
     $clone setPlacementStatus PLACED
-    foreach pin {ENA SE} {
+    foreach pin {ENA SE CLK} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
     set clone_net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
@@ -108,45 +131,71 @@ foreach gate $gates {
     incr index
   }
 }
-set gates [concat $gates $clones]
-puts "cts_pre.tcl: [llength $clones] clock gate clones for gates of more than 16 flops"
-set ::gate_clock_proxy {}
-foreach gate $gates {
-  set proxy [odb::dbInst_create $block $proxy_master "cts_proxy_[llength $::gate_clock_proxy]"]
-  $proxy setLocation {*}[$gate getLocation]
-  $proxy setPlacementStatus PLACED
-  [$gate findITerm CLK] disconnect
-  [$proxy findITerm CLK] connect $core_net
-  lappend ::gate_clock_proxy [$gate getName] [$proxy getName]
+foreach gate [concat $gates $clones] {
+  lappend leaf_drivers $gate CLK
 }
-puts "cts_pre.tcl: [llength $gates] clock gates stood in for by proxy flops"
+puts "cts_pre.tcl: [llength $gates] clock gates and [llength $clones] clones of the larger ones"
 
-# Give the settings register a tree of its own
-# Every other clock gate now drives at most 16 flops directly. The tree
-# builder takes the root and gated nets by name.
-set tree_nets [list clk_core clk_ring]
-foreach gate $gates {
-  set gated_net [[$gate findITerm GCLK] getNet]
-  if {[llength [$gated_net getITerms]] > 65} {
-    lappend tree_nets [$gated_net getName]
+# Group the free flops under cluster buffers
+# Groups of up to 16 flops within 24 um. The buffer is sized by the group,
+# so that its delay matches that of a clock gate with 8 to 12 flops rather
+# than that of a gate with the group's own load.
+set free {}
+foreach iterm [$core_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] || [string match BUF* $master] || $inst eq [$block findInst u_clock_switch.u_forward]} continue
+  if {![string match *DFF* $master] && ![string match SDF* $master]} {
+    error "cts_pre.tcl: unexpected clk_core sink [$inst getName] ($master)"
   }
+  lassign [$inst getLocation] x y
+  lappend free [list $iterm $x $y]
 }
+set clusters 0
+foreach group [split_by_location $free 16 24] {
+  lassign [group_center $group] x y
+  set pins [lmap sink $group {lindex $sink 0}]
+  if {[llength $pins] <= 3} {
+    set master [$db findMaster BUFx2_ASAP7_75t_SL]
+  } elseif {[llength $pins] <= 8} {
+    set master [$db findMaster BUFx3_ASAP7_75t_SL]
+  } else {
+    set master [$db findMaster BUFx4f_ASAP7_75t_SL]
+  }
+  lappend leaf_drivers [add_clock_driver $block $master "clkbuf_cluster_$clusters" A Y $pins $x $y] A
+  incr clusters
+}
+puts "cts_pre.tcl: [llength $free] free flops in $clusters clusters"
+
+# Stand in for the leaf drivers with register proxies
+# The tree builder would treat gates and buffers as part of the tree, or
+# build the gates a tree of their own. A proxy flop at each driver's place
+# is a plain sink to it, and the driver takes the proxy's place afterwards.
+set proxy_master [$db findMaster DFFHQNx1_ASAP7_75t_SL]
+set ::leaf_driver_proxy {}
+foreach {driver pin} $leaf_drivers {
+  set proxy [odb::dbInst_create $block $proxy_master "cts_proxy_[expr {[llength $::leaf_driver_proxy] / 3}]"]
+  $proxy setLocation {*}[$driver getLocation]
+  $proxy setPlacementStatus PLACED
+  [$driver findITerm $pin] disconnect
+  [$proxy findITerm CLK] connect $core_net
+  lappend ::leaf_driver_proxy [$driver getName] $pin [$proxy getName]
+}
+puts "cts_pre.tcl: [expr {[llength $::leaf_driver_proxy] / 3}] leaf drivers stood in for by proxy flops"
 
 # Set the tree builder's arguments
 # SLVT buffers with a BUFx24 root. CTS_ARGS replaces the flow's defaults.
 set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -distance_between_buffers 60\
-  -buf_list {$buffers} -root_buf BUFx24_ASAP7_75t_SL -delay_buffer_derate 0 -clk_nets {[join $tree_nets { }]}"
-puts "cts_pre.tcl: [llength $tree_nets] clock nets for the tree builder"
+  -buf_list {$buffers} -root_buf BUFx24_ASAP7_75t_SL -delay_buffer_derate 0 -clk_nets {clk_core clk_ring}"
 
 # Release the clock switch for the tree builder
 # The builder buffers the clk_a and clk_b nets up to the switch and fails on
 # dont_touch cells there. The switch stays FIRM at the clock pins.
-set switch_cells {}
 foreach inst [$block getInsts] {
   if {[string match u_clock_switch.* [$inst getName]]} {
     $inst setDoNotTouch 0
-    lappend switch_cells $inst
   }
 }
 
