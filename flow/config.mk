@@ -70,7 +70,10 @@ export POST_CTS_TCL            = $(PCX_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export CTS_BUF_LIST            = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_BUF_DISTANCE        = 60
-export HOLD_SLACK_MARGIN       = 20
+# The hold margin covers the gap between estimated and extracted wires until
+# the sign-off ECO, which repairs with the extracted parasitics at 5 ps. At
+# 20 ps nearly every scan link took a buffer (runs/scan-order.rst).
+export HOLD_SLACK_MARGIN       = 10
 export SETUP_SLACK_MARGIN      = 0
 
 # Reports
