@@ -198,8 +198,8 @@ the routed netlist of variant p2f it finds no control output unknown.
 Scan
 ----
 
-Flops are swapped to SDFHx1 scan flops and stitched by placement into 17
-chains. An SDFHx1 drives only QN, so every stage inverts, and a chain of odd
+Flops are swapped to SDFHx1 scan flops and stitched after global placement
+into 17 chains, ordered by the clock tree's leaf groups. An SDFHx1 drives only QN, so every stage inverts, and a chain of odd
 length delivers its input inverted at its output.
 
 =======  ==================================  =========  ================================

@@ -286,9 +286,12 @@ requests to one line undefined.
 Scan and test
 -------------
 
-Scan is inserted in the flow. Flops are swapped to SDFH and stitched by placement
-into 16 core chains on clk_scan (`scan_in[15:0]` to `scan_out[15:0]`) and one
-ring chain on clk_ring (chain 16). The switch's enable flops and the reset
+Scan is inserted in the flow. Flops are swapped to SDFH after synthesis and,
+after global placement, stitched into 16 core chains on clk_scan
+(`scan_in[15:0]` to `scan_out[15:0]`) and one ring chain on clk_ring
+(chain 16). Each chain visits the flops of one predicted leaf group (a clock
+gate or a cluster of free flops) in turn, so that neighbours in a chain share
+a leaf driver and their scan links need no hold buffer. The switch's enable flops and the reset
 synchronizers are non-scan: their data comes from another clock domain, and a
 chain through them would break the synchronizer's timing and the clock gating it
 controls. `scan_mode` is a static strap that puts clk_scan on the core tree for
