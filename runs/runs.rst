@@ -48,4 +48,11 @@ tree-gates.rst      clock gates on the register tree through proxy flops, and
                     the larger gates cloned (384 ps and 118 ps at SS)
 route-window8.rst   the first full pass to GDS, the macros moved onto the M4
                     tracks, its sign-off, the sign-off ECO and the open items
+grid.rst            where p2f's static drop went, by layer, and the grids that
+                    took it to 2.65% and 2.17% on VDD on the same layout
+tree-skew.rst       a leaf driver for every clock sink and the tree measured
+                    without derate (274.6 ps and 27.9 ps at SS on p2's
+                    placement, estimates)
+scan-order.rst      the scan chains ordered by leaf group, and why the flow's
+                    hold margin, not the skew, set most scan hold buffers
 ==================  =============================================================
