@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 CONFIG := flow/config.mk
 SDC := constraints/adour_pcx.sdc
 WORK_HOME := $(CURDIR)/build/flow

@@ -104,6 +104,6 @@ tree before repair), `make reset-x`, `make switch-sim` and `make scan-sim`
 (own simulations on the synthesized or placed netlist), `make pictures` and
 `make final-pictures`, and `make model` (rumur, outside CI). Each flow stage
 runs again only when the content of its inputs changes, on `NUM_CORES` threads
-(8 unless set; runs recorded before the ECO joined the chain used 6 up to the
+(12 unless set, pinned so that a run repeats exactly; runs recorded before the ECO joined the chain used 6 up to the
 clock tree and 12 for detailed routing). The build folder is
 `build/`.
