@@ -35,7 +35,7 @@ create_clock -name clk_ring -period 10000 [get_ports clk_ring]
 # Exactly one gate of the switch is open in each mode. The OR input of every
 # closed gate is held low, and clk_core is generated at the OR output from the
 # one source that passes, so that a single clock reaches the tree. The sources
-# of the closed gates still run and clock the switch's own enable flops.
+# of the closed gates still run and clock the switch's own handshake flops.
 if {$mode eq "shift"} {
   create_clock -name clk_scan -period 10000 [get_ports clk_scan]
   set core_source clk_scan
@@ -97,6 +97,12 @@ if {$mode eq "shift"} {
 # scan_mode.
 if {$mode eq "flow"} {
   set_case_analysis 0 [get_pins u_clock_switch.u_gate_scan/ENA]
+}
+# The clock switch passes scan_mode through a synchronizer on clk_a alone.
+# Every sign-off mode holds scan_mode constant, so the flow holds that first
+# stage too, which would otherwise be an unconstrained endpoint.
+if {$mode eq "flow"} {
+  set_case_analysis 0 [get_pins u_clock_switch.u_scan_sync_a.meta*/D]
 }
 
 # Uncertainty
@@ -183,8 +189,8 @@ if {$mode eq "shift"} {
 
 # Reset ports
 # Bound the raw resets at one clk_a period and drop their hold check. Both
-# enter only two-flop synchronizers, and core_rst_n also the switch's enable
-# flops through the forced select. The zero input delay only starts the path.
+# enter only two-flop synchronizers, core_rst_n also the switch's select and
+# reset synchronizers. The zero input delay only starts the path.
 # In shift the resets bypass the synchronizers and get the tester's budget.
 # The flow leaves scan_mode free (see Test straps), which opens the scan-mode
 # reset bypass from core_rst_n straight to the host ready and PHY command
@@ -212,8 +218,8 @@ if {$mode ne "shift"} {
 # Bound each crossing at one clk_a period and drop its hold check. Every one
 # ends in a two-flop synchronizer, except the held ring settings, which the
 # core loads only after the update request has passed its synchronizer.
-proc bound_crossing {from to} {
-  set_max_delay 1250 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+proc bound_crossing {from to {bound 1250}} {
+  set_max_delay $bound -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
 
@@ -221,9 +227,15 @@ proc bound_crossing {from to} {
 bound_crossing clk_ring clk_core
 bound_crossing clk_core clk_ring
 
-# Select into the idle source's enable flops, and each enable into the other side
+# Switch crossings
+# The switch's own crossings are bounded at 250 ps, the delay that its switch
+# and settling times in the plan allow for. Its cells sit in one row at the
+# clock pins, so the wires are short. Both sources run in shift too, so the
+# crossings between them are bounded in every mode. In shift scan_mode holds
+# the select and the switch's reset request constant, and neither reaches a
+# switch flop.
 if {$mode ne "shift"} {
-  bound_crossing clk_core $idle_source
-  bound_crossing clk_a clk_b
-  bound_crossing clk_b clk_a
+  bound_crossing clk_core $idle_source 250
 }
+bound_crossing clk_a clk_b 250
+bound_crossing clk_b clk_a 250

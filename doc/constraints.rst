@@ -31,7 +31,7 @@ reading the SDC stops with an error.
 clk_core is generated in shift as well, from clk_scan, so that the tree
 carries one clock of one name in every mode. clk_a and clk_b are defined in
 shift too. Beyond their closed gates they clock only the switch's non-scan
-enable flops, which would otherwise be unclocked.
+handshake flops, which would otherwise be unclocked.
 
 Modes
 -----
@@ -58,7 +58,7 @@ The switch lets exactly one source through in every mode, so the OR input of
 each closed gate is held low. This keeps a single clock on the tree, which
 the tree builder needs (two clocks generated on one pin stop it with
 CTS-0114), and it keeps the idle source from being timed against the core.
-The idle source still runs and clocks its own enable flops.
+The idle source still runs and clocks its own handshake flops.
 
 The flow leaves ``scan_en`` free so that the shift paths through the scan
 inputs of the flops get hold repair on the same tree. It leaves ``scan_mode``
@@ -168,7 +168,8 @@ Exceptions
 
 Every crossing and asynchronous input keeps a bound. It is a
 ``set_max_delay -ignore_clock_latency`` of 1250 ps (one clk_a period, the
-shortest on the block) together with ``set_false_path -hold``. No multicycle
+shortest on the block), or 250 ps for the clock switch's own crossings,
+together with ``set_false_path -hold``. No multicycle
 path or clock group is used, and the one full false path is in the flow's own
 mode, which no sign-off mode reads (last row below).
 
@@ -182,14 +183,17 @@ clk_ring to the core clock                      all           ring update reques
                                                               synchronized request
 core clock to clk_ring                          all           acknowledge into the two-flop
                                                               ``u_ack_sync``
-clk_core to clk_b (FAST), to clk_a (SLOW)       fast, slow,   clock select into the idle source's
-                                                flow          enable synchronizer
-clk_a to clk_b and clk_b to clk_a               fast, slow,   each source's enable into the other
-                                                flow          source's enable synchronizer
+clk_core to clk_b (FAST), to clk_a (SLOW),     fast, slow,   clock select into the idle source's
+250 ps                                          flow          select synchronizer
+clk_a to clk_b and clk_b to clk_a, 250 ps       all           each source's token into the other
+                                                              source's token synchronizer, and
+                                                              clk_b's synchronized reset into its
+                                                              acknowledge synchronizer on clk_a
 ``core_rst_n``, ``ring_rst_n``                  fast, slow,   raw resets into two-flop reset
                                                 flow          synchronizers (``core_rst_n`` also into
-                                                              the switch's enable synchronizers
-                                                              through the forced select)
+                                                              the switch's select and reset
+                                                              synchronizers ahead of their first
+                                                              stage)
 ``core_rst_n`` to every output (full false      flow          only through the scan-mode reset
 path)                                                         bypass, which exists with
                                                               ``scan_mode`` = 1; shift times these
@@ -205,15 +209,17 @@ The reset ports carry a zero input delay only so that the timer starts a path
 at them. In shift the reset synchronizers pass the ports straight through and
 the resets are ordinary inputs with the tester's budget.
 
-In FAST the clock select and the clk_a enable synchronizer are on one master
+In FAST the clock select and the clk_a select synchronizer are on one master
 (clk_core is generated from clk_a), so that path is timed as a normal
 synchronous path and has no exception. The same holds for clk_b in SLOW.
 
 The crossing bound adds to the time that a clock switch takes. Each direction
-of a switch passes one asynchronous crossing (the old source's enable into the
-new source's synchronizer). With the worst cases of the switch
-(2 Ta + 3 Tb = 8.1 ns from clk_a to clk_b and 2 Tb + 3 Ta = 7.5 ns back) the
-bound gives at most 9.4 ns and 8.8 ns, within six clk_b cycles (11.26 ns).
+of a switch passes one asynchronous crossing (the old source's token into the
+new source's synchronizer). With the switch's worst case of 3 Ta + 3 Tb
+(9.38 ns) in either direction, the 250 ps bound gives at most 9.63 ns, within
+six clk_b cycles (11.26 ns). At 1250 ps it would have given 10.63 ns, and the
+settling time in a core reset, which passes four such crossings, would have
+grown by 5 ns (design review S16).
 
 The case analysis on the switch's OR inputs, on ``clk_scan``, ``scan_mode``
 and ``scan_en`` are the other exceptions. Each has its reason in a comment above it in the SDC.

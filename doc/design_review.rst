@@ -211,11 +211,117 @@ Changes made after the reviews went through the same kind of case analysis.
        and the clk_a side then sees clk_b's enable still low, so both gates can
        be open for part of a cycle.
      - medium
-     - No change to the switch. The interface forbids a falling `core_rst_n`
-       within 10 ns after an update that selects clk_b. A structural fix would
-       need a third flop per side or a handshake that the crossing rules do not
-       accept without review.
-     - open; the switch simulation does not cover a reset inside a switch
+     - The switch is a token handshake (the plan, section Clocks). Each source
+       owns the clock only while the two tokens, as seen in its own domain,
+       say so, and changes its own token only while it owns the clock and
+       after its gate enable has fallen. A source that receives the token
+       while it is not selected hands it straight back without opening its
+       gate, so a switch that has begun finishes, and a reset inside it
+       returns the clock to clk_a through the same handshake. A switch takes
+       at most 3 Ta + 3 Tb (9.38 ns) plus the 250 ps crossing bound. The
+       interface's rule that kept `core_rst_n` from falling within 10 ns after
+       an update that selects clk_b is dropped.
+     - switch run cases switch, resets and reset_switch on the RTL and on the
+       synthesized netlist of variant s6b, all passing (longest switch
+       9.381 ns on the netlist, back on clk_a at most 14.455 ns after
+       `core_rst_n` fell); bench test switch, which ends with six core resets
+       inside switches to clk_b and checks that every pulse of
+       `clk_core_out` is whole; the four-state reset run. Not yet run on a
+       placed or routed netlist, nor with the layout's delays.
+   * - S10
+     - A first rework, not kept, withdrew clk_b in every core reset, and clk_b
+       showed ready again only two to three clk_b cycles after `core_rst_n`
+       rose. An update that selected clk_b at the first core edge after the
+       reset took 11.96 ns (`core_rst_n` rising at 0 ns, select loaded at
+       2.68 ns, first clk_b edge at 14.63 ns), over six clk_b cycles.
+     - medium
+     - The token handshake has no withdrawn state. The tokens settle inside
+       the reset, so a switch at the first core edge after it is an ordinary
+       switch.
+     - switch run, case reset_switch, six updates loaded at the first core
+       edge after a reset that allows one (RTL and variant s6b: 8.392 to
+       9.296 ns)
+   * - S11
+     - In the first rework the state bits, the select and `core_rst_n`
+       reached the switch's synchronizers in shift, where the SDC bounded none
+       of these crossings. On its synthesized netlist at SS a state bit
+       launched by clk_a at 3,750 ps was captured by the clk_b edge at
+       3,752 ps and failed setup by 156.5 ps.
+     - medium
+     - The crossings between clk_a and clk_b are bounded in every mode. In
+       shift `scan_mode` = 1 holds the select and the switch's reset request
+       constant, so neither reaches a switch flop.
+     - a timing read of the synthesized netlist of the token switch in fast,
+       slow and shift at SS, every switch path met (worst setup 1,017.8 ps,
+       hold 42.5 ps, before the ack change of S15); sign-off timing not yet
+       run with the token switch
+   * - S12
+     - flow/clock_switch.tcl fixed every cell of the switch in one row in name
+       order. With the first rework's 30 flops, 19 sorted ahead of the gates,
+       which moved the gates and the OR3 16.2 um away from the clock pins and
+       added about 7 ps of insertion (an estimate with placement parasitics).
+     - medium
+     - The script places the three gates, the OR3 and the forward buffer first,
+       at the pins, and the flops after them.
+     - a trial floorplan of the token switch, gates first at 1.08 um inside
+       the core; the insertion script on a routed pass not yet run
+   * - S13
+     - In the first rework both handshake states could power up as running,
+       and clk_core carried the OR of both sources for up to nine clk_b
+       cycles of the reset.
+     - low
+     - In the token switch the clk_b gate is closed from the third clk_b edge
+       of a core reset, as before the change. The integration notes state
+       when `clk_core_out` is clean after power-up.
+     - the four-state reset run on the RTL and on variant s6b (first clean
+       `clk_core_out` edge at 14.375 ns)
+   * - S14
+     - In the first rework `scan_mode` entered both gate enables directly, so
+       lowering it raised the clk_a gate's enable at any time against clk_a.
+     - low
+     - `scan_mode` passes a two-flop synchronizer on clk_a ahead of the clk_a
+       gate's enable, and the integration notes give the tester's sequence
+       to enter and leave test mode.
+     - no run; the scan shift run does not cover the exit from test mode
+   * - S15
+     - The token switch at first cleared `token_a` in a core reset once clk_a
+       had seen clk_b's synchronized select low. That reading can be older than
+       clk_b's own. With 1.09 ns from the clk_a edge that loads a select of
+       clk_b to `u_select_sync_b` and 0.25 ns from `want_b_b` to clk_a's
+       synchronizer, and `core_rst_n` falling at 4.926 ns after that edge,
+       clk_a cleared its token at 7.5 ns while clk_b, which had seen the
+       token at 6.702 ns with its select still high, opened its gate. Both
+       gated clocks were high from 8.75 to 9.375 ns, and clk_core had a low
+       phase of 0.484 ns. The SDC allowed both delays.
+     - medium
+     - clk_b takes the core reset through a synchronizer of its own, whose
+       output holds the clk_b gate closed to the end of the reset, and clk_a
+       clears its token only after it has seen that output high through a
+       second synchronizer.
+     - simulation of the switch RTL with wire delays on the crossings and a
+       metastability model: 15 overlaps with the earlier clear, none with the
+       change; switch run case reset_switch on the changed RTL and on variant
+       s6b
+   * - S16
+     - The switch and settling times counted only flop delays on the
+       crossings, while the SDC allowed each crossing 1,250 ps. With 1.2 ns on
+       each token path a switch took up to 10.62 ns and the clock was back on
+       clk_a 17.95 ns after `core_rst_n` fell.
+     - low
+     - The switch's crossings are bounded at 250 ps, and the plan's switch
+       and settling times include that bound (9.63 ns and 17.9 ns).
+     - sign-off timing of the bound, not yet run on a layout of the token
+       switch
+   * - S17
+     - The switch run failed a phase of clk_core only below 0.4 Ta (0.5 ns),
+       while the requirement is the minimum width of the selected source
+       (0.625 ns on clk_a). Low phases of 0.553 to 0.594 ns passed, which
+       the S15 case produces.
+     - low
+     - Check each phase against the half period of the source that drives it,
+       less a stated allowance for the gates' duty-cycle change in annotated
+       runs.
+     - switch run, not yet changed
    * - S7
      - At WINDOW 8, eight requests a cycle on distinct channels with uniformly
        random banks at the default busy times are accepted at 5.79 G

@@ -22,9 +22,10 @@ clk_scan    10 ns      tester clock, held low outside test
 ==========  =========  ================================================
 
 clk_a and clk_b must both run whenever `scan_mode` is low. Each source clocks
-its own half of the switch, and a source is enabled only after its half has seen
-the other source's enable fall. If the new source of a switch is stopped, the
-core clock stops with it. clk_ring must run while you program the ring and
+its own half of the switch, and a source's gate opens only while that source
+holds the token, which the other source hands over only after closing its own
+gate. If the new source of a switch is stopped, the core clock stops with it.
+clk_ring must run while you program the ring and
 while `ring_rst_n` is low.
 
 Every input of the block was timed as driven by a BUFx4_ASAP7_75t_R and every
@@ -191,9 +192,15 @@ holds the settings last shifted in. One `ring_update` pulse applies them
 again. If the ring was reset in the meantime, you shift them in first.
 
 At power-up, hold both resets low while clk_a, clk_b and clk_ring run, with
-`scan_mode`, `scan_en` and `clk_scan` low, and then release them. The
-four-state reset run releases both together after the minimum width, and on
-the routed netlist of variant p2f it finds no control output unknown.
+`scan_mode`, `scan_en` and `clk_scan` low, and then release them. The switch
+flops power up in any state. With `core_rst_n` low the clk_b gate is closed
+from the third clk_b edge, so `clk_core_out` carries only whole clk_a pulses
+from the end of the second clk_b pulse, 1.5 clk_b cycles (2.8 ns) after the
+first clk_b edge once clk_a runs. Until then it can carry the OR of both
+sources, and the tiles must be held in reset. The clk_a gate can still pause
+while the switch settles its tokens, and the clock runs steadily on clk_a at
+most 17.9 ns after both sources run (the specification, section Resets). The
+four-state reset run releases both resets together after the minimum width.
 
 Scan
 ----
@@ -215,9 +222,10 @@ lists every chain flop by flop for the netlist at hand. The tester runs a
 session as the scan shift run does:
 
 #. Hold `clk_scan` low and both resets high. Set `scan_mode` to 1 and keep it
-   there for the whole session. clk_a and clk_b must give at least two more
-   cycles each before the first clk_scan pulse, so that the switch drops both
-   functional enables, and may run on.
+   there for the whole session. Keep `clk_scan` low for at least four clk_b
+   cycles (7.5 ns) after `scan_mode` rises, while clk_a and clk_b run, so that
+   the switch closes both functional gates (within three edges of each source)
+   before the first clk_scan pulse. clk_a and clk_b may run on.
 #. Set `scan_en` to 1 and shift, with `clk_scan` and `clk_ring` driven as one
    10 ns tester clock so that chain 16 moves with the core chains. Change the
    inputs and sample the outputs at the falling edge.
@@ -236,13 +244,17 @@ and hold `scan_out` at zero.
 
 The queue macros are in no chain. An entry that was never written holds no
 defined value, and the command registers capture it. Write the macros first
-or mask those response bits. The switch's enable flops, the reset
+or mask those response bits. The switch's handshake flops, the reset
 synchronizers and the synchronizers of the ring crossing are non-scan, because
 their data comes from another clock domain.
 
 To leave test mode, hold `clk_scan` low, set `scan_en` to 0, assert both
-resets, set `scan_mode` to 0, and release the resets as at power-up. The scan
-shift run does not cover this exit.
+resets, and set `scan_mode` to 0 with clk_a and clk_b running. The clk_scan
+gate then closes without a pulse, and the clk_a gate reopens on a clk_a edge
+within four clk_a cycles. Keep `clk_scan` low from then on, and hold
+`core_rst_n` low for at least 16 clk_b cycles after `scan_mode` falls, because
+the switch settles its tokens only in a core reset outside scan mode. Release
+the resets as at power-up. The scan shift run does not cover this exit.
 
 Pins and layers
 ---------------

@@ -232,9 +232,8 @@ ring reset                                  the ring returns to its defaults, an
 Resets
 ------
 
-`core_rst_n` must stay low for at least 16 clk_b cycles, and must not fall
-within 10 ns after a ring update that selects clk_b, while that switch is in
-progress. Host ready and command
+`core_rst_n` must stay low for at least 16 clk_b cycles. It may fall at any
+time, also inside a clock switch. Host ready and command
 valid fall at one core edge, two core edges after `core_rst_n` falls, and stay
 low until one edge after the core reset ends, which is two core edges after
 `core_rst_n` rises. The core clock keeps running on clk_a during reset. A reset

@@ -203,32 +203,80 @@ clk_ring          10 ns      asynchronous to every other clock
 clk_scan          10 ns      tester clock, on the core tree in scan mode
 ================  =========  ===============================================
 
-The switch is the OR of three clock gates: clk_a gated by its enable, clk_b gated
-by its enable, and clk_scan gated by `scan_mode`. Each source has two flops in its
-own domain. The first takes the request for that source, which is the select
-(or its inverse) with the other source's enable low, and the second drives the
-gate. The two flops therefore also synchronize the other source's enable, and a
-source is enabled only after the other's enable has been seen low. The OR never
-sees two live sources. The test enables of the three switch gates are tied low,
-so `scan_en` opens none of them, and `scan_mode` removes both functional
-requests.
+The switch is the OR of three clock gates: clk_a gated by `enable_a`, clk_b
+gated by `enable_b`, and clk_scan gated by `scan_mode`. The two functional gates
+are controlled by a token handshake. Each source domain holds one token flop
+and two-flop synchronizers, all of them plain flops without reset that stay out
+of the scan chains.
 
-The select is the applied clock setting, a core register. While `core_rst_n` is
-low it is forced to clk_a by the reset port itself, so it is never unknown when
-the enables restart after power-up.
+=====================  ======  ===============================================
+flops                  clock   input
+=====================  ======  ===============================================
+`u_select_sync_a`      clk_a   effective select, gives `want_b_a`
+`u_token_sync_a`       clk_a   `token_b`, gives `token_b` as seen on clk_a
+`u_scan_sync_a`        clk_a   `scan_mode`
+`u_reset_sync_a`       clk_a   `core_rst_n` low and `scan_mode` low
+`u_reset_ack_a`        clk_a   the output of `u_reset_sync_b`
+`token_a`              clk_a   own token
+`u_select_sync_b`      clk_b   effective select, gives `want_b_b`
+`u_token_sync_b`       clk_b   `token_a`, gives `token_a` as seen on clk_b
+`u_reset_sync_b`       clk_b   `core_rst_n` low and `scan_mode` low
+`token_b`              clk_b   own token
+=====================  ======  ===============================================
 
-A switch is started by a core edge that changes the select. With Ta and Tb the
-two periods, the old source's last edge comes two of its periods later, and the
-new source's first edge at most three of its periods after that: 2 Ta + 3 Tb
-(8.1 ns) from clk_a to clk_b and 2 Tb + 3 Ta (7.5 ns) back, within six clk_b
-cycles (11.26 ns), measured at `clk_core_out` from the changing edge to the first
-edge of the new source. The core registers hold their state while the clock
-pauses, so no request is lost or repeated.
+The applied clock setting is a core register. The effective select is that
+setting ANDed with `core_rst_n` and with the inverse of `scan_mode`, so the
+reset port itself forces clk_a and the strap keeps clk_b off, and the select is
+never unknown when the gates restart after power-up.
 
-The select must not change again while a switch is in progress. Ring updates are
-far enough apart for that, but a core reset forces the select at once, so
-`core_rst_n` must not fall within 10 ns after an update that selects clk_b. A
-reset in that window can leave both enables high for part of a cycle.
+clk_a owns the clock while `token_a` equals `token_b` as seen on clk_a, and clk_b
+owns it while `token_b` differs from `token_a` as seen on clk_b. Outside a core
+reset, each side changes its own token only while it owns the clock, and only
+after its gate enable has fallen. The other side sees the change through its
+synchronizer after that, so the two sides never own the clock at the same
+time. The clear of `token_a` in a core reset (section Resets) is the only
+other change. Each enable
+is decoded from its own domain's flops and is latched by the clock gate while
+the clock is low, so a glitch in the high phase never reaches the OR.
+
+=====================  =================================  =========================
+side                   gate enable                        token at the next edge
+=====================  =================================  =========================
+clk_a owns             `~want_b_a & ~scan`                toggles if `want_b_a`
+clk_a does not own     0                                  held
+clk_b owns             `want_b_b & ~reset`                toggles if `~want_b_b`
+clk_b does not own     0                                  held
+=====================  =================================  =========================
+
+Here `scan` is `scan_mode` through its synchronizer on clk_a, and `reset` the
+core reset through its synchronizer on clk_b. clk_b copies the
+seen `token_a` into `token_b` while it is not selected, which is a toggle while
+it owns and no change otherwise. A side that receives the token while it is not
+selected hands it straight back without opening its gate. A switch that has
+begun therefore always ends, and a select that changes back inside a switch, as
+a core reset does, returns the clock by the same handshake with whole pulses
+only.
+
+A switch is started by the core edge that changes the select. The old source
+sees the new select two of its periods later, closes its gate at once and
+hands over the token at its next edge. The new source sees the token within
+two of its periods after its next edge, and its gate passes the edge after
+that. With Ta and Tb the two periods, the time from the changing edge to the
+first edge of the new source at `clk_core_out` is, in either direction,
+
+::
+
+   t_switch <= 3 Ta + 3 Tb = 3 x 1.250 ns + 3 x 1.876 ns = 9.38 ns
+
+The select is synchronous to the old source. A first synchronizer stage that
+goes metastable on the token can only take the later of the two edges around
+the token's change, which this bound already counts. On top come the token's
+wire, which the constraints bound at 250 ps for every crossing of the switch,
+and the flops' clock-to-output and setup times, so a switch takes at most about
+9.7 ns, within six clk_b cycles (11.256 ns). The bound also holds for a switch
+that starts at the first core edge after a core reset, because the handshake
+has settled inside the reset (section Resets). The core registers hold their
+state while the clock pauses, so no request is lost or repeated.
 
 The switch cells are SLVT and sit next to the clock pins at the west middle. The
 insertion budget is about 40 ps for the port buffer, 80 ps for the switch and
@@ -254,12 +302,35 @@ A core reset has these effects:
 * the applied settings return to their defaults (clk_a, identity hash, default
   timings), and the ring keeps its contents.
 
-The clock does not stop in reset. The forced select moves it to clk_a through the
-switch's normal enable synchronizers, so the tiles that run on `clk_core_out` see
-only whole pulses, and the core registers receive the edges that reset them.
-`core_rst_n` must be held low for at least 16 clk_b cycles (30 ns). After release,
-the core reset falls two core edges later and host ready rises one edge after
-that.
+The clock does not stop in reset. The reset port forces the select to clk_a,
+and the switch moves the clock there through its handshake, so the tiles that
+run on `clk_core_out` see only whole pulses and the core registers receive the
+edges that reset them. The same reset settles tokens that power up unknown.
+clk_b takes the reset through its own synchronizer, which holds the clk_b gate
+closed until the reset ends. Once clk_a has seen that synchronizer's output
+high, through a second synchronizer, it clears `token_a` at every edge while
+clk_b is unselected, and clk_b copies the cleared token. The clear therefore
+never acts while the clk_b gate can open (design review S15). It can undo a
+handover that is still on its way, so the return to clk_a can take until the
+tokens have settled, and the clk_a gate can close and reopen a few times before
+that, always on clk_a edges. With Ta and Tb as above and d the 250 ps crossing
+bound, the tokens are settled and the clock runs on clk_a at most
+
+::
+
+   t_settle <= 5 Tb + 6 Ta + 4 d = 17.9 ns
+
+after `core_rst_n` falls. The terms are the reset synchronizer on clk_b (2 Tb),
+its acknowledge on clk_a and the clear (3 Ta), the way of the cleared token to
+clk_b and its copy (3 Tb), and the way back and the clk_a gate (3 Ta).
+
+`core_rst_n` must be held low for at least 16 clk_b cycles (30 ns). This leaves
+the core registers at least ten clk_a edges of reset, and the tokens are
+settled before the first select that the core can load after the reset. The
+switch relies on that minimum, because a shorter low pulse can end while the
+clear is still on its way, and with clk_b selected before and after it both
+gates can then open. After release, the core reset falls two core edges later
+and host ready rises one edge after that.
 
 `ring_rst_n` is synchronized on clk_ring and resets only the ring shift register
 (to the default settings) and its update request. The core keeps its applied
@@ -291,7 +362,7 @@ after global placement, stitched into 16 core chains on clk_scan
 (`scan_in[15:0]` to `scan_out[15:0]`) and one ring chain on clk_ring
 (chain 16). Each chain visits the flops of one predicted leaf group (a clock
 gate or a cluster of free flops) in turn, so that neighbours in a chain share
-a leaf driver and their scan links need no hold buffer. The switch's enable flops and the reset
+a leaf driver and their scan links need no hold buffer. The switch's handshake flops and the reset
 synchronizers are non-scan: their data comes from another clock domain, and a
 chain through them would break the synchronizer's timing and the clock gating it
 controls. `scan_mode` is a static strap that puts clk_scan on the core tree for

@@ -53,9 +53,9 @@ SDF_SCOPE      pattern of instance names that keep their    every instance
 
 Logs and compiled images are written to ``$SIM_OUT/NAME``, for example
 ``build/sim/switch/netlist_resets.log``. The switch bench also takes these
-plusargs: ``+round_trips=``, ``+resets=``, ``+reset_offset=`` and
-``+pause_offset=`` (ns, see Reset cases) and ``+stop_after=`` (errors before it
-stops).
+plusargs: ``+round_trips=``, ``+resets=``, ``+release_updates=``,
+``+reset_offset=`` and ``+pause_offset=`` (ns, see Reset cases) and
+``+stop_after=`` (errors before it stops).
 
 Test inputs
 -----------
@@ -210,21 +210,26 @@ are counted and reported but do not fail the run. They occur only in the first
 Measuring the switch time
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core edge that changes the select is not visible at the ports, so the run
-bounds it from below. The update request crosses into the core through a
-two-flop synchronizer, and the core loads the settings on the rising request,
-so the select cannot change before the second rise of `clk_core_out` after the
-clk_ring edge that samples `ring_update`. The run takes that second rise as the
-start and the first rise that coincides with a rise of the new source as the
-end. The figure is therefore an upper bound on the switch time. A switch whose
-first new-source rise comes at or before that second rise fails, because the
-bound would not hold.
+The switch time is specified at `clk_core_out` from the core edge that loads
+the select to the first edge of the new source. That edge is not visible at
+the ports. The update request crosses into the core through a two-flop
+synchronizer, and the core loads at the third or fourth core edge after the
+clk_ring edge that samples `ring_update`. The run takes the third rise of
+`clk_core_out` after that clk_ring edge as the start, and the first rise that
+coincides with a rise of the new source as the end.
 
-In every run the last old-source rise comes exactly three old periods after the
-start. Under the plan's own decomposition (the last old edge two old periods
-after the changing edge) the select therefore changes at the third rise, and
-the true switch time is the bound less one old period. The log also prints
-the pause, from the last old rise to the first new rise.
+In a zero-delay run the synchronizer always resolves at once, so the core loads
+at the third rise and the figure is the specified switch time. The last
+old-source rise then comes two old periods after the start, as the plan's
+description of the handshake expects. If the core loaded at the fourth rise,
+the figure would include one old period that the specified time does not, so
+it can only be too long. A switch whose first new-source rise comes at or
+before the third rise fails. The log also prints the pause, from the last old
+rise to the first new rise.
+
+The runs under Variant p2f and Earlier runs in Results started the
+measurement at the second rise, one old period early, so their figures are one
+old period longer than the specified time.
 
 Reset cases
 -----------
@@ -237,11 +242,32 @@ mid-traffic while the core runs on clk_a, checks ready and valid in reset and a
 transfer in the first cycle after the reset, and pulses an update during a
 core reset. Its ``ring_reset`` run asserts `ring_rst_n` in mid-traffic while
 the core runs on clk_b, then loads the ring from the first clk_ring cycle
-after the ring's synchronizer releases. Those runs are two-state, use no kit
-cell models, never assert the core reset while the core runs on clk_b or
-inside a switch, and check neither the clock pulses nor the clock source
-during a reset. The switch bench adds two cases for that, with the traffic,
-the scoreboard and every check of the switch run.
+after the ring's synchronizer releases. Its ``switch`` run ends with six core
+resets inside switches to clk_b, each asserted after the first clk_b rise that
+follows the core edge that loads the select and before the next clk_a rise, so
+that only the clk_b side can have seen the new select. Where clk_b has no rise
+in that core cycle, the reset falls one core edge later. The bench takes the
+third core edge after the clk_ring edge that samples the update as the load
+edge. Every run of that bench checks each pulse of `clk_core_out`:
+
+==============================================  ==========================================
+check                                           rule
+==============================================  ==========================================
+rise                                            coincides with a rise of clk_a or clk_b
+fall                                            coincides with a fall of the source that
+                                                made the rise before it, so every high
+                                                phase is a whole pulse of one source
+low phase                                       at least half the clk_a period less 5 ps
+source                                          the selected source outside a switch. A
+                                                reset that falls inside a switch may move
+                                                the clock to either source, but it must be
+                                                on clk_a when `core_rst_n` rises
+==============================================  ==========================================
+
+A run of the sign-off bench is two-state, uses no kit cell models and never
+asserts the core reset while the core runs on clk_b. The switch bench adds two
+cases for that, with the traffic, the scoreboard and every check of the switch
+run.
 
 Case ``resets`` takes each reset alone in mid-traffic:
 
@@ -263,13 +289,23 @@ the old source, which is where the enables change, and asserts the reset at a
 random time up to 5.6 ns later. ``+pause_offset=`` fixes that time for a
 directed run. For the other half it asserts the reset at a random time up to
 14 ns (``+reset_offset=``) after the update edge, which also covers the cycles
-before the select changes. Note that this breaks the interface rule that
-`core_rst_n` must not fall within 10 ns after an update that selects clk_b.
-The case is the failing case S6 of the design review and is expected to fail
-until the switch is changed.
+before the select changes.
 
-Every core reset is held low for a random 16 to 24 clk_b cycles, and the bench
-waits 300 core cycles after it before the next step. Edges are counted at the
+The case then loads a select of clk_b at the first core edge that can load it
+after a core reset, 6 times by default (``+release_updates=``). The reset is
+taken in FAST and in SLOW in turn and held for 16 clk_b cycles plus up to 2 ns.
+The ring is shifted before the reset. At the release the bench picks a
+clk_ring rise at least 0.1 ns away from the clk_a rises on either side of it,
+raises `ring_update` half a clk_ring period ahead of it, and lets `core_rst_n`
+rise 50 ps after the earlier clk_a rise, or at once if that rise is already
+past. The clk_ring rise then samples the update before the next core edge.
+The core reset ends at the second core edge after
+`core_rst_n` rises, and host ready rises and the select loads at the third.
+That switch is timed from the third edge like any other and must end within
+six clk_b cycles. This is the failing case S10 of the design review.
+
+The other core resets are held low for a random 16 to 24 clk_b cycles. The
+bench waits 300 core cycles after each core reset before the next step. Edges are counted at the
 rises of `clk_core_out`: E1 is the first rise after `core_rst_n` falls and R1
 the first rise after it rises.
 
@@ -313,7 +349,7 @@ first that shifts.
 Annotated runs
 --------------
 
-The glitch-free property depends on the delays between the switch's enable
+The glitch-free property depends on the delays between the switch's handshake
 flops, its three clock gates and the merge gate, which the zero-delay runs
 leave out. ``scripts/write_sdf.tcl`` writes an SDF of a routed database with
 its extracted parasitics, one corner per session, through the project's common
@@ -357,7 +393,7 @@ and the SDF, because Icarus cannot read the SDF as OpenSTA writes it:
 An annotation of the whole netlist (about 1.3 million delays, 160,000 of them
 wires at the top level) had printed nothing and not reached time zero after 15
 minutes, when it was stopped. ``SDF_SCOPE`` therefore keeps the cells of the
-switch (enable flops, clock gates, merge gate and forward buffer) and the clk_a
+switch (handshake flops, clock gates, merge gate and forward buffer) and the clk_a
 and clk_b port buffers, with the wires that end at them. The rest of the design
 stays at zero delay behind the switch, so every register sees the same delayed
 root, ahead of `clk_core_out`, which also passes the forward buffer. An
@@ -371,10 +407,10 @@ only clk_a can drive it, adds 25 ps on either side, and then takes an edge
 within that window after a source edge as coming from that source.
 
 The annotated runs leave out the kit's timing checks (Icarus does not support
-them), so a setup or hold violation at an enable flop is not reported and
+them), so a setup or hold violation at a handshake flop is not reported and
 metastability is not modelled. They also leave out wire and cell delays
 outside the switch, the conditional delays of the ICG, and the delays of the
-logic that forms the two requests.
+logic that forms the two gate enables.
 
 What was cut
 ------------
@@ -400,8 +436,86 @@ cycles, because the specification gives no minimum.
 Results
 -------
 
-Runs of the present bench
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Variant s6
+~~~~~~~~~~
+
+These runs read the token switch of variant s6, as synthesized in its
+``1_2_yosys.v`` and as RTL, one job at a time beside the flow, with each
+case's default seed and the clk_ring period at 0.8 ns. Both forms hold the
+switch before the reset synchronizer of clk_b was added for failing case S15
+of the design review. "Before" is the bench that timed a switch from the
+second core rise after the update and had no update at a reset end.
+
+=================================  ==========  ======  ==================================================
+run                                simulate    result  figures
+=================================  ==========  ======  ==================================================
+switch, RTL, before                330 s       PASS    37,456 requests, longest switch 11.215 ns
+switch, RTL                        319 s       PASS    37,456 requests, FAST to SLOW 7.505 to 9.233 ns,
+                                                       SLOW to FAST 8.153 to 9.339 ns
+switch, synthesized, before        287 s       PASS    37,392 requests, longest switch 11.023 ns
+switch, synthesized                268 s       PASS    37,392 requests, FAST to SLOW 7.549 to 9.381 ns,
+                                                       SLOW to FAST 8.153 to 9.147 ns
+resets, RTL, before                93 s        PASS    10,992 requests, 219 discarded by 2 core resets,
+                                                       longest switch 10.752 ns, on clk_a 14.435 ns
+                                                       after `core_rst_n` fell
+resets, RTL                        105 s       PASS    same requests, longest switch 8.876 ns
+resets, synthesized, before        116 s       PASS    same figures as the RTL before
+resets, synthesized                95 s        PASS    same figures as the RTL
+reset_switch, RTL, before          420 s       PASS    45,552 requests, 986 discarded by 12 core resets,
+                                                       longest switch 10.486 ns, on clk_a at most
+                                                       14.120 ns after `core_rst_n` fell
+reset_switch, RTL                  557 s       PASS    63,625 requests, 1,893 discarded by 18 core
+                                                       resets, updates at a reset end 8.540 to
+                                                       9.240 ns, other switches at most 9.236 ns, on
+                                                       clk_a at most 14.481 ns after `core_rst_n` fell
+reset_switch, synthesized, before  455 s       PASS    same figures as the RTL before
+reset_switch, synthesized          595 s       PASS    same figures as the RTL
+=================================  ==========  ======  ==================================================
+
+Every switch of the new runs is exactly one old period (1.250 ns from FAST,
+1.876 ns from SLOW) shorter than the same switch before, and its last
+old-source rise comes two old periods after the start. The six updates at a
+reset end (failing case S10) took 8.540 to 9.240 ns, within the plan's bound
+of 3 Ta + 3 Tb (9.378 ns). Three of them followed a reset taken in FAST and
+three a reset taken in SLOW. The longest switch of the synthesized netlist,
+9.381 ns, is 3 ps over 3 Ta + 3 Tb (9.378 ns), which the plan leaves for the
+flops' clock-to-output time (the models delay every flop by 20 ps). The
+narrowest phase of `clk_core_out` and of the tree root was 0.625 ns in every
+run.
+
+The three cases were also run on the RTL with the reset synchronizer of clk_b,
+and all passed. Case ``switch`` (276 s) and case ``resets`` (77 s) gave the
+same figures as on the RTL above. Case ``reset_switch`` (494 s) accepted 63,752
+requests, discarded 1,826 in 18 core resets, took 8.392 to 9.296 ns for the
+updates at a reset end and at most 9.232 ns for the other switches, and was
+back on clk_a at most 14.455 ns after `core_rst_n` fell. No netlist of that RTL
+was run.
+
+The sign-off command's bench, coverage and mutant checks were run on the RTL
+with the reset synchronizer of clk_b in place, two jobs at once. The twelve
+bench runs passed in 21.9 s together (run ``switch`` 3.3 s). Coverage reached
+100% of lines and 98.958% of branches. The mutant check caught 30 of 30 and 20
+of 20. Its mutant 4, which drops the token term from the clk_b gate enable so
+that both gates can be open, had survived the bench before the resets inside
+switches were added. It now fails run ``switch`` at the first such reset:
+
+::
+
+    switch: core reset 0.704 ns after core edge 7013, 0.546 ns after the clk_b edge
+    BENCH FAIL clk_core_out high from 9472.800 to 9473.898 ns is not a whole pulse
+      of the source that raised it (edge 7016, 9473.899 ns)
+
+A mutant that never clears `token_a` in a core reset changes nothing in a
+two-state run, because no token starts unknown there. The runners elaborate
+the ``rtl`` folder of the checkout that holds them and take no other file list,
+so the reset run was started from a copy of the checkout in which that clear
+is tied to 0. It fails from the release onwards with ``clk_core_out unknown``
+once per clk_a cycle (453 errors, no clean edge of `clk_core_out`, no request
+accepted). It did so both on the switch of s6
+and on the switch with the reset synchronizer of clk_b.
+
+Variant p2f
+~~~~~~~~~~~
 
 Runs on variant p2f, one job per core with up to three jobs at once: its
 synthesized netlist (``1_2_yosys.v``), the netlist written from its final
@@ -495,8 +609,8 @@ zero-delay runs with the same seed, and the cause was not examined.
 
 The handshake switch in the working copy of the RTL passed case
 ``reset_switch`` but took up to 11.215 ns to switch in case ``switch``, 41 ps
-inside the limit. The figure is an upper bound (see Measuring the switch time),
-but the margin is small.
+inside the limit. That figure was timed from the second core rise after the
+update. Timed from the load edge, the same switch takes 9.339 ns.
 
 In the failing case the reset fell while the clk_b side had taken its request
 but not yet opened its gate. The clk_a side then saw clk_b's enable still low
@@ -753,7 +867,7 @@ known data but not that each flop captures its functional input. A functional
 clock pulse that falls inside a high phase of clk_scan would be invisible at
 `clk_core_out`, which the port check therefore cannot exclude. The run also
 leaves out the queue macros (not in any chain), the non-scan synchronizer and
-switch enable flops, resets asserted in scan mode, shift timing (the models have
+switch handshake flops, resets asserted in scan mode, shift timing (the models have
 zero delay apart from the 20 ps flop delay) and the values of `scan_out` with
 `scan_mode` low, which the switch run covers as never unknown.
 

@@ -112,7 +112,7 @@ pin                                        arcs
 =========================================  ======================================
 ``clk_a``, ``clk_b``, ``clk_ring``         minimum and maximum clock tree path
                                            (the idle source clock reaches only
-                                           the switch's enable flops)
+                                           the switch's handshake flops)
 ``host<i>_valid``, ``host<i>_data``,       setup and hold against the source clock
 ``phy<c>_ready``
 ``host<i>_ready``, ``phy<c>_cmd``          clock to output from the source clock

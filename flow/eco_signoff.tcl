@@ -12,7 +12,7 @@
 # - ports that meet logic with no buffer between (electrical, port_buffers);
 # - slew, capacitance and fanout, then hold and setup, judged on the routed
 #   wires' parasitics rather than the router's estimates;
-# - the switch's enable flops, clocked from the source ports with no tree
+# - the switch's handshake flops, clocked from the source ports with no tree
 #   between (clocks, all modes);
 # - the power grid, built again from flow/pdn.tcl with the cells that the
 #   repair added, so that every new cell has its rails.
@@ -134,11 +134,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco_signoff: $buffered ports buffered"
 
-# Clock the switch's enable flops through a clock buffer
-# Each source port drove its two enable flops with no tree between, which the
+# Clock the switch's handshake flops through a clock buffer
+# Each source port drove its handshake flops with no tree between, which the
 # sign-off clocks check fails. The buffer delays the flops' clock by a few
-# picoseconds against the gate that their enable feeds, which lengthens the
-# enable's hold path and shortens its setup path by as much.
+# picoseconds against the gate that their enable logic feeds, which lengthens
+# the enable's hold path and shortens its setup path by as much.
 foreach port {clk_a clk_b} {
   set net [$block findNet $port]
   set pins {}

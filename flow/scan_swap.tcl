@@ -8,7 +8,7 @@ if {$scan_enable eq "NULL"} {
 }
 
 # Find the synchronizer scopes
-# The switch's enable flops and every pcx_sync and pcx_reset_sync stay out of
+# The switch's handshake flops and every pcx_sync and pcx_reset_sync stay out of
 # the chains because their data comes from another clock domain. Both
 # synchronizer wrappers name their first stage meta, which marks the scope.
 proc flop_scope {name} {

@@ -40,7 +40,7 @@ reason = "in scan mode the reset synchronizers pass the reset ports straight to 
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["fast", "slow"]
-reason = "asynchronously asserted reset ports; each enters two-flop synchronizers only (core_rst_n also the switch's enable synchronizers through the forced select)"
+reason = "asynchronously asserted reset ports; each enters two-flop synchronizers only (core_rst_n also the switch's select synchronizers through the forced select, and the switch's reset synchronizers on clk_a and clk_b, all gated off by scan_mode)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -59,20 +59,23 @@ reason = "the ring shift register is held while the core loads it; the load enab
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_switch.enable_a*", "u_clock_switch.enable_b*"]
-gated_by = ["u_config.clock_select*"]
-reason = "each source's enable enters the other source's two-flop enable synchronizer, qualified by the clock select"
+from = ["u_clock_switch.token_a*", "u_clock_switch.token_b*"]
+reason = "each source's one-bit token enters a two-flop synchronizer in the other source's domain; a token changes only while its side's gate is closed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_switch.u_reset_sync_b.q*"]
+reason = "the clk_b side's synchronized core reset, which holds the clk_b gate closed, enters a two-flop synchronizer on clk_a, which lets clk_a clear its token in a core reset only once clk_b has taken the reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.clock_select*"]
-gated_by = ["u_clock_switch.enable_a*", "u_clock_switch.enable_b*"]
-reason = "the core's clock select enters the idle source's two-flop enable synchronizer, qualified by the other source's enable"
+reason = "the core's clock select enters a two-flop synchronizer in each source's domain, forced to clk_a by the core reset port and away from clk_b by scan_mode ahead of the first stage"
 
 [[crossing]]
 scheme = "static"
 from = ["scan_mode"]
-reason = "test strap, set before the clocks start and held for the whole session"
+reason = "test strap, changed only while the tester clock is held low and held for the whole session; inside the clock switch it passes a two-flop synchronizer on clk_a, so that the clk_a gate closes and reopens on clk_a edges"
 
 # Scan
 [[inserted]]

@@ -558,26 +558,45 @@ module adour_pcx_tb;
   endtask
 
   // Core clock source and switch timing
+  localparam real EDGE_TOLERANCE = 0.005;
+
   realtime rise_a = -1;
   realtime rise_b = -1;
+  realtime fall_a = -1;
+  realtime fall_b = -1;
   realtime core_rise = -1;
   realtime core_fall = -1;
   bit clock_watch = 0;
   bit core_slow = 0;
   bit expect_slow = 0;
+  bit reset_in_switch = 0;
+  bit pulse_from_a = 0;
+  bit pulse_from_b = 0;
   realtime switch_asked = 0;
   int switches = 0;
+  int reset_moves = 0;
   real longest_pause = 0;
 
   always @(posedge clk_a) rise_a = $realtime;
   always @(posedge clk_b) rise_b = $realtime;
+  always @(negedge clk_a) fall_a = $realtime;
+  always @(negedge clk_b) fall_b = $realtime;
 
-  always @(negedge clk_core_out) begin
-    if (clock_watch && core_rise >= 0 && $realtime - core_rise < 0.6)
-      fail($sformatf("clk_core_out high for only %0.3f ns", $realtime - core_rise));
-    core_fall = $realtime;
+  // Check that each pulse ends with the source that raised it
+  initial begin
+    forever begin
+      realtime now;
+      @(negedge clk_core_out);
+      now = $realtime;
+      #0.001;
+      if (clock_watch && core_rise >= 0 && !(pulse_from_a && fall_a == now) && !(pulse_from_b && fall_b == now))
+        fail($sformatf("clk_core_out high from %0.3f to %0.3f ns is not a whole pulse of the source that raised it",
+                       core_rise, now));
+      core_fall = now;
+    end
   end
 
+  // Check the source of each rise and time the switches
   initial begin
     forever begin
       realtime now;
@@ -589,12 +608,19 @@ module adour_pcx_tb;
       #0.001;
       from_a = (rise_a == now);
       from_b = (rise_b == now);
+      pulse_from_a = from_a;
+      pulse_from_b = from_b;
       if (clock_watch) begin
         if (!from_a && !from_b) fail($sformatf("clk_core_out rose at %0.3f ns on no source edge", now));
-        if (core_fall >= 0 && now - core_fall < 0.6)
+        if (core_fall >= 0 && now - core_fall < period_a / 2 - EDGE_TOLERANCE)
           fail($sformatf("clk_core_out low for only %0.3f ns", now - core_fall));
         slow = (from_a && from_b) ? core_slow : from_b;
-        if (slow != core_slow) begin
+        if (slow != core_slow && reset_in_switch) begin
+          reset_moves++;
+          phase($sformatf("clk_core_out on %s in a core reset that interrupted a switch", slow ? "clk_b" : "clk_a"));
+          core_slow = slow;
+        end
+        else if (slow != core_slow) begin
           real pause;
           pause = now - core_rise;
           if (slow != expect_slow)
@@ -686,9 +712,15 @@ module adour_pcx_tb;
   endtask
 
   task automatic core_reset_assert();
-    phase("core reset asserted");
     @(sampled);
+    core_reset_now();
+  endtask
+
+  // Assert the core reset between two core edges
+  task automatic core_reset_now();
+    phase("core reset asserted");
     reset_asserted = edge_count;
+    reset_in_switch = (core_slow != expect_slow);
     core_rst_n = 0;
     reset_from = reset_asserted + 2;
     reset_to = NEVER;
@@ -704,6 +736,8 @@ module adour_pcx_tb;
     released = edge_count;
     if (released - reset_asserted < longint'(low_ns / period_a) - 4)
       fail($sformatf("core clock gave %0d edges in %0.1f ns of reset", released - reset_asserted, low_ns));
+    if (core_slow) fail("clk_core_out is not on clk_a as the core reset ends");
+    reset_in_switch = 0;
     core_rst_n = 1;
     reset_to = released + 2;
     ready_rise_edge = released + 3;
@@ -1569,6 +1603,67 @@ module adour_pcx_tb;
     end
     same_line_mode = 0;
     port_channel_base = -1;
+
+    // A core reset may fall inside a switch. Each reset here falls between the
+    // first clk_b edge after the core edge that loads the select of clk_b and
+    // the next clk_a edge, where only clk_b can have seen the new select, or
+    // one core edge later when that gap does not exist. The core loads at the
+    // third or fourth core edge after the ring edge that samples the update.
+    phase("core resets inside switches to clk_b");
+    ring_shift_bits(1, ring_t'(1), unused);
+    for (int n = 0; n < 6; n++) begin
+      random_traffic(50);
+      cycles(40 + random_below(80));
+      reset_after_select_load();
+      wait_restart();
+    end
+    phase($sformatf("%0d moves of clk_core_out inside those resets", reset_moves));
+  endtask
+
+  // Pulse the update, then the core reset just after the select may have loaded
+  task automatic reset_after_select_load();
+    realtime sampled_at;
+    longint load_edge;
+    realtime next_b;
+    realtime gap;
+    real hold;
+    @(posedge clk_ring);
+    #1;
+    ring_update = 1;
+    @(posedge clk_ring);
+    sampled_at = $realtime;
+    #1;
+    ring_update = 0;
+    previous = applied;
+    applied = new();
+    applied.unpack(ring_mirror);
+    unsettled_until = edge_count + 40;
+    if (applied.slow != expect_slow) switch_asked = $realtime;
+    expect_slow = applied.slow;
+
+    // Find the third core edge after the sampling ring edge
+    load_edge = edge_count + 3;
+    if (edge_time > sampled_at) load_edge--;
+    while (edge_count < load_edge) @(sampled);
+
+    // Take the next core edge when no clk_b edge comes before the next clk_a edge
+    next_b = (rise_b > edge_time) ? rise_b : rise_b + PERIOD_B;
+    gap = next_b - edge_time;
+    if (gap > period_a - 0.05) begin
+      @(sampled);
+      next_b = (rise_b > edge_time) ? rise_b : rise_b + PERIOD_B;
+      gap = next_b - edge_time;
+    end
+    #(edge_time + gap + (period_a - gap) / 2 - $realtime);
+    core_reset_now();
+    phase($sformatf("core reset %0.3f ns after core edge %0d, %0.3f ns after the clk_b edge",
+                    $realtime - edge_time, edge_count, $realtime - next_b));
+
+    // Hold the reset well past its minimum, because the clock can pause while it returns to clk_a
+    hold = 40.0 + 0.001 * random_below(8000);
+    #(hold);
+    core_reset_release(hold - 17.0);
+    repeat (9) @(posedge clk_ring);
   endtask
 
   task automatic test_core_reset();

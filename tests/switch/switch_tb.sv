@@ -11,12 +11,14 @@ localparam real SWITCH_LIMIT = 6 * PERIOD_B;
 localparam real RUNT_LIMIT = 0.4 * PERIOD_A;
 localparam real RESET_LOW = 16 * PERIOD_B;
 localparam int QUIET_EDGES = 252;
+localparam int LOAD_RISE = 3;
 
 // Run options
 int unsigned seed;
 string test_case;
 int  round_trips;
 int  reset_count;
+int  release_count;
 real ring_period;
 real update_wait;
 real offset_limit;
@@ -62,6 +64,7 @@ initial begin
   if (!$value$plusargs("case=%s", test_case)) test_case = "switch";
   if (!$value$plusargs("round_trips=%d", round_trips)) round_trips = 10;
   if (!$value$plusargs("resets=%d", reset_count)) reset_count = 12;
+  if (!$value$plusargs("release_updates=%d", release_count)) release_count = 6;
   if (!$value$plusargs("ring_period=%f", ring_period)) ring_period = PERIOD_RING;
   if (!$value$plusargs("update_wait=%f", update_wait)) update_wait = 8 * PERIOD_RING;
   if (!$value$plusargs("reset_offset=%f", offset_limit)) offset_limit = 14.0;
@@ -91,8 +94,8 @@ initial begin
     sample_clock = 1;
   end
 `endif
-  $display("switch: case %s, seed %0d, %0d round trips, %0d resets, clk_ring period %0.3f ns, %0.1f ns after each update",
-           test_case, seed, round_trips, reset_count, ring_period, update_wait);
+  $display("switch: case %s, seed %0d, %0d round trips, %0d resets, %0d updates at a reset end, clk_ring period %0.3f ns, %0.1f ns after each update",
+           test_case, seed, round_trips, reset_count, release_count, ring_period, update_wait);
   if (annotated) $display("switch: delays from %s", sdf_file);
   else $display("switch: zero delay");
 end
@@ -150,9 +153,11 @@ bit  switch_open = 0;
 int  switch_number = 0;
 real update_time;
 int  rises_since_update;
-real select_bound;
+real select_edge;
 real last_old_rise;
 real switch_worst = 0.0;
+real release_worst = 0.0;
+bit  after_release = 0;
 event update_done;
 
 // Core reset bookkeeping
@@ -349,24 +354,31 @@ task automatic note_rise(input int source);
       fail($sformatf("clk_core_out follows clk_%s, clk_%s selected", from_b ? "b" : "a", current_select ? "b" : "a"));
     return;
   end
+
+  // Time the switch from the third core rise after the ring edge that samples
+  // the update. The core loads the select at that edge or, when its request
+  // synchronizer resolves late, at the next one, so the figure is never short.
   rises_since_update++;
-  if (rises_since_update == 2) select_bound = $realtime;
+  if (rises_since_update == LOAD_RISE) select_edge = $realtime;
   if (from_b == current_select) begin
     last_old_rise = $realtime;
     return;
   end
 
   // First rise of the new source
-  if (rises_since_update <= 2)
-    fail($sformatf("switch %0d: new source at rise %0d after the update, before a two-flop synchronizer", switch_number, rises_since_update));
-  if ($realtime - select_bound > switch_worst) switch_worst = $realtime - select_bound;
-  $display("switch: %2d %s at %0.3f ns, update edge %0.3f, bound %0.3f, last old rise %0.3f, first new rise %0.3f, switch <= %0.3f ns, pause %0.3f ns",
-           switch_number, from_b ? "FAST to SLOW" : "SLOW to FAST", $realtime, update_time, select_bound,
-           last_old_rise, $realtime, $realtime - select_bound, $realtime - last_old_rise);
-  if ($realtime - select_bound > SWITCH_LIMIT)
-    fail($sformatf("switch %0d took %0.3f ns, limit %0.3f ns", switch_number, $realtime - select_bound, SWITCH_LIMIT));
+  if (rises_since_update <= LOAD_RISE)
+    fail($sformatf("switch %0d: new source at rise %0d after the update, before the core can load it", switch_number, rises_since_update));
+  if ($realtime - select_edge > switch_worst) switch_worst = $realtime - select_edge;
+  if (after_release && $realtime - select_edge > release_worst) release_worst = $realtime - select_edge;
+  $display("switch: %2d %s at %0.3f ns, update edge %0.3f, select edge %0.3f, last old rise %0.3f, first new rise %0.3f, switch %0.3f ns, pause %0.3f ns%s",
+           switch_number, from_b ? "FAST to SLOW" : "SLOW to FAST", $realtime, update_time, select_edge,
+           last_old_rise, $realtime, $realtime - select_edge, $realtime - last_old_rise,
+           after_release ? ", first edge after a core reset" : "");
+  if ($realtime - select_edge > SWITCH_LIMIT)
+    fail($sformatf("switch %0d took %0.3f ns, limit %0.3f ns", switch_number, $realtime - select_edge, SWITCH_LIMIT));
   current_select = from_b;
   switch_open = 0;
+  after_release = 0;
 endtask
 
 // Ring contents as the testbench last left them
@@ -380,8 +392,8 @@ function automatic logic [RING_BITS-1:0] ring_word(input bit select);
   return word;
 endfunction
 
-// Shift a word in, bit 0 first, check the old contents and apply it
-task automatic program_ring(input logic [RING_BITS-1:0] word);
+// Shift a word in, bit 0 first, and check the old contents
+task automatic shift_ring(input logic [RING_BITS-1:0] word);
   logic [RING_BITS-1:0] old;
   @(negedge clk_ring);
   ring_shift = 1'b1;
@@ -394,14 +406,13 @@ task automatic program_ring(input logic [RING_BITS-1:0] word);
   ring_in = 1'b0;
   if (old !== ring_model) fail($sformatf("ring read back %h, expected %h", old, ring_model));
   ring_model = word;
+endtask
 
-  // Wait a random time, so the update meets the sources at random phase
-  #((next_random() % 5000) / 1000.0);
-  @(negedge clk_ring);
-  ring_update = 1'b1;
+// Let the next clk_ring rise sample a raised ring_update, then drop it
+task automatic sample_update();
   @(posedge clk_ring);
   update_time = $realtime;
-  if (word[SELECT_BIT] != current_select) begin
+  if (ring_model[SELECT_BIT] != current_select) begin
     switch_number++;
     rises_since_update = 0;
     last_old_rise = core_rise_time;
@@ -410,6 +421,17 @@ task automatic program_ring(input logic [RING_BITS-1:0] word);
   -> update_done;
   @(negedge clk_ring);
   ring_update = 1'b0;
+endtask
+
+// Shift a word in and apply it
+task automatic program_ring(input logic [RING_BITS-1:0] word);
+  shift_ring(word);
+
+  // Wait a random time, so the update meets the sources at random phase
+  #((next_random() % 5000) / 1000.0);
+  @(negedge clk_ring);
+  ring_update = 1'b1;
+  sample_update();
 endtask
 
 // Wait for the switch of the last update to end
@@ -623,11 +645,9 @@ always @(posedge clk_ring) begin
   if (released && ring_rst_n && $isunknown(ring_out)) fail("ring_out unknown");
 end
 
-// Pulse the core reset at the current time
-task automatic core_reset(input real low_ns);
+// Assert the core reset at the current time
+task automatic core_reset_assert(input real low_ns);
   string state;
-
-  // Assert
   reset_number++;
   reset_fall_time = $realtime;
   if (switch_open) begin
@@ -647,9 +667,10 @@ task automatic core_reset(input real low_ns);
   release_edges = -1;
   core_rst_n = 1'b0;
   $display("switch: core reset %0d asserted at %0.3f ns %s, %0.3f ns low", reset_number, $realtime, state, low_ns);
+endtask
 
-  // Release
-  #(low_ns);
+// Release the core reset at the current time
+task automatic core_reset_release();
   if (previous_source != 0)
     fail($sformatf("core reset %0d: clk_core_out still follows clk_b as core_rst_n rises", reset_number));
   if (window_rises_a < 3)
@@ -666,6 +687,13 @@ task automatic core_reset(input real low_ns);
              reset_number, $realtime, source_changes, forced_switch);
   else
     $display("switch: core reset %0d released at %0.3f ns, %0d source changes", reset_number, $realtime, source_changes);
+endtask
+
+// Pulse the core reset at the current time
+task automatic core_reset(input real low_ns);
+  core_reset_assert(low_ns);
+  #(low_ns);
+  core_reset_release();
 endtask
 
 // Random reset width from the minimum to 24 clk_b cycles
@@ -783,6 +811,59 @@ task automatic run_reset_switches();
   end
 endtask
 
+// Release the core reset just after a clk_a rise, with ring_update raised for
+// the next clk_ring rise. That rise falls before the following core edge, so
+// the core loads the update at the edge at which host ready rises, the first
+// that can load after a core reset.
+task automatic release_with_update();
+  real ring_rise;
+  real a_rise;
+  forever begin
+    @(negedge clk_ring);
+    ring_rise = $realtime + ring_period / 2;
+    a_rise = rise_a;
+    while (a_rise + PERIOD_A <= ring_rise) a_rise += PERIOD_A;
+    if (ring_rise - a_rise >= 0.1 && a_rise + PERIOD_A - ring_rise >= 0.1) break;
+  end
+  ring_update = 1'b1;
+  if (a_rise + 0.05 > $realtime) #(a_rise + 0.05 - $realtime);
+  core_reset_release();
+  after_release = 1;
+  $display("switch: core_rst_n rose %0.3f ns after a clk_a rise and %0.3f ns before the clk_ring rise that samples the update",
+           $realtime - a_rise, ring_rise - $realtime);
+  sample_update();
+endtask
+
+// Case reset_switch, second part: a core reset near its minimum width, taken
+// in FAST and in SLOW in turn, with an update that selects clk_b at the
+// first core edge that can load it after the reset
+task automatic run_release_updates();
+  logic [RING_BITS-1:0] word;
+  real low_ns;
+  for (int n = 0; n < release_count; n++) begin
+    bit from_b;
+    from_b = (n % 2 == 1);
+    if (current_select != from_b) begin
+      word = programmed_image;
+      word[SELECT_BIT] = from_b;
+      program_ring(word);
+      finish_switch();
+      #(update_wait);
+    end
+    word = programmed_image;
+    word[SELECT_BIT] = 1'b1;
+    shift_ring(word);
+    #((next_random() % 10000) / 1000.0);
+    low_ns = RESET_LOW + (next_random() % 2000) / 1000.0;
+    core_reset_assert(low_ns);
+    #(low_ns);
+    release_with_update();
+    finish_switch();
+    after_release = 0;
+    wait_after_reset();
+  end
+endtask
+
 // Reset, traffic and the case
 real started;
 
@@ -828,7 +909,10 @@ initial begin
 
   if (test_case == "switch") run_switches();
   else if (test_case == "resets") run_resets();
-  else if (test_case == "reset_switch") run_reset_switches();
+  else if (test_case == "reset_switch") begin
+    run_reset_switches();
+    run_release_updates();
+  end
   else fail($sformatf("unknown case %s", test_case));
 
   // Drain the queues
@@ -858,6 +942,8 @@ initial begin
            rises_a, rises_b, narrowest_high[0], narrowest_low[0], RUNT_LIMIT);
   $display("switch: core tree clock narrowest high %0.3f ns, low %0.3f ns", narrowest_high[1], narrowest_low[1]);
   $display("switch: longest switch %0.3f ns against %0.3f ns", switch_worst, SWITCH_LIMIT);
+  if (release_worst > 0.0)
+    $display("switch: longest switch loaded at the first edge after a core reset %0.3f ns", release_worst);
   if (reset_number > 0)
     $display("switch: %0d requests transferred in first cycles after core resets, latest return to clk_a %0.3f ns after core_rst_n fell",
              first_cycle_transfers, forced_worst);
