@@ -163,8 +163,13 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -min 0 $tester_outputs
 } else {
   # Host ports
+  # The flow gives the host inputs 60 ps less than the specification's 560 ps
+  # budget leaves. The tiles launch them from clk_core_out through their own
+  # tree, about 40 ps after the mean register arrival at SS, and the flow's
+  # two-corner session cannot time that forwarded clock itself.
   set host_inputs [get_ports {host*_valid host*_data*}]
-  set_input_delay {*}$core -max 560 $host_inputs
+  set host_input_max [expr {$mode eq "flow" ? 620 : 560}]
+  set_input_delay {*}$core -max $host_input_max $host_inputs
   set_input_delay {*}$core -min 0 $host_inputs
   set_output_delay {*}$core -max 520 [get_ports host*_ready]
   set_output_delay {*}$core -min 0 [get_ports host*_ready]

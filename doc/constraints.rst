@@ -124,6 +124,18 @@ The host input path carries the XOR hash, so it is the tightest of these. After
 the 5% late derate on the hash logic and the wire, about 620 ps of delay fit
 in it.
 
+The flow times the host inputs with 620 ps instead of 560 ps, and sign-off
+with the specification's 560 ps. The tiles launch these inputs from
+``clk_core_out`` through their own tree (see Interface timing with the tiles
+below), which at SS is about 40 ps after the mean register arrival that the
+budget counts from. The flow's session holds both corners, in which the
+latency of a generated clock mixes them, so the forwarded clock cannot time
+these paths there. On the tree of the clean build of commit f79b0f3
+(runs/clean-build.rst), a setup repair against 610 ps moved the worst host
+input in the tile check from -9.5 ps to +11.6 ps at SS (placement parasitics,
+an estimate), with 72 cells resized and none added. The flow takes 10 ps more
+than that trial for the loss from the tree to routing.
+
 The core scan chain ports get a zero delay in the functional modes. The tester
 drives and samples them only in shift, at 10 ns, so in FAST and SLOW only their
 hold matters and the whole core cycle is left inside the block. In shift they
