@@ -51,19 +51,26 @@ route_inputs := $(STAMPS)/cts.done
 route_output := $(RESULTS)/5_route.odb
 route_steps := do-route
 
-# The sign-off ECO is a stage of the chain: it reads the routed database,
-# extracts its parasitics and repairs with them (flow/eco_signoff.tcl), and
+# The sign-off ECO is a stage of the chain: it reads the routed database and
+# its extracted parasitics, repairs with them (flow/eco_signoff.tcl), and
 # writes the filled database from which the final report and GDS are written.
-eco_inputs := $(STAMPS)/route.done flow/eco_signoff.tcl flow/pdn.tcl
+# The extraction is a stage of its own, because it rewrites the wires of the
+# session that runs it (flow/eco_extract.tcl).
+extract_inputs := $(STAMPS)/route.done flow/eco_extract.tcl
+extract_output := $(RESULTS)/5_route.spef
+extract_env := ECO_ODB=$(RESULTS)/5_route.odb ECO_SPEF=$(RESULTS)/5_route.spef
+extract_steps := run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract
+
+eco_inputs := $(STAMPS)/extract.done flow/eco_signoff.tcl flow/pdn.tcl
 eco_output := $(RESULTS)/6_1_fill.odb
-eco_env := ECO_ODB=$(RESULTS)/5_route.odb
+eco_env := ECO_ODB=$(RESULTS)/5_route.odb ECO_SPEF=$(RESULTS)/5_route.spef
 eco_steps := run RUN_SCRIPT=$(CURDIR)/flow/eco_signoff.tcl RUN_LOG_NAME_STEM=eco_signoff
 
 gds_inputs := $(STAMPS)/eco.done
 gds_output := $(RESULTS)/6_final.gds
 gds_steps := do-6_final.sdc do-6_report do-gds
 
-STAGES := synth floorplan globalplace place cts route eco gds
+STAGES := synth floorplan globalplace place cts route extract eco gds
 
 # Run a stage when the content of its inputs changes
 # Each stage's hash stamp is rewritten only when its inputs' content changes,
@@ -81,12 +88,13 @@ $$(STAMPS)/$(1).done: $$(STAMPS)/$(1).hash
 endef
 $(foreach name,$(STAGES),$(eval $(call stage,$(name))))
 
-.PHONY: synth floorplan place cts route eco gds
+.PHONY: synth floorplan place cts route extract eco gds
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+extract: $(STAMPS)/extract.done
 eco: $(STAMPS)/eco.done
 gds: $(STAMPS)/gds.done
 

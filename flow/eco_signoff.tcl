@@ -1,7 +1,7 @@
 # Sign-off ECO on the routed database
 #
 # Run through the flow's Makefile, so that the platform's settings are set:
-#   ECO_ODB=.../5_route.odb [ECO_SPEF_DIR=build/signoff/NAME/parasitics] \
+#   ECO_ODB=.../5_route.odb ECO_SPEF=.../5_route.spef \
 #   make -f $FLOW_HOME/Makefile ... run RUN_SCRIPT=flow/eco_signoff.tcl
 # The project's Makefile runs it as the stage eco, after route. It writes
 # 6_1_fill.odb and 6_1_fill.sdc, from which the flow's do-6_report and do-gds
@@ -39,10 +39,8 @@ source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 # Parasitics
 # Given ECO_SPEF_DIR, the sign-off command's SS and FF files are read.
-# Otherwise the routed wires are extracted here with the kit's extraction
-# rules, with the via resistances that the sign-off command's layout help
-# (section parasitics) gives for ASAP7; the kit has one set of rules, so
-# both corners read the same file.
+# Otherwise ECO_SPEF names the routed wires' extraction by flow/eco_extract.tcl,
+# which both corners read.
 if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
   foreach {corner file} {slow SS fast FF} {
     set spef $::env(ECO_SPEF_DIR)/$file.spef
@@ -52,22 +50,11 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     read_spef -corner $corner $spef
   }
 } else {
-  set tech [ord::get_db_tech]
-  set saved_resistance {}
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    set tech_layer [$tech findLayer $layer]
-    dict set saved_resistance $layer [$tech_layer getResistance]
-    $tech_layer setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/eco_extracted.spef
-  write_spef $spef
-  dict for {layer ohms} $saved_resistance {
-    [$tech findLayer $layer] setResistance $ohms
+  if {![info exists ::env(ECO_SPEF)] || ![file readable $::env(ECO_SPEF)]} {
+    error "eco_signoff: neither ECO_SPEF_DIR nor a readable ECO_SPEF is given"
   }
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(ECO_SPEF)
   }
 }
 
