@@ -318,10 +318,14 @@ Changes made after the reviews went through the same kind of case analysis.
        (0.625 ns on clk_a). Low phases of 0.553 to 0.594 ns passed, which
        the S15 case produces.
      - low
-     - Check each phase against the half period of the source that drives it,
-       less a stated allowance for the gates' duty-cycle change in annotated
-       runs.
-     - switch run, not yet changed
+     - The switch run checks each phase against half the period of the
+       source that drives it (0.625 ns on clk_a, 0.938 ns on clk_b), less
+       5 ps at zero delay and 40 ps in annotated runs, where the slower fall
+       through the switch shortened the low phase by 30 ps on an earlier
+       layout.
+     - switch run, cases switch, resets and reset_switch on the RTL and on
+       variant s6b (narrowest phase 0.625 ns); the same run fails with the
+       limit set 1 ps above the narrowest phase. Not yet run with delays.
    * - S7
      - At WINDOW 8, eight requests a cycle on distinct channels with uniformly
        random banks at the default busy times are accepted at 5.79 G

@@ -34,22 +34,24 @@ as vvp did while it read a large SDF.
 
 The runners read these variables:
 
-=============  ===========================================  =====================
-variable       use                                          default
-=============  ===========================================  =====================
-CASE           switch bench case: ``switch``, ``resets``    ``switch``
-               or ``reset_switch``
-SEED           seed of the switch bench                     the case's first seed
-                                                            in Test inputs
-RING_PERIOD    clk_ring period of the switch bench, ns      0.8
-SIM_OUT        folder for models, compiled images and logs  ``build/sim``
-RUN_TAG        added to the names of the compiled image     the case name in the
-               and the log                                  switch runner
-SDF            SDF of the netlist (see Annotated runs)      none, zero delay
-SDF_VALUE      ``min`` or ``max`` value of each SDF triple  ``max``
-SDF_SCOPE      pattern of instance names that keep their    every instance
-               SDF delays
-=============  ===========================================  =====================
+===============  ===========================================  =====================
+variable         use                                          default
+===============  ===========================================  =====================
+CASE             switch bench case: ``switch``, ``resets``    ``switch``
+                 or ``reset_switch``
+SEED             seed of the switch bench                     the case's first seed
+                                                              in Test inputs
+RING_PERIOD      clk_ring period of the switch bench, ns      0.8
+PHASE_ALLOWANCE  allowance on the phase-width limit of the    0.005, or 0.040 with
+                 switch bench, ns (see Switch run)            ``SDF``
+SIM_OUT          folder for models, compiled images and logs  ``build/sim``
+RUN_TAG          added to the names of the compiled image     the case name in the
+                 and the log                                  switch runner
+SDF              SDF of the netlist (see Annotated runs)      none, zero delay
+SDF_VALUE        ``min`` or ``max`` value of each SDF triple  ``max``
+SDF_SCOPE        pattern of instance names that keep their    every instance
+                 SDF delays
+===============  ===========================================  =====================
 
 Logs and compiled images are written to ``$SIM_OUT/NAME``, for example
 ``build/sim/switch/netlist_resets.log``. The switch bench also takes these
@@ -185,8 +187,8 @@ refresh words                                   only the bank field set
 switch time                                     within 6 clk_b cycles (11.256 ns), measured
                                                 as below
 pulse width                                     every high and low phase of clk_core_out
-                                                and of the tree root at least 0.5 ns (40%
-                                                of the clk_a period)
+                                                and of the tree root at least half the
+                                                period of its source, less an allowance
 clock source                                    every rise of clk_core_out and of the tree
                                                 root follows a rise of the selected source,
                                                 and none comes from neither; every fall
@@ -200,6 +202,25 @@ unknowns                                        host ready, command valid, scan_
                                                 times after release, ring_out at clk_ring
                                                 edges; every bit of a valid command word
 ==============================================  ==========================================
+
+The pulse-width limit is half the period of the selected source, 0.625 ns on
+clk_a and 0.938 ns on clk_b. From the clk_ring edge that samples an update to
+the first rise of the new source, and while `core_rst_n` is low, either source
+can drive the clock, so the clk_a figure applies. A phase that starts under one
+limit and ends under another takes the smaller. The runner subtracts an
+allowance (``PHASE_ALLOWANCE``, passed as ``+phase_allowance=``), and the bench
+prints it with both limits at the start of the log and fails without it.
+
+In a zero-delay run every phase is a whole number of source half periods, so
+the allowance is 5 ps, for rounding only. In an annotated run the switch and
+the forward buffer fall later than they rise, which lengthens each high phase
+and shortens each low phase by the difference. On the routed netlist of
+variant p2f the difference was 30 ps at SS and 16 ps at FF (narrowest low
+phase 0.595 and 0.609 ns), so an annotated run allows 40 ps, which leaves
+10 ps for another layout. On clk_a a phase must therefore be at least
+0.620 ns at zero delay and 0.585 ns with delays. The earlier fixed limit of
+0.5 ns (40% of the clk_a period) passed the low phases of 0.553 to 0.594 ns
+that a switch fault can leave.
 
 A rise that both sources make at once cannot be told apart and is taken as the
 selected source's. In a zero-delay run an edge follows its source in the same
@@ -435,6 +456,45 @@ cycles, because the specification gives no minimum.
 
 Results
 -------
+
+Phase-width limit
+~~~~~~~~~~~~~~~~~
+
+These runs check every phase against half the period of its source, with the
+5 ps allowance of a zero-delay run, on the RTL and on the synthesized netlist
+of variant s6b (``1_2_yosys.v``), one job at a time beside the flow, with each
+case's default seed and the clk_ring period at 0.8 ns.
+
+==========================  ==========  ======  ==================================================
+run                         simulate    result  figures
+==========================  ==========  ======  ==================================================
+switch, RTL                 311 s       PASS    37,456 requests, longest switch 9.339 ns
+resets, RTL                 94 s        PASS    10,992 requests, 219 discarded by 2 core resets,
+                                                longest switch 8.876 ns
+reset_switch, RTL           499 s       PASS    63,752 requests, 1,826 discarded by 18 core
+                                                resets, longest switch 9.296 ns
+switch, synthesized         305 s       PASS    37,392 requests, longest switch 9.381 ns
+resets, synthesized         111 s       PASS    same figures as the RTL
+reset_switch, synthesized   551 s       PASS    same figures as the RTL
+==========================  ==========  ======  ==================================================
+
+In every run the narrowest high and low phase of `clk_core_out` and of the
+tree root was 0.625 ns. The phase closest to its limit was a clk_b phase of
+0.938 ns against 0.933 ns, so the clk_b limit was applied in SLOW. Every clk_a
+phase had the same 5 ps margin. No annotated run was made with the new limit,
+so the 40 ps allowance has not been tried on delays.
+
+The check was seen to fail on the RTL in case ``resets`` with
+``PHASE_ALLOWANCE=-0.001`` and ``+stop_after=3``, which raises the clk_a limit
+to 0.626 ns, just above the narrowest phase:
+
+::
+
+    switch: every phase at least half the period of its source less -0.001 ns (0.626 ns on clk_a, 0.939 ns on clk_b)
+    switch: ERROR at 30.625 ns: core tree clock low phase of 0.625 ns, limit 0.626 ns
+    switch: ERROR at 30.625 ns: clk_core_out low phase of 0.625 ns, limit 0.626 ns
+    switch: ERROR at 31.250 ns: core tree clock high phase of 0.625 ns, limit 0.626 ns
+    switch: FAIL (stopped after 3 errors)
 
 Variant s6
 ~~~~~~~~~~

@@ -8,7 +8,6 @@ module switch_tb;
 localparam int RING_BITS = 309;
 localparam int SELECT_BIT = 308;
 localparam real SWITCH_LIMIT = 6 * PERIOD_B;
-localparam real RUNT_LIMIT = 0.4 * PERIOD_A;
 localparam real RESET_LOW = 16 * PERIOD_B;
 localparam int QUIET_EDGES = 252;
 localparam int LOAD_RISE = 3;
@@ -23,6 +22,7 @@ real ring_period;
 real update_wait;
 real offset_limit;
 real pause_offset;
+real phase_allowance;
 string sdf_file;
 bit  annotated = 0;
 
@@ -70,6 +70,10 @@ initial begin
   if (!$value$plusargs("reset_offset=%f", offset_limit)) offset_limit = 14.0;
   if (!$value$plusargs("stop_after=%d", stop_after)) stop_after = 0;
   if (!$value$plusargs("pause_offset=%f", pause_offset)) pause_offset = -1.0;
+  if (!$value$plusargs("phase_allowance=%f", phase_allowance)) begin
+    $display("switch: FAIL (no +phase_allowance, which the runner sets)");
+    $finish;
+  end
   random_state = seed * 32'h9e3779b9 + 32'h6a09e667;
   if (random_state == 0) random_state = 1;
 
@@ -98,6 +102,8 @@ initial begin
            test_case, seed, round_trips, reset_count, release_count, ring_period, update_wait);
   if (annotated) $display("switch: delays from %s", sdf_file);
   else $display("switch: zero delay");
+  $display("switch: every phase at least half the period of its source less %0.3f ns (%0.3f ns on clk_a, %0.3f ns on clk_b)",
+           phase_allowance, PERIOD_A / 2 - phase_allowance, PERIOD_B / 2 - phase_allowance);
 end
 
 // Clocks, with the last rise and fall of each source kept for edge matching
@@ -181,6 +187,9 @@ logic watch_level [0:1];
 real watch_change [0:1];
 real narrowest_high [0:1];
 real narrowest_low [0:1];
+real phase_limit [0:1];
+real tightest_width [0:1];
+real tightest_limit [0:1];
 real rise_low [0:1];
 real rise_high [0:1];
 real fall_low [0:1];
@@ -208,6 +217,9 @@ initial begin
     watch_change[k] = 0.0;
     narrowest_high[k] = 1.0e9;
     narrowest_low[k] = 1.0e9;
+    phase_limit[k] = PERIOD_A / 2;
+    tightest_width[k] = 1.0e9;
+    tightest_limit[k] = 0.0;
     rise_low[k] = 1.0e9;
     rise_high[k] = -1.0e9;
     fall_low[k] = 1.0e9;
@@ -265,10 +277,18 @@ task automatic learn_edge(input int k, input logic level, input real now);
   end
 endtask
 
+// Half the period of the selected source. Inside a switch or a core reset
+// either source can drive the clock, so the shorter half period applies.
+function automatic real source_half_period();
+  if (switch_open || reset_window || !current_select) return PERIOD_A / 2;
+  return PERIOD_B / 2;
+endfunction
+
 // Check each edge of a watched clock: unknowns, phase widths and the source
 task automatic watch_edge(input int k, input logic level);
   real now;
   real width;
+  real limit;
   int  source;
   now = $realtime;
   if ($isunknown(level)) begin
@@ -277,17 +297,25 @@ task automatic watch_edge(input int k, input logic level);
   end
   if (level === watch_level[k]) return;
 
-  // Phase widths
+  // Check the phase against the source at its start and at its end
   width = now - watch_change[k];
+  limit = source_half_period();
+  if (phase_limit[k] < limit) limit = phase_limit[k];
+  limit -= phase_allowance;
   if (released && watch_level[k] !== 1'bx) begin
     if (watch_level[k] === 1'b1 && width < narrowest_high[k]) narrowest_high[k] = width;
     if (watch_level[k] === 1'b0 && width < narrowest_low[k]) narrowest_low[k] = width;
-    if (width < RUNT_LIMIT && watch_level[k] === 1'b1)
-      fail($sformatf("%s high phase of %0.3f ns", clock_name(k), width));
-    if (width < RUNT_LIMIT && watch_level[k] === 1'b0)
-      fail($sformatf("%s low phase of %0.3f ns", clock_name(k), width));
+    if (width - limit < tightest_width[k] - tightest_limit[k]) begin
+      tightest_width[k] = width;
+      tightest_limit[k] = limit;
+    end
+    if (width < limit && watch_level[k] === 1'b1)
+      fail($sformatf("%s high phase of %0.3f ns, limit %0.3f ns", clock_name(k), width, limit));
+    if (width < limit && watch_level[k] === 1'b0)
+      fail($sformatf("%s low phase of %0.3f ns, limit %0.3f ns", clock_name(k), width, limit));
   end
   watch_change[k] = now;
+  phase_limit[k] = source_half_period();
   watch_level[k] = level;
   if (!released) return;
 
@@ -938,9 +966,10 @@ initial begin
            sent, issued, discarded, reset_number, refreshes, cycle);
   $display("switch: FAST %0d requests in %0d cycles, SLOW %0d requests in %0d cycles",
            sent_in_mode[0], cycles_in_mode[0], sent_in_mode[1], cycles_in_mode[1]);
-  $display("switch: clk_core_out rises %0d from clk_a, %0d from clk_b, narrowest high %0.3f ns, low %0.3f ns (limit %0.3f)",
-           rises_a, rises_b, narrowest_high[0], narrowest_low[0], RUNT_LIMIT);
-  $display("switch: core tree clock narrowest high %0.3f ns, low %0.3f ns", narrowest_high[1], narrowest_low[1]);
+  $display("switch: clk_core_out rises %0d from clk_a, %0d from clk_b", rises_a, rises_b);
+  for (int k = 0; k < 2; k++)
+    $display("switch: %s narrowest high %0.3f ns, low %0.3f ns, closest to its limit %0.3f ns against %0.3f ns",
+             clock_name(k), narrowest_high[k], narrowest_low[k], tightest_width[k], tightest_limit[k]);
   $display("switch: longest switch %0.3f ns against %0.3f ns", switch_worst, SWITCH_LIMIT);
   if (release_worst > 0.0)
     $display("switch: longest switch loaded at the first edge after a core reset %0.3f ns", release_worst);
