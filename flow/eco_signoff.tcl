@@ -223,8 +223,65 @@ append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$drt_args -verbose 1
+
+# Free the pins that detailed routing cannot reach, and route again
+# The router can stop with DRT-1231 at a pin of a net that the ECO left alone,
+# because the wires around it leave no access point (first seen on the clean
+# build, at a scan enable pin in ingress 1). The sign-off command's closing
+# help (section asap7, at 20,000 cells and more) mends that by removing those
+# nets' wires. Here the wires of every net on the cell and on the cells within
+# 1.5 um of it go, and the routing starts again, at most four times. The
+# router reports the pin only in the log, so the log is read for it.
+proc free_pin {pin_text} {
+  set block [ord::get_db_block]
+  set name [string map {\\ {}} [file dirname $pin_text]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [file dirname $pin_text]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco_signoff: no cell $name for the pin that the router cannot reach"
+  }
+  set margin [ord::microns_to_dbu 1.5]
+  set box [$inst getBBox]
+  set near {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} continue
+    if {[$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
+    lappend near $other
+  }
+  set removed 0
+  foreach cell $near {
+    foreach it [$cell getITerms] {
+      set net [$it getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+      }
+    }
+  }
+  puts "eco_signoff: $removed wires removed around $name, [llength $near] cells"
+}
+set route_log [file join $::env(LOG_DIR) eco_signoff.log]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$drt_args -verbose 1} message]} break
+  if {$attempt >= 4 || ![string match *DRT-1231* $message] || ![file readable $route_log]} {
+    error $message
+  }
+  set channel [open $route_log]
+  set text [read $channel]
+  close $channel
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $pins]} {
+    error "eco_signoff: DRT-1231 without a pin in $route_log"
+  }
+  puts "eco_signoff: routing attempt $attempt stopped at [lindex $pins end]"
+  free_pin [lindex $pins end]
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "eco_signoff: the design has unrouted nets"
