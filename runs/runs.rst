@@ -11,7 +11,9 @@ rows (p2e, p2f) give the sign-off command's own figures with extracted
 parasitics: WNS and TNS of setup in FAST at SS without the bound on
 clk_core_out (listed in the record), the worst hold over every mode and
 corner, and the router's violation count under DRC (the command's DRC passed
-on both).
+on both). The clean-build row gives the ECO session's own figures after its
+repair, in the flow's mode with both corners and the parasitics of the
+extraction stage, and under DRC the ECO router's count.
 
 ==================  ===================  ========  ========  =========  ========  =====  ===========
 run                 stage reached        WNS       TNS       hold WNS   overflow  DRC    utilization
@@ -30,6 +32,8 @@ route-window8, p2   detailed route,      n/a       n/a       n/a        0       
                     stopped (DRT-0255)                                                   the tree
 route-window8, p2e  sign-off (FAIL)      -6.8 ps   -30.6 ps  -36.2 ps   0         0      56.0%
 route-window8, p2f  sign-off (FAIL)      +2.4 ps   0         -10.6 ps   0         0      56.0%
+clean-build         sign-off ECO, 122    +2.8 ps   0         +5.0 ps    0         n/a    52%
+                    routing violations
 ==================  ===================  ========  ========  =========  ========  =====  ===========
 
 Records:
@@ -55,4 +59,7 @@ tree-skew.rst       a leaf driver for every clock sink and the tree measured
                     placement, estimates)
 scan-order.rst      the scan chains ordered by leaf group, and why the flow's
                     hold margin, not the skew, set most scan hold buffers
+clean-build.rst     make signoff from an empty build folder; the ECO's
+                    extraction in a stage of its own, and the ECO's routing
+                    retried around a pin without access
 ==================  =============================================================

@@ -11,20 +11,29 @@ settings. The block is one flat level in ASAP7.
 
 ![Routed layout of the first full pass after the sign-off ECO (M1 to M7, variant p2f)](runs/route-window8_routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit afe2edb, and
+The design is **not signed off**. The RTL was frozen at commit afe2edb, and
 the outline is fixed from the frozen netlist at 53% starting utilization: a
 die of 208.116 x 131.760 um (27,421 um2) around a core of 203.796 x 127.440 um.
-Later RTL changes need a reason from a report, a review or a failing test.
+Later RTL changes need a reason from a report, a review or a failing test. One
+such change has been made since: the clock switch is now a token handshake, so
+that a core reset or a select change inside a switch cannot open both gates
+(design review S6, S10 to S17). It passes the bench, the mutants and the switch
+run on the RTL and on its synthesized netlist, but no layout of it exists yet.
 
 The first full pass (runs/route-window8.rst) took the frozen design through
 scan, the clock tree, timing repair, routing, fill and GDS, and the sign-off
 command ran every check on it (variant p2e): SIGNOFF FAIL, 24 checks passed,
-four failed. A scripted ECO on the routed database (`make eco`,
-flow/eco_signoff.tcl) mended most of what the flow had left in the test logic
-and widened the top power straps (variant p2f): SIGNOFF FAIL, 24 checks
-passed, slack, electrical and sdc failed, ir open. The table names the run that
-gave each figure, and the open items stand in signoff/pending. Figures that
-involve the queue macros rest on their abstract views and are estimates.
+four failed. A scripted ECO on the routed database mended most of what the
+flow had left in the test logic and widened the top power straps (variant
+p2f): SIGNOFF FAIL, 24 checks passed, slack, electrical and sdc failed, ir
+open. The clean build (runs/clean-build.rst, commit b284394 on branch
+clean-build) then ran `make signoff` from an empty build folder with the new
+clock tree, the scan chains ordered by leaf group and the denser power grid.
+It routed without violations, but the ECO's routing left 122 violations, 59
+of them shorts on nets that the ECO had made (the `scan_mode` net behind its
+new port buffer among them). The table names the run that gave each figure,
+and the open items stand in signoff/pending. Figures that involve the queue
+macros rest on their abstract views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,10 +47,11 @@ involve the queue macros rest on their abstract views and are estimates.
 | port-register skew | 62.5 ps in FAST (the command's 5% of the period) | 34.2 ps at SS | signoff clocks, variant p2f |
 | clock switch | 6 clk_b cycles (11.26 ns) | at most 9.371 ns (upper bound) | switch simulation, routed netlist of variant p2f |
 | SLVT share | 32% of cells | 13.3% | scripts/slvt_share.tcl, variant p2f |
-| starting utilization | 53% | 50.5% placed before hold buffers, 56.0% routed | runs/route-window8.rst |
+| starting utilization | 53% | 50.5% placed before hold buffers, 56.0% routed (p2f); 52% routed in the clean build | runs/route-window8.rst, runs/clean-build.rst |
 | size | about 48,000 cells | 77,806 synthesized at WINDOW 8 | doc/plan.rst, section Sizing |
-| global route | no overflow | 0 overflow, 23.0% of the tracks | runs/route-window8.rst |
-| detailed route | no violations | 0 (p2e after five iterations, p2f after the ECO); antennas 0 | runs/route-window8.rst |
+| global route | no overflow | 0 overflow, 24.3% of the tracks | clean build, commit b284394 |
+| detailed route | no violations | 0 after eight iterations, then 122 after the ECO (miss); antennas 0 | clean build, commit b284394 |
+| hold buffers | recorded for every build | 2,968 at the tree, none added at global route, 10 in the ECO (13,736 at the tree in p2) | clean build, commit b284394 |
 | DRC and LVS | clean | pass (DRC on 59 of 294 windows; LVS traces metal to pins, the kit has no LVS deck) | signoff, variants p2e and p2f |
 | static IR drop | 3% per rail | VDD 8.43%, VSS 8.62% (miss; 14.88% and 8.14% in p2e) | signoff, variant p2f |
 | slew and capacitance | Liberty and SDC limits | 40 pins over on the scan_mode net, 0.779 ns (miss) | signoff, variant p2f |
@@ -84,9 +94,9 @@ placed database, and the floorplan and scan check.
 
     make signoff
 
-rebuilds the design from synthesis through routing, the sign-off ECO
-(flow/eco_signoff.tcl, which extracts the routed wires and repairs with them)
-and GDS, and runs the sign-off command, then the project's own checks on the final database and netlist: insertion delay
+rebuilds the design from synthesis through routing, the extraction of the
+routed wires (flow/eco_extract.tcl), the sign-off ECO (flow/eco_signoff.tcl,
+which repairs with those parasitics and routes what it changed) and GDS, and runs the sign-off command, then the project's own checks on the final database and netlist: insertion delay
 and skew in both functional modes at both corners, utilization, the SLVT
 share, the four-state reset run, the scan shift run and the gate-level clock
 switch run. It takes several hours. `make views` writes the hand-off views
@@ -99,7 +109,7 @@ the command write its figures to runs/signoff.csv. Figures of a sign-off run
 that stand in runs/ name the variant that gave them.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make eco`, `make gds`, `make insertion` (insertion delay and skew on the
+`make route`, `make extract`, `make eco`, `make gds`, `make insertion` (insertion delay and skew on the
 tree before repair), `make reset-x`, `make switch-sim` and `make scan-sim`
 (own simulations on the synthesized or placed netlist), `make pictures` and
 `make final-pictures`, and `make model` (rumur, outside CI). Each flow stage
