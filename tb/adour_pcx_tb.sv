@@ -663,10 +663,19 @@ module adour_pcx_tb;
 
   // Apply the ring; the core takes it within a few core cycles of the synchronized request.
   task automatic ring_apply();
+    realtime sampled_at;
+    ring_pulse(sampled_at);
+    repeat (9) @(posedge clk_ring);
+    #1;
+  endtask
+
+  // Pulse the update and take the new settings as expected
+  task automatic ring_pulse(output realtime sampled_at);
     @(posedge clk_ring);
     #1;
     ring_update = 1;
     @(posedge clk_ring);
+    sampled_at = $realtime;
     #1;
     ring_update = 0;
     previous = applied;
@@ -675,8 +684,6 @@ module adour_pcx_tb;
     unsettled_until = edge_count + 40;
     if (applied.slow != expect_slow) switch_asked = $realtime;
     expect_slow = applied.slow;
-    repeat (9) @(posedge clk_ring);
-    #1;
   endtask
 
   // Pulse the update while the core is in reset; the core must keep its defaults.
@@ -1627,19 +1634,7 @@ module adour_pcx_tb;
     realtime next_b;
     realtime gap;
     real hold;
-    @(posedge clk_ring);
-    #1;
-    ring_update = 1;
-    @(posedge clk_ring);
-    sampled_at = $realtime;
-    #1;
-    ring_update = 0;
-    previous = applied;
-    applied = new();
-    applied.unpack(ring_mirror);
-    unsettled_until = edge_count + 40;
-    if (applied.slow != expect_slow) switch_asked = $realtime;
-    expect_slow = applied.slow;
+    ring_pulse(sampled_at);
 
     // Find the third core edge after the sampling ring edge
     load_edge = edge_count + 3;
