@@ -31,15 +31,18 @@ clean-build) then ran `make signoff` from an empty build folder with the new
 clock tree, the scan chains ordered by leaf group and the denser power grid.
 It routed without violations, but the ECO's routing left 122 violations, 59
 of them shorts on nets that the ECO had made (the `scan_mode` net behind its
-new port buffer among them). The table names the run that gave each figure,
+new port buffer among them). Its sign-off met setup and hold in every mode and
+corner and passed LVS, crossings, equivalence and the macros; slew missed on
+22 pins. The remaining checks of that run had not ended when this was
+written. The table names the run that gave each figure,
 and the open items stand in signoff/pending. Figures that involve the queue
 macros rest on their abstract views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, FAST and SLOW, every corner | slack 0 or more | +2.4 ps (FAST, SS); the clk_core_out bound misses by 20.2 ps (FAST) and 39.4 ps (SLOW) at SS | signoff, variant p2f |
-| hold, FAST and SLOW, every corner | slack 0 or more | +7.2 ps (FF) | signoff, variant p2f |
-| setup and hold, shift | slack 0 or more | setup +0.991 ns; hold -10.6 ps on the reset inputs (miss); clk_core_out hold against the mean arrival -148.9 ps (p2e, pending) | signoff, variants p2f and p2e |
+| setup, FAST and SLOW, every corner | slack 0 or more | +0.97 ps (FAST, SS), +609 ps (SLOW, SS) | signoff, clean build, commit b284394 |
+| hold, FAST and SLOW, every corner | slack 0 or more | +5.3 ps (FF) | signoff, clean build, commit b284394 |
+| setup and hold, shift | slack 0 or more | setup +0.952 ns, hold +5.3 ps (FF) | signoff, clean build, commit b284394 |
 | throughput, FAST | 6.4 G requests/s | 6.400 (random banks: 5.788) | testbench, test=workload and test=random_load |
 | idle latency | 8 cycles at most | 7 | testbench, test=latency |
 | clock insertion | 350 ps | 348.0 ps (FAST) and 348.5 ps (SLOW) at SS, 234.0 ps at FF (met, by 1.5 ps) | scripts/clock_insertion.tcl with the command's SPEF, variant p2f |
@@ -54,7 +57,7 @@ macros rest on their abstract views and are estimates.
 | hold buffers | recorded for every build | 2,968 at the tree, none added at global route, 10 in the ECO (13,736 at the tree in p2) | clean build, commit b284394 |
 | DRC and LVS | clean | pass (DRC on 59 of 294 windows; LVS traces metal to pins, the kit has no LVS deck) | signoff, variants p2e and p2f |
 | static IR drop | 3% per rail | VDD 8.43%, VSS 8.62% (miss; 14.88% and 8.14% in p2e) | signoff, variant p2f |
-| slew and capacitance | Liberty and SDC limits | 40 pins over on the scan_mode net, 0.779 ns (miss) | signoff, variant p2f |
+| slew and capacitance | Liberty and SDC limits | 22 pins over at SS, worst 0.346 ns against 0.32 ns (miss) | signoff, clean build, commit b284394 |
 | minimum pulse width | clean | met (slack check, every mode and corner) | signoff, variant p2f |
 | scan chains | 16 core chains and one ring chain | 17 chains shift and capture, 0 unknown response bits | scan shift run, routed netlist of variant p2f |
 | reset to known outputs | no unknown control output | pass | four-state reset run, routed netlist of variant p2f |
