@@ -45,8 +45,8 @@ macros rest on their abstract views and are estimates.
 | setup and hold, shift | slack 0 or more | setup +0.952 ns, hold +5.3 ps (FF) | signoff, clean build, commit b284394 |
 | throughput, FAST | 6.4 G requests/s | 6.400 (random banks: 5.788) | testbench, test=workload and test=random_load |
 | idle latency | 8 cycles at most | 7 | testbench, test=latency |
-| clock insertion | 350 ps | 348.0 ps (FAST) and 348.5 ps (SLOW) at SS, 234.0 ps at FF (met, by 1.5 ps) | scripts/clock_insertion.tcl with the command's SPEF, variant p2f |
-| skew within clk_core | 80 ps | 116.4 ps at SS, 85.0 ps at FF (miss) | scripts/clock_insertion.tcl with the command's SPEF, variant p2f |
+| clock insertion | 350 ps | 262.5 ps at SS and 179.8 ps at FF (FAST), clk_core_out latency 97.7 ps and 53.5 ps against 150 ps | scripts/clock_insertion.tcl with the command's SPEF, clean build, commit b284394 |
+| skew within clk_core | 80 ps | 32.4 ps at SS and 27.0 ps at FF (FAST) | scripts/clock_insertion.tcl with the command's SPEF, clean build, commit b284394 |
 | port-register skew | 62.5 ps in FAST (the command's 5% of the period) | 34.2 ps at SS | signoff clocks, variant p2f |
 | clock switch | 6 clk_b cycles (11.26 ns) | at most 9.371 ns (upper bound) | switch simulation, routed netlist of variant p2f |
 | SLVT share | 32% of cells | 13.3% | scripts/slvt_share.tcl, variant p2f |
@@ -55,8 +55,8 @@ macros rest on their abstract views and are estimates.
 | global route | no overflow | 0 overflow, 24.3% of the tracks | clean build, commit b284394 |
 | detailed route | no violations | 0 after eight iterations, then 122 after the ECO (miss); antennas 0 | clean build, commit b284394 |
 | hold buffers | recorded for every build | 2,968 at the tree, none added at global route, 10 in the ECO (13,736 at the tree in p2) | clean build, commit b284394 |
-| DRC and LVS | clean | pass (DRC on 59 of 294 windows; LVS traces metal to pins, the kit has no LVS deck) | signoff, variants p2e and p2f |
-| static IR drop | 3% per rail | VDD 8.43%, VSS 8.62% (miss; 14.88% and 8.14% in p2e) | signoff, variant p2f |
+| DRC and LVS | clean | pass (DRC on 59 of 294 windows; LVS traces metal to pins, the kit has no LVS deck) | signoff, clean build, commit b284394 |
+| static IR drop | 3% per rail | VDD 2.16%, VSS 2.47% from one feed point per rail on a 40 um grid (estimate on the macros' abstract views; 8.43% and 8.62% in p2f) | signoff, clean build, commit b284394 |
 | slew and capacitance | Liberty and SDC limits | 22 pins over at SS, worst 0.346 ns against 0.32 ns (miss) | signoff, clean build, commit b284394 |
 | minimum pulse width | clean | met (slack check, every mode and corner) | signoff, variant p2f |
 | scan chains | 16 core chains and one ring chain | 17 chains shift and capture, 0 unknown response bits | scan shift run, routed netlist of variant p2f |
