@@ -106,11 +106,19 @@ The checks that had ended when this record was written::
     OPEN  electrical   10 of 19 items passed
     FAIL  slack        54 of 57 items passed
     PASS  corners      14 of 14 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  ir           2 of 4 items passed
+    PASS  routing      5 of 5 items passed
 
 Every timing item passed. The slack check failed only on three pending rows
 under which nothing fails any more (the bound on clk_core_out, its hold in
-shift and the reset inputs' hold in shift), and those rows are removed. Worst
-slacks in ns from the command's reports:
+shift and the reset inputs' hold in shift), and the ir check only on its two
+pending rows. Those five rows are removed. Worst slacks in ns from the
+command's reports:
 
 =====  ========  ========  ========  ========  ========  ========
 mode   setup SS  setup TT  setup FF  hold SS   hold TT   hold FF
@@ -120,12 +128,55 @@ slow   0.608971  0.807513  0.915855  0.020740  0.011439  0.005274
 shift  0.951574  1.055257  1.111900  0.020740  0.011439  0.005274
 =====  ========  ========  ========  ========  ========  ========
 
+The static drop with one feed point per rail on a 40 um grid was 2.16% on VDD
+(15.1 mV) and 2.47% on VSS (17.3 mV), against 3%, with grid g3
+(runs/grid.rst), which gave 2.17% and 2.47% on p2f's layout regridded. These
+rest on the macros' abstract views and are estimates.
+
 Slew missed on 19 to 22 pins in every mode and corner, worst 0.3456 ns at SS
 on ``_092120_/C2`` against 0.32 ns. The two worst pins are on ``net6286``, a
 net of 50 pins, which the ECO's repair with the extracted wires did not report.
-Why was not traced. The checks that were still running (drc, routing, ir,
-power, clocks, sdc, constrained, exceptions, gatesim, rtl, mutants and the
-rest) and the own checks are not in this record.
+Why was not traced.
+
+DRC passed on the 59 windows that the deck ran on, and the routing check
+passed, although the ECO's router had ended with 122 violations of its own.
+Which of those the deck's windows covered was not checked. The checks that
+were still running (clocks, sdc, constrained, exceptions and the rest) are not
+in this record.
+
+Own checks
+----------
+
+The chain's own checks start after the sign-off command. The same scripts of
+commit b284394 were run by hand on the chain's final database and the
+command's SPEF while the command ran, with their outputs kept apart. Figures
+at SS unless named.
+
+==============================  ==================================================  ======
+check                           result                                              verdict
+==============================  ==================================================  ======
+insertion and skew, FAST        262.5 ps and 32.4 ps (SS), 179.8 ps and 27.0 ps     pass
+                                (FF); derated, not judged: 275.6 ps, spread
+                                70.6 ps (SS)
+insertion and skew, SLOW        261.9 ps and 32.4 ps (SS)                           pass
+clk_core_out latency            97.7 ps (FAST, SS), 53.5 ps (FAST, FF), 97.1 ps     pass
+                                (SLOW, SS), against 150 ps
+interface with the tiles,       host input setup -43.7 ps; PHY output hold          fail
+FAST                            +17.7 ps (SS); host and PHY output hold -24.5 ps
+                                and -62.1 ps (FF)
+interface with the tiles,       every group met, PHY output hold +17.7 ps the       pass
+SLOW, SS                        least
+four-state reset run            no control output unknown                           pass
+scan shift run                  17 chains shift and capture (1,517 s)               pass
+switch run, case switch         longest switch 9.371 ns, narrowest phase 0.625 ns   pass
+switch run, case resets         longest switch 9.070 ns                             pass
+==============================  ==================================================  ======
+
+The tile check's host input setup is what the flow's new host budget of 620 ps
+(commit 8e58ea3) addresses. This build predates it. The runs not listed
+(insertion in SLOW at FF, the interface in SLOW at FF, utilization, SLVT
+share, case reset_switch and the annotated switch runs) had not ended when
+this record was written.
 
 Pictures
 --------

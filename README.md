@@ -32,8 +32,10 @@ clock tree, the scan chains ordered by leaf group and the denser power grid.
 It routed without violations, but the ECO's routing left 122 violations, 59
 of them shorts on nets that the ECO had made (the `scan_mode` net behind its
 new port buffer among them). Its sign-off met setup and hold in every mode and
-corner and passed LVS, crossings, equivalence and the macros; slew missed on
-22 pins. The remaining checks of that run had not ended when this was
+corner, static IR drop (2.16% and 2.47%), DRC, LVS, crossings, equivalence,
+gate-level simulation and the macros; slew missed on 22 pins, and the
+interface check with the tiles missed host input setup at SS and output hold
+at FF. Its clock, sdc and constraint checks had not ended when this was
 written. The table names the run that gave each figure,
 and the open items stand in signoff/pending. Figures that involve the queue
 macros rest on their abstract views and are estimates.
