@@ -158,25 +158,32 @@ check                           result                                          
 insertion and skew, FAST        262.5 ps and 32.4 ps (SS), 179.8 ps and 27.0 ps     pass
                                 (FF); derated, not judged: 275.6 ps, spread
                                 70.6 ps (SS)
-insertion and skew, SLOW        261.9 ps and 32.4 ps (SS)                           pass
+insertion and skew, SLOW        261.9 ps and 32.4 ps (SS), 179.8 ps and 27.0 ps     pass
+                                (FF)
 clk_core_out latency            97.7 ps (FAST, SS), 53.5 ps (FAST, FF), 97.1 ps     pass
                                 (SLOW, SS), against 150 ps
 interface with the tiles,       host input setup -43.7 ps; PHY output hold          fail
 FAST                            +17.7 ps (SS); host and PHY output hold -24.5 ps
                                 and -62.1 ps (FF)
-interface with the tiles,       every group met, PHY output hold +17.7 ps the       pass
-SLOW, SS                        least
+interface with the tiles,       every group met at SS (PHY output hold +17.7 ps     fail
+SLOW                            the least); host and PHY output hold -24.5 ps
+                                and -62.1 ps (FF)
+utilization                     52.3% (cells, taps and macros over the core)        n/a
+SLVT share                      15.8% of 81,237 cells                               pass
 four-state reset run            no control output unknown                           pass
 scan shift run                  17 chains shift and capture (1,517 s)               pass
 switch run, case switch         longest switch 9.371 ns, narrowest phase 0.625 ns   pass
 switch run, case resets         longest switch 9.070 ns                             pass
+switch run, case reset_switch   both gates open at 728.065 ns (``clk_core_out       fail
+                                falls without clk_a after a rise from clk_a``)
 ==============================  ==================================================  ======
 
 The tile check's host input setup is what the flow's new host budget of 620 ps
-(commit 8e58ea3) addresses. This build predates it. The runs not listed
-(insertion in SLOW at FF, the interface in SLOW at FF, utilization, SLVT
-share, case reset_switch and the annotated switch runs) had not ended when
-this record was written.
+(commit 8e58ea3) addresses. This build predates it. Case reset_switch fails
+on this build's switch as it did on the RTL of this build: a core reset inside
+a switch opens both gates, which is design review S6. The token switch, which
+no layout has yet, passes the same case on its RTL and synthesized netlist.
+The annotated switch runs had not ended when this record was written.
 
 Pictures
 --------

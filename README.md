@@ -50,8 +50,8 @@ macros rest on their abstract views and are estimates.
 | clock insertion | 350 ps | 262.5 ps at SS and 179.8 ps at FF (FAST), clk_core_out latency 97.7 ps and 53.5 ps against 150 ps | scripts/clock_insertion.tcl with the command's SPEF, clean build, commit b284394 |
 | skew within clk_core | 80 ps | 32.4 ps at SS and 27.0 ps at FF (FAST) | scripts/clock_insertion.tcl with the command's SPEF, clean build, commit b284394 |
 | port-register skew | 62.5 ps in FAST (the command's 5% of the period) | 34.2 ps at SS | signoff clocks, variant p2f |
-| clock switch | 6 clk_b cycles (11.26 ns) | at most 9.371 ns (upper bound) | switch simulation, routed netlist of variant p2f |
-| SLVT share | 32% of cells | 13.3% | scripts/slvt_share.tcl, variant p2f |
+| clock switch | 6 clk_b cycles (11.26 ns) | at most 9.371 ns on the clean build's routed netlist; a core reset inside a switch opens both gates there (S6), which the token switch fixes (9.381 ns and every reset case passing on its synthesized netlist, no layout yet) | switch run, clean build, commit b284394; variant s6b |
+| SLVT share | 32% of cells | 15.8% | scripts/slvt_share.tcl, clean build, commit b284394 |
 | starting utilization | 53% | 50.5% placed before hold buffers, 56.0% routed (p2f); 52% routed in the clean build | runs/route-window8.rst, runs/clean-build.rst |
 | size | about 48,000 cells | 77,806 synthesized at WINDOW 8 | doc/plan.rst, section Sizing |
 | global route | no overflow | 0 overflow, 24.3% of the tracks | clean build, commit b284394 |
