@@ -88,8 +88,12 @@ free. Why ``buffer_ports`` passes them by was not traced.
 Sign-off
 --------
 
-The sign-off command ran on the final database of the chain (commit b284394).
-The checks that had ended when this record was written::
+The sign-off command ran on the final database of the chain (commit b284394)
+in 54 minutes and ended::
+
+    SIGNOFF FAIL adour_pcx (not signed off): 24 passed; failed: ir, slack; open: electrical
+
+Its checks in the order that they ended::
 
     PASS  placement    4 of 4 items passed
     PASS  size         2 of 2 items passed
@@ -113,6 +117,11 @@ The checks that had ended when this record was written::
     PASS  drc          3 of 3 items passed
     FAIL  ir           2 of 4 items passed
     PASS  routing      5 of 5 items passed
+    PASS  clocks       24 of 24 items passed
+    PASS  sdc          32 of 32 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  goals        3 of 3 items passed
 
 Every timing item passed. The slack check failed only on three pending rows
 under which nothing fails any more (the bound on clk_core_out, its hold in
@@ -140,9 +149,10 @@ Why was not traced.
 
 DRC passed on the 59 windows that the deck ran on, and the routing check
 passed, although the ECO's router had ended with 122 violations of its own.
-Which of those the deck's windows covered was not checked. The checks that
-were still running (clocks, sdc, constrained, exceptions and the rest) are not
-in this record.
+Which of those the deck's windows covered was not checked. With the five
+pending rows removed, slew is the one sign-off class that this layout still
+misses. The command's power figure was 112.7 mW (an estimate on the macros'
+abstract views), and its recorded figures are in runs/signoff.csv.
 
 Own checks
 ----------
@@ -183,7 +193,9 @@ The tile check's host input setup is what the flow's new host budget of 620 ps
 on this build's switch as it did on the RTL of this build: a core reset inside
 a switch opens both gates, which is design review S6. The token switch, which
 no layout has yet, passes the same case on its RTL and synthesized netlist.
-The annotated switch runs had not ended when this record was written.
+The switch run with the layout's delays at SS (case switch) passed: longest
+switch 10.454 ns, narrowest phase 0.656 ns high and 0.594 ns low at
+``clk_core_out``, 2,477 s. The run at FF was not made.
 
 Pictures
 --------

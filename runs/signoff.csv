@@ -2,16 +2,16 @@ name,figure,value
 adour_pcx,bench_accepted_grequests_per_s,6.4
 adour_pcx,bench_idle_latency_cycles,7
 adour_pcx,bench_random_grequests_per_s,5.788
-adour_pcx,cell_area_um2,12787.4
+adour_pcx,cell_area_um2,11834.5
 adour_pcx,core_area_um2,25971.8
 adour_pcx,die_area_um2,27421.4
-adour_pcx,excepted_endpoints,1904
-adour_pcx,exceptions,21
-adour_pcx,hold_slack_ns,-0.01061
-adour_pcx,max_delays_ns,1.4
+adour_pcx,excepted_endpoints,1902
+adour_pcx,exceptions,20
+adour_pcx,hold_slack_ns,0.005274
+adour_pcx,max_delays_ns,1.25
 adour_pcx,period_ns,1.25
-adour_pcx,power_mw,113.081
-adour_pcx,setup_slack_ns,-0.039356
+adour_pcx,power_mw,112.711
+adour_pcx,setup_slack_ns,0.000971
 adour_pcx,synth_cells,77806
-adour_pcx,timed_endpoints,94452
-adour_pcx,wire_length_um,513479
+adour_pcx,timed_endpoints,94884
+adour_pcx,wire_length_um,519883

@@ -35,8 +35,9 @@ new port buffer among them). Its sign-off met setup and hold in every mode and
 corner, static IR drop (2.16% and 2.47%), DRC, LVS, crossings, equivalence,
 gate-level simulation and the macros; slew missed on 22 pins, and the
 interface check with the tiles missed host input setup at SS and output hold
-at FF. Its clock, sdc and constraint checks had not ended when this was
-written. The table names the run that gave each figure,
+at FF. The command ended SIGNOFF FAIL with 24 checks passed: slack and ir
+failed only on pending rows under which nothing failed any more, now removed,
+and electrical stayed open on the slew. The table names the run that gave each figure,
 and the open items stand in signoff/pending. Figures that involve the queue
 macros rest on their abstract views and are estimates.
 
