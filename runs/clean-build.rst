@@ -201,4 +201,6 @@ Pictures
 --------
 
 clean-build_tree_layout.png and clean-build_tree_congestion.png show the tree
-stage's database and its global route (``make pictures``).
+stage's database and its global route (``make pictures``), and
+clean-build_routed.png the final database (scripts/layout_images.tcl with
+``ROUTED=1``).

@@ -9,7 +9,7 @@ glitch-free switch runs the core on clk_a (800 MHz, FAST) or clk_b (533 MHz,
 SLOW), and a configuration ring on clk_ring carries the hash, timing and clock
 settings. The block is one flat level in ASAP7.
 
-![Routed layout of the first full pass after the sign-off ECO (M1 to M7, variant p2f)](runs/route-window8_routed.png)
+![Routed layout of the clean build after the sign-off ECO (M1 to M7, commit b284394)](runs/clean-build_routed.png)
 
 The design is **not signed off**. The RTL was frozen at commit afe2edb, and
 the outline is fixed from the frozen netlist at 53% starting utilization: a
