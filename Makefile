@@ -34,7 +34,7 @@ floorplan_inputs := $(STAMPS)/synth.done flow/floorplan_pre.tcl flow/floorplan_p
 floorplan_output := $(RESULTS)/2_floorplan.odb
 floorplan_steps := do-floorplan
 
-globalplace_inputs := $(STAMPS)/floorplan.done flow/place_pre.tcl flow/scan_stitch.tcl flow/wire_rc.tcl \
+globalplace_inputs := $(STAMPS)/floorplan.done flow/place_pre.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/wire_rc.tcl \
   flow/connect_supplies.tcl
 globalplace_output := $(RESULTS)/3_3_place_gp.odb
 globalplace_steps := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -66,11 +66,19 @@ eco_output := $(RESULTS)/6_1_fill.odb
 eco_env := ECO_ODB=$(RESULTS)/5_route.odb ECO_SPEF=$(RESULTS)/5_route.spef
 eco_steps := run RUN_SCRIPT=$(CURDIR)/flow/eco_signoff.tcl RUN_LOG_NAME_STEM=eco_signoff
 
-gds_inputs := $(STAMPS)/eco.done
+# The chain's own check of the ECO's result: slew and capacitance with the
+# filled database's extracted wires (flow/eco_check.tcl). It stops the chain
+# on any violation.
+ecocheck_inputs := $(STAMPS)/eco.done flow/eco_check.tcl
+ecocheck_output := $(RESULTS)/6_1_fill.spef
+ecocheck_env := ECO_ODB=$(RESULTS)/6_1_fill.odb ECO_SPEF=$(RESULTS)/6_1_fill.spef
+ecocheck_steps := run RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check
+
+gds_inputs := $(STAMPS)/ecocheck.done
 gds_output := $(RESULTS)/6_final.gds
 gds_steps := do-6_final.sdc do-6_report do-gds
 
-STAGES := synth floorplan globalplace place cts route extract eco gds
+STAGES := synth floorplan globalplace place cts route extract eco ecocheck gds
 
 # Run a stage when the content of its inputs changes
 # Each stage's hash stamp is rewritten only when its inputs' content changes,
@@ -88,7 +96,7 @@ $$(STAMPS)/$(1).done: $$(STAMPS)/$(1).hash
 endef
 $(foreach name,$(STAGES),$(eval $(call stage,$(name))))
 
-.PHONY: synth floorplan place cts route extract eco gds
+.PHONY: synth floorplan place cts route extract eco ecocheck gds
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
@@ -96,6 +104,7 @@ cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 extract: $(STAMPS)/extract.done
 eco: $(STAMPS)/eco.done
+ecocheck: $(STAMPS)/ecocheck.done
 gds: $(STAMPS)/gds.done
 
 # Flow checks for CI, through global placement

@@ -11,7 +11,8 @@
 # (runs/route-window8.rst):
 # - ports that meet logic with no buffer between (electrical, port_buffers);
 # - slew, capacitance and fanout, then hold and setup, judged on the routed
-#   wires' parasitics rather than the router's estimates;
+#   wires' parasitics rather than the router's estimates, and nets that the
+#   extracted wires still take over the slew or capacitance limit, split;
 # - the switch's handshake flops, clocked from the source ports with no tree
 #   between (clocks, all modes);
 # - the power grid, built again from flow/pdn.tcl with the cells that the
@@ -94,11 +95,10 @@ remove_fillers
 global_route -start_incremental
 
 # Buffer every port that meets logic
-# The flow's buffer_ports left scan_mode, 13 scan inputs and the 17 scan
-# outputs on their AND gates (electrical, port_buffers). Their logic was
-# constant in the flow while scan_mode was held at 0; that this is why
-# buffer_ports passed them by was not traced. The clock ports keep the
-# switch's gates at the pins.
+# flow/port_buffers.tcl buffers the test ports that the flow's buffer_ports
+# passes by, before routing, so none is expected here; any that is found
+# gets a buffer at its pin and is counted in the log. The clock ports keep
+# the switch's gates at the pins.
 set core_box [$block getCoreArea]
 set buffered 0
 foreach bterm [$block getBTerms] {
@@ -158,6 +158,114 @@ foreach port {clk_a clk_b} {
 # extracted parasitics, and at 20 ps the repair stalled on scan paths that
 # sign-off passes.
 repair_design_helper
+
+# Split the nets that the routed wires still take over the limits
+# repair_design judges each net with its own estimate of the wires: in this
+# session it has none (EST-0027), so a net whose slew comes from its wires
+# passes. On the clean build of commit b284394, net6286 (a BUFx6f driving 49
+# loads over 27 x 21 um) read 345.8 ps at its far loads with the extracted
+# wires and 120 ps with the placement estimate, and repair_design left it.
+# Here the violators come from the timer, which reads the extracted wires,
+# and each such net's loads are split by location into groups of at most
+# ECO_SPLIT_LOADS within ECO_SPLIT_SPAN um, each group behind a buffer at its
+# centre; a net with one load gets a buffer half way. The new nets' wires
+# are judged after routing by flow/eco_check.tcl, which stops the chain on
+# any violation.
+proc split_by_location {sinks limit span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && $width + $height <= [ord::microns_to_dbu $span]} {
+    return [list $sinks]
+  }
+  if {[llength $sinks] == 1} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $half end] $limit $span]]
+}
+proc limit_violators {} {
+  set text [sta::with_output_to_variable report_check_types -max_slew -max_capacitance -violators]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {[llength $line] != 5} {
+      error "eco_signoff: cannot read the limit report line '$line'"
+    }
+    lappend pins [lindex $line 0]
+  }
+  return [lsort -unique $pins]
+}
+set split_loads [expr {[info exists ::env(ECO_SPLIT_LOADS)] ? $::env(ECO_SPLIT_LOADS) : 12}]
+set split_span [expr {[info exists ::env(ECO_SPLIT_SPAN)] ? $::env(ECO_SPLIT_SPAN) : 20}]
+set split_nets {}
+foreach name [limit_violators] {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    error "eco_signoff: no pin $name for a limit violation"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  lappend split_nets [get_full_name $net]
+}
+set split_nets [lsort -unique $split_nets]
+set split_buffers 0
+proc sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    error "eco_signoff: no timer pin for $name"
+  }
+  return $pin
+}
+foreach name $split_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set driver ""
+  set sinks {}
+  foreach it [$net getITerms] {
+    set inst [$it getInst]
+    if {[$it isOutputSignal]} { set driver $it; continue }
+    lassign [$it getAvgXY] found x y
+    if {!$found} { lassign [$inst getLocation] x y }
+    lappend sinks [list $it $x $y]
+  }
+  if {$driver eq "" || [llength [$net getBTerms]] || ![llength $sinks]} {
+    puts "eco_signoff: net $name left to repair_design (no cell driver or a port)"
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  if {!$found} { lassign [[$driver getInst] getLocation] dx dy }
+  if {[llength $sinks] == 1} {
+    lassign [lindex $sinks 0] it x y
+    set groups [list [list [list $it [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]]]]
+  } else {
+    set groups [split_by_location $sinks $split_loads $split_span]
+  }
+  set sta_net [get_nets -of_objects [sta_pin $driver]]
+  foreach group $groups {
+    set sx 0
+    set sy 0
+    set pins {}
+    foreach sink $group {
+      lassign $sink it x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend pins [sta_pin $it]
+    }
+    set n [llength $group]
+    insert_buffer -net $sta_net -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_R \
+      -buffer_name eco_split -net_name eco_split_net \
+      -location [list [ord::dbu_to_microns [expr {$sx / $n}]] [ord::dbu_to_microns [expr {$sy / $n}]]]
+    incr split_buffers
+  }
+  puts "eco_signoff: net $name split into [llength $groups] groups of [llength $sinks] loads"
+}
+puts "eco_signoff: [llength $split_nets] nets over a limit with their routed wires, $split_buffers buffers inserted"
+
 repair_timing -hold -hold_margin 5 -verbose
 repair_timing -setup -setup_margin 0 -verbose
 report_state "after repair"
@@ -281,6 +389,48 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "eco_signoff: routing attempt $attempt stopped at [lindex $pins end]"
   free_pin [lindex $pins end]
+}
+# Route again the nets that the router left with violations
+# The router's report names the nets of each violation. Their wires go and
+# they are routed again, at most three times; a violation left after that
+# stops the chain, because the sign-off DRC reads only a sample of windows.
+proc route_violation_nets {report} {
+  if {![file readable $report]} {
+    error "eco_signoff: no router report $report"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set count [regexp -all {violation type:} $text]
+  set nets {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend nets [string map {\\ {}} $name]
+  }
+  return [list $count [lsort -unique $nets]]
+}
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+for {set round 1} {1} {incr round} {
+  lassign [route_violation_nets $drc_report] violations nets
+  puts "eco_signoff: the router left $violations violations on [llength $nets] nets"
+  if {$violations == 0} break
+  if {$round > 3} {
+    error "eco_signoff: $violations routing violations left after three more routes (report $drc_report)"
+  }
+  set removed 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  if {$removed == 0} {
+    error "eco_signoff: $violations routing violations on no signal net that could be routed again"
+  }
+  puts "eco_signoff: route $round again: $removed nets"
+  detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$drt_args -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {

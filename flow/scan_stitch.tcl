@@ -326,4 +326,6 @@ foreach members $chains {
 }
 puts "scan_stitch.tcl: chain lengths $lengths, order in $path"
 
+source $::env(PCX_FLOW_DIR)/port_buffers.tcl
+
 source $::env(PCX_FLOW_DIR)/connect_supplies.tcl

@@ -284,8 +284,8 @@ if {[llength $misplaced]} {
 
 # Scan chains
 # Walk each chain from its input port through SI and QN to its output port.
-# Buffers that repair adds on the way, and the scan_mode gates at the ports,
-# are passed through.
+# Buffers that repair adds on the way, the port buffers, and the scan_mode
+# gates at the ports, are passed through.
 proc next_stage {net} {
   set found {}
   set pending [list $net]
@@ -305,7 +305,7 @@ proc next_stage {net} {
         lappend found [list flop $inst]
       } elseif {[regexp {^(BUF|HB)} $master]
                 || ([regexp {^AND2} $master] && [string match scan_*_gate_* [$inst getName]]
-                    && [[$inst findITerm B] getNet] eq $::scan_mode_net)} {
+                    && [dict exists $::scan_mode_nets [[$inst findITerm B] getNet]])} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
       }
@@ -314,7 +314,21 @@ proc next_stage {net} {
   return $found
 }
 
-set ::scan_mode_net [[$block findBTerm scan_mode] getNet]
+# The scan_mode net and the nets behind its port buffer and repair buffers
+set ::scan_mode_nets [dict create]
+set pending [list [[$block findBTerm scan_mode] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending current]
+  if {$current eq "NULL" || [dict exists $::scan_mode_nets $current]} continue
+  dict set ::scan_mode_nets $current 1
+  foreach iterm [$current getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
 set in_chain [dict create]
 set lengths {}
 set chain_problems {}
