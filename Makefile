@@ -236,13 +236,16 @@ final-insertion: $(FINAL_DEP)
 	    $(OPENROAD) scripts/clock_insertion.tcl || failed=1; \
 	done; done; exit $$failed
 
-# Tiles' interface registers on clk_core_out, one mode and corner a session
+# Tiles' interface registers at both ends of their balance tolerance
+# The integration notes allow the chip to clock them up to TILE_TOLERANCE ps
+# from this block's mean register arrival. One mode, corner and end a session.
+TILE_TOLERANCE := 25
 final-interface: $(FINAL_DEP)
-	failed=0; for mode in fast slow; do for corner in slow fast; do \
+	failed=0; for mode in fast slow; do for corner in slow fast; do for offset in -$(TILE_TOLERANCE) $(TILE_TOLERANCE); do \
 	  spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
-	  CORNERS=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef ODB=$(FINAL_ODB) SDC=$(SDC) MODE=$$mode \
+	  CORNERS=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef ODB=$(FINAL_ODB) SDC=$(SDC) MODE=$$mode TILE_OFFSET=$$offset \
 	    $(OPENROAD) scripts/interface_timing.tcl || failed=1; \
-	done; done; exit $$failed
+	done; done; done; exit $$failed
 
 final-utilization: $(FINAL_DEP)
 	ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl

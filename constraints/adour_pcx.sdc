@@ -162,23 +162,25 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -max 4000 $tester_outputs
   set_output_delay {*}$core -min 0 $tester_outputs
 } else {
+  # Widen the host and PHY windows in the flow by the tiles' balance
+  # tolerance, 25 ps each way. The chip may clock the tiles' registers that
+  # far from the mean arrival (integration notes, section Forwarded clock),
+  # and the flow's two-corner session cannot time clk_core_out itself, so
+  # the layout keeps the tolerance as slack on every port.
+  set tolerance [expr {$mode eq "flow" ? 25 : 0}]
+
   # Host ports
-  # The flow gives the host inputs 60 ps less than the specification's 560 ps
-  # budget leaves. The tiles launch them from clk_core_out through their own
-  # tree, about 40 ps after the mean register arrival at SS, and the flow's
-  # two-corner session cannot time that forwarded clock itself.
   set host_inputs [get_ports {host*_valid host*_data*}]
-  set host_input_max [expr {$mode eq "flow" ? 620 : 560}]
-  set_input_delay {*}$core -max $host_input_max $host_inputs
-  set_input_delay {*}$core -min 0 $host_inputs
-  set_output_delay {*}$core -max 520 [get_ports host*_ready]
-  set_output_delay {*}$core -min 0 [get_ports host*_ready]
+  set_input_delay {*}$core -max [expr {560 + $tolerance}] $host_inputs
+  set_input_delay {*}$core -min [expr {0 - $tolerance}] $host_inputs
+  set_output_delay {*}$core -max [expr {520 + $tolerance}] [get_ports host*_ready]
+  set_output_delay {*}$core -min [expr {0 - $tolerance}] [get_ports host*_ready]
 
   # PHY ports
-  set_input_delay {*}$core -max 440 [get_ports phy*_ready]
-  set_input_delay {*}$core -min 0 [get_ports phy*_ready]
-  set_output_delay {*}$core -max 440 [get_ports phy*_cmd*]
-  set_output_delay {*}$core -min 0 [get_ports phy*_cmd*]
+  set_input_delay {*}$core -max [expr {440 + $tolerance}] [get_ports phy*_ready]
+  set_input_delay {*}$core -min [expr {0 - $tolerance}] [get_ports phy*_ready]
+  set_output_delay {*}$core -max [expr {440 + $tolerance}] [get_ports phy*_cmd*]
+  set_output_delay {*}$core -min [expr {0 - $tolerance}] [get_ports phy*_cmd*]
 
   # Give the chain ports the whole core cycle in the flow, so that the shift
   # paths get hold repair. In FAST and SLOW scan_en = 0 leaves scan_in

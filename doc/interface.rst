@@ -104,7 +104,10 @@ PHY command port
     The PHY captures it at the next edge. `phy<c>_ready` is registered at the pin.
     The command launched at the edge where the PHY's ready falls and at most three
     after it still appear: the PHY must accept four. After ready rises, the first
-    command is launched four edges later at the earliest.
+    command is launched four edges later at the earliest. Ready does not
+    handshake single commands. A command whose bit 0 is high is sent in that
+    cycle whatever the level of `phy<c>_ready`, and it is never held or sent
+    again.
 
 Idle latency is seven cycles. A request transferred at edge T0 to an empty
 channel with a free bank, while PHY ready is high and no refresh waits, is
@@ -122,9 +125,11 @@ an update pulse before the next shift or update.
 An update loads every setting on one core edge. To change one setting you
 therefore shift in all 309 bits, with the others at their applied values. The
 core loads at the third or fourth core edge after the clk_ring edge that
-samples `ring_update`, depending on when its synchronizer resolves. `ring_out`
-shows the shift register, not the applied settings, and the shift register
-keeps its contents through a core reset.
+samples `ring_update`, depending on when its synchronizer resolves. A shift
+sampled at the same clk_ring edge as the update pulse is taken first, so the
+core loads the shifted contents. `ring_out` shows the shift register, not the
+applied settings. The shift register keeps its contents through a core reset,
+so one update pulse after the reset applies them again.
 
 ==========  ======  =====================  =======
 bits        width   setting                default

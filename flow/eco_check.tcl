@@ -39,7 +39,9 @@ foreach corner {slow fast} {
 
 # Count and list the violations
 set report $::env(REPORTS_DIR)/eco_check.rpt
-set text [sta::with_output_to_variable report_check_types -max_slew -max_capacitance -violators -digits 2]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators -digits 2
+set text [sta::redirect_string_end]
 set channel [open $report w]
 puts $channel $text
 close $channel

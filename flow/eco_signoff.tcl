@@ -188,7 +188,9 @@ proc split_by_location {sinks limit span} {
     [split_by_location [lrange $sorted $half end] $limit $span]]
 }
 proc limit_violators {} {
-  set text [sta::with_output_to_variable report_check_types -max_slew -max_capacitance -violators]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
   set pins {}
   foreach line [split $text "\n"] {
     if {![string match *VIOLATED* $line]} continue

@@ -1,9 +1,18 @@
 # Interface timing with the tiles' registers
+#
+# The integration notes require the tiles' interface registers to be balanced
+# to the mean clock arrival at this block's registers, at each corner, within
+# a tolerance. This script clocks them at that mean plus TILE_OFFSET (ps,
+# default 0): their tree after clk_core_out is the mean arrival at clk_core's
+# registers less the latency of clk_core_out, both measured in this session,
+# plus the offset. The Makefile runs it at both ends of the tolerance.
 
-set tile_tree 200.0
-if {[info exists ::env(TILE_TREE)] && $::env(TILE_TREE) ne ""} {
-  set tile_tree $::env(TILE_TREE)
+set tile_offset 0.0
+if {[info exists ::env(TILE_OFFSET)] && $::env(TILE_OFFSET) ne ""} {
+  set tile_offset $::env(TILE_OFFSET)
 }
+# The tiles' tree may take at most 200 ps of the 350 ps insertion limit.
+set tile_tree_max 200.0
 set limits [file normalize [file dirname [info script]]/../signoff/adour_pcx.limits.toml]
 if {[info exists ::env(LIMITS)] && $::env(LIMITS) ne ""} {
   set limits $::env(LIMITS)
@@ -21,8 +30,8 @@ if {![info exists ::env(MODE)] || $::env(MODE) ni {fast slow}} {
 if {![info exists ::env(SPEF)] || $::env(SPEF) eq ""} {
   fail "SPEF is not set, and the tiles' registers are timed with extracted parasitics only"
 }
-if {![string is double -strict $tile_tree] || $tile_tree < 0} {
-  fail "TILE_TREE is not a delay in ps: $tile_tree"
+if {![string is double -strict $tile_offset]} {
+  fail "TILE_OFFSET is not a delay in ps: $tile_offset"
 }
 if {![file readable $limits]} {
   fail "cannot read the limits $limits"
@@ -137,12 +146,89 @@ if {$grouped != $all_host_phy} {
 }
 puts "interface_timing: $grouped host and PHY ports in mode $mode at the $corner corner"
 
+# Measure the forwarded clock and the mean arrival
+# The port delays below depend on both, and OpenSTA cannot replace a port
+# delay once it has timed the design (such a session lost its arrivals and
+# crashed). A first session of this script measures them, and this one reads
+# its result before it sets any delay.
+proc rise_arrivals {pin} {
+  set found {}
+  foreach vertex [$pin vertices] {
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^])} [$path tag] -> clock mark]} {
+          $paths finish
+          error "cannot parse the tag [$path tag]"
+        }
+        dict lappend found "$clock $mark $side" [expr {[$path arrival] * 1e12}]
+      }
+      $paths finish
+    }
+  }
+  return $found
+}
+proc forward_latency {forward} {
+  if {[catch {rise_arrivals [sta::get_port_pin $forward]} arrivals]} {
+    fail $arrivals
+  }
+  foreach side {min max} {
+    if {![dict exists $arrivals "clk_core_out ^ $side"]} {
+      fail "clk_core_out has no rising $side arrival at its port"
+    }
+    lappend result [tcl::mathfunc::${side} {*}[dict get $arrivals "clk_core_out ^ $side"]]
+  }
+  return $result
+}
+if {[info exists ::env(INTERFACE_MEASURE)]} {
+  sta::worst_slack_cmd max
+  lassign [forward_latency $forward] low high
+  if {[catch {mean_clock_arrival clk_core} mean]} {
+    fail "cannot measure the mean arrival of clk_core: $mean"
+  }
+  puts "interface_timing: measured $low $high $mean"
+  exit 0
+}
+set ::env(INTERFACE_MEASURE) 1
+set status [catch {exec openroad -exit -no_init [info script] 2>@1} text]
+unset ::env(INTERFACE_MEASURE)
+if {![regexp {interface_timing: measured (\S+) (\S+) (\S+)} $text -> measured_min measured_max mean]} {
+  puts $text
+  fail "the measuring session gave no latency and mean (status $status)"
+}
+foreach value [list $measured_min $measured_max $mean] {
+  if {![string is double -strict $value] || $value <= 0} {
+    fail "the measuring session gave $measured_min, $measured_max and $mean, not latencies"
+  }
+}
+
+# The tiles' tree: this block's mean register arrival less clk_core_out's
+# The mean is the sign-off command's own measure (mean_clock_arrival, from
+# the constraints' helper): midway between early and late arrival at each
+# register of clk_core, averaged. The tiles' tree is then taken 5% late and
+# 5% early around its nominal value, as the constraints derate this block's
+# cells and nets, so that its mid arrival is the mean plus the offset.
+set failed 0
+set forward_mid [expr {($measured_min + $measured_max) / 2.0}]
+set tile_nominal [expr {$mean - $forward_mid + $tile_offset}]
+set late_tree [expr {$tile_nominal * 1.05}]
+set early_tree [expr {$tile_nominal * 0.95}]
+puts [format "interface_timing: mean arrival of clk_core %.1f ps, clk_core_out %.1f ps (mid), tile tree %.1f ps nominal with offset %+.1f ps, %.1f late, %.1f early" \
+  $mean $forward_mid $tile_nominal $tile_offset $late_tree $early_tree]
+if {$early_tree < 0} {
+  puts "interface_timing: FAIL the tiles' tree would be negative: clk_core_out arrives after the mean"
+  set failed 1
+  set early_tree 0.0
+  set late_tree 0.0
+}
+if {$late_tree > $tile_tree_max} {
+  puts [format "interface_timing: FAIL the tiles' tree would be %.1f ps late, over its %.0f ps share of the insertion limit" \
+    $late_tree $tile_tree_max]
+  set failed 1
+}
+
 # Replace the port delays with the tiles' registers on clk_core_out
-# A tile register is clocked at the clock's arrival at the port plus the
-# tile's own tree. The tree's budget is its late delay, and its early delay
-# is the same tree under the constraints' 5% derates (0.95 / 1.05 of it).
-set late_tree $tile_tree
-set early_tree [expr {$tile_tree * 0.95 / 1.05}]
 set reference [list -clock clk_core_out -reference_pin $forward]
 dict for {group spec} $groups {
   lassign $spec interface direction
@@ -157,7 +243,6 @@ dict for {group spec} $groups {
     set_output_delay {*}$reference -min [expr {$output_min - $late_tree}] $ports($group)
   }
 }
-puts [format "interface_timing: tile tree %.1f ps late and %.1f ps early after clk_core_out" $late_tree $early_tree]
 
 # Read the core clock's uncertainty from a host input path
 # The constraints set the uncertainty on every clock before clk_core_out is
@@ -179,36 +264,13 @@ puts [format "interface_timing: uncertainty setup %.1f ps, hold %.1f ps" $uncert
 # Measure clk_core_out at its port
 # Arrivals exist only once the timer has run, so ask it for a slack first.
 sta::worst_slack_cmd max
-proc rise_arrivals {pin} {
-  set found {}
-  foreach vertex [$pin vertices] {
-    foreach side {min max} {
-      set paths [$vertex path_iterator rise $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^])} [$path tag] -> clock mark]} {
-          $paths finish
-          error "cannot parse the tag [$path tag]"
-        }
-        dict lappend found "$clock $mark $side" [expr {[$path arrival] * 1e12}]
-      }
-      $paths finish
-    }
-  }
-  return $found
-}
-set failed 0
-if {[catch {rise_arrivals [sta::get_port_pin $forward]} arrivals]} {
-  fail $arrivals
-}
-foreach side {min max} {
-  if {![dict exists $arrivals "clk_core_out ^ $side"]} {
-    fail "clk_core_out has no rising $side arrival at its port"
-  }
-  set latency($side) [tcl::mathfunc::${side} {*}[dict get $arrivals "clk_core_out ^ $side"]]
-}
+lassign [forward_latency $forward] latency(min) latency(max)
 puts [format "interface_timing: mode %s corner %s clk_core_out from %s: rise latency %.1f ps min, %.1f ps max" \
   $mode $corner $source_port $latency(min) $latency(max)]
+if {abs($latency(min) - $measured_min) > 0.05 || abs($latency(max) - $measured_max) > 0.05} {
+  puts "interface_timing: FAIL clk_core_out's latency differs from the measuring session's"
+  set failed 1
+}
 
 # Check that every interface input starts from clk_core_out alone
 foreach group {host_inputs phy_inputs} {
@@ -300,7 +362,7 @@ dict for {group spec} $groups {
 }
 
 if {$failed} {
-  puts "interface_timing: FAIL (mode $mode, corner $corner, tile tree $tile_tree ps)"
+  puts [format "interface_timing: FAIL (mode %s, corner %s, tiles at the mean %+.1f ps)" $mode $corner $tile_offset]
   exit 1
 }
-puts "interface_timing: PASS (mode $mode, corner $corner, tile tree $tile_tree ps)"
+puts [format "interface_timing: PASS (mode %s, corner %s, tiles at the mean %+.1f ps)" $mode $corner $tile_offset]
