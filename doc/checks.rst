@@ -43,9 +43,9 @@ clock_insertion.tcl    ``ODB``, ``SDC``,        rising clock arrival of the     
                                                 latency of clk_core_out
 interface_timing.tcl   ``ODB``, ``SDC``,        setup and hold slack of every   slack 0 or more in FAST and SLOW
                        ``MODE``, ``CORNERS``,   host and PHY port against a     (statement of work, Requirements:
-                       ``SPEF``, ``TILE_TREE``  tile register on                the interfaces cross without
-                       and ``LIMITS``           ``clk_core_out`` plus the       retiming), with the windows and
-                       (optional)               tile's tree                     tree in the timing constraints
+                       ``SPEF``,                tile register at the mean       the interfaces cross without
+                       ``TILE_OFFSET`` and      register arrival plus the       retiming), with the windows and
+                       ``LIMITS`` (optional)    offset, on ``clk_core_out``     tolerance in the timing constraints
 check_floorplan.tcl    ``ODB``, ``CONFIG``,     outline, routing layers,        outline, utilization, pin sides
                        ``STAGE`` (optional)     utilization, macros,            and M1 to M7 (statement of
                                                 keep-outs, taps, pins and       work, Requirements), keep-outs,

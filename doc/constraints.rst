@@ -124,17 +124,14 @@ The host input path carries the XOR hash, so it is the tightest of these. After
 the 5% late derate on the hash logic and the wire, about 620 ps of delay fit
 in it.
 
-The flow times the host inputs with 620 ps instead of 560 ps, and sign-off
-with the specification's 560 ps. The tiles launch these inputs from
-``clk_core_out`` through their own tree (see Interface timing with the tiles
-below), which at SS is about 40 ps after the mean register arrival that the
-budget counts from. The flow's session holds both corners, in which the
-latency of a generated clock mixes them, so the forwarded clock cannot time
-these paths there. On the tree of the clean build of commit f79b0f3
-(runs/clean-build.rst), a setup repair against 610 ps moved the worst host
-input in the tile check from -9.5 ps to +11.6 ps at SS (placement parasitics,
-an estimate), with 72 cells resized and none added. The flow takes 10 ps more
-than that trial for the loss from the tree to routing.
+In the flow mode every host and PHY window is 25 ps wider on both sides: the
+input and output maxima are 25 ps longer and the minima 25 ps below zero. The
+adapter and PHY tiles may clock their registers up to 25 ps from the mean
+arrival (see Interface timing with the tiles below), and the flow's session
+holds both corners, in which the latency of a generated clock mixes them, so
+the forwarded clock cannot time these paths there. The sign-off modes keep
+the specification's windows. The flow's earlier host input budget of 620 ps,
+set for a tile tree of 200 ps, is no longer used.
 
 The core scan chain ports get a zero delay in the functional modes. The tester
 drives and samples them only in shift, at 10 ns, so in FAST and SLOW only their
@@ -240,39 +237,44 @@ Interface timing with the tiles
 -------------------------------
 
 The adapter and PHY tiles clock their interface registers from
-``clk_core_out``, not from this block's tree. A tile register is clocked at
-the forwarded clock's arrival at the port plus the tile's own tree, which is
-not the mean register arrival that the port budgets above count from.
-``scripts/interface_timing.tcl`` times every host and PHY port against such a
-register. You run it on a routed database with the sign-off command's
-parasitics, one mode and one corner a session (SS with ``slow``, FF with
-``fast``), for example:
+``clk_core_out``, not from this block's tree. The integration notes require
+the chip to balance them to the mean clock arrival at this block's registers
+at each corner, within a tolerance of 25 ps, because every port budget above
+counts from that arrival. ``scripts/interface_timing.tcl`` times every host
+and PHY port against such a register. You run it on a routed database with
+the sign-off command's parasitics, one mode, one corner and one offset a
+session (SS with ``slow``, FF with ``fast``), for example:
 
 ::
 
-    ODB=build/flow/results/asap7/adour_pcx/p2f/6_final.odb \
-      SPEF=build/signoff/adour_pcx_p2f/parasitics/SS.spef CORNERS=slow \
-      SDC=constraints/adour_pcx.sdc MODE=fast \
+    ODB=build/flow/results/asap7/adour_pcx/base/6_final.odb \
+      SPEF=build/signoff/adour_pcx_base/parasitics/SS.spef CORNERS=slow \
+      SDC=constraints/adour_pcx.sdc MODE=fast TILE_OFFSET=25 \
       openroad -exit -no_init scripts/interface_timing.tcl
 
-``MODE`` is ``fast`` or ``slow``. ``TILE_TREE`` changes the tile tree (200 ps
-by default) and ``LIMITS`` the limits file.
+``make final-interface`` runs both modes and corners at -25 and +25 ps.
+
+Model
+~~~~~
 
 The script reads the constraints as before the clock tree, so that no port
 delay has a reference pin yet, because OpenSTA cannot replace such a delay.
-It then propagates every clock and gives each host and PHY port new delays
-against ``clk_core_out``, with the clock's arrival at the ``clk_core_out``
-port as reference pin. The timer adds the latency from the source port
-through the switch and the forward buffer, with the 5% derates, and credits
-the common path of the core tree and the forwarded clock, which ends at the
-output of the switch's OR3.
+For the same reason it first runs itself in a second session that measures
+two figures at the session's corner:
 
-Assumptions
-~~~~~~~~~~~
+* the mean arrival of clk_core at this block's registers, by the sign-off
+  command's own ``mean_clock_arrival``, which takes each register's arrival
+  midway between early and late and averages them;
+* the rising latency of ``clk_core_out`` at its port, early and late.
 
-The tiles' own clock-to-output, setup and hold times and the wire between
-port and tile register are not known to this block. The port windows of the
-specification's limits are taken as everything that the tile side consumes.
+The tiles' tree after ``clk_core_out`` is the mean less the midpoint of that
+latency, plus ``TILE_OFFSET``. It is taken 5% late and 5% early around that
+value, as the constraints derate this block's cells and nets, so that the
+tile register's mid arrival is the mean plus the offset. Each host and PHY
+port then gets its window from the tile register, with ``clk_core_out`` at
+its port as reference pin. The timer adds the forwarded clock's latency with
+its derates and credits the common path of the core tree and the forwarded
+clock, which ends at the output of the switch's OR3.
 
 .. list-table::
    :header-rows: 1
@@ -281,16 +283,14 @@ specification's limits are taken as everything that the tile side consumes.
    * - item
      - value
      - basis
-   * - tile tree, late
-     - 200 ps
-     - the tiles' share of the 350 ps insertion limit (integration notes).
-       Like that limit it is a late, derated figure.
-   * - tile tree, early
-     - 181.0 ps
-     - the same tree under the early derate, 200 x 0.95 / 1.05
-   * - tile tree at FF
-     - 200 ps, as at SS
-     - the integration notes give one figure
+   * - tiles' tree
+     - mean arrival less ``clk_core_out`` latency, plus the offset, at most
+       200 ps late
+     - the integration notes' balance rule; 200 ps is the tiles' share of the
+       350 ps insertion limit
+   * - offset
+     - -25 and +25 ps
+     - the balance tolerance, derived below
    * - input window
      - host 0 to 560 ps, PHY 0 to 440 ps
      - the tile register's clock-to-output and the wire to this block's
@@ -307,135 +307,85 @@ specification's limits are taken as everything that the tile side consumes.
      - BUFx4_ASAP7_75t_R, 10 fF
      - as the constraints set them on every port
 
-The forwarded clock takes the uncertainty that the constraints give every
-clock. The script sets clk_core's values on it once more, because it captures
-the output paths. (The runs below were made before the constraints defined
-``clk_core_out`` ahead of the uncertainty, when this copy was the only one.)
-
 An input changes no earlier than the input window's minimum after the tile
 register's earliest clock, and settles no later than the window's maximum
 after its latest clock. An output must settle the output window's maximum
 before the tile register's earliest clock, and must not change before its
-latest clock less the window's minimum. This gives the following delays
-against the arrival of ``clk_core_out`` at its port, in ps.
+latest clock less the window's minimum.
 
-======================================  ==============  ==============  ==============  ===============
-ports                                   input max       input min       output max      output min
-======================================  ==============  ==============  ==============  ===============
-``host<i>_valid``, ``host<i>_data``     560 + 200       0 + 181.0
-``host<i>_ready``                                                       520 - 181.0     0 - 200
-``phy<c>_ready``                        440 + 200       0 + 181.0
-``phy<c>_cmd``                                                          440 - 181.0     0 - 200
-======================================  ==============  ==============  ==============  ===============
+The script fails when a slack is negative, when the tiles' tree would exceed
+200 ps or fall below zero, when a group has no setup or hold path, when a
+port has no check or an input starts from any clock other than
+``clk_core_out``, when the two sessions measure different latencies, when
+the SPEF leaves a loaded driver without parasitics, and when it cannot read
+or parse the limits or a report.
 
-The script fails when a slack is negative, when a group has no setup or hold
-path, when a port has no check or an input starts from any clock other than
-``clk_core_out``, when the SPEF leaves a loaded driver without parasitics, and
-when it cannot read or parse the limits or a report.
+Balance tolerance
+~~~~~~~~~~~~~~~~~
+
+A tile register clocked late by some amount costs the host and PHY inputs as
+much setup slack and the outputs as much hold slack. Clocked early, it costs
+the inputs hold slack and the outputs setup slack. The specification's
+uncertainty stays whole for the clock's own jitter and for this block's
+variation, so the tolerance must come out of what the port windows leave.
+
+The tightest window is the host input in FAST at SS. Of the 1250 ps cycle
+the tile takes 560 ps and the setup uncertainty 38 ps, which leaves 652 ps
+for the port, the XOR hash and the capturing flop's setup (Port budgets
+above). On the clean build of commit b284394, which the flow timed at 560 ps,
+the worst such path left 7.1 ps at the mean (Results below). A setup repair
+trial on that build's tree against 610 ps, with placement parasitics, gained
+21 ps on it by resizing 72 cells and adding none (an estimate), so about 25
+to 30 ps can be won on this path without changing its structure. The tolerance
+takes 25 ps of that. The hold side costs no cycle time, only delay on the
+shortest port paths, which the flow's hold repair adds. The tolerance is
+therefore 25 ps in both directions at every corner, about a fifth of the
+tiles' tree (107 to 142 ps on the same build). A tree built from the same
+buffer kinds as this block's tracks it across corners to within that.
+
+The flow times every host and PHY window 25 ps wider on both sides (Port
+budgets), so that the layout keeps the tolerance as slack. The check at both
+ends of the tolerance is then the interface's sign-off. Tiles outside it are
+shown failing below.
 
 Results
 ~~~~~~~
 
-The runs below were made on variant p2f with the sign-off command's SPEF of
-that variant (SS.spef and FF.spef) and the working constraints, which define
-``clk_core_out`` as a generated clock. Variant p2f was routed with the older
-constraints, which timed ``clk_core_out`` as data. The interface paths start
-and end at flops. Only the load that the queue macros' clock pins put on the
-tree rests on their abstract views. Latencies are the derated rising arrivals
-at the ``clk_core_out`` port.
+On the clean build of commit b284394 (runs/clean-build.rst), which was laid
+out before the tolerance was set, the check with the sign-off command's SPEF
+gave these slacks in ps in FAST (SLOW has more setup slack and the same hold
+slack). The mean arrival of clk_core was 237.8 ps at SS and 159.9 ps at FF,
+and ``clk_core_out`` arrived at 95.7 and 52.5 ps (midpoints), so the tiles'
+tree was 142.1 ps at SS and 107.4 ps at FF.
 
-=====  ======  ==========================  ==========================  ======
-mode   corner  clk_core_out latency, min   clk_core_out latency, max   result
-=====  ======  ==========================  ==========================  ======
-FAST   SS      86.3 ps                     99.9 ps                     FAIL
-FAST   FF      47.4 ps                     54.6 ps                     FAIL
-SLOW   SS      87.1 ps                     100.1 ps                    PASS
-SLOW   FF      48.2 ps                     55.1 ps                     FAIL
-=====  ======  ==========================  ==========================  ======
+======  ======  =====  ===========  ============  ==========  ===========
+corner  offset  check  host inputs  host outputs  PHY inputs  PHY outputs
+======  ======  =====  ===========  ============  ==========  ===========
+SS      0       setup  7.1          133.1         592.3       203.7
+SS      0       hold   26.9         114.8         36.3        68.5
+SS      -25     setup  33.3         109.4         618.6       180.0
+SS      -25     hold   3.1          141.1         12.6        94.7
+SS      +25     setup  -19.2        156.9         566.1       227.5
+SS      +25     hold   50.6         88.6          60.1        42.2
+FF      0       setup  311.7        365.6         676.1       429.8
+FF      0       hold   10.5         62.7          12.0        25.1
+FF      -25     setup  338.0        341.9         702.3       406.1
+FF      -25     hold   -13.2        88.9          -11.7       51.3
+FF      +25     setup  285.5        389.4         649.8       453.6
+FF      +25     hold   34.3         36.4          35.8        -1.2
+======  ======  =====  ===========  ============  ==========  ===========
 
-=====  ======  =====  ===========  ============  ==========  ===========
-mode   corner  check  host inputs  host outputs  PHY inputs  PHY outputs
-=====  ======  =====  ===========  ============  ==========  ===========
-FAST   SS      setup  -36.6        236.0         512.5       256.9
-FAST   SS      hold   72.2         33.4          84.8        19.3
-FAST   FF      setup  228.8        490.4         586.1       541.8
-FAST   FF      hold   86.5         -43.5         95.1        -59.9
-SLOW   SS      setup  571.4        844.0         1120.5      864.9
-SLOW   SS      hold   72.2         33.4          84.8        19.3
-SLOW   FF      setup  836.8        1098.4        1194.1      1149.8
-SLOW   FF      hold   86.5         -43.5         95.1        -59.9
-=====  ======  =====  ===========  ============  ==========  ===========
-
-Slacks are in ps. The worst paths were the same in both modes:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 10 40 34
-
-   * - group
-     - check
-     - from
-     - to
-   * - host inputs
-     - setup
-     - ``host0_data[11]`` (SS), ``host0_data[10]`` (FF)
-     - ``g_ingress[0].u_ingress.head_channel``
-   * - host inputs
-     - hold
-     - ``host7_data[60]`` (SS), ``host0_data[52]`` (FF)
-     - ingress skid entry
-   * - host outputs
-     - setup
-     - ``u_core_reset_sync.held``
-     - ``host4_ready``
-   * - host outputs
-     - hold
-     - ``g_ingress[2].u_ingress.ready_q``
-     - ``host2_ready``
-   * - PHY inputs
-     - setup
-     - ``phy6_ready`` (SS), ``phy4_ready`` (FF)
-     - the channel's ``ready_q``
-   * - PHY inputs
-     - hold
-     - ``phy11_ready``
-     - the channel's ``ready_q``
-   * - PHY outputs
-     - setup
-     - ``u_core_reset_sync.held``
-     - ``phy6_cmd[0]``
-   * - PHY outputs
-     - hold
-     - ``g_channel[14].u_channel.command_valid_q``
-     - ``phy14_cmd[0]``
-
-The host input misses setup in FAST at SS because the tile register launches
-late. It is clocked 299.9 ps after the source edge (99.9 ps of forwarded
-clock and 200 ps of tile tree), while the capturing flop behind its clock gate
-clone is clocked at 222.2 ps. The 560 ps of the window and about 597 ps from
-the port through the hash to the flop then come 36.6 ps too late. In SLOW the
-longer period covers it.
-
-The outputs miss hold at FF because the tile register is clocked about
-120 ps after this block's port flops. For ``host2_ready`` the flop is clocked
-at 132.0 ps and its data reaches the port at 214.5 ps, while the tile captures
-at 254.6 ps (54.6 ps of forwarded clock and 200 ps of tile tree), plus 8 ps
-of uncertainty and less 4.7 ps of common path credit. This is the case that
-the design review raised (case S2). The check takes the tile tree as 200 ps
-at FF too, which a tile built to 200 ps at SS will not reach, so it is
-pessimistic there. With a tile tree scaled as this block's own insertion
-scales (233.1 ps at FF against 348.0 ps at SS, so 134 ps), the FAST run at FF
-passed with +22.5 ps on the host outputs and +6.1 ps on the PHY outputs, and
-the host input hold fell to +26.8 ps. The verdict at FF therefore rests on a
-figure for the tiles' tree at FF, which the integration notes do not give.
-The miss in FAST at SS does not depend on it.
+At the mean (offset 0) every port met, and within the tolerance the host
+input setup at SS, the host and PHY input hold at FF and the PHY output hold
+at FF missed. Those are the four figures that the wider flow windows hold.
+The results on the build that carries them are in runs/ and the README.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
-Besides the misses above, the script was run on broken inputs in
-``build/interface``, in mode fast at SS on variant p2f. Every run ended with
-exit code 1.
+The table above shows the check failing with tiles 25 ps off the mean on a
+layout that has no slack for it. Broken inputs were run too, in mode fast at
+SS on the clean build of commit b284394. Every run ended with exit code 1.
 
 .. list-table::
    :header-rows: 1
@@ -443,29 +393,18 @@ exit code 1.
 
    * - input
      - failure reported
-   * - ``TILE_TREE=600``
-     - host input setup -436.6 ps, host output hold -366.6 ps, PHY output
-       hold -380.7 ps, then ``interface_timing: FAIL (mode fast, corner
-       slow, tile tree 600 ps)``
-   * - SPEF cut after its first 2,699,609 lines, at a net boundary
-     - ``interface_timing: FAIL open_timing: ... leaves 56392 loaded drivers
-       without parasitics and 0 in part``
-   * - SPEF cut inside a net
-     - ``[ERROR STA-1670] ... syntax error``, then ``interface_timing: FAIL
-       STA-1670``
-   * - constraints with every path from ``phy<c>_ready`` false
-     - ``16 ports of phy_inputs do not start from clk_core_out alone``,
-       ``16 ports of phy_inputs have no setup check``, ``phy_inputs has no
-       setup path``, and the same for hold
-   * - limits without the ``phy*`` entry
-     - ``no [[timing.port]] entry names phy* in mode fast``
-   * - limits with ``input_ns = 0.0 to 0.56``
-     - ``the host* entry has no two-value input_ns``
-   * - limits with ``load_ff: 10``
-     - ``cannot parse the limits line: load_ff: 10``
-   * - ``MODE=shift``, ``SPEF`` unset, a missing SPEF, ``TILE_TREE=abc``
-     - ``MODE must be fast or slow``, ``SPEF is not set ...``, ``cannot read
-       ...``, ``TILE_TREE is not a delay in ps``
+   * - ``TILE_OFFSET=25``
+     - ``host_inputs setup slack -19.2 ps FAIL``, then ``interface_timing:
+       FAIL (mode fast, corner slow, tiles at the mean +25.0 ps)``
+   * - ``TILE_OFFSET=abc``
+     - ``TILE_OFFSET is not a delay in ps: abc``
+   * - ``MODE=shift``, ``SPEF`` empty
+     - ``MODE must be fast or slow``, ``SPEF is not set ...``
+
+The runs with a cut SPEF, with every path from ``phy<c>_ready`` false, and
+with broken limits were made on the script's earlier version, which clocked
+the tiles at ``clk_core_out`` plus a fixed 200 ps tree. Its parsing of the
+limits and the SPEF, and its checks for ports without a path, are unchanged.
 
 What was not run
 ~~~~~~~~~~~~~~~~
@@ -473,7 +412,7 @@ What was not run
 Shift mode is not checked, because the tester drives and samples every port
 there against its own budget. The TT corner was not run. No view of the
 adapter or the PHY tile was used, so the figures hold only for tiles that
-stay inside the windows and the tree above.
+stay inside the windows and the tolerance above.
 
 In the path reports that the script prints for a miss, OpenSTA leaves out the
 line of the input external delay when the delay has a reference pin. The delay

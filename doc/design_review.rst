@@ -156,12 +156,15 @@ Second review
        from a flop can then fail hold in the adapter.
      - high
      - `clk_core_out` is a generated clock on its port. Its latency from the
-       source port is held to 150 ps, and the integration notes give the tiles
-       200 ps for their own tree.
-     - scripts/interface_timing.tcl on variant p2f: SLOW at SS passes; host
-       input setup misses by 36.6 ps in FAST at SS, and host and PHY output
-       hold by 43.5 ps and 59.9 ps at FF with the 200 ps tile tree kept at FF;
-       still open (signoff/pending)
+       source port is held to 150 ps. The integration notes require the tiles'
+       registers at this block's mean register arrival at each corner, within
+       25 ps, with at most 200 ps of tree after `clk_core_out`, and the flow
+       keeps that tolerance as slack on every host and PHY port.
+     - scripts/interface_timing.tcl at -25 and +25 ps (make final-interface).
+       On the clean build of commit b284394, laid out before the tolerance,
+       every port met at the mean and four groups missed at the ends (timing
+       constraints, section Interface timing with the tiles). The result on
+       the build that carries the tolerance is in the README
    * - S3
      - `scan_en` on the test enables of the switch's clk_a and clk_b gates opens
        them in shift, so the chains see runt and extra pulses on the tester.
@@ -176,8 +179,8 @@ Second review
        latch closes.
      - high
      - Reset assertion is synchronized. Ready and valid fall on one core edge,
-       and the clock is moved to clk_a through the switch's enable
-       synchronizers and keeps running.
+       and the clock is moved to clk_a through the switch's handshake with
+       whole pulses only. It can pause while the token is handed over.
      - bench run core_reset; the switch run passes but holds no reset
 
 Design changes

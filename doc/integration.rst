@@ -42,15 +42,26 @@ and clk_scan in shift. Define it the same way at the instance pin in the chip
 constraints.
 
 The tiles' interface registers must be balanced to the mean clock arrival at
-this block's registers, because every host and PHY port budget counts from that
-arrival. The insertion limit of 350 ps from a source port is split as follows.
+this block's registers, at each corner, within 25 ps either way, because
+every host and PHY port budget counts from that arrival. Their tree after
+`clk_core_out` is therefore the mean arrival less the latency of
+`clk_core_out` at that corner, and the table of figures below gives both.
+The insertion limit of 350 ps from a source port is split as follows, so that
+the tiles' tree may be at most 200 ps.
 
 =============================================  ==========
 segment                                        budget
 =============================================  ==========
 source port to `clk_core_out`, in this block   150 ps
-`clk_core_out` to the tiles' registers         200 ps
+`clk_core_out` to the tiles' registers         200 ps at most
+tiles' registers against the mean arrival      25 ps either way
 =============================================  ==========
+
+The tolerance of 25 ps is the slack that the tightest port window leaves,
+the host inputs in FAST at SS, once the specification's uncertainty is taken
+(the timing constraints derive it, section Interface timing with the tiles).
+The flow keeps it on every host and PHY port, and the interface check runs at
+both of its ends.
 
 The figures below come from the first full pass (run route-window8). A cell
 that reads "not yet measured on the final database" has no run behind it. Before
@@ -108,13 +119,14 @@ Interface timing
 The block's own sign-off sees only its side of the host and PHY interfaces.
 scripts/interface_timing.tcl times both sides as the chip clocks them, in FAST
 or SLOW at one corner a session, with extracted parasitics. It clocks the
-adapter's and the PHY's registers at the arrival of `clk_core_out` at its port
-plus the tiles' tree, 200 ps late and 181 ps early, which is the same tree
-under the 5% derates (`TILE_TREE` sets the late figure). It then gives every host and PHY port the specification's budget
-from those registers, with the core clock's uncertainty, and checks setup and
-hold of every port. It fails on a negative slack, on a port without a check and
-on an input that starts from any clock other than `clk_core_out`. It also
-prints the latency of `clk_core_out` from the source port.
+adapter's and the PHY's registers at this block's mean register arrival plus
+an offset (`TILE_OFFSET`), through a tree after `clk_core_out` that is taken
+5% early and late. It then gives every host and PHY port the specification's
+window from those registers, with the core clock's uncertainty, and checks
+setup and hold of every port. It fails on a negative slack, on a tiles' tree
+over 200 ps, on a port without a check and on an input that starts from any
+clock other than `clk_core_out`. `make final-interface` runs it at -25 and
++25 ps in both modes at SS and FF.
 
 Switching the core clock
 ------------------------
@@ -181,8 +193,11 @@ synchronized in assertion and release in its own domain.
      - the applied settings, traffic and the core clock
 
 While `core_rst_n` is low, the clock select is forced to clk_a by the port
-itself, and the core clock moves to clk_a through the switch and keeps running.
-The tiles on `clk_core_out` see whole pulses throughout. The interface
+itself, and the core clock moves to clk_a through the switch. It carries whole
+pulses only, and it can pause while the switch hands the token over, also
+when it was on clk_a already. From 17.9 ns after `core_rst_n` falls it runs on
+clk_a without a gap (a bound derived in the design plan, not a measured
+figure). The interface
 specification gives the minimum widths of both resets, the edges at which host
 ready and command valid fall and rise, and the first command after a core
 reset (sections Order and outcomes, and Resets).

@@ -104,8 +104,8 @@ PHY command port
     The PHY captures it at the next edge. `phy<c>_ready` is registered at the pin.
     The command launched at the edge where the PHY's ready falls and at most three
     after it still appear: the PHY must accept four. After ready rises, the first
-    command is launched four edges later at the earliest. Ready does not
-    handshake single commands. A command whose bit 0 is high is sent in that
+    command is launched four edges later at the earliest. Ready is not a
+    handshake on each command. A command whose bit 0 is high is sent in that
     cycle whatever the level of `phy<c>_ready`, and it is never held or sent
     again.
 
@@ -126,8 +126,8 @@ An update loads every setting on one core edge. To change one setting you
 therefore shift in all 309 bits, with the others at their applied values. The
 core loads at the third or fourth core edge after the clk_ring edge that
 samples `ring_update`, depending on when its synchronizer resolves. A shift
-sampled at the same clk_ring edge as the update pulse is taken first, so the
-core loads the shifted contents. `ring_out` shows the shift register, not the
+sampled at the same clk_ring edge as the update pulse still moves the ring
+before the core loads it. `ring_out` shows the shift register, not the
 applied settings. The shift register keeps its contents through a core reset,
 so one update pulse after the reset applies them again.
 
@@ -162,88 +162,162 @@ Order and outcomes
 ------------------
 
 A request is older than another when its channel's arbiter granted it first.
-Requests to different channels have no order between them.
+Requests to different channels have no order between them. The last column
+names the testbench run that checks the outcome.
 
-==========================================  ===================================================
-case                                        outcome
-==========================================  ===================================================
-same line, one host port                    requests issue in port order, reads included,
+==========================================  ===================================================  ==================
+case                                        outcome                                              testbench
+==========================================  ===================================================  ==================
+same line, one host port                    requests issue in port order, reads included,        `order`
                                             unless the hash masks change between them
-same line, two host ports                   order is free, and each request issues exactly
+same line, two host ports                   order is free, and each request issues exactly       `order`
                                             once. An adapter that needs an order sends both
                                             on one port
-many ports to one channel                   round-robin grant among the ports whose waiting
+many ports to one channel                   round-robin grant among the ports whose waiting      `conflict`
                                             request names the channel, one a cycle. After a
                                             core reset port 0 comes first, and a waiting
                                             request is granted after at most seven grants to
                                             other ports. Requests to distinct channels are
                                             granted in the same cycle
-channel full                                a channel holds at most 32 requests, counted from
+channel full                                a channel holds at most 32 requests, counted from    `conflict`
                                             the grant to the edge at which the PHY captures
                                             the command. While it holds 32, its arbiter grants
-                                            nothing
-same bank of one channel                    requests issue in the order that the arbiter
+                                            nothing, and a waiting request stays at its port
+                                            without being dropped
+same bank of one channel                    requests issue in the order that the arbiter         `order`, `ring`
                                             granted them. Two commands to one bank, refreshes
                                             included, are at least the busy time of the first
                                             apart
-different banks of one channel              one command leaves a cycle. Only the channel's
+different banks of one channel              one command leaves a cycle. Only the channel's       `order`, `conflict`
                                             oldest requests are candidates, the eight oldest
                                             (WINDOW), or the seven oldest in a cycle that
                                             follows the issue of a request. The oldest
                                             candidate whose bank is free issues. A younger
                                             request waits even when its bank is free
-refresh against requests                    refreshes are raised one interval apart for banks
-                                            0 to 15 in turn, one at a time, and a refresh that
-                                            waits holds back the next. From the edge that
-                                            raises a refresh, no request issues to its bank
-                                            until the refresh has issued and its busy time has
-                                            passed. A request chosen at that same edge still
-                                            issues, and the refresh waits for its busy time.
-                                            The refresh takes the command slot in the first
-                                            cycle that its bank's timer and PHY ready allow,
-                                            and no request issues in that cycle
-PHY backpressure                            nothing new issues while the registered ready is
-                                            low, refreshes included, and the commands given
+refresh against requests                    refreshes are raised one interval apart for banks    `refresh`
+                                            0 to 15 in turn, one at a time. A refresh that
+                                            waits holds back the next, which is raised at the
+                                            edge at which the waiting one issues. From the
+                                            edge that raises a refresh, no request issues to
+                                            its bank until the refresh has issued and its busy
+                                            time has passed. A request chosen at that same
+                                            edge still issues, and the refresh waits for its
+                                            busy time. The refresh takes the command slot in
+                                            the first cycle that its bank's timer and PHY
+                                            ready allow, and no request issues in that cycle
+PHY backpressure                            nothing new issues while the registered ready is     `backpressure`,
+                                            low, refreshes included, and the commands given      `refresh`
                                             under Handshakes still appear. The channel takes
                                             requests until it is full, and then a host port
                                             whose next request names it stops as well, while
                                             the other ports go on
 hash change with requests in flight         requests transferred after the core loads the new
                                             masks are hashed with them, and those accepted
-                                            before keep their old channel and bank. Each
-                                            request issues exactly once, but the order between
-                                            requests hashed with the old and the new masks is
-                                            free, even on one port to one line. To keep it,
-                                            send nothing to such a line until the earlier
-                                            requests to it have issued
-clock switch                                no request is lost, repeated or reordered. The
-                                            select changes at the core edge that loads it, and
-                                            the switch ends within six clk_b cycles (11.26 ns),
-                                            counted at `clk_core_out` from that edge to the
-                                            first edge of the new source. `clk_core_out`
-                                            carries only whole pulses and stays low in between
-core reset                                  every request whose command has not appeared at the
-                                            PHY port is discarded. Credits return to 32, the
-                                            refresh sequence restarts at bank 0 with a full
-                                            interval, and the settings return to their
-                                            defaults. Every bank timer restarts at 255, so the
-                                            first command appears at the 257th core edge after
-                                            the core reset ends at the earliest
-ring reset                                  the ring returns to its defaults, and an update
+                                            before keep their old channel and bank. A request
+                                            transferred at the loading edge itself still takes
+                                            the old masks. Each request issues exactly once,
+                                            but the order between requests hashed with the
+                                            old and the new masks is free, even on one port to
+                                            one line. To keep it, send nothing to such a line
+                                            until the earlier requests to it have issued
+clock switch                                no request is lost, repeated or reordered. The       `switch`
+                                            select changes at the core edge that loads it. The
+                                            old source gives two more edges, and then
+                                            `clk_core_out` stays low until the first edge of
+                                            the new source. The switch ends within six clk_b
+                                            cycles (11.26 ns), counted at `clk_core_out` from
+                                            the loading edge to that first edge.
+                                            `clk_core_out` carries only whole pulses
+core reset                                  every request whose command has not appeared at the  `core_reset`
+                                            PHY port is discarded, including one transferred
+                                            at the edge at which host ready falls. Credits
+                                            return to 32, a refresh that was raised but has not
+                                            appeared is dropped, the refresh sequence restarts
+                                            at bank 0 with a full interval, and the settings
+                                            return to their defaults. Every bank timer restarts
+                                            at 255, so the first command appears at the 257th
+                                            core edge after the core reset ends at the earliest
+ring reset                                  the ring returns to its defaults, and an update      `ring_reset`
                                             pulse sampled during the reset is ignored. Applied
                                             settings and traffic are unchanged
-==========================================  ===================================================
+==========================================  ===================================================  ==================
+
+Clock, reset and ring events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the outcomes where a reset, a ring update or `scan_mode` meets a
+clock switch or another of these events. A switch run is a case of the
+gate-level clock switch simulation.
+
+==========================================  ===================================================  ====================
+case                                        outcome                                              testbench
+==========================================  ===================================================  ====================
+core reset inside a clock switch            the port forces the select to clk_a at once. A       `switch`; switch run,
+                                            switch that has begun completes through its          case reset_switch
+                                            handshake, and the clock then returns to clk_a as
+                                            given under Resets. No pulse of `clk_core_out` is
+                                            shaped by both sources
+core reset while the core runs on clk_b     the clock moves to clk_a as in a switch and stays    switch run, case
+                                            there. After the reset, a load must select clk_b     resets
+                                            again
+core reset while the core runs on clk_a     `clk_core_out` can pause between two whole clk_a
+                                            pulses while the reset settles the switch, as given
+                                            under Resets
+ring update and core reset                  an update that the core would load at an edge        `core_reset`
+                                            inside the core reset, up to and including the
+                                            edge at which the reset ends, is dropped. One
+                                            loaded before the reset is replaced by the
+                                            defaults, and one loaded after it applies
+                                            normally. The acknowledge returns in every case
+ring update and ring reset                  an update pulse or shift sampled at one of the
+                                            first two clk_ring edges that see `ring_rst_n` low
+                                            (three if its synchronizer resolves late) is still
+                                            taken, and the core loads such an update before
+                                            the ring returns to its defaults. Later pulses and
+                                            shifts are ignored until the reset ends, and the
+                                            applied settings stay
+ring update and ring shift                  a shift on the edge that samples the update is
+                                            part of the load, as given under Configuration
+                                            ring. Inside the eight-cycle wait the outcome is
+                                            free: the core can load the contents from before
+                                            or after a shift, or a mix of both, and a second
+                                            update pulse can merge with the first and load
+                                            nothing
+ring update during a clock switch           cannot occur while the ring rules are kept. A
+                                            switch ends within six clk_b cycles of its loading
+                                            edge, and the next load comes at least eight
+                                            clk_ring cycles after the update pulse that
+                                            caused that load
+`scan_mode` during a clock switch           with `clk_scan` held low, a rise of `scan_mode`
+                                            ends any switch. Each functional gate passes at
+                                            most two more edges of its source and then stays
+                                            closed, and the core clock stops until `clk_scan`
+                                            pulses. `scan_mode` must change only while
+                                            `clk_scan` is low, because the `clk_scan` gate
+                                            follows it without a synchronizer. Leaving test
+                                            mode takes a core reset (integration notes,
+                                            section Scan), so nothing in flight survives test
+                                            mode
+==========================================  ===================================================  ====================
 
 Resets
 ------
 
-`core_rst_n` must stay low for at least 16 clk_b cycles. It may fall at any
-time, also inside a clock switch. Host ready and command
-valid fall at one core edge, two core edges after `core_rst_n` falls, and stay
-low until one edge after the core reset ends, which is two core edges after
-`core_rst_n` rises. The core clock keeps running on clk_a during reset. A reset
-of the ring alone changes nothing in the core. A ring update in progress at a
-reset of either side does not load the core.
+`core_rst_n` must stay low for at least 16 clk_b cycles (30 ns). It may fall at
+any time, also inside a clock switch. Host ready and command valid fall together
+at the second core edge after `core_rst_n` falls, or at the third if its
+synchronizer resolves late. The core reset ends at the second (or third) core
+edge after `core_rst_n` rises, and host ready rises one edge later, so the first
+request can transfer at the edge after that.
+
+The port forces the clock select to clk_a at once. If the core runs on clk_b,
+or a switch is under way, the switch completes its handshake and moves the
+clock to clk_a. The reset also settles the switch's own state, so
+`clk_core_out` can pause between two pulses even when the core already runs on
+clk_a, for instance after one round trip to clk_b and back. It carries whole
+pulses only, and from at most 17.9 ns after `core_rst_n` falls it runs on clk_a
+without a gap until the reset ends. The minimum width leaves room for this. A
+reset of the ring alone changes nothing in the core.
 
 `ring_rst_n` must stay low for at least two clk_ring cycles (20 ns). The first
 shift or update pulse taken after it is the one sampled at the third clk_ring

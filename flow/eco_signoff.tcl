@@ -216,7 +216,7 @@ foreach name [limit_violators] {
 set split_nets [lsort -unique $split_nets]
 set split_buffers 0
 proc sta_pin {iterm} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {$pin eq ""} {
     error "eco_signoff: no timer pin for $name"
