@@ -376,22 +376,29 @@ proc free_pin {pin_text} {
   puts "eco_signoff: $removed wires removed around $name, [llength $near] cells"
 }
 set route_log [file join $::env(LOG_DIR) eco_signoff.log]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$drt_args -verbose 1} message]} break
-  if {$attempt >= 4 || ![string match *DRT-1231* $message] || ![file readable $route_log]} {
-    error $message
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+proc route_in_detail {} {
+  upvar #0 drt_args drt_args route_log route_log drc_report drc_report
+  for {set attempt 1} {1} {incr attempt} {
+    file delete -force $drc_report
+    if {![catch {detailed_route -output_drc $drc_report \
+      -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$drt_args -verbose 1} message]} break
+    if {$attempt >= 4 || ![string match *DRT-1231* $message] || ![file readable $route_log]} {
+      error $message
+    }
+    set channel [open $route_log]
+    set text [read $channel]
+    close $channel
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+      error "eco_signoff: DRT-1231 without a pin in $route_log"
+    }
+    puts "eco_signoff: routing attempt $attempt stopped at [lindex $pins end]"
+    free_pin [lindex $pins end]
   }
-  set channel [open $route_log]
-  set text [read $channel]
-  close $channel
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {![llength $pins]} {
-    error "eco_signoff: DRT-1231 without a pin in $route_log"
-  }
-  puts "eco_signoff: routing attempt $attempt stopped at [lindex $pins end]"
-  free_pin [lindex $pins end]
 }
+route_in_detail
+
 # Route again the nets that the router left with violations
 # The router's report names the nets of each violation. Their wires go and
 # they are routed again, at most three times; a violation left after that
@@ -406,11 +413,10 @@ proc route_violation_nets {report} {
   set count [regexp -all {violation type:} $text]
   set nets {}
   foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
-    lappend nets [string map {\\ {}} $name]
+    lappend nets $name
   }
   return [list $count [lsort -unique $nets]]
 }
-set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
 for {set round 1} {1} {incr round} {
   lassign [route_violation_nets $drc_report] violations nets
   puts "eco_signoff: the router left $violations violations on [llength $nets] nets"
@@ -421,6 +427,9 @@ for {set round 1} {1} {incr round} {
   set removed 0
   foreach name $nets {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -432,7 +441,7 @@ for {set round 1} {1} {incr round} {
     error "eco_signoff: $violations routing violations on no signal net that could be routed again"
   }
   puts "eco_signoff: route $round again: $removed nets"
-  detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco_maze.log {*}$drt_args -verbose 1
+  route_in_detail
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
