@@ -226,7 +226,7 @@ signoff-command: $(FINAL_DEP)
 	@tail -n 1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS" || { echo "signoff-command: not signed off"; exit 1; }
 
 own-checks:
-	$(MAKE) --no-print-directory -k -j 3 $(OWN_CHECKS)
+	$(MAKE) --no-print-directory -k -j 4 $(OWN_CHECKS)
 
 # Insertion and skew with the command's extracted parasitics, one corner a session
 final-insertion: $(FINAL_DEP)
@@ -241,11 +241,16 @@ final-insertion: $(FINAL_DEP)
 # from this block's mean register arrival. One mode, corner and end a session.
 TILE_TOLERANCE := 25
 final-interface: $(FINAL_DEP)
-	failed=0; for mode in fast slow; do for corner in slow fast; do for offset in -$(TILE_TOLERANCE) $(TILE_TOLERANCE); do \
+	@mkdir -p build/final; pids=""; logs=""; \
+	for mode in fast slow; do for corner in slow fast; do for offset in -$(TILE_TOLERANCE) $(TILE_TOLERANCE); do \
 	  spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+	  log=build/final/interface_$${mode}_$${corner}_$${offset}.log; logs="$$logs $$log"; \
 	  CORNERS=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef ODB=$(FINAL_ODB) SDC=$(SDC) MODE=$$mode TILE_OFFSET=$$offset \
-	    $(OPENROAD) scripts/interface_timing.tcl || failed=1; \
-	done; done; done; exit $$failed
+	    $(OPENROAD) scripts/interface_timing.tcl > $$log 2>&1 & pids="$$pids $$!"; \
+	done; done; done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for log in $$logs; do grep "^interface_timing:" $$log || { echo "final-interface: $$log has no result"; failed=1; }; done; \
+	exit $$failed
 
 final-utilization: $(FINAL_DEP)
 	ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl
@@ -263,9 +268,13 @@ final-scan-sim: $(FINAL_NETLIST)
 	CHAIN_REPORT=$(REPORTS)/scan_chains.txt tests/scan/run.sh $(FINAL_NETLIST)
 
 final-switch-sim: $(FINAL_NETLIST)
-	failed=0; for case in switch resets reset_switch; do \
-	  CASE=$$case tests/switch/run.sh $(FINAL_NETLIST) || failed=1; \
-	done; exit $$failed
+	@mkdir -p build/final; pids=""; \
+	for case in switch resets reset_switch; do \
+	  CASE=$$case tests/switch/run.sh $(FINAL_NETLIST) > build/final/switch_$$case.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for case in switch resets reset_switch; do tail -n 5 build/final/switch_$$case.log; done; \
+	exit $$failed
 
 # Switch run with the layout's delays on the switch and the clock port buffers
 # Icarus cannot annotate the whole netlist in useful time (doc/simulation.rst).
