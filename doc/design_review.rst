@@ -104,8 +104,9 @@ First review
        clock wire RC and SLVT tree buffers.
      - insertion with the sign-off command's SPEF on the routed pass
        (runs/route-window8.rst): 351.6 ps and 352.8 ps at SS in variant p2e,
-       348.0 ps (FAST) and 348.5 ps (SLOW) in variant p2f, within 350 by
-       1.5 ps; skew within clk_core still misses (signoff/pending)
+       348.0 ps (FAST) and 348.5 ps (SLOW) in variant p2f; on the token-switch
+       build (runs/token-build.rst) 270.6 ps with 36.7 ps of skew at SS,
+       against 350 and 80
    * - B3
      - The pick loop came to 1,270 ps against 1,212 ps.
      - high
@@ -125,8 +126,8 @@ First review
        points on a 40 um grid on M9.
      - sign-off run of the routed pass, check ir (runs/route-window8.rst):
        VDD 14.88% and VSS 8.14% at 113 mW in variant p2e, 8.43% and 8.62% in
-       variant p2f with wider M8 and M9 straps, worst at the queue macros;
-       still open (signoff/pending)
+       variant p2f; with grid g3 on the token-switch build 2.15% and 2.47%,
+       check ir passing (runs/token-build.rst)
 
 Second review
 -------------
@@ -229,8 +230,10 @@ Changes made after the reviews went through the same kind of case analysis.
        9.381 ns on the netlist, back on clk_a at most 14.455 ns after
        `core_rst_n` fell); bench test switch, which ends with six core resets
        inside switches to clk_b and checks that every pulse of
-       `clk_core_out` is whole; the four-state reset run. Not yet run on a
-       placed or routed netlist, nor with the layout's delays.
+       `clk_core_out` is whole; the four-state reset run. On the token-switch
+       build the same three cases passed on the placed and on the routed
+       netlist (longest switch 9.381 ns, 18 resets inside switches), and the
+       runs with the layout's delays are in runs/token-build.rst.
    * - S10
      - A first rework, not kept, withdrew clk_b in every core reset, and clk_b
        showed ready again only two to three clk_b cycles after `core_rst_n`
@@ -256,8 +259,9 @@ Changes made after the reviews went through the same kind of case analysis.
        constant, so neither reaches a switch flop.
      - a timing read of the synthesized netlist of the token switch in fast,
        slow and shift at SS, every switch path met (worst setup 1,017.8 ps,
-       hold 42.5 ps, before the ack change of S15); sign-off timing not yet
-       run with the token switch
+       hold 42.5 ps, before the ack change of S15); sign-off of the
+       token-switch build, every mode and corner met, worst crossing setup
+       +29.7 ps at SS (runs/token-build.rst)
    * - S12
      - flow/clock_switch.tcl fixed every cell of the switch in one row in name
        order. With the first rework's 30 flops, 19 sorted ahead of the gates,
@@ -267,7 +271,8 @@ Changes made after the reviews went through the same kind of case analysis.
      - The script places the three gates, the OR3 and the forward buffer first,
        at the pins, and the flops after them.
      - a trial floorplan of the token switch, gates first at 1.08 um inside
-       the core; the insertion script on a routed pass not yet run
+       the core; on the token-switch build clk_core leaves the switch 56.3 ps
+       after the source port at SS (scripts/clock_insertion.tcl)
    * - S13
      - In the first rework both handshake states could power up as running,
        and clk_core carried the OR of both sources for up to nine clk_b
@@ -313,8 +318,8 @@ Changes made after the reviews went through the same kind of case analysis.
      - low
      - The switch's crossings are bounded at 250 ps, and the plan's switch
        and settling times include that bound (9.63 ns and 17.9 ns).
-     - sign-off timing of the bound, not yet run on a layout of the token
-       switch
+     - sign-off of the token-switch build, slack check passing in every mode
+       with the bound (runs/token-build.rst)
    * - S17
      - The switch run failed a phase of clk_core only below 0.4 Ta (0.5 ns),
        while the requirement is the minimum width of the selected source

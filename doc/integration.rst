@@ -6,8 +6,8 @@ synchronizers and configuration ring. You place four instances on the base die,
 each serving 16 pseudo-channels, and each instance's outline is 208.116 x
 131.760 um. This note gives what the chip must provide and what it can rely on.
 Ports, handshakes and the ring map are in the interface specification, and the
-port budgets and timing exceptions in the timing constraints. The block is not
-signed off yet, and signoff/pending lists what is open.
+port budgets and timing exceptions in the timing constraints. The block is
+signed off (the README gives the build and its figures).
 
 Clocks
 ------
@@ -63,55 +63,31 @@ the host inputs in FAST at SS, once the specification's uncertainty is taken
 The flow keeps it on every host and PHY port, and the interface check runs at
 both of its ends.
 
-The figures below come from the first full pass (run route-window8). A cell
-that reads "not yet measured on the final database" has no run behind it. Before
-`clk_core_out` became a generated clock, its delay was timed as data against a
-150 ps bound. The two rows of that bound give its slack, which includes the
-setup uncertainty (38 ps in FAST, 56 ps in SLOW), and not the latency itself.
-Insertion and skew include the clock pins of the queue macros and are
-estimates.
+The figures below come from the token-switch build (runs/token-build.rst),
+with the sign-off command's parasitics, one corner a session. The mean
+arrival is the sign-off command's own measure, which the port budgets count
+from, and the tiles' target is that mean less the midpoint of the latency of
+`clk_core_out`. Insertion and skew include the clock pins of the queue macros
+and are estimates. TT was not measured by the project's scripts.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 18 42
+======================================  ======  ===========  ===========  ===========  ===========
+figure                                  budget  FAST, SS     FAST, FF     SLOW, SS     SLOW, FF
+======================================  ======  ===========  ===========  ===========  ===========
+`clk_core_out` latency, late            150 ps  100.0 ps     54.0 ps      99.9 ps      54.3 ps
+`clk_core_out` latency, midpoint                98.1 ps      53.0 ps      98.2 ps      53.5 ps
+mean arrival at this block's registers          243.4 ps     163.3 ps     243.6 ps     163.8 ps
+tiles' tree after `clk_core_out`        200 ps  145.3 ps     110.3 ps     145.4 ps     110.3 ps
+  (the tiles' target)
+insertion at this block's registers     350 ps  270.6 ps     184.2 ps     270.4 ps     184.5 ps
+skew within clk_core                    80 ps   36.7 ps      28.5 ps      36.7 ps      28.5 ps
+port registers against the mean         62.5    13.4 ps      10.6 ps      13.4 ps      10.6 ps
+                                        (FAST)
+======================================  ======  ===========  ===========  ===========  ===========
 
-   * - figure
-     - budget
-     - measured
-   * - latency from clk_a to `clk_core_out` (FAST), SS and FF
-     - 150 ps
-     - not yet measured on the final database
-   * - latency from clk_b to `clk_core_out` (SLOW), SS and FF
-     - 150 ps
-     - not yet measured on the final database
-   * - earlier bound on `clk_core_out`, FAST, slack
-     - 0 or more
-     - -20.2 ps at SS, +19.3 ps at TT, +41.2 ps at FF (sign-off, variant p2f)
-   * - earlier bound on `clk_core_out`, SLOW, slack
-     - 0 or more
-     - -39.4 ps at SS, +0.4 ps at TT, +22.4 ps at FF (sign-off, variant p2f)
-   * - source latency of clk_core, port to switch output
-     - part of the 150 ps
-     - 53.7 to 63.8 ps (FAST) and 54.4 to 63.8 ps (SLOW) at SS, 28.4 to
-       34.0 ps at FF, with estimated parasitics after the tree's repair
-       (variant p2)
-   * - mean clock arrival at this block's registers
-     - the tiles' target
-     - not yet measured on the final database
-   * - insertion at this block's registers
-     - 350 ps
-     - 348.0 ps (FAST) and 348.5 ps (SLOW) at SS, 233.1 and 234.0 ps at FF,
-       with the sign-off command's parasitics (variant p2f)
-   * - skew within clk_core
-     - 80 ps
-     - 116.4 ps (FAST) and 115.3 ps (SLOW) at SS, 85.0 and 84.2 ps at FF
-       (variant p2f), a miss
-   * - port registers against the mean arrival
-     - 62.5 ps (FAST)
-     - within 34.2 ps at SS (sign-off, variant p2f)
-   * - `clk_core_out` to the tiles' registers
-     - 200 ps
-     - chip level
+The port-register figures come from the sign-off command's clocks check, the
+latencies and the insertion from scripts/clock_insertion.tcl, and the mean
+arrival from scripts/interface_timing.tcl's measuring session. At TT the
+sign-off command measured a mean arrival of 190.4 ps (FAST).
 
 Interface timing
 ~~~~~~~~~~~~~~~~
@@ -148,7 +124,9 @@ then gives two more edges at `clk_core_out`, which stays low until the first
 edge of the new source. With Ta and Tb the two periods, a switch takes at most
 2 Ta + 3 Tb (8.1 ns) to clk_b and 2 Tb + 3 Ta (7.5 ns) back, against the
 specification's six clk_b cycles (11.26 ns). The gate-level switch run on the
-routed netlist of variant p2f measured at most 9.371 ns in 20 switches. That
+routed netlist of the token-switch build measured at most 9.381 ns in 20
+switches, and 9.296 ns where the switch was loaded at the first edge after a
+core reset (runs/token-build.rst). That
 figure is an upper bound, because the run cannot see the core edge that
 changes the select and starts counting earlier.
 
@@ -231,7 +209,7 @@ chain    ports                               clock      flops
 16       `scan_in[16]` to `scan_out[16]`     clk_ring   310, the configuration ring
 =======  ==================================  =========  ================================
 
-The lengths are those of the placed netlist and of variant p2f. The chain
+The lengths are those of the token-switch build's placed and routed netlists. The chain
 order report of the stitch step (scan_chains.txt among the flow's reports)
 lists every chain flop by flop for the netlist at hand. The tester runs a
 session as the scan shift run does:
@@ -313,8 +291,8 @@ supply.
 Power and IR drop
 -----------------
 
-The sign-off command's power check measured 113.08 mW at the typical corner in
-FAST, on the routed netlist of variant p2f with its extracted parasitics and
+The sign-off command's power check measured 112.9 mW at the typical corner in
+FAST, on the routed netlist of the token-switch build with its extracted parasitics and
 the activity of the testbench's sustained workload (test=workload, eight
 requests a cycle on distinct channels, each channel's banks in turn). This is
 an estimate. It includes the specification's 1.2 mW for each queue macro
@@ -332,8 +310,8 @@ Because the drops of the chip's levels add up, the specification's limit of 3%
 per rail is divided between the levels. It applies to this block's own share,
 from the feed points down. The drop in the base die's grid and bumps above
 those points is outside it and must be budgeted at chip level. The sign-off run
-of variant p2f found 8.43% (59 mV) on VDD and 8.62% (60 mV) on VSS, worst at
-the queue macros. The block misses its share for now.
+of the token-switch build found 2.15% (15.1 mV) on VDD and 2.47% (17.3 mV) on
+VSS, worst at the queue macros, so the block keeps its share.
 
 Estimates
 ---------

@@ -62,4 +62,7 @@ scan-order.rst      the scan chains ordered by leaf group, and why the flow's
 clean-build.rst     make signoff from an empty build folder; the ECO's
                     extraction in a stage of its own, and the ECO's routing
                     retried around a pin without access
+token-build.rst     make signoff of the token switch with the test ports
+                    buffered before routing, the ECO's check, and the tiles'
+                    25 ps tolerance: SIGNOFF PASS, every own check passing
 ==================  =============================================================

@@ -9,63 +9,69 @@ glitch-free switch runs the core on clk_a (800 MHz, FAST) or clk_b (533 MHz,
 SLOW), and a configuration ring on clk_ring carries the hash, timing and clock
 settings. The block is one flat level in ASAP7.
 
-![Routed layout of the clean build after the sign-off ECO (M1 to M7, commit b284394)](runs/clean-build_routed.png)
+![Routed layout of the token-switch build after the sign-off ECO (M1 to M7, commit 9ae912a)](runs/token-build_routed.png)
 
-The design is **not signed off**. The RTL was frozen at commit afe2edb, and
-the outline is fixed from the frozen netlist at 53% starting utilization: a
-die of 208.116 x 131.760 um (27,421 um2) around a core of 203.796 x 127.440 um.
-Later RTL changes need a reason from a report, a review or a failing test. One
-such change has been made since: the clock switch is now a token handshake, so
-that a core reset or a select change inside a switch cannot open both gates
-(design review S6, S10 to S17). It passes the bench, the mutants and the switch
-run on the RTL and on its synthesized netlist, but no layout of it exists yet.
+The design is **signed off**: `make signoff` on a clean clone, from synthesis
+through the sign-off ECO, GDS, the sign-off command and the own checks, ended
+`SIGNOFF PASS adour_pcx: 27 passed` (runs/token-build.rst). The stages up to
+extraction ran at commit 7743563, the ECO and everything after it at 9d95eba,
+and the sign-off command at 9ae912a, which differ only in the ECO script, the
+own checks' Makefile targets and the pending list. The outline is fixed from the
+frozen netlist at 53% starting utilization: a die of 208.116 x 131.760 um
+(27,421 um2) around a core of 203.796 x 127.440 um. One RTL change has been
+made since the freeze: the clock switch is a token handshake, so that a core
+reset or a select change inside a switch cannot open both gates (design
+review S6, S10 to S17).
 
-The first full pass (runs/route-window8.rst) took the frozen design through
-scan, the clock tree, timing repair, routing, fill and GDS, and the sign-off
-command ran every check on it (variant p2e): SIGNOFF FAIL, 24 checks passed,
-four failed. A scripted ECO on the routed database mended most of what the
-flow had left in the test logic and widened the top power straps (variant
-p2f): SIGNOFF FAIL, 24 checks passed, slack, electrical and sdc failed, ir
-open. The clean build (runs/clean-build.rst, commit b284394 on branch
-clean-build) then ran `make signoff` from an empty build folder with the new
-clock tree, the scan chains ordered by leaf group and the denser power grid.
-It routed without violations, but the ECO's routing left 122 violations, 59
-of them shorts on nets that the ECO had made (the `scan_mode` net behind its
-new port buffer among them). Its sign-off met setup and hold in every mode and
-corner, static IR drop (2.16% and 2.47%), DRC, LVS, crossings, equivalence,
-gate-level simulation and the macros; slew missed on 22 pins, and the
-interface check with the tiles missed host input setup at SS and output hold
-at FF. The command ended SIGNOFF FAIL with 24 checks passed: slack and ir
-failed only on pending rows under which nothing failed any more, now removed,
-and electrical stayed open on the slew. The table names the run that gave each figure,
-and the open items stand in signoff/pending. Figures that involve the queue
-macros rest on their abstract views and are estimates.
+Figures that involve the queue macros rest on their abstract views and are
+estimates. Every figure below comes from the token-switch build unless the
+run column names another.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, FAST and SLOW, every corner | slack 0 or more | +0.97 ps (FAST, SS), +609 ps (SLOW, SS) | signoff, clean build, commit b284394 |
-| hold, FAST and SLOW, every corner | slack 0 or more | +5.3 ps (FF) | signoff, clean build, commit b284394 |
-| setup and hold, shift | slack 0 or more | setup +0.952 ns, hold +5.3 ps (FF) | signoff, clean build, commit b284394 |
-| throughput, FAST | 6.4 G requests/s | 6.400 (random banks: 5.788) | testbench, test=workload and test=random_load |
-| idle latency | 8 cycles at most | 7 | testbench, test=latency |
-| clock insertion | 350 ps | 262.5 ps at SS and 179.8 ps at FF (FAST), clk_core_out latency 97.7 ps and 53.5 ps against 150 ps | scripts/clock_insertion.tcl with the command's SPEF, clean build, commit b284394 |
-| skew within clk_core | 80 ps | 32.4 ps at SS and 27.0 ps at FF (FAST) | scripts/clock_insertion.tcl with the command's SPEF, clean build, commit b284394 |
-| port-register skew | 62.5 ps in FAST (the command's 5% of the period) | 34.2 ps at SS | signoff clocks, variant p2f |
-| clock switch | 6 clk_b cycles (11.26 ns) | at most 9.371 ns on the clean build's routed netlist; a core reset inside a switch opens both gates there (S6), which the token switch fixes (9.381 ns and every reset case passing on its synthesized netlist, no layout yet) | switch run, clean build, commit b284394; variant s6b |
-| SLVT share | 32% of cells | 15.8% | scripts/slvt_share.tcl, clean build, commit b284394 |
-| starting utilization | 53% | 50.5% placed before hold buffers, 56.0% routed (p2f); 52% routed in the clean build | runs/route-window8.rst, runs/clean-build.rst |
-| size | about 48,000 cells | 77,806 synthesized at WINDOW 8 | doc/plan.rst, section Sizing |
-| global route | no overflow | 0 overflow, 24.3% of the tracks | clean build, commit b284394 |
-| detailed route | no violations | 0 after eight iterations, then 122 after the ECO (miss); antennas 0 | clean build, commit b284394 |
-| hold buffers | recorded for every build | 2,968 at the tree, none added at global route, 10 in the ECO (13,736 at the tree in p2) | clean build, commit b284394 |
-| DRC and LVS | clean | pass (DRC on 59 of 294 windows; LVS traces metal to pins, the kit has no LVS deck) | signoff, clean build, commit b284394 |
-| static IR drop | 3% per rail | VDD 2.16%, VSS 2.47% from one feed point per rail on a 40 um grid (estimate on the macros' abstract views; 8.43% and 8.62% in p2f) | signoff, clean build, commit b284394 |
-| slew and capacitance | Liberty and SDC limits | 22 pins over at SS, worst 0.346 ns against 0.32 ns (miss) | signoff, clean build, commit b284394 |
-| minimum pulse width | clean | met (slack check, every mode and corner) | signoff, variant p2f |
-| scan chains | 16 core chains and one ring chain | 17 chains shift and capture, 0 unknown response bits | scan shift run, routed netlist of variant p2f |
-| reset to known outputs | no unknown control output | pass | four-state reset run, routed netlist of variant p2f |
-| coverage | 90% of lines and branches | 100% and 98.9% | signoff --only coverage, in CI |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff --only mutants, in CI |
+| setup, FAST and SLOW, every corner | slack 0 or more | +29.0 ps (FAST, SS, a host input), +29.7 ps (SLOW, SS, a bounded crossing; core paths +637 ps) | signoff |
+| hold, FAST and SLOW, every corner | slack 0 or more | +5.0 ps (FF) | signoff |
+| setup and hold, shift | slack 0 or more | setup +120.6 ps, hold +4.3 ps (FF) | signoff |
+| slew and capacitance | Liberty limits | 0 pins over; worst slew 0.315 ns of 0.32 ns, capacitance 15.6 fF of 23.0 fF | signoff |
+| throughput, FAST | 6.4 G requests/s | 6.400 (random banks: 5.788) | signoff bench, test=workload and test=random_load |
+| idle latency | 8 cycles at most | 7 | signoff bench, test=latency |
+| clock insertion | 350 ps | 270.6 ps at SS, 184.2 ps at FF (FAST) | scripts/clock_insertion.tcl with the command's SPEF |
+| skew within clk_core | 80 ps | 36.7 ps at SS, 28.5 ps at FF (FAST) | scripts/clock_insertion.tcl |
+| clk_core_out latency | 150 ps | 100.0 ps at SS, 54.0 ps at FF (FAST); 99.9 and 54.3 ps (SLOW) | scripts/clock_insertion.tcl |
+| port-register skew | 62.5 ps in FAST | 13.4 ps at SS | signoff clocks |
+| interface with the tiles | slack 0 or more with the tiles 25 ps either side of the mean | every group met in both modes at SS and FF, least +2.0 ps (PHY output hold, FF, +25 ps) | scripts/interface_timing.tcl, make final-interface |
+| clock switch | 6 clk_b cycles (11.26 ns) | at most 9.381 ns, narrowest phase 0.625 ns; 18 core resets inside switches pass | switch run on the routed netlist, cases switch, resets, reset_switch |
+| SLVT share | 32% of cells | 16.4% | scripts/slvt_share.tcl |
+| starting utilization | 53% | 52.5% routed | scripts/utilization.tcl |
+| size | about 48,000 cells | 77,790 synthesized at WINDOW 8, 81,599 placed | signoff size |
+| global route | no overflow | 0 overflow, 24.3% of the tracks | flow |
+| detailed route | no violations | 0 after eight iterations; the ECO's router 0 after four | flow, flow/eco_signoff.tcl |
+| hold buffers | recorded for every build | 3,528 at the tree, 227 at global route, 2 in the ECO | flow logs |
+| DRC and LVS | clean | pass (DRC on 258 rules; LVS traces metal to pins, the kit has no LVS deck) | signoff |
+| static IR drop | 3% per rail | VDD 2.15%, VSS 2.47% from one feed point per rail on a 40 um grid (estimate) | signoff |
+| power | recorded | 112.9 mW at TT on the workload test, 90.3 mW of it the macros' abstract figure (estimate) | signoff power |
+| scan chains | 16 core chains and one ring chain | 17 chains shift and capture, 0 unknown response bits | scan shift run, routed netlist |
+| reset to known outputs | no unknown control output | pass | four-state reset run, routed netlist |
+| coverage | 90% of lines and branches | 100% and 98.96% | signoff coverage |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants |
+
+What is still open or was not run:
+
+- The gate-level switch run with the layout's delays is in
+  runs/token-build.rst with its figures at SS and FF.
+- The interface check runs at SS and FF only, not at TT, and no view of the
+  adapter or PHY tile was used (timing constraints, section Interface timing
+  with the tiles).
+- The testbench's `core_reset` run checks that the core clock keeps running on
+  clk_a during a core reset. The token switch may pause there after an odd
+  number of round trips to clk_b, which that run does not reach, so the check
+  would fail in such a run although the design does what the interface
+  specification allows. The check has not been changed.
+- The testbench does not check these outcomes that the interface
+  specification gives: a transfer on the edge that loads new hash masks, a
+  busy time loaded as a command issues, a core reset while on clk_a (the
+  pause), a ring update against a ring reset or a shift on its edge, and
+  `scan_mode` rising during a switch.
 
 ## Documents
 
@@ -102,10 +108,16 @@ placed database, and the floorplan and scan check.
 
 rebuilds the design from synthesis through routing, the extraction of the
 routed wires (flow/eco_extract.tcl), the sign-off ECO (flow/eco_signoff.tcl,
-which repairs with those parasitics and routes what it changed) and GDS, and runs the sign-off command, then the project's own checks on the final database and netlist: insertion delay
-and skew in both functional modes at both corners, utilization, the SLVT
-share, the four-state reset run, the scan shift run and the gate-level clock
-switch run. It takes several hours. `make views` writes the hand-off views
+which repairs with those parasitics, splits nets that the routed wires take
+over the slew limit and routes what it changed, stopping on any violation left
+by its router), the ECO check (flow/eco_check.tcl, which stops the chain on any
+slew or capacitance violation with the ECO's extracted wires) and GDS, and
+runs the sign-off command, then the project's own checks on the final
+database and netlist: insertion delay and skew in both functional modes at
+both corners, the interface with the tiles at both ends of their tolerance,
+utilization, the SLVT share, the four-state reset run, the scan shift run, and
+the gate-level clock switch run without and with the layout's delays. It
+takes about four and a half hours on 12 threads. `make views` writes the hand-off views
 (GDS, abstract LEF, Liberty for each functional mode at SS, TT and FF,
 netlist, SPEF for each corner and SDC for each mode) into `build/views` and
 reads each back (doc/views.rst).
@@ -115,7 +127,7 @@ the command write its figures to runs/signoff.csv. Figures of a sign-off run
 that stand in runs/ name the variant that gave them.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make extract`, `make eco`, `make gds`, `make insertion` (insertion delay and skew on the
+`make route`, `make extract`, `make eco`, `make ecocheck`, `make gds`, `make insertion` (insertion delay and skew on the
 tree before repair), `make reset-x`, `make switch-sim` and `make scan-sim`
 (own simulations on the synthesized or placed netlist), `make pictures` and
 `make final-pictures`, and `make model` (rumur, outside CI). Each flow stage
