@@ -11,10 +11,10 @@ You write them with:
 
 ::
 
-    make views FLOW_VARIANT=p2f
+    make views
 
-which runs ``scripts/write_views.sh p2f build/views`` and expects
-``build/signoff/adour_pcx_p2f/parasitics/`` from ``make signoff``. The script
+which runs ``scripts/write_views.sh base build/views`` and expects
+``build/signoff/adour_pcx_base/parasitics/`` from ``make signoff``. The script
 runs at most two OpenROAD sessions at once (``VIEW_JOBS``), each on one thread
 and stopped after 30 minutes (``VIEW_TIMEOUT``), keeps one log per session in
 ``build/views/logs/`` and prints ``write_views: PASS`` only when every session
@@ -165,12 +165,12 @@ cell.
 Results
 -------
 
-The figures below come from one run of ``scripts/write_views.sh p2f``, which
-wrote and read back every view in 24 minutes and ended with
-``write_views: PASS``. Variant p2f is not signed off (see the README), so
-these views serve development integration only.
+The figures below come from one run of ``make views`` on the token-switch
+build (runs/token-build.rst), the build that the README signs off. It wrote
+and read back every view in about 17 minutes and ended with
+``write_views: PASS``.
 
-The GDS holds the top cell ``adour_pcx`` of 208.116 x 131.760 um and 227
+The GDS holds the top cell ``adour_pcx`` of 208.116 x 131.760 um and 210
 cells, of which only ``fakeregfile_32x46`` is empty. The abstract has the same
 outline, 1,359 signal pins (47 on the west edge on M4, 528 on the north edge
 and 784 on the south edge on M5), VDD and VSS on M8 and M9, and obstructions
@@ -178,46 +178,49 @@ over the whole outline on M1 to M9 and the threshold-voltage layers. Every
 Liberty view has the same 1,359 pins and all 1,859 arcs that the read-back
 expects.
 
-Figures of the Liberty views, in ps. The forwarded clock is given at the
-smallest load of its table (2.88 fF), and the tree as the model's longest
-clock tree path. The slacks are those of the stand-in top, with no wire and a
-kit flop right at each port, so they show that the arcs time and nothing about
-a real parent.
+Figures of the Liberty views in the stand-in top, in ps. ``clk_core_out`` is
+the rising arrival at the block's pin in the stand-in's path report. The
+slacks are those of the stand-in top, with no wire and a kit flop right at
+each port, so they show that the arcs time and nothing about a real parent.
+The ring input's hold at FF is negative there, because the stand-in's flop
+launches with no wire against the block's hold arc; the sign-off command
+times the same port with its budget and passes it.
 
-=========  ================  ===========  ==============  ==============  ==============
-view       ``clk_core_out``  tree         host input      PHY output      ring input
-           rise / fall       rise / fall  setup / hold    setup / hold    hold
-=========  ================  ===========  ==============  ==============  ==============
-fast, SS   73.5 / 103.6      269 / 310    869.3 / 207.9   691.2 / 531.5   71.1
-fast, TT   52.8 / 72.7       216 / 247    1008.5 / 122.3  840.6 / 394.0   27.7
-fast, FF   41.2 / 55.8       190 / 216    1088.1 / 72.1   917.0 / 315.9   1.1
-slow, SS   73.5 / 104.6      269 / 311    1495.8 / 207.9  1317.2 / 531.5  71.1
-slow, TT   53.0 / 73.6       216 / 248    1635.0 / 122.3  1466.6 / 394.0  27.7
-slow, FF   41.7 / 56.6       190 / 217    1714.5 / 72.1   1543.0 / 315.9  1.1
-=========  ================  ===========  ==============  ==============  ==============
+=========  ================  ==============  ==============  ==========
+view       ``clk_core_out``  host input      PHY output      ring input
+           arrival           setup / hold    setup / hold    hold
+=========  ================  ==============  ==============  ==========
+fast, SS   73.2              811.8 / 264.4   545.2 / 671.3   34.2
+fast, TT   52.6              970.0 / 161.5   719.4 / 511.6   0.1
+fast, FF   41.1              1060.6 / 98.7   805.7 / 417.7   -21.1
+slow, SS   72.7              1438.4 / 264.4  1171.2 / 671.3  34.2
+slow, TT   52.5              1596.5 / 161.5  1345.4 / 511.6  0.1
+slow, FF   41.3              1687.0 / 98.7   1431.7 / 417.7  -21.1
+=========  ================  ==============  ==============  ==========
 
-The flat read-back linked 94,489 cells and 1,359 ports in each mode and found
-235 drivers without parasitics in each SPEF. They were counted, not judged.
+The flat read-back linked 81,615 cells and 1,359 ports in each mode and found
+137 drivers without parasitics in each SPEF, all without a load. They were
+counted, not judged.
 
 =====  ======  ======  ======================================  ====================================
 mode   SDC     SPEF    worst setup                             worst hold
 =====  ======  ======  ======================================  ====================================
-fast   fast    SS      +2.9 ps, ``host0_data[11]`` into the    +25.2 ps, ``host7_data[60]`` into
-                       ingress of host 0                       the ingress of host 7
-slow   slow    TT      +808.9 ps, ``host1_data[13]`` into      +18.5 ps, ``host7_data[60]`` into
-                       the ingress of host 1                   the ingress of host 7
-shift  shift   FF      +1114.7 ps, in the clock switch         -25.7 ps, ``core_rst_n`` into its
-                                                               reset synchronizer
+fast   fast    SS      +29.0 ps, ``host6_data[14]`` into the   +29.9 ps, a scheduler record flop's
+                       ingress of host 6                       SI in channel 12
+slow   slow    TT      +102.9 ps, the clock select into the    +14.6 ps, the same scheduler path
+                       switch's synchronizer
+shift  shift   FF      +188.6 ps, in the clock switch          +6.5 ps, along the ring chain
 =====  ======  ======  ======================================  ====================================
 
-The sign-off command read +2.4 ps of setup in FAST at SS and -10.6 ps of hold
-on the reset inputs in shift for the same variant. It picks the reference
-register at each corner, while each SDC view names one register for all
-three, so port budgets move by that register's distance from the mean at the
-corner timed. That is the likely cause of the difference, and it was not
-confirmed.
+The sign-off command read the same setup slacks (+29.0 ps in FAST at SS,
++102.9 ps in SLOW at TT and +188.6 ps in shift at FF) and +4.3 ps of hold in
+shift at FF. Its hold figure is the worst over every path and reference
+register, which the flat read-back's one-path report need not reach.
 
-The read-back was seen to fail on bad inputs. A copy of the fast SS view
+The figures of the earlier views, written from variant p2f, which was not
+signed off, are superseded by these.
+
+The read-back was seen to fail on bad inputs, on the views of variant p2f. A copy of the fast SS view
 without the pin ``host3_valid`` gave
 ``read_views: FAIL abstract pin host3_valid is missing from the Liberty view``,
 and a copy of the abstract whose ``clk_a`` shape was moved 1 um inside the

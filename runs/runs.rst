@@ -64,5 +64,6 @@ clean-build.rst     make signoff from an empty build folder; the ECO's
                     retried around a pin without access
 token-build.rst     make signoff of the token switch with the test ports
                     buffered before routing, the ECO's check, and the tiles'
-                    25 ps tolerance: SIGNOFF PASS, every own check passing
+                    25 ps tolerance: SIGNOFF PASS; the switch run with the
+                    layout's delays fails on coincident source edges
 ==================  =============================================================

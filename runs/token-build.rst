@@ -122,7 +122,11 @@ so it went straight to the sign-off command, which ended::
     SIGNOFF PASS adour_pcx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Lock is not applicable in the build's own clone, which has no locked copy of
-the limits beside it. Worst slacks in ns from the command's reports:
+the limits beside it. A run with ``--release`` on the same database, from the
+project folder at commit 52f7b99, where the locked limits lie beside it and
+runs/signoff.csv holds this build's figures, ended::
+
+    SIGNOFF PASS adour_pcx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults Worst slacks in ns from the command's reports:
 
 =====  ========  ========  ========  ========  ========  ========
 mode   setup SS  setup TT  setup FF  hold SS   hold TT   hold FF
@@ -181,7 +185,12 @@ switch run, case switch         longest switch 9.381 ns, narrowest phase 0.625 n
 switch run, case resets         longest switch 8.876 ns (188 s)                     pass
 switch run, case reset_switch   18 core resets inside switches, longest switch      pass
                                 9.296 ns (931 s)
+switch run with the layout's    case switch at SS passed, at FF failed (see         fail
+delays (make final-switch-sdf)  below)
 ==============================  ==================================================  ======
+
+The chain therefore ended ``signoff: FAIL in own-checks``, on
+final-switch-sdf alone.
 
 The interface check's tiles' tree, the mean arrival of clk_core less the
 midpoint of ``clk_core_out``'s latency, was 145.3 ps at SS (243.4 less
@@ -205,6 +214,59 @@ Outside the tolerance the check fails, on this database::
 
     TILE_OFFSET=35, FAST, FF:  phy_outputs hold slack -8.5 ps FAIL
     TILE_OFFSET=40, FAST, SS:  host_inputs setup slack -6.9 ps FAIL
+
+Switch run with the layout's delays
+-----------------------------------
+
+``make final-switch-sdf`` writes an SDF at SS (late values) and at FF (early
+values) from the command's SPEF and runs case switch with the delays of the
+switch's cells and the clock port buffers. Cases resets and reset_switch were
+run by hand with the same script and SDF (tests/switch/run.sh with ``CASE``,
+``SDF``, ``SDF_VALUE`` and ``SDF_SCOPE`` as the target sets them).
+
+==============  ======  ======  ======  =================================================
+case            corner  time    result  figures
+==============  ======  ======  ======  =================================================
+switch          SS      1682 s  PASS    longest switch 10.628 ns (see below), narrowest
+                                        phase 0.655 ns high, 0.595 ns low
+switch          FF      1576 s  FAIL    2 errors at 4860.4 ns; narrowest phase 0.640 ns
+                                        high, 0.610 ns low
+resets          SS      522 s   PASS    longest switch 9.063 ns
+resets          FF      640 s   PASS    longest switch 8.882 ns
+reset_switch    SS      3038 s  FAIL    2 errors at 2577.9 ns; longest switch 9.323 ns
+reset_switch    FF      3042 s  FAIL    2 errors at 2577.9 ns; longest switch 9.232 ns
+==============  ======  ======  ======  =================================================
+
+Every error reads ``clk_core_out falls without clk_a after a rise from clk_a``
+(and the same for the core tree clock), at an edge where clk_a and clk_b rose
+within 7 to 12 ps of each other: 4859.375 and 4859.382 ns in case switch,
+2576.875 and 2576.863 ns in case reset_switch. With the layout's delays both
+rises fall inside the window in which the testbench accepts a rise as
+following either source, and it takes the rise for clk_a's. The fall that
+follows is clk_b's, so the testbench reports it.
+
+A probe run of case reset_switch at FF, the same netlist, SDF and seed with a
+monitor of the switch's enables and gated clocks added, shows that the clk_a
+gate had closed 5.6 ns before that edge and that the pulse was clk_b's alone::
+
+    probe 2571.263 clk_a=0 clk_b=1 en_a=0 en_b=0 gated_a=0 gated_b=0 out=1
+    probe 2575.048 clk_a=0 clk_b=1 en_a=0 en_b=1 gated_a=0 gated_b=0 out=0
+    probe 2576.863 clk_a=0 clk_b=1 en_a=0 en_b=1 gated_a=0 gated_b=0 out=0
+    probe 2576.875 clk_a=1 clk_b=1 en_a=0 en_b=1 gated_a=0 gated_b=0 out=0
+    probe 2576.876 clk_a=1 clk_b=1 en_a=0 en_b=1 gated_a=0 gated_b=1 out=0
+    probe 2576.913 clk_a=1 clk_b=1 en_a=0 en_b=1 gated_a=0 gated_b=1 out=1
+    probe 2577.814 clk_a=0 clk_b=0 en_a=0 en_b=1 gated_a=0 gated_b=0 out=1
+    probe 2577.866 clk_a=0 clk_b=0 en_a=0 en_b=1 gated_a=0 gated_b=0 out=0
+
+So the errors in that run come from the testbench's attribution of a rise
+when both sources rise together, not from the switch. The probe was run for
+case reset_switch at FF only; the other two failing runs have the same edge
+coincidence and were not probed. The same coincidence makes case switch at SS
+read 10.628 ns for switch 13: the testbench counted the first clk_b pulse,
+which rose 3 ps after a clk_a edge, as the old source's last, so the switch
+as the edges show it took one clk_b period less (8.752 ns). The runs stay
+failing as they are, because the testbench has not been changed. A check of
+the gated clocks themselves, which would settle such edges, is not written.
 
 Pictures
 --------

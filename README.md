@@ -11,12 +11,17 @@ settings. The block is one flat level in ASAP7.
 
 ![Routed layout of the token-switch build after the sign-off ECO (M1 to M7, commit 9ae912a)](runs/token-build_routed.png)
 
-The design is **signed off**: `make signoff` on a clean clone, from synthesis
-through the sign-off ECO, GDS, the sign-off command and the own checks, ended
-`SIGNOFF PASS adour_pcx: 27 passed` (runs/token-build.rst). The stages up to
-extraction ran at commit 7743563, the ECO and everything after it at 9d95eba,
-and the sign-off command at 9ae912a, which differ only in the ECO script, the
-own checks' Makefile targets and the pending list. The outline is fixed from the
+The sign-off command passes: `make signoff` on a clean clone, from synthesis
+through the sign-off ECO and GDS, ended `SIGNOFF PASS adour_pcx: 27 passed`,
+and a run with `--release` on the same database at commit 52f7b99 ended
+`SIGNOFF PASS adour_pcx: 29 passed` (runs/token-build.rst). Every own check
+passed but one: the gate-level switch run with the layout's delays reports
+errors where clk_a and clk_b rise within 12 ps of each other (case switch at
+FF, case reset_switch at SS and FF), so the chain ended `signoff: FAIL in
+own-checks` and release 1.0 is not made (see the open items below). The
+stages up to extraction ran at commit 7743563, the ECO and everything after
+it at 9d95eba, and the sign-off command at 9ae912a, which differ only in the
+ECO script, the own checks' Makefile targets and the pending list. The outline is fixed from the
 frozen netlist at 53% starting utilization: a die of 208.116 x 131.760 um
 (27,421 um2) around a core of 203.796 x 127.440 um. One RTL change has been
 made since the freeze: the clock switch is a token handshake, so that a core
@@ -57,8 +62,17 @@ run column names another.
 
 What is still open or was not run:
 
-- The gate-level switch run with the layout's delays is in
-  runs/token-build.rst with its figures at SS and FF.
+- The gate-level switch run with the layout's delays (runs/token-build.rst)
+  passes case resets at SS and FF and case switch at SS, and fails case
+  switch at FF and case reset_switch at SS and FF. Each error is a fall of
+  `clk_core_out` that the testbench attributes to clk_a after clk_a and clk_b
+  rose within 7 to 12 ps of each other. A probe of the switch's enables and
+  gated clocks in case reset_switch at FF showed the clk_a gate closed 5.6 ns
+  before that edge and the pulse to be clk_b's alone, so that error comes from
+  the testbench's attribution of coincident edges. The other two were not
+  probed. The testbench has not been changed, and the runs stay failing. The
+  same coincidence makes the longest switch at SS read 10.628 ns, one clk_b
+  period more than the edges show (8.752 ns).
 - The interface check runs at SS and FF only, not at TT, and no view of the
   adapter or PHY tile was used (timing constraints, section Interface timing
   with the tiles).
