@@ -276,18 +276,36 @@ final-switch-sim: $(FINAL_NETLIST)
 	for case in switch resets reset_switch; do tail -n 5 build/final/switch_$$case.log; done; \
 	exit $$failed
 
-# Switch run with the layout's delays on the switch and the clock port buffers
+# Switch runs with the layout's delays on the switch and the clock port buffers
 # Icarus cannot annotate the whole netlist in useful time (doc/simulation.rst).
+# Each corner's SDF and annotated copies are prepared once, then the three
+# cases of both corners run side by side.
+SWITCH_SCOPE := ^(esc_u_clock_switch_|eco_clk_[ab]_buffer)
 final-switch-sdf: $(FINAL_NETLIST)
-	failed=0; for corner in slow fast; do \
+	@mkdir -p build/final; failed=0; pids=""; \
+	for corner in slow fast; do \
 	  spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+	  ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef CORNERS=$$corner \
+	    OUT=build/final/adour_pcx_$(FLOW_VARIANT)_$$corner.sdf \
+	    $(OPENROAD) scripts/write_sdf.tcl > build/final/sdf_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	[ $$failed = 0 ] || { tail -n 5 build/final/sdf_*.log; echo "final-switch-sdf: FAIL (SDF not written)"; exit 1; }; \
+	for corner in slow fast; do \
 	  value=$$(case $$corner in slow) echo max;; fast) echo min;; esac); \
-	  sdf=build/final/adour_pcx_$(FLOW_VARIANT)_$$corner.sdf; \
-	  ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef CORNERS=$$corner OUT=$$sdf \
-	    $(OPENROAD) scripts/write_sdf.tcl || { failed=1; continue; }; \
-	  SDF=$$sdf SDF_VALUE=$$value SDF_SCOPE='^(esc_u_clock_switch_|eco_clk_[ab]_buffer)' RUN_TAG=sdf_$$corner \
-	    tests/switch/run.sh $(FINAL_NETLIST) || failed=1; \
-	done; exit $$failed
+	  PREPARE_ONLY=1 SDF=build/final/adour_pcx_$(FLOW_VARIANT)_$$corner.sdf SDF_VALUE=$$value SDF_SCOPE='$(SWITCH_SCOPE)' \
+	    tests/switch/run.sh $(FINAL_NETLIST) || { echo "final-switch-sdf: FAIL (annotation not prepared)"; exit 1; }; \
+	done; \
+	pids=""; logs=""; \
+	for corner in slow fast; do for case in switch resets reset_switch; do \
+	  value=$$(case $$corner in slow) echo max;; fast) echo min;; esac); \
+	  log=build/final/switch_sdf_$${corner}_$$case.log; logs="$$logs $$log"; \
+	  CASE=$$case SDF=build/final/adour_pcx_$(FLOW_VARIANT)_$$corner.sdf SDF_VALUE=$$value SDF_SCOPE='$(SWITCH_SCOPE)' \
+	    RUN_TAG=sdf_$${corner}_$$case tests/switch/run.sh $(FINAL_NETLIST) > $$log 2>&1 & pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for log in $$logs; do echo "== $$log"; grep -E "^switch: (longest|clk_core_out narrowest|.*gate|PASS|FAIL)" $$log | tail -n 8; done; \
+	exit $$failed
 
 # Hand-off views
 # scripts/write_views.sh writes each view from the final database and the

@@ -153,10 +153,12 @@ Mask bit n stands for address bit 8 + n. Clock select 0 is clk_a (FAST) and 1 is
 clk_b (SLOW). Busy times count core cycles and are programmed for the 800 MHz
 clock. The refresh interval counts core cycles between per-bank refreshes and is
 programmed for the 533 MHz clock. An interval of zero stops refresh. Busy times
-below 2 act as 2. New busy times apply to commands issued after the load. A new
-refresh interval applies from the next refresh raise. Once an interval of zero
-has stopped refresh, the first raise comes at once when a new interval is
-loaded.
+below 2 act as 2. New busy times apply to commands that the scheduler picks
+after the load edge. A command is picked two core edges before it appears at
+its PHY port, so a command that appears at the first or second edge after the
+load still holds its bank for the old busy time. A new refresh interval
+applies from the next refresh raise. Once an interval of zero has stopped
+refresh, the first raise comes at once when a new interval is loaded.
 
 Order and outcomes
 ------------------
@@ -211,7 +213,7 @@ PHY backpressure                            nothing new issues while the registe
                                             requests until it is full, and then a host port
                                             whose next request names it stops as well, while
                                             the other ports go on
-hash change with requests in flight         requests transferred after the core loads the new
+hash change with requests in flight         requests transferred after the core loads the new    `ring`
                                             masks are hashed with them, and those accepted
                                             before keep their old channel and bank. A request
                                             transferred at the loading edge itself still takes
@@ -260,7 +262,7 @@ core reset inside a clock switch            the port forces the select to clk_a 
 core reset while the core runs on clk_b     the clock moves to clk_a as in a switch and stays    switch run, case
                                             there. After the reset, a load must select clk_b     resets
                                             again
-core reset while the core runs on clk_a     `clk_core_out` can pause between two whole clk_a
+core reset while the core runs on clk_a     `clk_core_out` can pause between two whole clk_a     `core_reset`
                                             pulses while the reset settles the switch, as given
                                             under Resets
 ring update and core reset                  an update that the core would load at an edge        `core_reset`
@@ -269,14 +271,14 @@ ring update and core reset                  an update that the core would load a
                                             loaded before the reset is replaced by the
                                             defaults, and one loaded after it applies
                                             normally. The acknowledge returns in every case
-ring update and ring reset                  an update pulse or shift sampled at one of the
+ring update and ring reset                  an update pulse or shift sampled at one of the       `ring_reset`
                                             first two clk_ring edges that see `ring_rst_n` low
                                             (three if its synchronizer resolves late) is still
                                             taken, and the core loads such an update before
                                             the ring returns to its defaults. Later pulses and
                                             shifts are ignored until the reset ends, and the
                                             applied settings stay
-ring update and ring shift                  a shift on the edge that samples the update is
+ring update and ring shift                  a shift on the edge that samples the update is       `ring_reset`
                                             part of the load, as given under Configuration
                                             ring. Inside the eight-cycle wait the outcome is
                                             free: the core can load the contents from before
@@ -288,7 +290,7 @@ ring update during a clock switch           cannot occur while the ring rules ar
                                             edge, and the next load comes at least eight
                                             clk_ring cycles after the update pulse that
                                             caused that load
-`scan_mode` during a clock switch           with `clk_scan` held low, a rise of `scan_mode`
+`scan_mode` during a clock switch           with `clk_scan` held low, a rise of `scan_mode`      `switch`
                                             ends any switch. Each functional gate passes at
                                             most two more edges of its source and then stays
                                             closed, and the core clock stops until `clk_scan`

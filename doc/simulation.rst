@@ -7,7 +7,8 @@ the gate-level clock switch run of the statement of work with its two reset
 cases, and the scan shift run through every chain. The testbenches are written
 from the interface specification and the plan (sections Clocks, Resets and
 Configuration ring). They see only the top-level ports, and the switch bench
-also watches the root of the core clock tree (`clk_core` inside the top level).
+also watches the root of the core clock tree (`clk_core` inside the top level)
+and the outputs of the switch's clk_a, clk_b and clk_scan gates (Switch run).
 
 Running them
 ------------
@@ -201,7 +202,61 @@ unknowns                                        host ready, command valid, scan_
                                                 clk_core_out and the tree root at all
                                                 times after release, ring_out at clk_ring
                                                 edges; every bit of a valid command word
+gate overlap                                    the clk_a and clk_b gate outputs are never
+                                                high together after release, the clk_scan
+                                                gate output stays low, and none of the
+                                                three is unknown
+gate pulses                                     every high phase of the clk_a and clk_b
+                                                gate outputs lasts half the period of its
+                                                source, within the allowance either way
+rises in both windows                           the source is the gate whose output is
+                                                high at the rise; a rise with both gate
+                                                outputs high or both low fails
 ==============================================  ==========================================
+
+The gate checks read three nets inside the switch, the outputs of its clock
+gates, so they are white-box checks. The bench names them once for each form
+of the design:
+
+==================  ==========================================  ==========================
+form                clk_a, clk_b and clk_scan gate outputs      compile define
+==================  ==========================================  ==========================
+RTL                 ``u_clock_switch.gated_a``, ``gated_b``,     ``PCX_RTL``
+                    ``gated_scan``
+netlist             the escaped names                           none
+                    ``\u_clock_switch.gated_a`` and so on
+annotated netlist   ``esc_u_clock_switch_gated_a`` and so on     ``SDF``
+==================  ==========================================  ==========================
+
+An escaped name ends at the next space, so every use of those names in the
+bench is followed by one. Icarus accepts the escaped form in a hierarchical
+reference and in a ``force``.
+
+Two more plusargs serve directed runs. ``+phase_b=`` (ns) fixes the delay of
+the first clk_b rise, which otherwise comes from the seed. At 0.624 ns clk_a
+and clk_b rise in the same instant every 1,172.5 ns, so a zero-delay run
+settles rises from the gates. ``+inject=`` makes the bench force one gate
+output for a moment, 40 clk_a cycles after reset, so that the gate checks can
+be seen to fail without a change to the design:
+
+================  ============================================================
+injection         force
+================  ============================================================
+``gate_overlap``  clk_b gate output high for 0.3 ns, from 0.15 ns into a clk_a
+                  pulse
+``gate_chop``     clk_a gate output low for 0.2 ns, from 0.2 ns into a clk_a
+                  pulse
+``gate_unknown``  clk_b gate output unknown for 0.3 ns, from 0.15 ns into a
+                  clk_a pulse
+``gate_scan``     clk_scan gate output high for 0.3 ns, from 0.15 ns into a
+                  clk_a pulse
+``gate_settle``   clk_b gate output high for 0.3 ns from the next rise that
+                  clk_a and clk_b make in the same instant (needs
+                  ``+phase_b=``)
+================  ============================================================
+
+A forced output also reaches the merge gate, so the clock checks of the
+watched clocks can fail as well.
 
 The pulse-width limit is half the period of the selected source, 0.625 ns on
 clk_a and 0.938 ns on clk_b. From the clk_ring edge that samples an update to
@@ -222,9 +277,23 @@ phase 0.595 and 0.609 ns), so an annotated run allows 40 ps, which leaves
 0.5 ns (40% of the clk_a period) passed the low phases of 0.553 to 0.594 ns
 that a switch fault can leave.
 
-A rise that both sources make at once cannot be told apart and is taken as the
-selected source's. In a zero-delay run an edge follows its source in the same
-instant. Bits 47:1 of an idle command word carry no meaning, so unknowns there
+A rise of a watched clock takes its source from the time since the last rise
+of each source, and a rise that matches neither fails. A rise that both
+sources make at once matches both and is settled from the gate outputs: the
+gate whose output is high at that rise is the source, and the fall that ends
+the pulse and the switch time are judged against it. A gate output stays high
+for half a source period, far longer than the merge and forward delays, so it
+is still high when the watched clock rises. The log ends with the count of
+rises settled this way, the number of pulses of each gate output and its
+narrowest and widest pulse. In a zero-delay run an edge follows its source in
+the same instant, so only rises of clk_a and clk_b in the same instant are
+settled. A gate state is judged when it ends, and a state that lasts no time
+is skipped, because one gate can fall in the same instant as the other rises
+and the order of the two updates inside that instant is arbitrary. Such an
+edge pair leaves a pulse of the watched clock that one source starts and the
+other ends, which the fall rule or the pulse-width rule fails.
+
+Bits 47:1 of an idle command word carry no meaning, so unknowns there
 are counted and reported but do not fail the run. They occur only in the first
 259 cycles after reset, before each command register is first loaded.
 
@@ -236,8 +305,9 @@ the select to the first edge of the new source. That edge is not visible at
 the ports. The update request crosses into the core through a two-flop
 synchronizer, and the core loads at the third or fourth core edge after the
 clk_ring edge that samples `ring_update`. The run takes the third rise of
-`clk_core_out` after that clk_ring edge as the start, and the first rise that
-coincides with a rise of the new source as the end.
+`clk_core_out` after that clk_ring edge as the start, and the first rise from
+the new source as the end. A rise inside the windows of both sources counts as
+the new source's only when the new source's gate output is high.
 
 In a zero-delay run the synchronizer always resolves at once, so the core loads
 at the third rise and the figure is the specified switch time. The last
@@ -258,10 +328,11 @@ Reset cases
 The sign-off command already simulates each reset alone on netlists. Its
 gate-level check runs the bench's twelve runs on the synthesized and the final
 netlist with Verilator, cells from Liberty without delay, from three random
-starts and from all ones. Its ``core_reset`` run asserts `core_rst_n` in
-mid-traffic while the core runs on clk_a, checks ready and valid in reset and a
-transfer in the first cycle after the reset, and pulses an update during a
-core reset. Its ``ring_reset`` run asserts `ring_rst_n` in mid-traffic while
+starts and from all ones. Its ``core_reset`` run first makes a round trip to
+clk_b and back and then asserts `core_rst_n` in mid-traffic while the core runs
+on clk_a, where the token switch may pause the clock while the reset settles
+it. The run checks ready and valid in reset and a transfer in the first cycle
+after the reset, and pulses an update during a core reset. Its ``ring_reset`` run asserts `ring_rst_n` in mid-traffic while
 the core runs on clk_b, then loads the ring from the first clk_ring cycle
 after the ring's synchronizer releases. Its ``switch`` run ends with six core
 resets inside switches to clk_b, each asserted after the first clk_b rise that
@@ -283,6 +354,13 @@ source                                          the selected source outside a sw
                                                 reset that falls inside a switch may move
                                                 the clock to either source, but it must be
                                                 on clk_a when `core_rst_n` rises
+clock in reset                                  every clk_a rise from 17.9 ns after
+                                                `core_rst_n` falls to the third clk_a rise
+                                                after it rises reaches `clk_core_out`
+                                                (interface specification, section Resets).
+                                                Before that the clock may pause between
+                                                whole pulses, and the log gives the longest
+                                                pause
 ==============================================  ==========================================
 
 A run of the sign-off bench is two-state, uses no kit cell models and never
@@ -362,8 +440,8 @@ core reset and ring                             the ring reads back the image la
 ==============================================  ==========================================
 
 The pulse-width, fall and unknown checks of the switch run apply throughout the
-reset, on `clk_core_out` and on the tree root. The interface does not say when
-the ring can be shifted after `ring_rst_n` rises. From the plan's two-flop
+reset, on `clk_core_out` and on the tree root, and so do the gate checks. The
+interface does not say when the ring can be shifted after `ring_rst_n` rises. From the plan's two-flop
 synchronizer the bench takes the third clk_ring edge after the release as the
 first that shifts.
 
@@ -425,7 +503,13 @@ in the log fails the run, and the warnings are counted by kind.
 With delays the bench cannot match edges by time alone. It learns how far
 each watched clock follows clk_a from the first 16 edges after reset, when
 only clk_a can drive it, adds 25 ps on either side, and then takes an edge
-within that window after a source edge as coming from that source.
+within that window after a source edge as coming from that source. The
+windows are about 50 ps wide, so a few percent of the rises fall inside the
+windows of both sources. Those rises are settled from the gate outputs, which
+lead the watched clocks by the merge and forward delays. The gate pulses are
+held to half the source period within the 40 ps allowance of an annotated run,
+because the clock gate and the port buffer also rise and fall with different
+delays.
 
 The annotated runs leave out the kit's timing checks (Icarus does not support
 them), so a setup or hold violation at a handshake flop is not reported and
@@ -456,6 +540,106 @@ cycles, because the specification gives no minimum.
 
 Results
 -------
+
+Gate checks
+~~~~~~~~~~~
+
+These runs use the bench with the gate checks and the settling of rises in
+both windows, on the RTL and on the netlist written from the signed-off
+database (``build/final/adour_pcx_base.v``), with each case's default seed, the
+clk_ring period at 0.8 ns and up to four jobs at once.
+
+==============================  ========  ==========  ======  ============================================
+run                             compile   simulate    result  figures
+==============================  ========  ==========  ======  ============================================
+switch, RTL                     3 s       203 s       PASS    37,456 requests, longest switch 9.339 ns,
+                                                              3,103 clk_a and 1,820 clk_b gate pulses,
+                                                              none settled from the gates
+resets, RTL                     2 s       65 s        PASS    10,992 requests, 219 discarded by 2 core
+                                                              resets, longest switch 8.876 ns, on clk_a
+                                                              14.435 ns after `core_rst_n` fell, 2 rises
+                                                              settled (both clk_a)
+reset_switch, RTL               2 s       353 s       PASS    63,752 requests, 1,826 discarded by 18 core
+                                                              resets, updates at a reset end 8.392 to
+                                                              9.296 ns, other switches at most 9.232 ns,
+                                                              on clk_a at most 14.455 ns after
+                                                              `core_rst_n` fell, 16 rises settled
+switch, RTL, clk_b at 0.624     2 s       190 s       PASS    ``+phase_b=0.624``, 37,456 requests,
+                                                              longest switch 9.364 ns, 6 rises settled,
+                                                              none of them inside a switch
+switch, netlist                 14 s      534 s       PASS    37,392 requests, longest switch 9.381 ns,
+                                                              3,104 clk_a and 1,820 clk_b gate pulses,
+                                                              none settled
+resets, netlist                 17 s      197 s       PASS    same figures as the RTL
+reset_switch, netlist           14 s      1,165 s     PASS    same figures as the RTL
+reset_switch, netlist, FF       32 s      3,147 s     PASS    63,727 requests, 1,690 discarded by 18 core
+                                                              resets, longest switch 9.232 ns, on clk_a
+                                                              at most 16.096 ns after `core_rst_n` fell,
+                                                              395 rises settled at each watched clock,
+                                                              narrowest phase 0.640 ns high and
+                                                              0.610 ns low at clk_core_out (0.638 and
+                                                              0.612 ns at the tree root)
+==============================  ========  ==========  ======  ============================================
+
+Every gate pulse of the zero-delay runs was exactly half its source period
+(0.625 ns on clk_a and 0.938 ns on clk_b), and the clk_scan gate output stayed
+low. Zero-delay rises in both windows are rises of clk_a and clk_b in the same
+instant. The previous bench gave the same request, switch and reset figures on
+the same RTL (switch 221 s, resets 64 s, reset_switch 418 s). The only
+difference is that it counted the coincident rises for neither source, 2 in
+case ``resets`` (``clk_core_out rises 1642 from clk_a, 422 from clk_b``, now
+1,644 and 422) and 16 in case ``reset_switch`` (8,308 and 3,891, now 8,316 and
+3,899).
+
+The annotated run (``reset_switch, netlist, FF``) reads the FF SDF of the
+signed-off database (``build/final/adour_pcx_base_fast.sdf``) with the early
+values and ``SDF_SCOPE`` as in Annotated runs. The previous bench failed this run with
+``clk_core_out falls without clk_a after a rise from clk_a`` at 2577.9 ns
+(Clean build of the token switch, section Switch run with the layout's
+delays), where clk_a and clk_b rose 12 ps apart and the pulse was clk_b's
+alone. The new bench settles that rise from the clk_b gate output, and it
+ends switch 4 to clk_b (``first new rise 2576.913, switch 8.738 ns``). Of the
+12,195 rises of each watched clock, 395 (3.2%) fell inside both windows, and
+every one of them found exactly one gate output high. The gate pulses were
+0.625 and 0.938 ns to the picosecond, because the rise and fall delays from
+each clock port to its gate output differ by less than 1 ps at FF. The
+narrowing that the 40 ps allowance covers comes after the gates, in the merge
+gate and the forward buffer. No other annotated run was made with the new
+bench, so the SS runs and case ``switch`` at FF, which the previous bench
+failed at 4860.4 ns, have not been repeated.
+
+Each gate check was seen to fail on the RTL with an injection (``+inject=``,
+see Switch run), in case ``switch`` with ``+stop_after=2``, or 4 for
+``gate_settle``:
+
+================  ==========================================================
+injection         log
+================  ==========================================================
+``gate_overlap``  ``ERROR at 79.825 ns: clk_a and clk_b gate outputs both high
+                  from 79.525 to 79.825 ns``, then ``clk_b gate output high for
+                  0.300 ns, 0.938 ns expected within 0.005 ns``
+``gate_chop``     ``ERROR at 79.575 ns: clk_a gate output high for 0.200 ns,
+                  0.625 ns expected within 0.005 ns``, then ``core tree clock
+                  high phase of 0.200 ns, limit 0.620 ns``
+``gate_unknown``  ``ERROR at 79.825 ns: gate outputs unknown from 79.525 to
+                  79.825 ns (clk_a 1, clk_b x, clk_scan 0)``, the only error of
+                  the run
+``gate_scan``     ``ERROR at 79.825 ns: clk_scan gate output high from 79.525
+                  to 79.825 ns outside scan mode``, the only error of the run
+``gate_settle``   with ``+phase_b=0.624``, ``ERROR at 1173.125 ns: core tree
+                  clock rises with both sources, gate outputs 1 on clk_a and 1
+                  on clk_b`` and the same for clk_core_out, then the overlap
+                  and the short clk_b pulse
+================  ==========================================================
+
+The gate checks read the three gate outputs only. They do not see the enables,
+the tokens, the synchronizers or the latches inside the clock gates, so an
+enable that changes at the wrong cycle but still gives whole pulses that never
+overlap is judged only by the source and switch-time rules at the watched
+clocks. The low phases of the gate outputs are not checked, and neither are
+pulses of the clk_scan gate, because scan mode stays off in these runs. A gate
+pulse that starts before the first release is not judged, and a gate state
+that lasts no time is skipped (see Switch run).
 
 Phase-width limit
 ~~~~~~~~~~~~~~~~~

@@ -11,6 +11,8 @@ module adour_pcx_tb;
   localparam real PERIOD_SCAN = 10.0;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam real RANDOM_RATE_FLOOR = 5.6;
+  localparam int PICK_TO_LAUNCH = 2;
+  localparam real SETTLE_NS = 17.9;
 
   typedef enum int {TRAFFIC_OFF, TRAFFIC_DISTINCT, TRAFFIC_RANDOM} traffic_t;
 
@@ -185,6 +187,9 @@ module adour_pcx_tb;
     end
   end
 
+  realtime ring_stretch = 0;
+  bit scan_clock_held = 0;
+
   initial begin
     #0.001;
     #(0.001 * (random_next() % 10000));
@@ -192,14 +197,15 @@ module adour_pcx_tb;
       clk_ring = 1;
       #(PERIOD_RING / 2);
       clk_ring = 0;
-      #(PERIOD_RING / 2);
+      #(PERIOD_RING / 2 + ring_stretch);
+      ring_stretch = 0;
     end
   end
 
   initial begin
     #2.0;
     forever begin
-      clk_scan = 1;
+      clk_scan = !scan_clock_held;
       #(PERIOD_SCAN / 2);
       clk_scan = 0;
       #(PERIOD_SCAN / 2);
@@ -229,6 +235,9 @@ module adour_pcx_tb;
   longint ready_rise_edge = -1;
   longint first_transfer_after_reset = -1;
   bit monitoring = 0;
+
+  // Core edge that loads the last update, where a test has fixed it
+  longint known_load_edge = -1;
 
   // PHY ready, as launched at each edge; bit k was launched k + 2 edges before the edge being checked
   logic [7:0] phy_history [CHANNELS];
@@ -433,9 +442,9 @@ module adour_pcx_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (presented[p] != null && ready_seen[p]) begin
         pcx_request r = presented[p];
-        if (now_edge <= unsettled_until && !previous.same_mapping(applied))
+        if (now_edge <= unsettled_until && known_load_edge < 0 && !previous.same_mapping(applied))
           fail("testbench sent traffic while the hash was changing");
-        r.map(applied, now_edge);
+        r.map((now_edge <= known_load_edge) ? previous : applied, now_edge);
         channels[r.channel].accept(r, port_pending[p] == 0);
         port_pending[p]++;
         transfers++;
@@ -576,6 +585,14 @@ module adour_pcx_tb;
   int switches = 0;
   int reset_moves = 0;
   real longest_pause = 0;
+  real reset_pause = 0;
+  realtime reset_fell = -1;
+  realtime settle_from = -1;
+  int settle_tail = 0;
+  realtime core_edge_at = -1;
+  bit scan_watch = 0;
+  int scan_rises_a = 0;
+  int scan_rises_b = 0;
 
   always @(posedge clk_a) rise_a = $realtime;
   always @(posedge clk_b) rise_b = $realtime;
@@ -610,6 +627,12 @@ module adour_pcx_tb;
       from_b = (rise_b == now);
       pulse_from_a = from_a;
       pulse_from_b = from_b;
+      if (scan_watch) begin
+        if (from_a) scan_rises_a++;
+        if (from_b) scan_rises_b++;
+      end
+      if (core_rst_n === 1'b0 && now - ((core_rise > reset_fell) ? core_rise : reset_fell) > reset_pause)
+        reset_pause = now - ((core_rise > reset_fell) ? core_rise : reset_fell);
       if (clock_watch) begin
         if (!from_a && !from_b) fail($sformatf("clk_core_out rose at %0.3f ns on no source edge", now));
         if (core_fall >= 0 && now - core_fall < period_a / 2 - EDGE_TOLERANCE)
@@ -637,6 +660,27 @@ module adour_pcx_tb;
           fail("clock switch did not happen within 100 ns of the update");
       end
       core_rise = now;
+    end
+  end
+
+  // Clock while a core reset settles the switch
+  always @(posedge clk_core_out) core_edge_at = $realtime;
+
+  // From the settle time to the end of the reset, every clk_a rise must reach clk_core_out.
+  initial begin
+    forever begin
+      realtime now;
+      @(posedge clk_a);
+      now = $realtime;
+      if (settle_from < 0 || now < settle_from) continue;
+      #0.001;
+      if (core_edge_at != now)
+        fail($sformatf("clk_core_out missed the clk_a rise at %0.3f ns, %0.3f ns after core_rst_n fell",
+                       now, now - reset_fell));
+      if (core_rst_n === 1'b1) begin
+        settle_tail--;
+        if (settle_tail == 0) settle_from = -1;
+      end
     end
   end
 
@@ -669,21 +713,45 @@ module adour_pcx_tb;
     #1;
   endtask
 
-  // Pulse the update and take the new settings as expected
-  task automatic ring_pulse(output realtime sampled_at);
+  // Pulse the update, with a shift of a zero on the same edge if asked, and take the new settings as expected
+  task automatic ring_pulse(output realtime sampled_at, input bit shift = 0);
     @(posedge clk_ring);
     #1;
     ring_update = 1;
+    ring_shift = shift;
     @(posedge clk_ring);
     sampled_at = $realtime;
     #1;
     ring_update = 0;
+    ring_shift = 0;
+    if (shift) begin
+      ring_mirror = {1'b0, ring_mirror[RING_BITS-1:1]};
+      if (ring_out !== ring_mirror[0]) fail("ring_out does not show the shift taken with the update");
+    end
     previous = applied;
     applied = new();
     applied.unpack(ring_mirror);
     unsettled_until = edge_count + 40;
     if (applied.slow != expect_slow) switch_asked = $realtime;
     expect_slow = applied.slow;
+  endtask
+
+  // Third core edge after the ring edge that sampled an update, called just after that ring edge
+  function automatic longint load_edge_after(realtime sampled_at);
+    return (edge_time > sampled_at) ? edge_count + 2 : edge_count + 3;
+  endfunction
+
+  // Move the ring edges half a core period away from the core edges when they meet, so that the load edge is known.
+  task automatic ring_clear_of_core_edges();
+    realtime offset;
+    @(posedge clk_ring);
+    #0.001;
+    offset = $realtime - 0.001 - core_edge_at;
+    if (offset < EDGE_TOLERANCE || offset > period_a - EDGE_TOLERANCE) begin
+      phase("ring edges meet core edges, moving them by half a core period");
+      ring_stretch = period_a / 2;
+    end
+    @(posedge clk_ring);
   endtask
 
   // Pulse the update while the core is in reset; the core must keep its defaults.
@@ -715,7 +783,7 @@ module adour_pcx_tb;
   task automatic core_reset_pulse(real low_ns);
     core_reset_assert();
     #(low_ns);
-    core_reset_release(low_ns);
+    core_reset_release();
   endtask
 
   task automatic core_reset_assert();
@@ -729,6 +797,10 @@ module adour_pcx_tb;
     reset_asserted = edge_count;
     reset_in_switch = (core_slow != expect_slow);
     core_rst_n = 0;
+    reset_fell = $realtime;
+    reset_pause = 0;
+    settle_from = reset_fell + SETTLE_NS;
+    settle_tail = 3;
     reset_from = reset_asserted + 2;
     reset_to = NEVER;
     first_transfer_after_reset = -1;
@@ -737,13 +809,13 @@ module adour_pcx_tb;
     expect_slow = 0;
   endtask
 
-  task automatic core_reset_release(real low_ns);
+  // The clock may pause between whole clk_a pulses until the settle time, and the clk_a check takes over from there.
+  task automatic core_reset_release();
     longint released;
     @(sampled);
     released = edge_count;
-    if (released - reset_asserted < longint'(low_ns / period_a) - 4)
-      fail($sformatf("core clock gave %0d edges in %0.1f ns of reset", released - reset_asserted, low_ns));
     if (core_slow) fail("clk_core_out is not on clk_a as the core reset ends");
+    phase($sformatf("clk_core_out paused at most %0.3f ns in %0.1f ns of reset", reset_pause, $realtime - reset_fell));
     reset_in_switch = 0;
     core_rst_n = 1;
     reset_to = released + 2;
@@ -1440,9 +1512,105 @@ module adour_pcx_tb;
     if (most_after_fall < 2) fail("no command stream met a fall of PHY ready");
   endtask
 
+  // A request to a channel from first to first + 2 under both mask settings, but not the same one
+  function automatic pcx_request hash_probe(int port, pcx_settings old_masks, pcx_settings new_masks, int first);
+    logic [63:0] word;
+    int old_channel;
+    int new_channel;
+    pcx_request r;
+    do begin
+      word = random_word();
+      old_channel = channel_of(old_masks, word[41:0]);
+      new_channel = channel_of(new_masks, word[41:0]);
+    end while (old_channel == new_channel || old_channel < first || old_channel > first + 2 ||
+               new_channel < first || new_channel > first + 2);
+    word[57:42] = serial[15:0];
+    r = new(serial, port, word, 0);
+    r.target = old_channel;
+    serial++;
+    return r;
+  endfunction
+
+  // Pulse an update of masks and read busy time while requests transfer at every core edge and channels 0 to 3
+  // issue back-to-back reads to one bank each. A request transferred at the load edge keeps the old masks, and
+  // a read picked at the load edge waits the old busy time.
+  task automatic load_edge_check(pcx_settings new_settings);
+    pcx_settings old_settings = applied;
+    pcx_request streams [4][$];
+    pcx_request probes [$];
+    realtime sampled_at;
+    longint load;
+    int transfers_at_load = 0;
+    int transfers_after_load = 0;
+    int picks_at_load = 0;
+    int picks_after_load = 0;
+    ring_clear_of_core_edges();
+
+    // Queue reads to one bank on each of channels 0 to 3, a cycle apart, so the picks fall on both edge parities
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 28; i++) begin
+        pcx_request r = make_request(p, p, 4 * p + 1, 0, random_next(), random_next(), (i == 0) ? p : 0);
+        streams[p].push_back(r);
+        push(p, r);
+      end
+    end
+    foreach (streams[p]) begin
+      while (streams[p][27].accepted < 0) cycles(1);
+    end
+
+    // Give ports 4 to 7 a request for every cycle, each port to three channels of its own
+    for (int p = 4; p < PORTS; p++) begin
+      for (int i = 0; i < 48; i++) begin
+        pcx_request r = hash_probe(p, old_settings, new_settings, 4 + 3 * (p - 4));
+        probes.push_back(r);
+        push(p, r);
+      end
+    end
+
+    ring_pulse(sampled_at);
+    load = load_edge_after(sampled_at);
+    known_load_edge = load;
+    phase($sformatf("update sampled at %0.3f ns, loaded at core edge %0d", sampled_at, load));
+    wait_launched(probes);
+    foreach (streams[p]) wait_launched(streams[p]);
+    known_load_edge = -1;
+
+    // Count the transfers at the load edge and the next, whose hash the channel models have checked
+    foreach (probes[i]) begin
+      if (probes[i].accepted == load) transfers_at_load++;
+      if (probes[i].accepted == load + 1) transfers_after_load++;
+    end
+    phase($sformatf("%0d requests transferred at the load edge took the old masks, %0d at the next edge the new",
+                    transfers_at_load, transfers_after_load));
+    if (transfers_at_load == 0 || transfers_after_load == 0)
+      fail("no request transferred at the load edge or the edge after it");
+
+    // Check the gap after each read against the busy time in force at its pick
+    foreach (streams[p]) begin
+      for (int i = 1; i < streams[p].size(); i++) begin
+        pcx_request earlier = streams[p][i - 1];
+        pcx_request later = streams[p][i];
+        longint pick = earlier.launched - PICK_TO_LAUNCH;
+        int busy = effective_busy((pick <= load) ? old_settings.read_busy : new_settings.read_busy);
+        if (later.accepted + LAUNCH_DELAY > earlier.launched + busy) continue;
+        if (pick == load) picks_at_load++;
+        if (pick == load + 1) picks_after_load++;
+        if (later.launched - earlier.launched != busy)
+          fail($sformatf("channel %0d read picked at edge %0d, load edge %0d, was followed %0d cycles later, expected %0d",
+                         p, pick, load, later.launched - earlier.launched, busy));
+      end
+    end
+    phase($sformatf("%0d reads picked at the load edge waited %0d cycles, %0d picked at the next edge waited %0d",
+                    picks_at_load, effective_busy(old_settings.read_busy), picks_after_load,
+                    effective_busy(new_settings.read_busy)));
+    if (picks_at_load == 0 || picks_after_load == 0) fail("no read was picked at the load edge or the edge after it");
+    drain();
+  endtask
+
   task automatic test_ring();
     pcx_settings first = random_settings(11, 27, 50, 300, 0);
     pcx_settings second = random_settings(0, 1, 5, 0, 0);
+    pcx_settings between = random_settings(9, 1, 5, 0, 0);
     pcx_settings third = random_settings(229, 242, 200, 3600, 0);
     longint update_edge;
     longint applied_edge;
@@ -1479,7 +1647,13 @@ module adour_pcx_tb;
         fail($sformatf("channel %0d refreshed with the interval at zero", c));
     end
 
-    phase("load again, reading back the second settings");
+    phase("load new masks and read busy time, reading back the second settings");
+    random_traffic(50);
+    ring_load(between);
+    drain();
+    load_edge_check(between);
+
+    phase("load again, reading back the settings with the new masks");
     random_traffic(50);
     ring_load(third);
     drain();
@@ -1517,7 +1691,9 @@ module adour_pcx_tb;
 
   task automatic test_ring_reset();
     pcx_settings slow_settings = random_settings(24, 28, 40, 90, 1);
-    pcx_settings fast_settings = random_settings(14, 18, 30, 200, 0);
+    pcx_settings fast_settings = random_settings(40, 48, 64, 400, 0);
+    pcx_settings defaults = new();
+    realtime sampled_at;
     wait_restart();
 
     phase("load settings that select clk_b");
@@ -1551,6 +1727,45 @@ module adour_pcx_tb;
     if (core_slow) fail("core clock did not return to clk_a");
     random_traffic(50);
     cycles(400);
+
+    // Every timing field has two zero low bits, so a zero shifted in on the update edge halves each of them, here
+    // and again in the ring reset below.
+    phase("shift on the ring edge that samples the update");
+    drain();
+    ring_pulse(sampled_at, 1);
+    repeat (9) @(posedge clk_ring);
+    bank_spacing_check(2, 9, 6, 6, 0, applied.read_busy);
+
+    phase("update and shift sampled at the second ring edge that sees ring_rst_n low");
+    @(posedge clk_ring);
+    #1;
+    ring_rst_n = 0;
+    ring_pulse(sampled_at, 1);
+    repeat (9) @(posedge clk_ring);
+    #1;
+
+    phase("update and shifts of ones later in the ring reset");
+    ring_in = 1;
+    ring_shift = 1;
+    ring_update = 1;
+    @(posedge clk_ring);
+    #1;
+    ring_update = 0;
+    repeat (3) @(posedge clk_ring);
+    #1;
+    ring_shift = 0;
+    ring_in = 0;
+    repeat (9) @(posedge clk_ring);
+    #1;
+    ring_rst_n = 1;
+    ring_mirror = defaults.pack();
+    @(posedge clk_ring);
+    phase("ring reset released");
+    bank_spacing_check(3, 12, 2, 6, 0, applied.read_busy);
+
+    phase("reload, reading back the defaults");
+    ring_load(fast_settings);
+    ring_apply();
   endtask
 
   task automatic test_switch();
@@ -1625,6 +1840,68 @@ module adour_pcx_tb;
       wait_restart();
     end
     phase($sformatf("%0d moves of clk_core_out inside those resets", reset_moves));
+
+    // Each rise of scan_mode comes later in the switch, from just after the load edge to 6.2 ns after it, which
+    // is before clk_b can take over.
+    phase("scan_mode rises inside switches to clk_b, with clk_scan held low");
+    scan_clock_held = 1;
+    for (int n = 0; n < 4; n++) begin
+      random_traffic(50);
+      cycles(40 + random_below(80));
+      scan_inside_switch(0.2 + 1.6 * n + 0.001 * random_below(1200));
+      wait_restart();
+    end
+    scan_clock_held = 0;
+  endtask
+
+  // Raise scan_mode some time after the core edge that loads a select of clk_b, then leave test mode
+  task automatic scan_inside_switch(real offset);
+    pcx_settings defaults = new();
+    ring_t unused;
+    realtime sampled_at;
+    realtime raised;
+    longint load;
+
+    // Shift in a one to select clk_b; the masks are all zero here, so the hash stays the identity
+    ring_shift_bits(1, ring_t'(1), unused);
+    ring_pulse(sampled_at);
+    load = load_edge_after(sampled_at);
+    while (edge_count < load) @(sampled);
+    #(edge_time + offset - $realtime);
+    if (core_slow) fail("scan_mode was to rise inside the switch, but clk_b had already taken over");
+    scan_rises_a = 0;
+    scan_rises_b = 0;
+    scan_watch = 1;
+    scan_mode = 1;
+    raised = $realtime;
+    phase($sformatf("scan_mode raised %0.3f ns after load edge %0d", offset, load));
+
+    // Count what passes the functional gates while clk_scan stays low
+    #60;
+    scan_watch = 0;
+    phase($sformatf("clk_core_out gave %0d clk_a and %0d clk_b rises after scan_mode rose, the last %0.3f ns after it",
+                    scan_rises_a, scan_rises_b, core_edge_at - raised));
+    if (scan_rises_a > 2 || scan_rises_b > 2)
+      fail($sformatf("functional gates passed %0d clk_a and %0d clk_b edges after scan_mode rose",
+                     scan_rises_a, scan_rises_b));
+
+    // Leave test mode with both resets asserted
+    // The clock returns from a stop rather than from a switch, so its source may move without being timed.
+    ring_rst_n = 0;
+    core_reset_now();
+    reset_in_switch = 1;
+    #5;
+    scan_mode = 0;
+
+    // Settle the switch in 16 clk_b cycles of core reset outside scan mode, then release as at power-up
+    settle_from = $realtime + SETTLE_NS;
+    #35;
+    @(posedge clk_ring);
+    #1;
+    ring_rst_n = 1;
+    ring_mirror = defaults.pack();
+    core_reset_release();
+    @(posedge clk_ring);
   endtask
 
   // Pulse the update, then the core reset just after the select may have loaded
@@ -1657,13 +1934,39 @@ module adour_pcx_tb;
     // Hold the reset well past its minimum, because the clock can pause while it returns to clk_a
     hold = 40.0 + 0.001 * random_below(8000);
     #(hold);
-    core_reset_release(hold - 17.0);
+    core_reset_release();
     repeat (9) @(posedge clk_ring);
   endtask
 
   task automatic test_core_reset();
     pcx_settings programmed = random_settings(24, 28, 40, 90, 0);
     pcx_settings defaults = new();
+    ring_t unused;
+    wait_restart();
+
+    // One bit shifted into the default ring moves only the timing fields and the select, so the hash stays the identity.
+    phase("round trip to clk_b and back under traffic");
+    random_traffic(50);
+    for (int select = 1; select >= 0; select--) begin
+      int waited = 0;
+      ring_shift_bits(1, ring_t'(select), unused);
+      ring_apply();
+      while (core_slow != expect_slow) begin
+        cycles(1);
+        waited++;
+        if (waited > 200) fail("clock switch did not happen");
+      end
+    end
+
+    phase("core reset on clk_a after the round trip");
+    random_traffic(70);
+    cycles(200);
+    core_reset_pulse(40.0);
+    cycles(30);
+    if (first_transfer_after_reset != ready_rise_edge + 1)
+      fail($sformatf("first transfer after the core reset at edge %0d, expected %0d",
+                     first_transfer_after_reset, ready_rise_edge + 1));
+    drain();
     wait_restart();
 
     phase("program settings");
@@ -1718,7 +2021,7 @@ module adour_pcx_tb;
     #1;
     ring_update = 0;
     #3;
-    core_reset_release(44.0);
+    core_reset_release();
     repeat (9) @(posedge clk_ring);
     cycles(300);
     bank_spacing_check(5, 6, 3, 4, 0, defaults.read_busy);

@@ -22,7 +22,7 @@ done
 test -f "$lib/fakeregfile_32x46.lib" || { echo "elaborate_rtl: missing queue macro Liberty"; exit 1; }
 
 echo "elaborate_rtl: rtl/*.sv at WINDOW $window into $out"
-yosys -m slang -q -l "${out%.v}.log" -p "
+yosys -q -l "${out%.v}.log" -p "
   read_liberty -lib $libs $lib/fakeregfile_32x46.lib
   read_slang $(ls rtl/*.sv | tr '\n' ' ') --top adour_pcx -G WINDOW=$window --keep-hierarchy --ignore-assertions --blackboxed-module fakeregfile_32x46
   proc

@@ -2,10 +2,14 @@
 # Icarus run of a top-level testbench
 #
 # Usage: [SIM_OUT=DIR] [RUN_TAG=TEXT] [SDF=FILE [SDF_VALUE=min|max] [SDF_SCOPE=PATTERN]]
-#        tests/common/run_bench.sh NAME SECONDS [NETLIST | rtl] [PLUSARG...]
+#        [PREPARE_ONLY=1] tests/common/run_bench.sh NAME SECONDS [NETLIST | rtl] [PLUSARG...]
 # The testbench is tests/NAME/NAME_tb.sv with top NAME_tb, and it ends its log
 # with "NAME: PASS" when every check held. SDF annotates a netlist with delays,
 # and RUN_TAG keeps the files of runs that differ only in plusargs apart.
+# PREPARE_ONLY=1 stops after the cell models and the annotated copies are
+# prepared, so that runs started together afterwards find them ready.
+# The compile defines PCX_RTL for the RTL and SDF for an annotated netlist,
+# whose escaped names are renamed, so a bench can name internal nets of each.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -25,6 +29,7 @@ if [ "$design" = rtl ]; then
   tests/common/elaborate_rtl.sh "$sim/rtl/adour_pcx_rtl.v" || { echo "$bench: FAIL (RTL elaboration)"; exit 1; }
   source_file=$sim/rtl/adour_pcx_rtl.v
   name=rtl
+  flags="-DPCX_RTL"
 else
   test -s "$design" || { echo "$bench: FAIL (no netlist at $design)"; exit 1; }
   source_file=$design
@@ -35,7 +40,7 @@ echo "$bench: design $source_file"
 # Prepare an annotated run. The kit models state 10 ps precision, which would
 # round every SDF delay, so an annotated run reads copies with 1 ps.
 models="$cells/cells_rvt.v $cells/cells_lvt.v $cells/cells_slvt.v"
-flags=""
+flags=${flags:-}
 known="sorry: ifnone with an edge-sensitive path is not supported"
 if [ -n "$sdf" ]; then
   [ "$name" = rtl ] && { echo "$bench: FAIL (SDF needs a netlist)"; exit 1; }
@@ -43,8 +48,11 @@ if [ -n "$sdf" ]; then
   mkdir -p "$out/cells_ps"
   models=""
   for flavour in rvt lvt slvt; do
-    sed 's#^`timescale 1ns/10ps#`timescale 1ns/1ps#' "$cells/cells_$flavour.v" > "$out/cells_ps/cells_$flavour.v"
-    grep -q '`timescale 1ns/10ps' "$out/cells_ps/cells_$flavour.v" && { echo "$bench: FAIL (model precision not changed)"; exit 1; }
+    # Write a private copy and move it into place, since runs that start
+    # together read the same models
+    sed 's#^`timescale 1ns/10ps#`timescale 1ns/1ps#' "$cells/cells_$flavour.v" > "$out/cells_ps/cells_$flavour.v.$$"
+    grep -q '`timescale 1ns/10ps' "$out/cells_ps/cells_$flavour.v.$$" && { echo "$bench: FAIL (model precision not changed)"; exit 1; }
+    mv -f "$out/cells_ps/cells_$flavour.v.$$" "$out/cells_ps/cells_$flavour.v"
     models="$models $out/cells_ps/cells_$flavour.v"
   done
   # Rename escaped names and scale the delays to ns for Icarus. SDF_SCOPE, a
@@ -53,8 +61,12 @@ if [ -n "$sdf" ]; then
   prepared=$out/$(basename "${source_file%.v}")_$(basename "${sdf%.sdf}")${scope:+_$(echo "$scope" | md5sum | cut -c1-8)}.icarus
   if [ ! -s "$prepared.sdf" ] || [ "$sdf" -nt "$prepared.sdf" ] || [ "$source_file" -nt "$prepared.sdf" ] \
       || [ tests/common/sdf_for_icarus.py -nt "$prepared.sdf" ]; then
-    python3 tests/common/sdf_for_icarus.py "$source_file" "$sdf" "$prepared.v" "$prepared.sdf" "$scope" \
-      || { echo "$bench: FAIL (SDF not prepared)"; exit 1; }
+    # Prepare private copies and move them into place, the netlist first,
+    # since the SDF's date decides whether a later run prepares again
+    python3 tests/common/sdf_for_icarus.py "$source_file" "$sdf" "$prepared.v.$$" "$prepared.sdf.$$" "$scope" \
+      || { rm -f "$prepared.v.$$" "$prepared.sdf.$$"; echo "$bench: FAIL (SDF not prepared)"; exit 1; }
+    mv -f "$prepared.v.$$" "$prepared.v" && mv -f "$prepared.sdf.$$" "$prepared.sdf" \
+      || { echo "$bench: FAIL (SDF copies not moved into place)"; exit 1; }
   fi
   [ -n "$scope" ] && echo "$bench: delays only for instances matching $scope"
   source_file=$prepared.v
@@ -63,13 +75,17 @@ if [ -n "$sdf" ]; then
   # OpenSTA leaves the typical value empty, so take the early or late one
   corner_value=${SDF_VALUE:-max}
   case $corner_value in min|max) ;; *) echo "$bench: FAIL (SDF_VALUE is $corner_value, min or max)"; exit 1;; esac
-  flags="-gspecify -ginterconnect -DSDF -T$corner_value"
+  flags="$flags -gspecify -ginterconnect -DSDF -T$corner_value"
   known="$known|warning: Timing checks are not supported\.( Delayed reference and data signals become copies of the original reference and data signals\.)?$"
   name=${name}_sdf
   set -- "$@" "+sdf=$sdf"
   echo "$bench: delays from $sdf, $corner_value values"
 fi
 name=$name${RUN_TAG:+_$RUN_TAG}
+if [ "${PREPARE_ONLY:-0}" = 1 ]; then
+  echo "$bench: prepared $source_file"
+  exit 0
+fi
 
 # Compile. The kit models give one known message for their ifnone edge paths,
 # which Icarus does not time, and with specify blocks on one more for their

@@ -1,6 +1,23 @@
 // Clock switch testbench
 `timescale 1ns/1ps
 
+// Gate outputs of the clock switch
+// The flat netlist keeps them as escaped names, which end at a space, so every
+// use of these macros is followed by a space.
+`ifdef PCX_RTL
+`define GATE_A dut.u_clock_switch.gated_a
+`define GATE_B dut.u_clock_switch.gated_b
+`define GATE_SCAN dut.u_clock_switch.gated_scan
+`elsif SDF
+`define GATE_A dut.esc_u_clock_switch_gated_a
+`define GATE_B dut.esc_u_clock_switch_gated_b
+`define GATE_SCAN dut.esc_u_clock_switch_gated_scan
+`else
+`define GATE_A dut.\u_clock_switch.gated_a 
+`define GATE_B dut.\u_clock_switch.gated_b 
+`define GATE_SCAN dut.\u_clock_switch.gated_scan 
+`endif
+
 module switch_tb;
 
 `include "dut.svh"
@@ -130,6 +147,7 @@ initial begin
   clk_b = 1'b0;
   #0.001;
   phase_b = (next_random() % 1876) / 1000.0;
+  void'($value$plusargs("phase_b=%f", phase_b));
   $display("switch: clk_b starts %0.3f ns after clk_a", phase_b);
   #(phase_b);
   forever begin
@@ -325,6 +343,7 @@ task automatic watch_edge(input int k, input logic level);
     source = 0;
   end else if (level) begin
     source = rise_source(k, now);
+    if (source == 2) settle_source(k, source);
   end else begin
     // A fall must end the pulse of the source that raised it
     if (last_source[k] == 0 && !in_window(now - fall_a, fall_low[k], fall_high[k]))
@@ -354,6 +373,158 @@ endtask
 
 always @(clk_core_out) watch_edge(0, clk_core_out);
 always @(dut.clk_core) watch_edge(1, dut.clk_core);
+
+// Gate output bookkeeping, bit 0 clk_a, bit 1 clk_b, bit 2 clk_scan
+logic [2:0] gate_state = 3'bxxx;
+real gate_state_time = 0.0;
+real release_time = 1.0e9;
+real gate_rise [0:1];
+int  gate_pulses [0:1];
+real gate_narrowest [0:1];
+real gate_widest [0:1];
+int  settled [0:1];
+
+initial begin
+  for (int side = 0; side < 2; side++) begin
+    gate_rise[side] = -1.0;
+    gate_pulses[side] = 0;
+    gate_narrowest[side] = 1.0e9;
+    gate_widest[side] = 0.0;
+    settled[side] = 0;
+  end
+end
+
+// Settle a rise inside both windows from the gate that is open
+task automatic settle_source(input int k, inout int source);
+  logic open_a;
+  logic open_b;
+  open_a = `GATE_A ;
+  open_b = `GATE_B ;
+  if (open_a === 1'b1 && open_b === 1'b0) source = 0;
+  else if (open_a === 1'b0 && open_b === 1'b1) source = 1;
+  else begin
+    fail($sformatf("%s rises with both sources, gate outputs %b on clk_a and %b on clk_b",
+                   clock_name(k), open_a, open_b));
+    return;
+  end
+  settled[k]++;
+endtask
+
+// Judge the gate state that ends now
+// A state that lasts no time is skipped, because at zero delay one gate can
+// fall in the same instant as the other rises, and the order of the two
+// updates inside that instant is arbitrary.
+task automatic judge_gates(input real now);
+  real start;
+  start = gate_state_time > release_time ? gate_state_time : release_time;
+  if (now - start < 0.0005) return;
+  if ($isunknown(gate_state)) begin
+    fail($sformatf("gate outputs unknown from %0.3f to %0.3f ns (clk_a %b, clk_b %b, clk_scan %b)",
+                   start, now, gate_state[0], gate_state[1], gate_state[2]));
+    return;
+  end
+  if (gate_state[1:0] == 2'b11)
+    fail($sformatf("clk_a and clk_b gate outputs both high from %0.3f to %0.3f ns", start, now));
+  if (gate_state[2])
+    fail($sformatf("clk_scan gate output high from %0.3f to %0.3f ns outside scan mode", start, now));
+endtask
+
+// Check that a gate pulse is a whole high phase of its source
+task automatic gate_edge(input int side, input logic level, input logic last_level);
+  real now;
+  real width;
+  real half;
+  now = $realtime;
+  if (level === 1'b1 && last_level === 1'b0) begin
+    gate_rise[side] = now;
+    return;
+  end
+  if (level !== 1'b0 || last_level !== 1'b1 || gate_rise[side] < release_time) begin
+    gate_rise[side] = -1.0;
+    return;
+  end
+  width = now - gate_rise[side];
+  half = side ? PERIOD_B / 2 : PERIOD_A / 2;
+  gate_rise[side] = -1.0;
+  gate_pulses[side]++;
+  if (width < gate_narrowest[side]) gate_narrowest[side] = width;
+  if (width > gate_widest[side]) gate_widest[side] = width;
+  if (width < half - phase_allowance || width > half + phase_allowance)
+    fail($sformatf("clk_%s gate output high for %0.3f ns, %0.3f ns expected within %0.3f ns",
+                   side ? "b" : "a", width, half, phase_allowance));
+endtask
+
+// Follow the gate outputs
+task automatic gate_change();
+  logic [2:0] state;
+  state = {`GATE_SCAN , `GATE_B , `GATE_A };
+  if (state === gate_state) return;
+  judge_gates($realtime);
+  for (int side = 0; side < 2; side++)
+    if (state[side] !== gate_state[side]) gate_edge(side, state[side], gate_state[side]);
+  gate_state = state;
+  gate_state_time = $realtime;
+endtask
+
+always @(`GATE_A or `GATE_B or `GATE_SCAN ) gate_change();
+
+// Gate output injection
+string inject;
+
+// Open the clk_b gate at the next rise that clk_a and clk_b make together
+// Such a rise exists at zero delay only for a chosen clk_b phase (+phase_b=),
+// so the injection fails without one.
+task automatic settle_injection();
+  real next_a;
+  real next_b;
+  next_a = rise_a + PERIOD_A;
+  next_b = rise_b + PERIOD_B;
+  while ((next_a - next_b > 0.0005 || next_b - next_a > 0.0005) && next_a < $realtime + 5000.0) begin
+    if (next_a < next_b) next_a += PERIOD_A;
+    else next_b += PERIOD_B;
+  end
+  if (next_a >= $realtime + 5000.0) begin
+    fail("no rise of clk_a and clk_b together within 5 us for the settle injection");
+    return;
+  end
+  #(next_a - $realtime);
+  $display("switch: injection %s at %0.3f ns for 0.3 ns, as clk_a and clk_b rise", inject, $realtime);
+  force `GATE_B = 1'b1;
+  #0.3;
+  release `GATE_B ;
+endtask
+
+// Force a gate output for a moment after reset
+// The force makes the gate checks fail on demand without a change to the
+// design. It also reaches the merge gate, so other clock checks can fail too.
+initial begin
+  if ($value$plusargs("inject=%s", inject)) begin
+    wait (released);
+    repeat (40) @(posedge clk_a);
+    if (inject == "gate_overlap" || inject == "gate_unknown" || inject == "gate_scan") begin
+      #0.15;
+      if (`GATE_A !== 1'b1) fail("clk_a gate output not high for the injection");
+      $display("switch: injection %s at %0.3f ns for 0.3 ns, inside a clk_a pulse", inject, $realtime);
+      if (inject == "gate_overlap") force `GATE_B = 1'b1;
+      if (inject == "gate_unknown") force `GATE_B = 1'bx;
+      if (inject == "gate_scan") force `GATE_SCAN = 1'b1;
+      #0.3;
+      release `GATE_B ;
+      release `GATE_SCAN ;
+    end else if (inject == "gate_chop") begin
+      #0.2;
+      if (`GATE_A !== 1'b1) fail("clk_a gate output not high for the chop injection");
+      $display("switch: injection %s at %0.3f ns for 0.2 ns, inside a clk_a pulse", inject, $realtime);
+      force `GATE_A = 1'b0;
+      #0.2;
+      release `GATE_A ;
+    end else if (inject == "gate_settle") begin
+      settle_injection();
+    end else begin
+      fail($sformatf("unknown injection %s", inject));
+    end
+  end
+end
 
 // Source rules at clk_core_out
 int  previous_source = -1;
@@ -928,6 +1099,7 @@ initial begin
   core_rst_n = 1'b1;
   ring_rst_n = 1'b1;
   released = 1;
+  release_time = $realtime;
   traffic_on = 1;
   $display("switch: reset released at %0.3f ns, traffic on all eight ports", $realtime);
 
@@ -970,6 +1142,12 @@ initial begin
   for (int k = 0; k < 2; k++)
     $display("switch: %s narrowest high %0.3f ns, low %0.3f ns, closest to its limit %0.3f ns against %0.3f ns",
              clock_name(k), narrowest_high[k], narrowest_low[k], tightest_width[k], tightest_limit[k]);
+  judge_gates($realtime);
+  for (int side = 0; side < 2; side++)
+    $display("switch: clk_%s gate output %0d pulses, narrowest %0.3f ns, widest %0.3f ns",
+             side ? "b" : "a", gate_pulses[side], gate_narrowest[side], gate_widest[side]);
+  $display("switch: rises in both windows settled from the gates, %0d at clk_core_out, %0d at the core tree clock",
+           settled[0], settled[1]);
   $display("switch: longest switch %0.3f ns against %0.3f ns", switch_worst, SWITCH_LIMIT);
   if (release_worst > 0.0)
     $display("switch: longest switch loaded at the first edge after a core reset %0.3f ns", release_worst);
