@@ -232,8 +232,10 @@ Changes made after the reviews went through the same kind of case analysis.
        inside switches to clk_b and checks that every pulse of
        `clk_core_out` is whole; the four-state reset run. On the token-switch
        build the same three cases passed on the placed and on the routed
-       netlist (longest switch 9.381 ns, 18 resets inside switches), and the
-       runs with the layout's delays are in runs/token-build.rst.
+       netlist (longest switch 9.381 ns, 18 resets inside switches), and with
+       the layout's delays at SS and FF all three cases passed, the switch
+       bench also checking that the clk_a and clk_b gate outputs are never
+       high together (runs/release-1.0.rst).
    * - S10
      - A first rework, not kept, withdrew clk_b in every core reset, and clk_b
        showed ready again only two to three clk_b cycles after `core_rst_n`

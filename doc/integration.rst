@@ -126,13 +126,18 @@ edge of the new source. With Ta and Tb the two periods, a switch takes at most
 specification's six clk_b cycles (11.26 ns). The gate-level switch run on the
 routed netlist of the token-switch build measured at most 9.381 ns in 20
 switches, and 9.296 ns where the switch was loaded at the first edge after a
-core reset (runs/token-build.rst). That
-figure is an upper bound, because the run cannot see the core edge that
-changes the select and starts counting earlier.
+core reset (runs/token-build.rst). With the layout's delays on the switch
+and the clock port buffers, the runs at SS and FF passed in all three cases,
+with at most 10.628 ns as the run counts it, at SS, where the core loaded the
+select one clk_a period later than the run's count assumes (9.378 ns from the
+loading edge, runs/release-1.0.rst). Each figure is an upper bound, because
+the run cannot see the core edge that changes the select and starts counting
+at the earliest edge that can.
 
 The core and the tiles see one longer gap between two clock edges. Host ready
 and command valid hold across it, every pulse is whole (the narrowest phase in
-the switch run was 0.625 ns, half a clk_a period), and no request is lost,
+the switch run was 0.625 ns, half a clk_a period, and 0.595 ns with the
+layout's delays at SS), and no request is lost,
 repeated or reordered. Bank busy times are programmed in cycles of the 800 MHz
 clock and the refresh interval in cycles of the 533 MHz clock, so both are
 safe in either mode and nothing is reprogrammed at a switch.

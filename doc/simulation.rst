@@ -604,9 +604,16 @@ every one of them found exactly one gate output high. The gate pulses were
 0.625 and 0.938 ns to the picosecond, because the rise and fall delays from
 each clock port to its gate output differ by less than 1 ps at FF. The
 narrowing that the 40 ps allowance covers comes after the gates, in the merge
-gate and the forward buffer. No other annotated run was made with the new
-bench, so the SS runs and case ``switch`` at FF, which the previous bench
-failed at 4860.4 ns, have not been repeated.
+gate and the forward buffer.
+
+``make final-switch-sdf`` then ran all three cases at SS and at FF with this
+bench on the same database, and all six passed (Release 1.0 runs, section
+Switch runs with the layout's delays), case ``switch`` at FF among them,
+which the previous bench had failed at 4860.4 ns. At SS the gate pulses were
+0.625 and 0.939 ns, the narrowest phase at `clk_core_out` 0.655 ns high and
+0.595 ns low. The longest switch, 10.628 ns at SS, is one whose select the
+core loaded at the fourth rise, so it holds one clk_a period more than the
+specified time (see Measuring the switch time).
 
 Each gate check was seen to fail on the RTL with an injection (``+inject=``,
 see Switch run), in case ``switch`` with ``+stop_after=2``, or 4 for

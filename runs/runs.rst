@@ -66,4 +66,7 @@ token-build.rst     make signoff of the token switch with the test ports
                     buffered before routing, the ECO's check, and the tiles'
                     25 ps tolerance: SIGNOFF PASS; the switch run with the
                     layout's delays fails on coincident source edges
+release-1.0.rst     the release run on that build (SIGNOFF PASS, 29 checks) and
+                    the switch runs with the layout's delays, all six passing
+                    with the gate checks
 ==================  =============================================================

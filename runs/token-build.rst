@@ -261,12 +261,18 @@ gate had closed 5.6 ns before that edge and that the pulse was clk_b's alone::
 So the errors in that run come from the testbench's attribution of a rise
 when both sources rise together, not from the switch. The probe was run for
 case reset_switch at FF only; the other two failing runs have the same edge
-coincidence and were not probed. The same coincidence makes case switch at SS
-read 10.628 ns for switch 13: the testbench counted the first clk_b pulse,
-which rose 3 ps after a clk_a edge, as the old source's last, so the switch
-as the edges show it took one clk_b period less (8.752 ns). The runs stay
-failing as they are, because the testbench has not been changed. A check of
-the gated clocks themselves, which would settle such edges, is not written.
+coincidence and were not probed. The runs stay failing as they are with that
+testbench.
+
+An earlier version of this record read the 10.628 ns of switch 13 in case
+switch at SS as the same misattribution, 8.752 ns by the edges. That reading
+was wrong. The testbench with the gate checks (Release 1.0 runs, section Switch
+runs with the layout's delays) settles every coincident rise from the gate
+outputs and gives the same 10.628 ns. In that switch the old source gave
+three rises after the third rise from the update, where the core loads at the
+third, so the core loaded the select at the fourth rise and the figure holds
+one clk_a period that the specified time does not (9.378 ns from the fourth
+rise).
 
 Pictures
 --------

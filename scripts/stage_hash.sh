@@ -18,7 +18,16 @@ for file in "$@"; do
   fi
 done
 
-hash=$( { printf '%s\n' "$settings"; sha256sum -- "$@"; } | sha256sum | cut -d' ' -f1)
+# Hash each file's content under its name in the project, so that a checkout
+# at another path finds its stages up to date
+hash=$(
+  {
+    printf '%s\n' "$settings"
+    for file in "$@"; do
+      printf '%s %s\n' "$(sha256sum < "$file" | cut -d' ' -f1)" "${file#"$PWD"/}"
+    done
+  } | sha256sum | cut -d' ' -f1
+)
 if [ ! -e "$output" ]; then
   hash="$hash no-output"
 fi

@@ -1,0 +1,147 @@
+Adour-PCX release 1.0
+=====================
+
+Release 1.0 is the token-switch build of Adour-PCX: the flat block in ASAP7 at
+800 MHz, with the token-handshake clock switch, signed off by the machine's
+``signoff`` command and handed over with the views that doc/views.rst
+describes. Tag ``v1.0`` marks the commit that adds this note. It differs
+from commit fa5befd, where the release run below was made, only in documents,
+run records and the stage hash script (scripts/stage_hash.sh), none of which
+the sign-off command reads.
+
+Every figure comes from one database, the clean build of the token switch
+(runs/token-build.rst), unless a row names another run. Figures that involve
+the queue macros rest on the platform's abstract register file and are
+estimates.
+
+Build
+-----
+
+The build is ``RECORD=1 make signoff`` on a fresh clone with an empty build
+folder, on 12 threads. Its stages from synthesis to extraction ran at commit
+7743563, the sign-off ECO and everything after it at commit 9d95eba, and the
+sign-off command at commit 9ae912a. Later commits changed no input of any
+stage, so ``make`` at the release commit finds every stage of that build up
+to date, and from an empty folder it runs the same stages on the same
+inputs.
+
+=====================  =====================================================
+item                   value
+=====================  =====================================================
+outline                208.116 x 131.760 um die, 203.796 x 127.440 um core
+cells                  77,790 synthesized at WINDOW 8, 81,599 placed, with
+                       16 queue macros
+utilization            52.5% routed
+routing                0 overflow at global route, 0 violations after
+                       detailed route and after the sign-off ECO's router
+=====================  =====================================================
+
+Sign-off verdicts
+-----------------
+
+============================================  ==========  ==================================================
+run                                           commit      verdict
+============================================  ==========  ==================================================
+``make signoff``, the build's own run         9ae912a     ``SIGNOFF PASS adour_pcx: 27 passed; not
+                                                          applicable: lock, frozen, antenna, rebuilt,
+                                                          levels, faults, record``
+``signoff run --release``, earlier testbench  52f7b99     ``SIGNOFF PASS adour_pcx: 29 passed; not
+                                                          applicable: frozen, antenna, rebuilt, levels,
+                                                          faults``
+``signoff run --release``, the release        fa5befd     ``SIGNOFF PASS adour_pcx: 29 passed; not
+                                                          applicable: frozen, antenna, rebuilt, levels,
+                                                          faults``
+============================================  ==========  ==================================================
+
+The release run is::
+
+    signoff run signoff/adour_pcx.toml -D variant=base --release --out build/release/v1.0
+
+from the project folder, where the command finds the locked limits, on the
+build's database. Lock is not applicable in the build's own clone, which has
+no locked copy of the limits.
+
+Between commits 52f7b99 and fa5befd the block testbench gained the checks of
+five interface outcomes and a new clock check in core reset
+(doc/simulation.rst, section Reset cases), so the release run is the first
+sign-off of that testbench on the build's netlists.
+
+Own checks
+----------
+
+The project's own checks cover what the statement of work asks beside the
+command. Each ran on the build's final database, netlist and the command's
+parasitics.
+
+==============================  ==================================================  ======
+check                           result                                              verdict
+==============================  ==================================================  ======
+insertion and skew              270.6 ps and 36.7 ps at SS, 184.2 ps and 28.5 ps    pass
+                                at FF (FAST); limits 350 ps and 80 ps
+``clk_core_out`` latency        100.0 ps at SS, 54.0 ps at FF (FAST), against       pass
+                                150 ps
+interface with the tiles        every group met at -25 and +25 ps in FAST and       pass
+                                SLOW at SS and FF, least +2.0 ps
+utilization                     52.5% routed (53% planned at the start)             n/a
+SLVT share                      16.4% of 81,599 cells, limit 32%                    pass
+four-state reset run            no control output unknown after reset               pass
+scan shift run                  17 chains shift and capture, 0 unknown bits         pass
+switch runs without delays      cases switch, resets and reset_switch on the        pass
+                                routed netlist, longest switch 9.381 ns
+switch runs with the layout's   all three cases at SS and FF, longest switch        pass
+delays                          10.628 ns as counted (9.378 ns from the loading
+                                edge), narrowest phase 0.595 ns
+hand-off views                  ``make views``: ``write_views: PASS``               pass
+==============================  ==================================================  ======
+
+The insertion, interface, utilization, reset and scan figures come from the
+build's own ``make signoff`` (runs/token-build.rst). The switch runs without
+delays were made again with the gate checks on the build's netlist, with the
+same figures (doc/simulation.rst, section Gate checks), and the runs with
+delays come from ``make final-switch-sdf`` at commit fa5befd
+(runs/release-1.0.rst). The views and their read-back are described in
+doc/views.rst.
+
+Open items
+----------
+
+Nothing is open against the statement of work's targets, and the pending
+list (signoff/pending) is empty. These limits of the verification stand:
+
+* The switch runs with delays annotate only the switch's cells and the clock
+  port buffers, run no timing checks and model no metastability.
+* The interface check runs at SS and FF, not at TT, and uses no view of the
+  adapter or PHY tiles.
+* The block testbench checks that the core clock stops when ``scan_mode``
+  rises inside a switch, not that it restarts on ``clk_scan``. An update at
+  the third ring edge of a ring reset and a shift later in the eight-cycle
+  wait have outcomes that the interface specification leaves free, and no
+  test drives them.
+* The command's ``equiv`` and ``rtl`` checks compare the netlists with
+  ``scan_en`` low and leave the scan outputs out, and 320 of 45,543 compare
+  points of ``rtl`` rest on random cycles. The scan shift run covers the
+  chains.
+* Every figure that involves the queue macros is an estimate, because the
+  macros have abstract views only (a typical timing view, no layout).
+
+The build's stage stamps were written again when the stage hash changed to
+count each input by its name in the project, not by its path on the machine.
+Before that, the old form of the hash, taken with the build clone's path, had
+given every stage's recorded value on the release commit's files.
+
+Reproducing the release
+-----------------------
+
+On a machine with the tools that the README lists, from a clone of the tagged
+commit:
+
+::
+
+    make signoff       # about four and a half hours on 12 threads
+    make views         # about 17 minutes
+    signoff run signoff/adour_pcx.toml -D variant=base --release --out build/release/v1.0
+
+``make signoff`` ends with ``signoff: PASS`` only when the command ends
+SIGNOFF PASS and every own check passes. Each stage runs again only when the
+content of its inputs changes, on ``NUM_CORES`` threads (12 unless set), so a
+run repeats exactly at that thread count.

@@ -11,17 +11,16 @@ settings. The block is one flat level in ASAP7.
 
 ![Routed layout of the token-switch build after the sign-off ECO (M1 to M7, commit 9ae912a)](runs/token-build_routed.png)
 
-The sign-off command passes: `make signoff` on a clean clone, from synthesis
-through the sign-off ECO and GDS, ended `SIGNOFF PASS adour_pcx: 27 passed`,
-and a run with `--release` on the same database at commit 52f7b99 ended
-`SIGNOFF PASS adour_pcx: 29 passed` (runs/token-build.rst). Every own check
-passed but one: the gate-level switch run with the layout's delays reports
-errors where clk_a and clk_b rise within 12 ps of each other (case switch at
-FF, case reset_switch at SS and FF), so the chain ended `signoff: FAIL in
-own-checks` and release 1.0 is not made (see the open items below). The
-stages up to extraction ran at commit 7743563, the ECO and everything after
-it at 9d95eba, and the sign-off command at 9ae912a, which differ only in the
-ECO script, the own checks' Makefile targets and the pending list. The outline is fixed from the
+This is release 1.0 (tag `v1.0`, doc/release.rst). The sign-off command
+passes: `make signoff` on a clean clone, from synthesis through the sign-off
+ECO and GDS, ended `SIGNOFF PASS adour_pcx: 27 passed` (runs/token-build.rst),
+and the release run with `--release` on the same database at commit fa5befd
+ended `SIGNOFF PASS adour_pcx: 29 passed` (runs/release-1.0.rst). Every own
+check passes, the gate-level switch runs with the layout's delays included,
+in all three cases at SS and FF. The stages up to extraction ran at commit
+7743563, the ECO and everything after it at 9d95eba, and the sign-off command
+at 9ae912a, which differ only in the ECO script, the own checks' Makefile
+targets and the pending list; no later commit changed an input of a stage. The outline is fixed from the
 frozen netlist at 53% starting utilization: a die of 208.116 x 131.760 um
 (27,421 um2) around a core of 203.796 x 127.440 um. One RTL change has been
 made since the freeze: the clock switch is a token handshake, so that a core
@@ -46,6 +45,7 @@ run column names another.
 | port-register skew | 62.5 ps in FAST | 13.4 ps at SS | signoff clocks |
 | interface with the tiles | slack 0 or more with the tiles 25 ps either side of the mean | every group met in both modes at SS and FF, least +2.0 ps (PHY output hold, FF, +25 ps) | scripts/interface_timing.tcl, make final-interface |
 | clock switch | 6 clk_b cycles (11.26 ns) | at most 9.381 ns, narrowest phase 0.625 ns; 18 core resets inside switches pass | switch run on the routed netlist, cases switch, resets, reset_switch |
+| clock switch with the layout's delays | 6 clk_b cycles, whole pulses | all six runs pass; at most 10.628 ns as the bench counts it (9.378 ns from the loading edge), narrowest phase 0.595 ns at SS, gate outputs never high together | make final-switch-sdf, SS and FF (runs/release-1.0.rst) |
 | SLVT share | 32% of cells | 16.4% | scripts/slvt_share.tcl |
 | starting utilization | 53% | 52.5% routed | scripts/utilization.tcl |
 | size | about 48,000 cells | 77,790 synthesized at WINDOW 8, 81,599 placed | signoff size |
@@ -53,39 +53,33 @@ run column names another.
 | detailed route | no violations | 0 after eight iterations; the ECO's router 0 after four | flow, flow/eco_signoff.tcl |
 | hold buffers | recorded for every build | 3,528 at the tree, 227 at global route, 2 in the ECO | flow logs |
 | DRC and LVS | clean | pass (DRC on 258 rules; LVS traces metal to pins, the kit has no LVS deck) | signoff |
-| static IR drop | 3% per rail | VDD 2.15%, VSS 2.47% from one feed point per rail on a 40 um grid (estimate) | signoff |
+| static IR drop | 3% per rail | VDD 2.15%, VSS 2.47% from feed points on M9, one per base-die bump on a 40 um grid per rail (15 on VDD, 20 on VSS; estimate) | signoff |
 | power | recorded | 112.9 mW at TT on the workload test, 90.3 mW of it the macros' abstract figure (estimate) | signoff power |
 | scan chains | 16 core chains and one ring chain | 17 chains shift and capture, 0 unknown response bits | scan shift run, routed netlist |
 | reset to known outputs | no unknown control output | pass | four-state reset run, routed netlist |
-| coverage | 90% of lines and branches | 100% and 98.96% | signoff coverage |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants |
+| coverage | 90% of lines and branches | 100% and 100% | signoff coverage, release run |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants, release run |
 
 What is still open or was not run:
 
-- The gate-level switch run with the layout's delays (runs/token-build.rst)
-  passes case resets at SS and FF and case switch at SS, and fails case
-  switch at FF and case reset_switch at SS and FF. Each error is a fall of
-  `clk_core_out` that the testbench attributes to clk_a after clk_a and clk_b
-  rose within 7 to 12 ps of each other. A probe of the switch's enables and
-  gated clocks in case reset_switch at FF showed the clk_a gate closed 5.6 ns
-  before that edge and the pulse to be clk_b's alone, so that error comes from
-  the testbench's attribution of coincident edges. The other two were not
-  probed. The testbench has not been changed, and the runs stay failing. The
-  same coincidence makes the longest switch at SS read 10.628 ns, one clk_b
-  period more than the edges show (8.752 ns).
+- The gate-level switch runs with the layout's delays annotate only the
+  switch's cells and the clk_a and clk_b port buffers, because Icarus cannot
+  annotate the whole netlist in useful time. They model no metastability and
+  no timing check at the handshake flops (doc/simulation.rst, section
+  Annotated runs). The switch bench's gate checks read the three gate outputs
+  only, not the enables or the tokens.
 - The interface check runs at SS and FF only, not at TT, and no view of the
   adapter or PHY tile was used (timing constraints, section Interface timing
   with the tiles).
-- The testbench's `core_reset` run checks that the core clock keeps running on
-  clk_a during a core reset. The token switch may pause there after an odd
-  number of round trips to clk_b, which that run does not reach, so the check
-  would fail in such a run although the design does what the interface
-  specification allows. The check has not been changed.
-- The testbench does not check these outcomes that the interface
-  specification gives: a transfer on the edge that loads new hash masks, a
-  busy time loaded as a command issues, a core reset while on clk_a (the
-  pause), a ring update against a ring reset or a shift on its edge, and
-  `scan_mode` rising during a switch.
+- The testbench checks that `clk_core_out` stops when `scan_mode` rises inside
+  a switch with clk_scan held low, not that it restarts on the first clk_scan
+  pulse. A shift that the ring samples later in the eight-cycle wait after an
+  update, and an update at the third ring edge of a ring reset, have outcomes
+  that the interface specification leaves free, and no test drives them.
+- The release run's `equiv` and `rtl` checks compare the netlists with
+  `scan_en` low and leave the scan outputs out; 320 of 45,543 compare points
+  of `rtl` rest on 20,000 random cycles instead of a proof (the command's
+  notes). The scan shift run covers the chains.
 
 ## Documents
 
@@ -96,6 +90,8 @@ What is still open or was not run:
 | doc/constraints.rst | clocks, modes, port budgets and every timing exception |
 | doc/integration.rst | what the chip must provide: clocks, reset rules, PHY, power |
 | doc/simulation.rst | the four-state reset run, the gate-level clock switch run and the scan shift run |
+| doc/views.rst | the hand-off views, how they are written and how each was read back |
+| doc/release.rst | release 1.0: the build, its sign-off verdicts, the own checks and what is open |
 | doc/checks.rst | the project's own layout checks and the inputs that each was seen to fail on |
 | doc/design_review.rst | review findings, their fixes and the tests or runs that cover them |
 | runs/ | the run table and a record of each run that decided something |
@@ -130,7 +126,8 @@ runs the sign-off command, then the project's own checks on the final
 database and netlist: insertion delay and skew in both functional modes at
 both corners, the interface with the tiles at both ends of their tolerance,
 utilization, the SLVT share, the four-state reset run, the scan shift run, and
-the gate-level clock switch run without and with the layout's delays. It
+the gate-level clock switch run in its three cases, without delays and with
+the layout's delays at SS and at FF. It
 takes about four and a half hours on 12 threads. `make views` writes the hand-off views
 (GDS, abstract LEF, Liberty for each functional mode at SS, TT and FF,
 netlist, SPEF for each corner and SDC for each mode) into `build/views` and
@@ -145,7 +142,8 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 tree before repair), `make reset-x`, `make switch-sim` and `make scan-sim`
 (own simulations on the synthesized or placed netlist), `make pictures` and
 `make final-pictures`, and `make model` (rumur, outside CI). Each flow stage
-runs again only when the content of its inputs changes, on `NUM_CORES` threads
+runs again only when the content of its inputs changes (the files' names
+within the project count, not their paths on the machine), on `NUM_CORES` threads
 (12 unless set, pinned so that a run repeats exactly; runs recorded before the ECO joined the chain used 6 up to the
 clock tree and 12 for detailed routing). The build folder is
 `build/`.
