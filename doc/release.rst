@@ -61,6 +61,11 @@ from the project folder, where the command finds the locked limits, on the
 build's database. Lock is not applicable in the build's own clone, which has
 no locked copy of the limits.
 
+The run was made again at the tagged commit, with ``--out
+build/release/v1.0-tag``, after this note was written, and ended
+``SIGNOFF PASS adour_pcx: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`` (runs/release-1.0.rst).
+
 Between commits 52f7b99 and fa5befd the block testbench gained the checks of
 five interface outcomes and a new clock check in core reset
 (doc/simulation.rst, section Reset cases), so the release run is the first

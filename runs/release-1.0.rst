@@ -22,6 +22,12 @@ it, took about 38 minutes::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS adour_pcx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The same command was run again at the tagged commit ca1bdd2, which differs
+from fa5befd only in documents, run records and the stage hash script, with
+``--out build/release/v1.0-tag``, in about 40 minutes beside CI::
+
+    SIGNOFF PASS adour_pcx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Coverage was 272 of 272 lines and 96 of 96 branches (95 of 96 before the
 new testbench steps, which reach the scan-mode branch of the reset
 synchronizer), and mutants 30 of 30 and 20 of 20, as before. The recorded
