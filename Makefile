@@ -230,8 +230,8 @@ own-checks:
 
 # Insertion and skew with the command's extracted parasitics, one corner a session
 final-insertion: $(FINAL_DEP)
-	failed=0; for mode in fast slow; do for corner in slow fast; do \
-	  spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+	failed=0; for mode in fast slow; do for corner in slow typical fast; do \
+	  spef=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
 	  CORNERS=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef ODB=$(FINAL_ODB) SDC=$(SDC) MODE=$$mode \
 	    $(OPENROAD) scripts/clock_insertion.tcl || failed=1; \
 	done; done; exit $$failed
@@ -242,8 +242,8 @@ final-insertion: $(FINAL_DEP)
 TILE_TOLERANCE := 25
 final-interface: $(FINAL_DEP)
 	@mkdir -p build/final; pids=""; logs=""; \
-	for mode in fast slow; do for corner in slow fast; do for offset in -$(TILE_TOLERANCE) $(TILE_TOLERANCE); do \
-	  spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+	for mode in fast slow; do for corner in slow typical fast; do for offset in -$(TILE_TOLERANCE) $(TILE_TOLERANCE); do \
+	  spef=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
 	  log=build/final/interface_$${mode}_$${corner}_$${offset}.log; logs="$$logs $$log"; \
 	  CORNERS=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef ODB=$(FINAL_ODB) SDC=$(SDC) MODE=$$mode TILE_OFFSET=$$offset \
 	    $(OPENROAD) scripts/interface_timing.tcl > $$log 2>&1 & pids="$$pids $$!"; \

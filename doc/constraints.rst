@@ -243,7 +243,7 @@ at each corner, within a tolerance of 25 ps, because every port budget above
 counts from that arrival. ``scripts/interface_timing.tcl`` times every host
 and PHY port against such a register. You run it on a routed database with
 the sign-off command's parasitics, one mode, one corner and one offset a
-session (SS with ``slow``, FF with ``fast``), for example:
+session (SS with ``slow``, TT with ``typical``, FF with ``fast``), for example:
 
 ::
 
@@ -252,7 +252,7 @@ session (SS with ``slow``, FF with ``fast``), for example:
       SDC=constraints/adour_pcx.sdc MODE=fast TILE_OFFSET=25 \
       openroad -exit -no_init scripts/interface_timing.tcl
 
-``make final-interface`` runs both modes and corners at -25 and +25 ps.
+``make final-interface`` runs both modes at SS, TT and FF, at -25 and +25 ps.
 
 Model
 ~~~~~

@@ -68,7 +68,7 @@ with the sign-off command's parasitics, one corner a session. The mean
 arrival is the sign-off command's own measure, which the port budgets count
 from, and the tiles' target is that mean less the midpoint of the latency of
 `clk_core_out`. Insertion and skew include the clock pins of the queue macros
-and are estimates. TT was not measured by the project's scripts.
+and are estimates. TT follows in a table of its own.
 
 ======================================  ======  ===========  ===========  ===========  ===========
 figure                                  budget  FAST, SS     FAST, FF     SLOW, SS     SLOW, FF
@@ -86,8 +86,24 @@ port registers against the mean         62.5    13.4 ps      10.6 ps      13.4 p
 
 The port-register figures come from the sign-off command's clocks check, the
 latencies and the insertion from scripts/clock_insertion.tcl, and the mean
-arrival from scripts/interface_timing.tcl's measuring session. At TT the
-sign-off command measured a mean arrival of 190.4 ps (FAST).
+arrival from scripts/interface_timing.tcl's measuring session.
+
+At TT the same scripts, with the command's TT parasitics, gave these figures
+(make final-interface and final-insertion after release 1.0, on the same
+database; runs/release-1.0.rst). The port-register figure was not measured
+at TT.
+
+======================================  ======  ===========  ===========
+figure                                  budget  FAST, TT     SLOW, TT
+======================================  ======  ===========  ===========
+`clk_core_out` latency, late            150 ps  70.3 ps      70.3 ps
+`clk_core_out` latency, midpoint                69.0 ps      69.3 ps
+mean arrival at this block's registers          190.4 ps     190.7 ps
+tiles' tree after `clk_core_out`        200 ps  121.4 ps     121.4 ps
+  (the tiles' target)
+insertion at this block's registers     350 ps  213.0 ps     213.1 ps
+skew within clk_core                    80 ps   30.9 ps      30.9 ps
+======================================  ======  ===========  ===========
 
 Interface timing
 ~~~~~~~~~~~~~~~~

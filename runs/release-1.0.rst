@@ -86,6 +86,30 @@ that the specified time does not. From the fourth rise the switch took
 9.378 ns. The bench cannot see the loading edge itself (doc/simulation.rst,
 section Measuring the switch time), so the table keeps the bench's figure.
 
+Interface and insertion at TT
+-----------------------------
+
+After the tag, scripts/open_timing.tcl learned the kit's TT libraries, and
+make final-interface and final-insertion now run at TT beside SS and FF, with
+the command's TT SPEF. ``make -k -j 2 final-interface final-insertion
+FINAL_DEP=`` on the same database passed every session, and its SS and FF
+figures equal the build's own. At TT the tiles' target tree is 121.4 ps in
+both modes (mean arrival 190.4 ps, ``clk_core_out`` midpoint 69.0 ps, FAST).
+Worst slacks in ps in FAST at TT (SLOW has the same hold slacks and more
+setup slack):
+
+======  =====  ===========  ============  ==========  ===========
+offset  check  host inputs  host outputs  PHY inputs  PHY outputs
+======  =====  ===========  ============  ==========  ===========
+-25     setup  244.4        282.4         637.1       303.7
+-25     hold   21.0         100.0         31.6        70.8
++25     setup  191.9        329.9         584.6       351.2
++25     hold   68.5         47.5          79.1        18.3
+======  =====  ===========  ============  ==========  ===========
+
+Insertion at TT was 213.0 ps with 30.9 ps of skew, and ``clk_core_out``
+70.3 ps late, in both modes.
+
 What these runs leave out
 -------------------------
 

@@ -23,7 +23,7 @@ if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
   set corners $::env(CORNERS)
 }
 define_corners {*}$corners
-foreach {corner tag date} {slow SS 220123 fast FF 220123} {
+foreach {corner tag date} {slow SS 220123 typical TT 220123 fast FF 220123} {
   if {$corner ni $corners} continue
   foreach flavor $flavors {
     foreach group {AO INVBUF OA SIMPLE} {

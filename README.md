@@ -39,11 +39,11 @@ run column names another.
 | slew and capacitance | Liberty limits | 0 pins over; worst slew 0.315 ns of 0.32 ns, capacitance 15.6 fF of 23.0 fF | signoff |
 | throughput, FAST | 6.4 G requests/s | 6.400 (random banks: 5.788) | signoff bench, test=workload and test=random_load |
 | idle latency | 8 cycles at most | 7 | signoff bench, test=latency |
-| clock insertion | 350 ps | 270.6 ps at SS, 184.2 ps at FF (FAST) | scripts/clock_insertion.tcl with the command's SPEF |
+| clock insertion | 350 ps | 270.6 ps at SS, 213.0 ps at TT, 184.2 ps at FF (FAST) | scripts/clock_insertion.tcl with the command's SPEF |
 | skew within clk_core | 80 ps | 36.7 ps at SS, 28.5 ps at FF (FAST) | scripts/clock_insertion.tcl |
 | clk_core_out latency | 150 ps | 100.0 ps at SS, 54.0 ps at FF (FAST); 99.9 and 54.3 ps (SLOW) | scripts/clock_insertion.tcl |
 | port-register skew | 62.5 ps in FAST | 13.4 ps at SS | signoff clocks |
-| interface with the tiles | slack 0 or more with the tiles 25 ps either side of the mean | every group met in both modes at SS and FF, least +2.0 ps (PHY output hold, FF, +25 ps) | scripts/interface_timing.tcl, make final-interface |
+| interface with the tiles | slack 0 or more with the tiles 25 ps either side of the mean | every group met in both modes at SS, TT and FF, least +2.0 ps (PHY output hold, FF, +25 ps) | scripts/interface_timing.tcl, make final-interface (TT after release 1.0) |
 | clock switch | 6 clk_b cycles (11.26 ns) | at most 9.381 ns, narrowest phase 0.625 ns; 18 core resets inside switches pass | switch run on the routed netlist, cases switch, resets, reset_switch |
 | clock switch with the layout's delays | 6 clk_b cycles, whole pulses | all six runs pass; at most 10.628 ns as the bench counts it (9.378 ns from the loading edge), narrowest phase 0.595 ns at SS, gate outputs never high together | make final-switch-sdf, SS and FF (runs/release-1.0.rst) |
 | SLVT share | 32% of cells | 16.4% | scripts/slvt_share.tcl |
@@ -68,9 +68,10 @@ What is still open or was not run:
   no timing check at the handshake flops (doc/simulation.rst, section
   Annotated runs). The switch bench's gate checks read the three gate outputs
   only, not the enables or the tokens.
-- The interface check runs at SS and FF only, not at TT, and no view of the
-  adapter or PHY tile was used (timing constraints, section Interface timing
-  with the tiles).
+- No view of the adapter or PHY tile was used in the interface check
+  (timing constraints, section Interface timing with the tiles). Release 1.0
+  ran it at SS and FF; it has since run at TT too, and passed (least slack
+  +18.3 ps, runs/release-1.0.rst).
 - The testbench checks that `clk_core_out` stops when `scan_mode` rises inside
   a switch with clk_scan held low, not that it restarts on the first clk_scan
   pulse. A shift that the ring samples later in the eight-cycle wait after an
@@ -124,7 +125,8 @@ by its router), the ECO check (flow/eco_check.tcl, which stops the chain on any
 slew or capacitance violation with the ECO's extracted wires) and GDS, and
 runs the sign-off command, then the project's own checks on the final
 database and netlist: insertion delay and skew in both functional modes at
-both corners, the interface with the tiles at both ends of their tolerance,
+SS, TT and FF, the interface with the tiles at both ends of their tolerance
+at the same corners,
 utilization, the SLVT share, the four-state reset run, the scan shift run, and
 the gate-level clock switch run in its three cases, without delays and with
 the layout's delays at SS and at FF. It
