@@ -294,7 +294,10 @@ ring update during a clock switch           cannot occur while the ring rules ar
                                             ends any switch. Each functional gate passes at
                                             most two more edges of its source and then stays
                                             closed, and the core clock stops until `clk_scan`
-                                            pulses. `scan_mode` must change only while
+                                            pulses. From then on `clk_core_out` follows
+                                            `clk_scan` pulse for pulse, and no clk_a or
+                                            clk_b edge reaches it while `scan_mode` stays
+                                            high. `scan_mode` must change only while
                                             `clk_scan` is low, because the `clk_scan` gate
                                             follows it without a synchronizer. Leaving test
                                             mode takes a core reset (integration notes,

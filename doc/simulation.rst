@@ -345,7 +345,8 @@ edge. Every run of that bench checks each pulse of `clk_core_out`:
 ==============================================  ==========================================
 check                                           rule
 ==============================================  ==========================================
-rise                                            coincides with a rise of clk_a or clk_b
+rise                                            coincides with a rise of clk_a or clk_b,
+                                                or of clk_scan while `scan_mode` is high
 fall                                            coincides with a fall of the source that
                                                 made the rise before it, so every high
                                                 phase is a whole pulse of one source
@@ -362,6 +363,40 @@ clock in reset                                  every clk_a rise from 17.9 ns af
                                                 whole pulses, and the log gives the longest
                                                 pause
 ==============================================  ==========================================
+
+The ``switch`` run also raises `scan_mode` inside four switches to clk_b, from
+just after the loading edge to 6.2 ns after it, with clk_scan held low. For
+60 ns it counts what passes the functional gates (at most two more edges of
+each source). It then lets clk_scan pulse three times and checks that each
+clk_scan rise and fall reaches `clk_core_out` at once, holds clk_scan low
+again for one period, and checks that no clk_a or clk_b rise reached
+`clk_core_out` from the first clk_scan pulse until `scan_mode` falls. A rise
+of clk_a or clk_b that meets a clk_scan rise is taken as the test clock's,
+because the port cannot tell them apart. Each of these checks failed the
+``switch`` run on a changed copy of the clock switch, made outside the
+project for the trial and run with ``signoff run --only bench``:
+
+======================================================  ==================================================
+change in the copy                                      first error of the ``switch`` run
+======================================================  ==================================================
+clk_scan gate enable tied low                           ``clk_core_out missed the clk_scan rise at
+                                                        12502.000 ns in test mode``
+a clk_a flop holds the clk_scan pulse into              ``clk_core_out did not fall with clk_scan at
+`clk_core_out` until the next clk_a rise                12507.000 ns in test mode``
+clk_a gate reopened in test mode once clk_scan rose     ``clk_core_out did not fall with clk_scan at
+                                                        12507.000 ns in test mode``
+clk_a gate left open in test mode                       ``functional gates passed 48 clk_a and 0 clk_b
+                                                        edges after scan_mode rose``
+one clk_a pulse passed inside each clk_scan low         ``clk_core_out gave 4 clk_a and 0 clk_b rises
+phase once clk_scan has pulsed                          after clk_scan started in test mode``
+======================================================  ==================================================
+
+With these checks, ``signoff run --only bench,coverage,mutants,gatesim``
+passed the bench (18 of 18), coverage (272 of 272 lines, 96 of 96 branches),
+mutants (30 of 30 and 20 of 20) and the twelve gate-level runs on the
+synthesized netlist from four starts each. Its run on the final netlist was
+not made with these checks, because that run needs the routed database of
+the build, which release 1.0's runs used before the checks were added.
 
 A run of the sign-off bench is two-state, uses no kit cell models and never
 asserts the core reset while the core runs on clk_b. The switch bench adds two

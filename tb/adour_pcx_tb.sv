@@ -13,6 +13,7 @@ module adour_pcx_tb;
   localparam real RANDOM_RATE_FLOOR = 5.6;
   localparam int PICK_TO_LAUNCH = 2;
   localparam real SETTLE_NS = 17.9;
+  localparam int SCAN_PULSES = 3;
 
   typedef enum int {TRAFFIC_OFF, TRAFFIC_DISTINCT, TRAFFIC_RANDOM} traffic_t;
 
@@ -581,6 +582,7 @@ module adour_pcx_tb;
   bit reset_in_switch = 0;
   bit pulse_from_a = 0;
   bit pulse_from_b = 0;
+  bit pulse_from_scan = 0;
   realtime switch_asked = 0;
   int switches = 0;
   int reset_moves = 0;
@@ -590,14 +592,20 @@ module adour_pcx_tb;
   realtime settle_from = -1;
   int settle_tail = 0;
   realtime core_edge_at = -1;
+  realtime core_fall_at = -1;
   bit scan_watch = 0;
   int scan_rises_a = 0;
   int scan_rises_b = 0;
+  int scan_pulses_passed = 0;
+  realtime rise_scan = -1;
+  realtime fall_scan = -1;
 
   always @(posedge clk_a) rise_a = $realtime;
   always @(posedge clk_b) rise_b = $realtime;
+  always @(posedge clk_scan) rise_scan = $realtime;
   always @(negedge clk_a) fall_a = $realtime;
   always @(negedge clk_b) fall_b = $realtime;
+  always @(negedge clk_scan) fall_scan = $realtime;
 
   // Check that each pulse ends with the source that raised it
   initial begin
@@ -606,7 +614,8 @@ module adour_pcx_tb;
       @(negedge clk_core_out);
       now = $realtime;
       #0.001;
-      if (clock_watch && core_rise >= 0 && !(pulse_from_a && fall_a == now) && !(pulse_from_b && fall_b == now))
+      if (clock_watch && core_rise >= 0 && !(pulse_from_a && fall_a == now) && !(pulse_from_b && fall_b == now) &&
+          !(pulse_from_scan && fall_scan == now))
         fail($sformatf("clk_core_out high from %0.3f to %0.3f ns is not a whole pulse of the source that raised it",
                        core_rise, now));
       core_fall = now;
@@ -619,26 +628,32 @@ module adour_pcx_tb;
       realtime now;
       bit from_a;
       bit from_b;
+      bit from_scan;
       bit slow;
       @(posedge clk_core_out);
       now = $realtime;
       #0.001;
       from_a = (rise_a == now);
       from_b = (rise_b == now);
+      from_scan = (scan_mode === 1'b1 && rise_scan == now);
       pulse_from_a = from_a;
       pulse_from_b = from_b;
-      if (scan_watch) begin
+      pulse_from_scan = from_scan;
+
+      // A rise that meets a clk_scan rise in test mode is taken as the test clock, because the port cannot tell them apart.
+      if (scan_watch && !from_scan) begin
         if (from_a) scan_rises_a++;
         if (from_b) scan_rises_b++;
       end
       if (core_rst_n === 1'b0 && now - ((core_rise > reset_fell) ? core_rise : reset_fell) > reset_pause)
         reset_pause = now - ((core_rise > reset_fell) ? core_rise : reset_fell);
       if (clock_watch) begin
-        if (!from_a && !from_b) fail($sformatf("clk_core_out rose at %0.3f ns on no source edge", now));
+        if (!from_a && !from_b && !from_scan) fail($sformatf("clk_core_out rose at %0.3f ns on no source edge", now));
         if (core_fall >= 0 && now - core_fall < period_a / 2 - EDGE_TOLERANCE)
           fail($sformatf("clk_core_out low for only %0.3f ns", now - core_fall));
         slow = (from_a && from_b) ? core_slow : from_b;
-        if (slow != core_slow && reset_in_switch) begin
+        if (from_scan) scan_pulses_passed++;
+        else if (slow != core_slow && reset_in_switch) begin
           reset_moves++;
           phase($sformatf("clk_core_out on %s in a core reset that interrupted a switch", slow ? "clk_b" : "clk_a"));
           core_slow = slow;
@@ -665,6 +680,7 @@ module adour_pcx_tb;
 
   // Clock while a core reset settles the switch
   always @(posedge clk_core_out) core_edge_at = $realtime;
+  always @(negedge clk_core_out) core_fall_at = $realtime;
 
   // From the settle time to the end of the reset, every clk_a rise must reach clk_core_out.
   initial begin
@@ -1885,6 +1901,31 @@ module adour_pcx_tb;
       fail($sformatf("functional gates passed %0d clk_a and %0d clk_b edges after scan_mode rose",
                      scan_rises_a, scan_rises_b));
 
+    // Let clk_scan pulse and check each pulse at clk_core_out
+    scan_rises_a = 0;
+    scan_rises_b = 0;
+    scan_pulses_passed = 0;
+    scan_watch = 1;
+    scan_clock_held = 0;
+    for (int k = 0; k < SCAN_PULSES; k++) begin
+      realtime scan_edge;
+      @(posedge clk_scan);
+      scan_edge = $realtime;
+      #0.001;
+      if (core_edge_at != scan_edge)
+        fail($sformatf("clk_core_out missed the clk_scan rise at %0.3f ns in test mode", scan_edge));
+      @(negedge clk_scan);
+      scan_edge = $realtime;
+      #0.001;
+      if (core_fall_at != scan_edge || clk_core_out !== 1'b0)
+        fail($sformatf("clk_core_out did not fall with clk_scan at %0.3f ns in test mode", scan_edge));
+    end
+
+    // Hold clk_scan low again, 5 ns before its next rise
+    scan_clock_held = 1;
+    #(PERIOD_SCAN);
+    phase($sformatf("clk_core_out passed %0d of %0d clk_scan pulses whole", scan_pulses_passed, SCAN_PULSES));
+
     // Leave test mode with both resets asserted
     // The clock returns from a stop rather than from a switch, so its source may move without being timed.
     ring_rst_n = 0;
@@ -1892,6 +1933,10 @@ module adour_pcx_tb;
     reset_in_switch = 1;
     #5;
     scan_mode = 0;
+    scan_watch = 0;
+    if (scan_rises_a > 0 || scan_rises_b > 0)
+      fail($sformatf("clk_core_out gave %0d clk_a and %0d clk_b rises after clk_scan started in test mode",
+                     scan_rises_a, scan_rises_b));
 
     // Settle the switch in 16 clk_b cycles of core reset outside scan mode, then release as at power-up
     settle_from = $realtime + SETTLE_NS;

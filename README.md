@@ -72,9 +72,16 @@ What is still open or was not run:
   (timing constraints, section Interface timing with the tiles). Release 1.0
   ran it at SS and FF; it has since run at TT too, and passed (least slack
   +18.3 ps, runs/release-1.0.rst).
-- The testbench checks that `clk_core_out` stops when `scan_mode` rises inside
-  a switch with clk_scan held low, not that it restarts on the first clk_scan
-  pulse. A shift that the ring samples later in the eight-cycle wait after an
+- Release 1.0's testbench checked that `clk_core_out` stops when `scan_mode`
+  rises inside a switch with clk_scan held low, not that it restarts on
+  clk_scan. Since release 1.0 the `switch` run also lets clk_scan pulse and
+  checks that each pulse reaches `clk_core_out` whole and that no clk_a or
+  clk_b edge follows (doc/simulation.rst, section Reset cases). It passes in
+  the sign-off command's bench, coverage and mutant checks (272 of 272 lines,
+  96 of 96 branches, 30 of 30 and 20 of 20 mutants) and in its gate-level
+  runs on the synthesized netlist (12 runs from four starts each); the
+  gate-level runs on the final netlist have not been made with it.
+- A shift that the ring samples later in the eight-cycle wait after an
   update, and an update at the third ring edge of a ring reset, have outcomes
   that the interface specification leaves free, and no test drives them.
 - The release run's `equiv` and `rtl` checks compare the netlists with
