@@ -3,8 +3,37 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 NUM_CORES ?= 12
-CONFIG := flow/config.mk
 SDC := constraints/adour_pcx.sdc
+
+# Variant settings
+# The base variant is release 1.0. The compact variant is the same netlist in
+# a smaller outline; its settings file includes the base one and sets the
+# outline. Each variant has its own feed points, sign-off configuration and
+# floorplan targets (utilization and hold allowance in percent of the core).
+# The bump phase gives the strap of the first VDD bump column and the height
+# of the first VDD bump row (scripts/power_sources.tcl).
+ifeq ($(FLOW_VARIANT),compact)
+CONFIG := flow/config_compact.mk
+CONFIG_FILES := flow/config.mk flow/config_compact.mk
+SIGNOFF_CONFIG := signoff/adour_pcx_compact.toml
+POWER_SOURCES := signoff/adour_pcx_compact.power.toml
+UTILIZATION := 65
+HOLD_ALLOWANCE := 2.9
+BUMP_STRAP := 2
+BUMP_ROW := 9.67
+VIEWS := build/views_compact
+else
+CONFIG := flow/config.mk
+CONFIG_FILES := flow/config.mk
+SIGNOFF_CONFIG := signoff/adour_pcx.toml
+POWER_SOURCES := signoff/adour_pcx.power.toml
+UTILIZATION := 53
+HOLD_ALLOWANCE := 2.4
+BUMP_STRAP := 4
+BUMP_ROW := 25.88
+VIEWS := build/views
+endif
+FLOOR_TARGETS := UTILIZATION=$(UTILIZATION) HOLD_ALLOWANCE=$(HOLD_ALLOWANCE)
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/adour_pcx/$(FLOW_VARIANT)
 REPORTS := $(WORK_HOME)/reports/asap7/adour_pcx/$(FLOW_VARIANT)
@@ -25,7 +54,7 @@ ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SETTINGS := $(FLOW_VARIANT) $(WINDOW) $(DONT_USE) $(NUM_CORES)
 
 # Stages, their inputs, main output and flow steps
-synth_inputs := $(sort $(wildcard rtl/*.sv)) $(CONFIG) $(SDC)
+synth_inputs := $(sort $(wildcard rtl/*.sv)) $(CONFIG_FILES) $(SDC)
 synth_output := $(RESULTS)/1_synth.odb
 synth_steps := do-yosys-canonicalize do-yosys do-1_synth
 
@@ -47,9 +76,21 @@ cts_inputs := $(STAMPS)/place.done flow/cts_pre.tcl flow/cts_post.tcl
 cts_output := $(RESULTS)/4_cts.odb
 cts_steps := do-cts
 
+# The compact variant saves its global route as a stage of its own, so that
+# congestion and timing are read there before detailed routing starts.
+ifeq ($(FLOW_VARIANT),compact)
+grt_inputs := $(STAMPS)/cts.done
+grt_output := $(RESULTS)/5_1_grt.odb
+grt_steps := do-5_1_grt
+
+route_inputs := $(STAMPS)/grt.done
+route_output := $(RESULTS)/5_route.odb
+route_steps := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+else
 route_inputs := $(STAMPS)/cts.done
 route_output := $(RESULTS)/5_route.odb
 route_steps := do-route
+endif
 
 # The sign-off ECO is a stage of the chain: it reads the routed database and
 # its extracted parasitics, repairs with them (flow/eco_signoff.tcl), and
@@ -78,7 +119,7 @@ gds_inputs := $(STAMPS)/ecocheck.done
 gds_output := $(RESULTS)/6_final.gds
 gds_steps := do-6_final.sdc do-6_report do-gds
 
-STAGES := synth floorplan globalplace place cts route extract eco ecocheck gds
+STAGES := synth floorplan globalplace place cts $(if $(grt_steps),grt) route extract eco ecocheck gds
 
 # Run a stage when the content of its inputs changes
 # Each stage's hash stamp is rewritten only when its inputs' content changes,
@@ -96,11 +137,17 @@ $$(STAMPS)/$(1).done: $$(STAMPS)/$(1).hash
 endef
 $(foreach name,$(STAGES),$(eval $(call stage,$(name))))
 
-.PHONY: synth floorplan place cts route extract eco ecocheck gds
+# Print every stage's input hash without running one
+.PHONY: stage-hashes
+stage-hashes:
+	@{ $(foreach name,$(STAGES),printf '%s\n' '$(name) $(STAMPS) $(SETTINGS)|$($(name)_inputs)';) } | scripts/stage_hashes.sh
+
+.PHONY: synth floorplan place cts grt route extract eco ecocheck gds
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
+grt: $(if $(grt_steps),$(STAMPS)/grt.done,$(STAMPS)/cts.done)
 route: $(STAMPS)/route.done
 extract: $(STAMPS)/extract.done
 eco: $(STAMPS)/eco.done
@@ -126,13 +173,13 @@ ci-flow: $(STAMPS)/globalplace.done
 	  echo "mode $$mode"; grep -h "^check_placed:" $(REPORTS)/check_placed_$$mode.log; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "ci-flow: FAIL"; exit 1; fi
-	ODB=$(RESULTS)/3_3_place_gp.odb CONFIG=$(CONFIG) STAGE=global $(OPENROAD) scripts/check_floorplan.tcl
+	ODB=$(RESULTS)/3_3_place_gp.odb CONFIG=$(CONFIG) $(FLOOR_TARGETS) STAGE=global $(OPENROAD) scripts/check_floorplan.tcl
 	@echo "ci-flow: PASS"
 
 # Floorplan and scan targets on the placed design
 .PHONY: check-floorplan
 check-floorplan: $(STAMPS)/place.done
-	ODB=$(RESULTS)/3_place.odb CONFIG=$(CONFIG) $(OPENROAD) scripts/check_floorplan.tcl
+	ODB=$(RESULTS)/3_place.odb CONFIG=$(CONFIG) $(FLOOR_TARGETS) $(OPENROAD) scripts/check_floorplan.tcl
 
 # Own figures
 .PHONY: utilization slvt-share insertion timing outline
@@ -153,12 +200,19 @@ timing: $(STAMPS)/place.done
 	ODB=$(RESULTS)/3_place.odb SDC=$(SDC) MODE=slow $(OPENROAD) scripts/report_timing.tcl
 
 outline: $(STAMPS)/synth.done
-	NETLIST=$(RESULTS)/1_2_yosys.v $(OPENROAD) scripts/outline.tcl
+	NETLIST=$(RESULTS)/1_2_yosys.v UTILIZATION=$(UTILIZATION) $(OPENROAD) scripts/outline.tcl
+
+# Feed points of the variant, from its floorplan's M9 straps
+.PHONY: power-sources
+power-sources: $(STAMPS)/floorplan.done
+	ODB=$(RESULTS)/2_floorplan.odb OUT=$(POWER_SOURCES) BUMP_STRAP=$(BUMP_STRAP) BUMP_ROW=$(BUMP_ROW) \
+	  $(OPENROAD) scripts/power_sources.tcl
 
 # Layout and global-route congestion pictures of the clock tree database
 .PHONY: pictures final-pictures
 pictures: $(STAMPS)/cts.done
-	ODB=$(RESULTS)/4_cts.odb OUT=runs/$(FLOW_VARIANT) ROUTE=1 xvfb-run -a $(OPENROAD) scripts/layout_images.tcl
+	ODB=$(RESULTS)/4_cts.odb OUT=runs/$(FLOW_VARIANT) ROUTE=1 HEATMAP=$(REPORTS)/congestion_tree.csv \
+	  xvfb-run -a $(OPENROAD) scripts/layout_images.tcl
 
 final-pictures: $(FINAL_DEP)
 	mkdir -p build/pictures
@@ -176,13 +230,23 @@ model:
 # The sign-off groups that need only the sources, the flow through global
 # placement with its checks, and the early sign-off run on that database.
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow ci-early
+# The compact variant's flow and early run go side by side with the base
+# variant's checks, and its output is shown when it ends.
+ci:
+	@mkdir -p build/ci; \
+	$(MAKE) --no-print-directory ci-flow ci-early FLOW_VARIANT=compact > build/ci/compact.log 2>&1 & compact=$$!; \
+	failed=""; \
+	$(MAKE) --no-print-directory ci-function ci-flow ci-early FLOW_VARIANT=base || failed="$$failed base"; \
+	wait $$compact || failed="$$failed compact"; \
+	echo "ci: compact variant"; grep -E "^(stage |check_placed:|check_floorplan:|ci-flow:|SIGNOFF|(PASS|FAIL|N/A) )" build/ci/compact.log; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL in$$failed"; exit 1; fi; \
+	echo "ci: PASS"
 
 ci-function:
-	signoff run signoff/adour_pcx.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
 
 ci-early: ci-flow
-	signoff run signoff/adour_pcx.toml --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early_$(FLOW_VARIANT)
 
 # Own simulations: four-state reset and gate-level clock switch runs
 .PHONY: reset-x switch-sim
@@ -222,7 +286,7 @@ signoff: $(FINAL_DEP)
 
 signoff-command: $(FINAL_DEP)
 	@mkdir -p build/signoff
-	signoff run signoff/adour_pcx.toml -D variant=$(FLOW_VARIANT) $(if $(RECORD),--record) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) $(if $(RECORD),--record) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_OUT).log
 	@tail -n 1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS" || { echo "signoff-command: not signed off"; exit 1; }
 
 own-checks:
@@ -311,8 +375,6 @@ final-switch-sdf: $(FINAL_NETLIST)
 # scripts/write_views.sh writes each view from the final database and the
 # parasitics that make signoff extracted, then reads every one back. Each
 # Liberty view comes from a session with its corner alone.
-VIEWS := build/views
-
 .PHONY: views
 views: $(FINAL_DEP)
 	FLOW_HOME=$(FLOW_HOME) scripts/write_views.sh $(FLOW_VARIANT) $(VIEWS)

@@ -4,7 +4,9 @@ Adour-PCX release 1.0
 Release 1.0 is the token-switch build of Adour-PCX: the flat block in ASAP7 at
 800 MHz, with the token-handshake clock switch, signed off by the machine's
 ``signoff`` command and handed over with the views that doc/views.rst
-describes. Tag ``v1.0`` marks the commit that adds this note. It differs
+describes. Its release commit is ca1bdd2, which adds this note and carries
+the tag ``v1.0``. Tags do not travel with every copy of the repository, so
+the commit is the reference. It differs
 from commit fa5befd, where the release run below was made, only in documents,
 run records and the stage hash script (scripts/stage_hash.sh), none of which
 the sign-off command reads.

@@ -1,11 +1,12 @@
 # Floorplan and scan targets
 #
-# Usage: ODB=3_place.odb CONFIG=flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+# Usage: ODB=3_place.odb CONFIG=flow/config.mk UTILIZATION=53 HOLD_ALLOWANCE=2.4 \
+#          openroad -exit -no_init scripts/check_floorplan.tcl
 # With STAGE=global the database is from global placement, before legalization.
+# UTILIZATION is the variant's starting utilization and HOLD_ALLOWANCE the
+# hold buffers' share of the core that its outline allows for, both in percent.
 
-set utilization_target 53.0
 set utilization_tolerance 3.0
-set hold_allowance 2.4
 set aspect_target 1.6
 set min_row_gap 14.0
 set south_band_min 5.0
@@ -29,16 +30,35 @@ foreach name {ODB CONFIG} {
     exit 1
   }
 }
-
-# Read the flow settings
-set settings [dict create]
-set config [open $::env(CONFIG)]
-while {[gets $config line] >= 0} {
-  if {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach name {UTILIZATION HOLD_ALLOWANCE} {
+  if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+    puts "check_floorplan: FAIL give the variant's $name in percent"
+    exit 1
   }
 }
-close $config
+set utilization_target $::env(UTILIZATION)
+set hold_allowance $::env(HOLD_ALLOWANCE)
+
+# Read the flow settings, with the files that they include
+# A later setting wins, as in make.
+set settings [dict create]
+proc read_settings {path} {
+  global settings
+  set config [open $path]
+  while {[gets $config line] >= 0} {
+    if {[regexp {^\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$} $line -> name]} {
+      read_settings [file join [file dirname $path] $name]
+    } elseif {[regexp {^\s*-?include\s} $line]} {
+      close $config
+      puts "check_floorplan: FAIL cannot follow '$line' in $path"
+      exit 1
+    } elseif {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
+  }
+  close $config
+}
+read_settings $::env(CONFIG)
 foreach name {DIE_AREA CORE_AREA MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
   if {![dict exists $settings $name]} {
     fail "$name is not set in $::env(CONFIG)"

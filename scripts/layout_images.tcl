@@ -4,6 +4,8 @@
 # Writes OUT_layout.png, and with ROUTE=1 also routes globally and writes OUT_congestion.png.
 # With ROUTED=1 the layout picture shows the wires of a routed database.
 # WIDTH sets the picture's width in pixels (480 unless set).
+# With ROUTE=1 and HEATMAP=FILE the routing congestion map is also written to
+# FILE (CSV) and summed up by floorplan region.
 
 foreach name {ODB OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -52,9 +54,69 @@ proc save_pictures {} {
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
     gui::set_heatmap Routing rebuild
     save_image -resolution $::resolution $::env(OUT)_congestion.png
+    if {[info exists ::env(HEATMAP)] && $::env(HEATMAP) ne ""} {
+      gui::dump_heatmap Routing $::env(HEATMAP)
+    }
   }
 }
 gui::show save_pictures false
+
+# Sum up the congestion map by floorplan region
+# The macro rows span the macros with their keep-outs, the south band lies
+# below them, the north band is the top 35 um of the core, and the channel
+# columns lie between the macro rows and the north band.
+proc region_congestion {path} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_bottom [ord::dbu_to_microns [$core yMin]]
+  set core_top [ord::dbu_to_microns [$core yMax]]
+  set rows_bottom $core_top
+  set rows_top $core_bottom
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set rows_bottom [expr {min($rows_bottom, [ord::dbu_to_microns [$box yMin]] - 0.54)}]
+    set rows_top [expr {max($rows_top, [ord::dbu_to_microns [$box yMax]] + 0.54)}]
+  }
+  set north_bottom [expr {$core_top - 35.0}]
+  set regions [list \
+    "south band" $core_bottom $rows_bottom \
+    "macro rows" $rows_bottom $rows_top \
+    "channel columns" $rows_top $north_bottom \
+    "north band" $north_bottom $core_top]
+  set sums [dict create]
+  set file [open $path]
+  gets $file
+  while {[gets $file line] >= 0} {
+    lassign [split $line ,] x0 y0 x1 y1 value
+    set middle [expr {($y0 + $y1) / 2.0}]
+    foreach {name bottom top} $regions {
+      if {$middle < $bottom || $middle >= $top} continue
+      dict lappend sums $name $value
+    }
+  }
+  close $file
+  foreach {name bottom top} $regions {
+    if {![dict exists $sums $name]} {
+      error "layout_images: no congestion cell in the $name"
+    }
+    set values [dict get $sums $name]
+    set total 0.0
+    set over 0
+    foreach value $values {
+      set total [expr {$total + $value}]
+      if {$value > 100.0} { incr over }
+    }
+    puts [format "layout_images: %-15s y %6.1f to %6.1f um, congestion mean %5.1f%%, max %5.1f%%, %d of %d cells over 100%%" \
+      $name $bottom $top [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values] $over [llength $values]]
+  }
+}
+if {$::route && [info exists ::env(HEATMAP)] && $::env(HEATMAP) ne ""} {
+  if {![file exists $::env(HEATMAP)]} {
+    error "layout_images: $::env(HEATMAP) was not written"
+  }
+  region_congestion $::env(HEATMAP)
+}
 
 foreach kind [expr {$::route ? {layout congestion} : {layout}}] {
   if {![file exists $::env(OUT)_$kind.png]} {

@@ -1,9 +1,14 @@
 # Outline from the synthesized netlist
 #
-# Usage: NETLIST=1_2_yosys.v openroad -exit -no_init scripts/outline.tcl
+# Usage: NETLIST=1_2_yosys.v UTILIZATION=53 openroad -exit -no_init scripts/outline.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set utilization 0.53
+if {![info exists ::env(UTILIZATION)] || ![string is double -strict $::env(UTILIZATION)]
+    || $::env(UTILIZATION) <= 0 || $::env(UTILIZATION) >= 100} {
+  puts "outline: FAIL give the starting utilization in percent as UTILIZATION"
+  exit 1
+}
+set utilization [expr {$::env(UTILIZATION) / 100.0}]
 set aspect 1.6
 # Repair adds no net area up to detailed placement: in the WINDOW 8 trial the
 # placed cells came to 99.5% of the scan netlist, because timing-driven
@@ -94,5 +99,6 @@ puts [format "outline: cells with scan flops %.0f um2" $cell_area]
 puts [format "outline: repair %.0f%% %.0f um2, hold buffers %d %.0f um2" [expr {100 * $repair_allowance}] $repair_area $hold_buffers $hold_area]
 puts [format "outline: taps %d %.0f um2, macros %.0f um2" $taps [expr {$taps * $tap_area}] $macro_area]
 puts [format "outline: core %.3f x %.3f um (%.0f um2), utilization as placed %.1f%%" $width $height [expr {$width * $height}] [expr {100 * $placed / ($width * $height)}]]
+puts [format "outline: hold allowance %.1f%% of the core, die %.0f um2" [expr {100 * $hold_area / ($width * $height)}] [expr {$die_width * $die_height}]]
 puts [format "export DIE_AREA   = 0 0 %.3f %.3f" $die_width $die_height]
 puts [format "export CORE_AREA  = %.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]

@@ -1,13 +1,29 @@
 # Supply feed points on M9
 #
-# Usage: ODB=2_floorplan.odb OUT=signoff/adour_pcx.power.toml openroad -exit -no_init scripts/power_sources.tcl
+# Usage: ODB=2_floorplan.odb OUT=signoff/adour_pcx.power.toml BUMP_STRAP=4 BUMP_ROW=25.88 \
+#          openroad -exit -no_init scripts/power_sources.tcl
+# BUMP_STRAP is the M9 strap (counted from the west) of the first VDD bump
+# column and BUMP_ROW the height of the first VDD bump row above the die's
+# origin, which together give the block's offset on the base die's bump grid.
 
 set pitch 40.0
+
+# Least feed point density of either rail in release 1.0: 15 VDD points on
+# its 208.116 x 131.760 um die
+set least_density [expr {15 / (208.116 * 131.760 * 1e-6)}]
 
 if {![info exists ::env(ODB)] || ![file readable $::env(ODB)]} {
   puts "power_sources: FAIL cannot read the database named by ODB"
   exit 1
 }
+foreach name {BUMP_STRAP BUMP_ROW} {
+  if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+    puts "power_sources: FAIL give the bump phase as BUMP_STRAP and BUMP_ROW"
+    exit 1
+  }
+}
+set first_strap $::env(BUMP_STRAP)
+set first_row $::env(BUMP_ROW)
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
@@ -27,12 +43,13 @@ proc strap_centres {block net_name} {
   return [lsort -real -index 0 $centres]
 }
 
-# Place one rail's bumps on every other strap and every 40 um along it
+# Place one rail's bumps every 40 um along the straps and across them
 # The second rail's bumps sit half a pitch along the strap from the first
 # rail's, so the two rails form a checkerboard of 40 um per rail.
 set lines {}
-set core [$block getCoreArea]
-set core_middle [expr {([ord::dbu_to_microns [$core yMin]] + [ord::dbu_to_microns [$core yMax]]) / 2.0}]
+set die [$block getDieArea]
+set die_area [expr {[ord::dbu_to_microns [$die dx]] * [ord::dbu_to_microns [$die dy]] * 1e-6}]
+set sparse {}
 foreach {net_name shift} {VDD 0.0 VSS 20.0} {
   set straps [strap_centres $block $net_name]
   if {[llength $straps] < 2} {
@@ -42,9 +59,9 @@ foreach {net_name shift} {VDD 0.0 VSS 20.0} {
   set points {}
   set strap_pitch [expr {[lindex $straps 1 0] - [lindex $straps 0 0]}]
   set step [expr {int(round($pitch / $strap_pitch))}]
-  for {set index [expr {$step / 2}]} {$index < [llength $straps]} {incr index $step} {
+  for {set index [expr {int($first_strap)}]} {$index < [llength $straps]} {incr index $step} {
     lassign [lindex $straps $index] x bottom top
-    set first [expr {$core_middle - $pitch + $shift}]
+    set first [expr {$first_row + $shift}]
     while {$first - $pitch > $bottom} { set first [expr {$first - $pitch}] }
     for {set y $first} {$y < $top} {set y [expr {$y + $pitch}]} {
       if {$y <= $bottom} continue
@@ -52,7 +69,17 @@ foreach {net_name shift} {VDD 0.0 VSS 20.0} {
     }
   }
   lappend lines "sources.$net_name = \[\n  [join $points ",\n  "],\n\]"
-  puts "power_sources: $net_name [llength $points] feed points"
+  set density [expr {[llength $points] / $die_area}]
+  puts [format "power_sources: %s %d feed points, %.0f per mm2" $net_name [llength $points] $density]
+  if {$density < $least_density - 0.5} {
+    lappend sparse $net_name
+  }
+}
+
+# Keep every rail at release 1.0's feed point density or above
+if {[llength $sparse]} {
+  puts [format "power_sources: FAIL %s below %.0f feed points per mm2" [join $sparse " and "] $least_density]
+  exit 1
 }
 
 # Write the configuration part
