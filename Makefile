@@ -273,6 +273,8 @@ FINAL_ODB := $(RESULTS)/6_final.odb
 # copied in by hand has no stages of its own: give FINAL_DEP= (empty).
 FINAL_DEP ?= $(STAMPS)/gds.done
 FINAL_NETLIST := build/final/adour_pcx_$(FLOW_VARIANT).v
+FINAL_LOGS := build/final/$(FLOW_VARIANT)
+SIM_OUT := build/sim/$(FLOW_VARIANT)
 SIGNOFF_OUT := build/signoff/adour_pcx_$(FLOW_VARIANT)
 OWN_CHECKS := final-insertion final-interface final-utilization final-slvt-share final-reset-x final-scan-sim final-switch-sim final-switch-sdf
 
@@ -305,10 +307,10 @@ final-insertion: $(FINAL_DEP)
 # from this block's mean register arrival. One mode, corner and end a session.
 TILE_TOLERANCE := 25
 final-interface: $(FINAL_DEP)
-	@mkdir -p build/final; pids=""; logs=""; \
+	@mkdir -p $(FINAL_LOGS); pids=""; logs=""; \
 	for mode in fast slow; do for corner in slow typical fast; do for offset in -$(TILE_TOLERANCE) $(TILE_TOLERANCE); do \
 	  spef=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
-	  log=build/final/interface_$${mode}_$${corner}_$${offset}.log; logs="$$logs $$log"; \
+	  log=$(FINAL_LOGS)/interface_$${mode}_$${corner}_$${offset}.log; logs="$$logs $$log"; \
 	  CORNERS=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef ODB=$(FINAL_ODB) SDC=$(SDC) MODE=$$mode TILE_OFFSET=$$offset \
 	    $(OPENROAD) scripts/interface_timing.tcl > $$log 2>&1 & pids="$$pids $$!"; \
 	done; done; done; \
@@ -326,18 +328,18 @@ $(FINAL_NETLIST): $(FINAL_DEP)
 	ODB=$(FINAL_ODB) OUT=$@ $(OPENROAD) scripts/write_netlist.tcl
 
 final-reset-x: $(FINAL_NETLIST)
-	tests/reset_x/run.sh $(FINAL_NETLIST)
+	SIM_OUT=$(SIM_OUT) tests/reset_x/run.sh $(FINAL_NETLIST)
 
 final-scan-sim: $(FINAL_NETLIST)
-	CHAIN_REPORT=$(REPORTS)/scan_chains.txt tests/scan/run.sh $(FINAL_NETLIST)
+	CHAIN_REPORT=$(REPORTS)/scan_chains.txt SIM_OUT=$(SIM_OUT) tests/scan/run.sh $(FINAL_NETLIST)
 
 final-switch-sim: $(FINAL_NETLIST)
-	@mkdir -p build/final; pids=""; \
+	@mkdir -p $(FINAL_LOGS); pids=""; \
 	for case in switch resets reset_switch; do \
-	  CASE=$$case tests/switch/run.sh $(FINAL_NETLIST) > build/final/switch_$$case.log 2>&1 & pids="$$pids $$!"; \
+	  CASE=$$case SIM_OUT=$(SIM_OUT) tests/switch/run.sh $(FINAL_NETLIST) > $(FINAL_LOGS)/switch_$$case.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	for case in switch resets reset_switch; do tail -n 5 build/final/switch_$$case.log; done; \
+	for case in switch resets reset_switch; do tail -n 5 $(FINAL_LOGS)/switch_$$case.log; done; \
 	exit $$failed
 
 # Switch runs with the layout's delays on the switch and the clock port buffers
@@ -346,26 +348,26 @@ final-switch-sim: $(FINAL_NETLIST)
 # cases of both corners run side by side.
 SWITCH_SCOPE := ^(esc_u_clock_switch_|eco_clk_[ab]_buffer)
 final-switch-sdf: $(FINAL_NETLIST)
-	@mkdir -p build/final; failed=0; pids=""; \
+	@mkdir -p $(FINAL_LOGS); failed=0; pids=""; \
 	for corner in slow fast; do \
 	  spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
 	  ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef CORNERS=$$corner \
-	    OUT=build/final/adour_pcx_$(FLOW_VARIANT)_$$corner.sdf \
-	    $(OPENROAD) scripts/write_sdf.tcl > build/final/sdf_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    OUT=$(FINAL_LOGS)/adour_pcx_$$corner.sdf \
+	    $(OPENROAD) scripts/write_sdf.tcl > $(FINAL_LOGS)/sdf_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
-	[ $$failed = 0 ] || { tail -n 5 build/final/sdf_*.log; echo "final-switch-sdf: FAIL (SDF not written)"; exit 1; }; \
+	[ $$failed = 0 ] || { tail -n 5 $(FINAL_LOGS)/sdf_*.log; echo "final-switch-sdf: FAIL (SDF not written)"; exit 1; }; \
 	for corner in slow fast; do \
 	  value=$$(case $$corner in slow) echo max;; fast) echo min;; esac); \
-	  PREPARE_ONLY=1 SDF=build/final/adour_pcx_$(FLOW_VARIANT)_$$corner.sdf SDF_VALUE=$$value SDF_SCOPE='$(SWITCH_SCOPE)' \
-	    tests/switch/run.sh $(FINAL_NETLIST) || { echo "final-switch-sdf: FAIL (annotation not prepared)"; exit 1; }; \
+	  PREPARE_ONLY=1 SDF=$(FINAL_LOGS)/adour_pcx_$$corner.sdf SDF_VALUE=$$value SDF_SCOPE='$(SWITCH_SCOPE)' \
+	    SIM_OUT=$(SIM_OUT) tests/switch/run.sh $(FINAL_NETLIST) || { echo "final-switch-sdf: FAIL (annotation not prepared)"; exit 1; }; \
 	done; \
 	pids=""; logs=""; \
 	for corner in slow fast; do for case in switch resets reset_switch; do \
 	  value=$$(case $$corner in slow) echo max;; fast) echo min;; esac); \
-	  log=build/final/switch_sdf_$${corner}_$$case.log; logs="$$logs $$log"; \
-	  CASE=$$case SDF=build/final/adour_pcx_$(FLOW_VARIANT)_$$corner.sdf SDF_VALUE=$$value SDF_SCOPE='$(SWITCH_SCOPE)' \
-	    RUN_TAG=sdf_$${corner}_$$case tests/switch/run.sh $(FINAL_NETLIST) > $$log 2>&1 & pids="$$pids $$!"; \
+	  log=$(FINAL_LOGS)/switch_sdf_$${corner}_$$case.log; logs="$$logs $$log"; \
+	  CASE=$$case SDF=$(FINAL_LOGS)/adour_pcx_$$corner.sdf SDF_VALUE=$$value SDF_SCOPE='$(SWITCH_SCOPE)' \
+	    RUN_TAG=sdf_$${corner}_$$case SIM_OUT=$(SIM_OUT) tests/switch/run.sh $(FINAL_NETLIST) > $$log 2>&1 & pids="$$pids $$!"; \
 	done; done; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
 	for log in $$logs; do echo "== $$log"; grep -E "^switch: (longest|clk_core_out narrowest|.*gate|PASS|FAIL)" $$log | tail -n 8; done; \

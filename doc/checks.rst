@@ -23,6 +23,9 @@ its own, for example:
 The Makefile targets ``utilization``, ``slvt-share``, ``insertion`` and
 ``check-floorplan`` run them on the flow's databases, and ``ci-flow`` runs
 ``check_floorplan.tcl`` on the global placement database with ``STAGE=global``.
+The Makefile gives each variant's targets from ``FLOW_VARIANT``: the settings
+file, the utilization and hold allowance of its outline, and the bump phase of
+its feed points (``make power-sources``).
 
 =====================  =======================  ==============================  ================================
 script                 environment              measures                        limit
@@ -47,15 +50,20 @@ interface_timing.tcl   ``ODB``, ``SDC``,        setup and hold slack of every   
                        ``TILE_OFFSET`` and      register arrival plus the       retiming), with the windows and
                        ``LIMITS`` (optional)    offset, on ``clk_core_out``     tolerance in the timing constraints
 check_floorplan.tcl    ``ODB``, ``CONFIG``,     outline, routing layers,        outline, utilization, pin sides
-                       ``STAGE`` (optional)     utilization, macros,            and M1 to M7 (statement of
+                       ``UTILIZATION``,         utilization, macros,            and M1 to M7 (statement of
+                       ``HOLD_ALLOWANCE``,
+                       ``STAGE`` (optional)
                                                 keep-outs, taps, pins and       work, Requirements), keep-outs,
                                                 scan chains against the flow    macro orientation and chains
                                                 settings                        (statement of work,
                                                                                 Verification and sign-off),
                                                                                 with the rules below
-power_sources.tcl      ``ODB``, ``OUT``         writes the M9 feed points of    none. It fails when a rail has
-                                                the IR-drop run, one for each   fewer than two M9 straps
-                                                bump of a 40 um grid per rail
+power_sources.tcl      ``ODB``, ``OUT``,        writes the M9 feed points of    fewer feed points per mm2 of die
+                       ``BUMP_STRAP``,          the IR-drop run, one for each   on either rail than release 1.0
+                       ``BUMP_ROW``             bump of a 40 um grid per rail   had on its sparser rail (15 VDD
+                                                at the given phase              points on 27,421 um2, 547 per
+                                                                                mm2). It also fails when a rail
+                                                                                has fewer than two M9 straps
 write_netlist.tcl      ``ODB``, ``OUT``         writes a Verilog netlist        none. It fails when ``ODB`` or
                                                 without taps, fillers and       ``OUT`` is not set or the
                                                 decaps                          database cannot be read
@@ -79,8 +87,10 @@ die and core         equal to ``DIE_AREA`` (within 0.01 um) and ``CORE_AREA``
                      (within 0.3 um) of the flow settings
 core aspect          1.6 within 0.02
 routing layers       ``MAX_ROUTING_LAYER`` is M7, and no pin lies above M7
-utilization          50.6% within 3 points, which is 53% less 2.4 points for
-                     the hold buffers still to come
+utilization          ``UTILIZATION`` less ``HOLD_ALLOWANCE`` within 3 points:
+                     50.6% for the base variant (53% less 2.4 points for the
+                     hold buffers still to come) and 62.1% for the compact
+                     variant (65% less 2.9 points)
 macros               16, in orientation R0 and FIRM, FIXED, LOCKED or COVER,
                      each inside the column of its channel, even channels in one
                      row and odd channels in one row above it, at least 5 um
@@ -160,6 +170,16 @@ check_floorplan.tcl  channel 3 macro moved               ``check_floorplan: FAIL
                                                          ``check_floorplan: FAIL (3)``
 check_floorplan.tcl  missing flow settings               ``check_floorplan: FAIL cannot read the file
                                                          named by CONFIG``
+check_floorplan.tcl  compact variant's placed database   ``check_floorplan: FAIL utilization 61.9%,
+                     with the base variant's targets     target 50.6% +- 3``
+                     (53 and 2.4)
+check_floorplan.tcl  base variant's placed database      ``check_floorplan: FAIL utilization 50.5%,
+                     with the compact variant's targets  target 62.1% +- 3``
+                     (65 and 2.9)
+power_sources.tcl    compact floorplan at release 1.0's  ``power_sources: VSS 10 feed points, 445 per
+                     phase (rows from the core's         mm2`` and ``power_sources: FAIL VSS below 547
+                     middle: ``BUMP_STRAP=4``,           feed points per mm2``
+                     ``BUMP_ROW=19.67``)
 power_sources.tcl    synthesized database (no power      ``power_sources: FAIL fewer than two M9 straps
                      grid)                               on VDD``
 power_sources.tcl    missing database                    ``power_sources: FAIL cannot read the database
@@ -181,8 +201,12 @@ slvt_share.tcl       placed database                             ``slvt_share: P
 check_floorplan.tcl  placed database, ``flow/config.mk``         ``check_floorplan: PASS``
 check_floorplan.tcl  global placement database,                  ``check_floorplan: PASS``
                      ``STAGE=global``
+check_floorplan.tcl  compact variant's placed database,          ``check_floorplan: PASS``, utilization
+                     ``flow/config_compact.mk``, 65 and 2.9      61.9% against 62.1%
 power_sources.tcl    floorplan database                          file identical to
                                                                  ``signoff/adour_pcx.power.toml``
+power_sources.tcl    compact floorplan database at the           15 feed points on each rail, 668 per mm2
+                     compact phase
 write_netlist.tcl    placed database                             netlist written, exit code 0
 ===================  ==========================================  ==========================================
 

@@ -449,6 +449,55 @@ channel 6: 27 mV on M9 and M8, 14 mV on M7 and M6, 9 mV on M5 and the macro
 pins, and 9 mV in vias. The present grid gave 2.65% on VDD and 2.98% on VSS
 on the same layout.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact variant (release 1.1) places the same netlist in a smaller
+outline by the same rule, at 65% starting utilization. Only the outline and
+what follows from it change: pins, macros, taps, scan, tree and grid come from
+the same scripts, which find their objects by query.
+
+===========================================  ===================  ===================
+item                                         base (release 1.0)   compact
+===========================================  ===================  ===================
+starting utilization                         53%                  65%
+core                                         203.796 x 127.440    183.870 x 115.020
+                                             um (25,972 um2)      um (21,149 um2)
+die                                          208.116 x 131.760    188.190 x 119.340
+                                             um (27,421 um2)      um (22,459 um2)
+taps counted by the outline rule             3,304 (96 um2)       2,556 (75 um2)
+hold buffers' share of the core              2.4 points           2.9 points
+placed utilization before the tree           50.6% expected       62.1% expected
+channel column pitch                         12.737 um            11.492 um
+gap between macros in a row, inside the      17.4 um              14.9 um
+keep-outs
+===========================================  ===================  ===================
+
+The macros keep their rows: the lower row starts 30 rows (8.1 um) above the
+core's south edge and the upper row 8 rows above the top of the lower one.
+The south band holds each channel's 48 command registers and its ready
+register (49 SDFHx1, 17.6 um2) under its pins, which take a fifth of a column's
+8.1 x 11.5 um of band, so the band needs no more height. A macro and its
+keep-outs take 8.08 um of each 23.0 um pair of columns, which leaves 14.9 um of
+rows between the macros of a row, above the 14 um that every row needs for its
+taps. The host and command pins keep their order and their share of the edge,
+so each host port spreads over 22.98 um and each channel's command port over
+11.49 um.
+
+The core's lost 12.4 um of height comes out of the channel columns, because
+the north band is set by the 830 wires that cross it and the macro rows and
+the south band keep their size. The columns were already the busiest part of
+global route, so their congestion is judged by region and not by the block's
+track figure alone (runs/compact-build.rst).
+
+The feed points keep the 40 um bump grid of each rail. On a core 115 um high
+a rail gets three rows of bumps only if its first row lies between the core's
+south edge and 17 um above it, so the compact variant takes the first VDD row
+9.67 um above the die's origin and the first VDD column on the third M9 strap
+(15.66 um), and every rail keeps 15 feed points (668 per mm2 of die, against
+547 for release 1.0's VDD). The integration notes give the block's offset on
+the bump grid.
+
 Clock tree
 ----------
 
