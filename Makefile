@@ -20,7 +20,7 @@ POWER_SOURCES := signoff/adour_pcx_compact.power.toml
 UTILIZATION := 65
 HOLD_ALLOWANCE := 2.9
 BUMP_STRAP := 2
-BUMP_ROW := 9.67
+BUMP_ROW := 11.91
 VIEWS := build/views_compact
 else
 CONFIG := flow/config.mk

@@ -371,3 +371,68 @@ Changes made after the reviews went through the same kind of case analysis.
      - The port is a generated clock of clk_core in every mode, as a forwarded
        clock is modelled, so it has no port budget and no data check.
      - the sign-off run of the clean build
+
+Compact derivative
+------------------
+
+The plan for release 1.1, the same netlist in a die at 65% starting
+utilization, was read against the requirements, the released project and the
+sign-off command's help in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - scripts/power_sources.tcl set the bump rows from the core's middle. On a
+       core 115 um high VDD keeps rows at 19.7, 59.7 and 99.7 um, but VSS,
+       20 um along, keeps only 39.7 and 79.7 um: 10 feed points instead of 20,
+       about twice the current each, and a drop near 3.6% with M8 and M9
+       already at their densest.
+     - high
+     - The script takes the bump phase as an input, and the compact variant
+       takes one that gives each rail three rows and puts every feed point on
+       an M8 strap of its own net (first VDD row 11.91 um above the die's
+       origin), which the integration notes state as the block's offset on
+       the bump grid. The script fails when a rail has fewer feed points per
+       mm2 than release 1.0's sparser rail.
+     - the failing run of the script at the old phase (doc/checks.rst); the
+       sign-off command's ir check on the compact build (runs/compact-build.rst)
+   * - D2
+     - The outline lives in flow/config.mk, a synthesis input, the grid script
+       is a floorplan and ECO input, and the Makefile ran
+       signoff/adour_pcx.toml for every variant, so a compact die could only
+       change release 1.0's stage inputs or be judged with its feed points.
+     - high
+     - A settings file (flow/config_compact.mk, which includes the base one),
+       feed points and a sign-off configuration
+       (signoff/adour_pcx_compact.toml, name ``adour_pcx-compact``, with a
+       goal on its own die area) for the compact variant, picked by
+       ``FLOW_VARIANT``.
+     - ``make stage-hashes`` on the base variant, equal to commit 2aa3128's
+       hashes; ``make -n signoff`` in a folder holding the base build
+   * - D3
+     - scripts/check_floorplan.tcl held 53% as a constant and failed a placed
+       compact design at 61.9% against 50.6% within 3 points, and
+       scripts/outline.tcl could not be given 65%.
+     - medium
+     - Both take the utilization, and the floorplan check the hold
+       allowance, from the Makefile's variant settings.
+     - the floorplan check in CI on both variants, and its failing runs with
+       the other variant's targets (doc/checks.rst)
+   * - D4
+     - The tiles' tree is the mean register arrival less the latency of
+       ``clk_core_out``. A shorter tree with ``clk_core_out`` still at the
+       root moves that target, so tiles built to release 1.0's figure sit
+       late against a block whose least interface slack was +2.0 ps at the
+       +25 ps end.
+     - medium
+     - The compact variant publishes its own tile targets per corner in its
+       integration notes and views, and the interface check runs at 25 ps
+       either side of them.
+     - ``make final-interface FLOW_VARIANT=compact`` on the compact build

@@ -492,11 +492,19 @@ track figure alone (runs/compact-build.rst).
 
 The feed points keep the 40 um bump grid of each rail. On a core 115 um high
 a rail gets three rows of bumps only if its first row lies between the core's
-south edge and 17 um above it, so the compact variant takes the first VDD row
-9.67 um above the die's origin and the first VDD column on the third M9 strap
-(15.66 um), and every rail keeps 15 feed points (668 per mm2 of die, against
-547 for release 1.0's VDD). The integration notes give the block's offset on
-the bump grid.
+south edge and 17 um above it, so every rail keeps 15 feed points (668 per
+mm2 of die, against 547 for release 1.0's VDD). Within that range the row
+height is set by the M8 straps. A feed point is a 1.5 um square on its M9
+strap, and it reaches the grid below without a run along M9 only where it
+touches an M8 strap of its own net. The M8 straps of the two nets lie 2.5 um
+apart on a 5 um pitch each, while the rails' bump rows lie 20 um apart, so
+both rails touch their straps only for a first VDD row between 11.66 and
+12.16 um (or 9.16 and 9.66 um) above the die's origin. The compact variant
+takes 11.91 um, in the middle of that window, and its first VDD column on the
+third M9 strap (15.66 um). The drop on the routed layout at each row height
+is in runs/compact-build.rst: at 9.67 um, 0.01 um off the VSS straps, VSS
+dropped 4.7%. The integration notes give the block's offset on the bump grid
+and the tolerance that it needs.
 
 Clock tree
 ----------
