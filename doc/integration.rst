@@ -306,7 +306,7 @@ supply.
      - west edge above the middle group, `scan_out[0]` nearest the north
    * - VDD, VSS
      - M8, M9
-     - straps over the whole block, 1.8 um wide, every 8 um for each net, M9
+     - straps over the whole block, 1.5 um wide, every 5 um for each net, M9
        running north to south
 
 Power and IR drop
@@ -323,7 +323,7 @@ wait for the bank timers after it count in the average.
 
 The static drop is computed at that power from feed points that stand for the
 base die's bumps, one per rail on a 40 um grid on M9, with the two rails offset
-by half a pitch (15 points on VDD and 24 on VSS). scripts/power_sources.tcl
+by half a pitch (15 points on VDD and 20 on VSS). scripts/power_sources.tcl
 places them on the M9 straps of the floorplan database and writes them into
 signoff/adour_pcx.power.toml, which the sign-off configuration includes.
 
@@ -333,6 +333,102 @@ from the feed points down. The drop in the base die's grid and bumps above
 those points is outside it and must be budgeted at chip level. The sign-off run
 of the token-switch build found 2.15% (15.1 mV) on VDD and 2.47% (17.3 mV) on
 VSS, worst at the queue macros, so the block keeps its share.
+
+Compact outline
+---------------
+
+Release 1.1 is the same block in a smaller outline, the compact variant
+(``FLOW_VARIANT=compact``). Its ports, clocks, resets, ring, scan and timing
+budgets are those above. What differs is the outline and what follows from
+it: pin positions, the offset on the bump grid, the tiles' tree target, power
+and drop. The figures come from the compact build (runs/compact-build.rst)
+with the sign-off command's parasitics, one corner a session.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 188.190 x 119.340 um (22,459 um2), with a core of 183.870 x
+115.020 um 2.16 um inside it. Pins keep their layers and order, spread over
+the shorter edges:
+
+=====================  ======================================================
+pins                   position (um from the die's south-west corner)
+=====================  ======================================================
+`host<i>_*` (66 each)  north edge, port i over x = 2.3 + 22.98 i to
+                       25.0 + 22.98 i, port 0 at the west
+`phy<c>_*` (49 each)   south edge, channel c over x = 2.3 + 11.49 c to
+                       13.5 + 11.49 c
+clocks, resets, ring   west edge, y = 55.8 (`core_rst_n`) to 65.4
+                       (`ring_out`), 0.96 um apart in the order of release 1.0
+`scan_mode`,           west edge, y = 54.9 and 53.9
+`scan_en`
+`scan_in[16:0]`        west edge, y = 11.2 to 50.2
+`scan_out[16:0]`       west edge, y = 69.1 to 108.1
+=====================  ======================================================
+
+Bump grid and drop
+~~~~~~~~~~~~~~~~~~
+
+The block needs each rail's bumps on the base die's 40 um grid at this offset
+from its own origin (the die's south-west corner):
+
+========  ==========================  ===================================
+rail      first bump (x, y) in um     bumps in the block
+========  ==========================  ===================================
+VDD       (15.660, 11.910)            5 columns by 3 rows, 15
+VSS       (13.160, 31.910)            5 columns by 3 rows, 15
+========  ==========================  ===================================
+
+Every bump then lands on an M9 strap of its rail and overlaps an M8 strap of
+the same rail by 0.25 um, so that its current enters the grid below at once.
+Place the block to within 0.25 um of this offset in y. The drop was measured
+on the routed layout at four row heights, each with the sign-off command's ir
+check:
+
+====================  ==================================  ======  ======
+first VDD row         where the feed points sit           VDD     VSS
+====================  ==================================  ======  ======
+9.67 um               VDD on its M8 straps, VSS 0.01 um   2.12%   4.66%
+                      off them
+8.16 um               VSS on, VDD between straps          3.33%   2.26%
+12.41 um              VSS on, VDD 0.25 um off             3.27%   2.57%
+11.91 um (the block)  both on, by 0.25 um                 2.12%   2.63%
+====================  ==================================  ======  ======
+
+The power is 112.5 mW at TT on the workload test, of which the queue macros'
+abstract figure is most (an estimate), so the block draws 5.0 W/mm2 over its
+die against 4.1 W/mm2 in release 1.0. As for release 1.0, the 3% is the
+block's share from the feed points down.
+
+Tiles' clock targets
+~~~~~~~~~~~~~~~~~~~~
+
+The shorter tree moves the tiles' target tree, the mean arrival at this
+block's registers less the midpoint of the latency of `clk_core_out`. Build
+the tiles' interface registers to these figures within 25 ps either way:
+
+======================================  ======  =========  =========  =========
+figure                                  budget  SS         TT         FF
+======================================  ======  =========  =========  =========
+`clk_core_out` latency, late, FAST      150 ps  98.3 ps    69.4 ps    53.6 ps
+`clk_core_out` latency, midpoint, FAST          96.3 ps    68.0 ps    52.5 ps
+mean arrival at this block's registers,         239.9 ps   187.9 ps   161.2 ps
+FAST
+tiles' tree after `clk_core_out`,       200 ps  143.5 ps   119.9 ps   108.6 ps
+FAST and SLOW (the tiles' target)
+insertion at this block's registers,    350 ps  267.1 ps   213.4 ps   186.4 ps
+FAST
+skew within clk_core                    80 ps   36.3 ps    34.2 ps    33.9 ps
+======================================  ======  =========  =========  =========
+
+In SLOW the latency of `clk_core_out` is 100.0, 70.6 and 54.7 ps late and
+the mean arrival 241.9, 189.4 and 162.6 ps at SS, TT and FF, which gives the
+same tiles' tree within 0.1 ps. The targets are 1.5 to 1.7 ps below release
+1.0's (145.3, 121.4 and 110.3 ps), so tiles built for release 1.0 sit inside
+the tolerance of this block too. The interface check at 25 ps either side
+of these targets passed in both modes at every corner, least +4.2 ps (host
+inputs, setup, FAST at SS, +25 ps) and +4.5 ps (PHY outputs, hold, FF,
++25 ps).
 
 Estimates
 ---------

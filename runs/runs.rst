@@ -34,7 +34,14 @@ route-window8, p2e  sign-off (FAIL)      -6.8 ps   -30.6 ps  -36.2 ps   0       
 route-window8, p2f  sign-off (FAIL)      +2.4 ps   0         -10.6 ps   0         0      56.0%
 clean-build         sign-off ECO, 122    +2.8 ps   0         +5.0 ps    0         n/a    52%
                     routing violations
+compact-build       sign-off (FAIL on    +24.6 ps  0         +5.8 ps    0         0      64.2%
+                    VSS drop, 4.66%)
 ==================  ===================  ========  ========  =========  ========  =====  ===========
+
+The compact-build row gives the sign-off command's figures of the compact
+variant (setup in FAST at SS, the worst hold over every mode and corner, the
+router's count after the ECO) and the routed utilization of its smaller
+core.
 
 Records:
 
@@ -69,4 +76,8 @@ token-build.rst     make signoff of the token switch with the test ports
 release-1.0.rst     the release run on that build (SIGNOFF PASS, 29 checks) and
                     the switch runs with the layout's delays, all six passing
                     with the gate checks
+compact-build.rst   the compact variant from an empty folder: congestion by
+                    region, the VSS drop of 4.66% traced to feed points off
+                    their M8 straps, and the row height that gives 2.12% and
+                    2.63%
 ==================  =============================================================
