@@ -15,3 +15,19 @@ adour_pcx,setup_slack_ns,0.029002
 adour_pcx,synth_cells,77790
 adour_pcx,timed_endpoints,94939
 adour_pcx,wire_length_um,519754
+adour_pcx-compact,bench_accepted_grequests_per_s,6.4
+adour_pcx-compact,bench_idle_latency_cycles,7
+adour_pcx-compact,bench_random_grequests_per_s,5.788
+adour_pcx-compact,cell_area_um2,11831.9
+adour_pcx-compact,core_area_um2,21148.7
+adour_pcx-compact,die_area_um2,22458.6
+adour_pcx-compact,excepted_endpoints,1924
+adour_pcx-compact,exceptions,20
+adour_pcx-compact,hold_slack_ns,0.005769
+adour_pcx-compact,max_delays_ns,1.5
+adour_pcx-compact,period_ns,1.25
+adour_pcx-compact,power_mw,112.543
+adour_pcx-compact,setup_slack_ns,0.024581
+adour_pcx-compact,synth_cells,77790
+adour_pcx-compact,timed_endpoints,94861
+adour_pcx-compact,wire_length_um,490306
