@@ -5,9 +5,10 @@ Adour-PCX is held to most of its layout targets by the sign-off command. The
 targets that the command does not measure are checked by short OpenROAD scripts
 in ``scripts/``. Each reads a flow database and prints lines that begin with its
 name. A script that finds a fault prints ``FAIL`` with the reason and exits with
-a non-zero code, and a missing or unreadable input fails in the same way. Two of
-the scripts judge no target but write files that other checks read: the feed
-points of the IR-drop run and the netlist of the gate-level simulations.
+a non-zero code, and a missing or unreadable input fails in the same way. Three
+of the scripts judge no target: two write files that other checks read (the
+feed points of the IR-drop run and the netlist of the gate-level simulations),
+and one estimates the static drop before routing.
 
 Running them
 ------------
@@ -67,6 +68,12 @@ power_sources.tcl      ``ODB``, ``OUT``,        writes the M9 feed points of    
 write_netlist.tcl      ``ODB``, ``OUT``         writes a Verilog netlist        none. It fails when ``ODB`` or
                                                 without taps, fillers and       ``OUT`` is not set or the
                                                 decaps                          database cannot be read
+ir_estimate.tcl        ``ODB``, ``SOURCES``,    static drop of a placed         none. A planning estimate that
+                       ``OUT``, ``GRID`` and    database's grid at the feed     compares feed points and grids
+                       ``NETS`` (optional)      points of a sign-off power      before routing. It fails on a
+                                                file, at TT with the timer's    missing input, a net without
+                                                default activity                feed points or a solve that
+                                                                                reports no drop
 =====================  =======================  ==============================  ================================
 
 ``MODE`` is ``fast`` or ``slow``. ``clock_insertion.tcl`` should be run with one
@@ -184,6 +191,10 @@ power_sources.tcl    synthesized database (no power      ``power_sources: FAIL f
                      grid)                               on VDD``
 power_sources.tcl    missing database                    ``power_sources: FAIL cannot read the database
                                                          named by ODB``
+ir_estimate.tcl      missing feed point file             ``ir_estimate: FAIL cannot read
+                                                         build/no_such.toml``
+ir_estimate.tcl      feed point file with an empty VSS   ``ir_estimate: FAIL no feed points for VSS in
+                     list                                /tmp/novss.toml``
 write_netlist.tcl    missing database                    ``write_netlist: FAIL cannot read
                                                          build/faults_flow/no_such.odb``
 write_netlist.tcl    empty file as database              ``[ERROR ORD-0054] odb file
@@ -207,6 +218,8 @@ power_sources.tcl    floorplan database                          file identical 
                                                                  ``signoff/adour_pcx.power.toml``
 power_sources.tcl    compact floorplan database at the           15 feed points on each rail, 668 per mm2
                      compact phase
+ir_estimate.tcl      compact clock tree database, its feed       VDD 5.02 mV, VSS 11.70 mV at 54.0 mW,
+                     points at the first row height (9.67 um)    exit code 0
 write_netlist.tcl    placed database                             netlist written, exit code 0
 ===================  ==========================================  ==========================================
 

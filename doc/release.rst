@@ -152,3 +152,101 @@ commit:
 SIGNOFF PASS and every own check passes. Each stage runs again only when the
 content of its inputs changes, on ``NUM_CORES`` threads (12 unless set), so a
 run repeats exactly at that thread count.
+
+Release 1.1
+===========
+
+Release 1.1 is the compact variant: release 1.0's netlist, constraints,
+testbench and targets in a die of 188.190 x 119.340 um (22,459 um2, 18% less
+than release 1.0's 27,421 um2), at 65% starting utilization by the same
+outline rule. You build it with ``FLOW_VARIANT=compact``. Its settings file
+includes release 1.0's and sets the outline, and it has its own feed points
+(the block's offset on the bump grid, in the integration notes), sign-off
+configuration (signoff/adour_pcx_compact.toml, name ``adour_pcx-compact``,
+with a goal on its own die area), records, results and views. No stage input
+of release 1.0 changed: ``make stage-hashes`` on the base variant prints the
+hashes of commit 2aa3128.
+
+Build
+-----
+
+The build is ``make signoff FLOW_VARIANT=compact`` from an empty build
+folder on 12 threads, its stages run at the inputs of commit 17e6e07, which
+no later commit changed (runs/compact-build.rst). The first run of the
+command failed on the static drop of VSS (4.66%), whose feed points missed
+their M8 straps by 0.01 um. Commit 7d0c93a moved the block's offset on the
+bump grid by 2.24 um in y, which changes the feed points alone, and the same
+database then dropped 2.12% on VDD and 2.63% on VSS.
+
+=====================  =====================================================
+item                   value
+=====================  =====================================================
+outline                188.190 x 119.340 um die, 183.870 x 115.020 um core
+cells                  77,790 synthesized at WINDOW 8 (the same netlist),
+                       81,238 placed, with 16 queue macros
+utilization            64.2% routed
+routing                0 overflow at global route (28.4% of the tracks), 0
+                       violations after detailed route and after the
+                       sign-off ECO's router
+=====================  =====================================================
+
+Sign-off verdicts
+-----------------
+
+============================================  ==========  ==================================================
+run                                           commit      verdict
+============================================  ==========  ==================================================
+``make signoff FLOW_VARIANT=compact``         a333f88     ``SIGNOFF FAIL adour_pcx-compact (not signed
+                                                          off): 27 passed; failed: ir, record``
+``signoff run ... --record``                  7d0c93a     ``SIGNOFF PASS adour_pcx-compact: 28 passed;
+                                                          not applicable: frozen, antenna, rebuilt,
+                                                          levels, faults, record``
+``signoff run ... --release``                 5b9716a     ``SIGNOFF PASS adour_pcx-compact: 29 passed;
+                                                          not applicable: frozen, antenna, rebuilt,
+                                                          levels, faults``
+============================================  ==========  ==================================================
+
+The release run is::
+
+    signoff run signoff/adour_pcx_compact.toml -D variant=compact --release --out build/release/v1.1
+
+from the project folder, where the command finds the locked limits and the
+variant's rows in runs/signoff.csv.
+
+Own checks
+----------
+
+Every own check ran on the compact build's final database, netlist and the
+command's parasitics, in the chain of ``make signoff FLOW_VARIANT=compact``.
+
+==============================  ==================================================  ======
+check                           result                                              verdict
+==============================  ==================================================  ======
+insertion and skew              267.1 ps and 36.3 ps at SS, 213.4 and 34.2 ps at    pass
+                                TT, 186.4 and 33.9 ps at FF (FAST); SLOW within
+                                1.7 ps of them
+``clk_core_out`` latency        98.3, 69.4 and 53.6 ps (FAST), 100.0, 70.6 and      pass
+                                54.7 ps (SLOW) at SS, TT and FF
+interface with the tiles        every group at -25 and +25 ps of the variant's     pass
+                                own targets in FAST and SLOW at SS, TT and FF,
+                                least +4.2 ps
+utilization                     64.2% routed (65% planned at the start)             n/a
+SLVT share                      16.4% of 81,238 cells, limit 32%                    pass
+four-state reset run            no control output unknown after reset               pass
+scan shift run                  17 chains shift and capture, 0 unknown bits         pass
+switch runs without delays      cases switch, resets and reset_switch, longest      pass
+                                switch 9.381 ns
+switch runs with the layout's   all three cases at SS and FF, longest switch        pass
+delays                          10.631 ns as counted, narrowest phase 0.593 ns
+hand-off views                  ``make views FLOW_VARIANT=compact`` into            pass
+                                build/views_compact: ``write_views: PASS``
+==============================  ==================================================  ======
+
+Open items
+----------
+
+The limits of verification listed for release 1.0 stand for release 1.1. In
+addition, the drop depends on the feed points touching their M8 straps, which
+holds only within 0.25 um of the stated offset in y. The base variant's clean
+rebuild, which shows that release 1.0 still builds to its verdict, is listed
+in the README.

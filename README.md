@@ -11,54 +11,71 @@ settings. The block is one flat level in ASAP7.
 
 ![Routed layout of the token-switch build after the sign-off ECO (M1 to M7, commit 9ae912a)](runs/token-build_routed.png)
 
-This is release 1.0 (tag `v1.0`, doc/release.rst). The sign-off command
-passes: `make signoff` on a clean clone, from synthesis through the sign-off
-ECO and GDS, ended `SIGNOFF PASS adour_pcx: 27 passed` (runs/token-build.rst),
-and the release run with `--release` on the same database at commit fa5befd
-ended `SIGNOFF PASS adour_pcx: 29 passed` (runs/release-1.0.rst). Every own
-check passes, the gate-level switch runs with the layout's delays included,
-in all three cases at SS and FF. The stages up to extraction ran at commit
-7743563, the ECO and everything after it at 9d95eba, and the sign-off command
-at 9ae912a, which differ only in the ECO script, the own checks' Makefile
-targets and the pending list; no later commit changed an input of a stage. The outline is fixed from the
-frozen netlist at 53% starting utilization: a die of 208.116 x 131.760 um
-(27,421 um2) around a core of 203.796 x 127.440 um. One RTL change has been
-made since the freeze: the clock switch is a token handshake, so that a core
-reset or a select change inside a switch cannot open both gates (design
-review S6, S10 to S17).
+Release 1.0 (tag `v1.0` on commit ca1bdd2, doc/release.rst) is the signed-off
+token-switch build. `make signoff` on a clean clone, from synthesis through
+the sign-off ECO and GDS, ended `SIGNOFF PASS adour_pcx: 27 passed`
+(runs/token-build.rst), and the release run with `--release` on the same
+database at commit fa5befd ended `SIGNOFF PASS adour_pcx: 29 passed`
+(runs/release-1.0.rst). Every own check passes, the gate-level switch runs
+with the layout's delays included, in all three cases at SS and FF. Its
+outline is fixed from the frozen netlist at 53% starting utilization: a die
+of 208.116 x 131.760 um (27,421 um2) around a core of 203.796 x 127.440 um.
+One RTL change has been made since the freeze: the clock switch is a token
+handshake, so that a core reset or a select change inside a switch cannot
+open both gates (design review S6, S10 to S17).
+
+Release 1.1 is the same netlist in a smaller die, the compact variant
+(`FLOW_VARIANT=compact`): 188.190 x 119.340 um (22,459 um2, 18% less) at 65%
+starting utilization, with its own settings, feed points and sign-off
+configuration (`adour_pcx-compact`). No stage input of the base variant
+changed: `make stage-hashes` gives commit 2aa3128's hashes. The compact
+variant's first build (runs/compact-build.rst) passed every check of the
+command but the static drop on VSS (4.66%), which came from feed points that
+missed their M8 straps by 0.01 um. With the block's offset on the bump grid
+moved by 2.24 um the same database drops 2.12% on VDD and 2.63% on VSS.
+`signoff run signoff/adour_pcx_compact.toml --record` on it ended `SIGNOFF
+PASS adour_pcx-compact: 28 passed`, and every own check passes on the
+compact build, the switch runs with the layout's delays included.
 
 Figures that involve the queue macros rest on their abstract views and are
-estimates. Every figure below comes from the token-switch build unless the
-run column names another.
+estimates. The release 1.0 column comes from the token-switch build and the
+compact column from the compact build, unless the run column names another.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup, FAST and SLOW, every corner | slack 0 or more | +29.0 ps (FAST, SS, a host input), +29.7 ps (SLOW, SS, a bounded crossing; core paths +637 ps) | signoff |
-| hold, FAST and SLOW, every corner | slack 0 or more | +5.0 ps (FF) | signoff |
-| setup and hold, shift | slack 0 or more | setup +120.6 ps, hold +4.3 ps (FF) | signoff |
-| slew and capacitance | Liberty limits | 0 pins over; worst slew 0.315 ns of 0.32 ns, capacitance 15.6 fF of 23.0 fF | signoff |
-| throughput, FAST | 6.4 G requests/s | 6.400 (random banks: 5.788) | signoff bench, test=workload and test=random_load |
-| idle latency | 8 cycles at most | 7 | signoff bench, test=latency |
-| clock insertion | 350 ps | 270.6 ps at SS, 213.0 ps at TT, 184.2 ps at FF (FAST) | scripts/clock_insertion.tcl with the command's SPEF |
-| skew within clk_core | 80 ps | 36.7 ps at SS, 28.5 ps at FF (FAST) | scripts/clock_insertion.tcl |
-| clk_core_out latency | 150 ps | 100.0 ps at SS, 54.0 ps at FF (FAST); 99.9 and 54.3 ps (SLOW) | scripts/clock_insertion.tcl |
-| port-register skew | 62.5 ps in FAST | 13.4 ps at SS | signoff clocks |
-| interface with the tiles | slack 0 or more with the tiles 25 ps either side of the mean | every group met in both modes at SS, TT and FF, least +2.0 ps (PHY output hold, FF, +25 ps) | scripts/interface_timing.tcl, make final-interface (TT after release 1.0) |
-| clock switch | 6 clk_b cycles (11.26 ns) | at most 9.381 ns, narrowest phase 0.625 ns; 18 core resets inside switches pass | switch run on the routed netlist, cases switch, resets, reset_switch |
-| clock switch with the layout's delays | 6 clk_b cycles, whole pulses | all six runs pass; at most 10.628 ns as the bench counts it (9.378 ns from the loading edge), narrowest phase 0.595 ns at SS, gate outputs never high together | make final-switch-sdf, SS and FF (runs/release-1.0.rst) |
-| SLVT share | 32% of cells | 16.4% | scripts/slvt_share.tcl |
-| starting utilization | 53% | 52.5% routed | scripts/utilization.tcl |
-| size | about 48,000 cells | 77,790 synthesized at WINDOW 8, 81,599 placed | signoff size |
-| global route | no overflow | 0 overflow, 24.3% of the tracks | flow |
-| detailed route | no violations | 0 after eight iterations; the ECO's router 0 after four | flow, flow/eco_signoff.tcl |
-| hold buffers | recorded for every build | 3,528 at the tree, 227 at global route, 2 in the ECO | flow logs |
-| DRC and LVS | clean | pass (DRC on 258 rules; LVS traces metal to pins, the kit has no LVS deck) | signoff |
-| static IR drop | 3% per rail | VDD 2.15%, VSS 2.47% from feed points on M9, one per base-die bump on a 40 um grid per rail (15 on VDD, 20 on VSS; estimate) | signoff |
-| power | recorded | 112.9 mW at TT on the workload test, 90.3 mW of it the macros' abstract figure (estimate) | signoff power |
-| scan chains | 16 core chains and one ring chain | 17 chains shift and capture, 0 unknown response bits | scan shift run, routed netlist |
-| reset to known outputs | no unknown control output | pass | four-state reset run, routed netlist |
-| coverage | 90% of lines and branches | 100% and 100% | signoff coverage, release run |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff mutants, release run |
+| target | limit | release 1.0 | compact (release 1.1) | run |
+|---|---|---|---|---|
+| setup, FAST and SLOW, every corner | slack 0 or more | +29.0 ps (FAST, SS, a host input), +29.7 ps (SLOW, SS, a bounded crossing; core paths +637 ps) | +24.6 ps (FAST, SS, a host input), +29.4 ps (SLOW, SS, the same crossing) | signoff |
+| hold, FAST and SLOW, every corner | slack 0 or more | +5.0 ps (FF) | +5.8 ps (FF) | signoff |
+| setup and hold, shift | slack 0 or more | setup +120.6 ps, hold +4.3 ps (FF) | setup +114.8 ps, hold +5.8 ps (FF) | signoff |
+| minimum pulse width, every clock pin | slack 0 or more in FAST and SLOW | not read per mode and corner in a run of this project (see below) | FAST +536.2, +557.3 and +571.5 ps, SLOW +585.5, +597.7 and +604.4 ps at SS, TT and FF | signoff, slack pulse_width items |
+| slew and capacitance | Liberty limits | 0 pins over; worst slew 0.315 ns of 0.32 ns, capacitance 15.6 fF of 23.0 fF | 0 pins over; worst slew 0.309 ns of 0.32 ns, capacitance 18.7 fF of 23.0 fF | signoff |
+| throughput, FAST | 6.4 G requests/s | 6.400 (random banks: 5.788) | 6.400 (random banks: 5.788) | signoff bench, test=workload and test=random_load |
+| idle latency | 8 cycles at most | 7 | 7 | signoff bench, test=latency |
+| clock insertion | 350 ps | 270.6 ps at SS, 213.0 ps at TT, 184.2 ps at FF (FAST) | 267.1 ps at SS, 213.4 ps at TT, 186.4 ps at FF (FAST) | scripts/clock_insertion.tcl with the command's SPEF |
+| skew within clk_core | 80 ps | 36.7 ps at SS, 28.5 ps at FF (FAST) | 36.3 ps at SS, 33.9 ps at FF (FAST) | scripts/clock_insertion.tcl |
+| clk_core_out latency | 150 ps | 100.0 ps at SS, 54.0 ps at FF (FAST); 99.9 and 54.3 ps (SLOW) | 98.3 ps at SS, 53.6 ps at FF (FAST); 100.0 and 54.7 ps (SLOW) | scripts/clock_insertion.tcl |
+| port-register skew | 62.5 ps in FAST | 13.4 ps at SS | 17.6 ps at SS | signoff clocks |
+| interface with the tiles | slack 0 or more with the tiles 25 ps either side of the block's own target | every group met in both modes at SS, TT and FF, least +2.0 ps (PHY output hold, FF, +25 ps) | every group met in both modes at SS, TT and FF, least +4.2 ps (host input setup, SS, +25 ps) | scripts/interface_timing.tcl, make final-interface (release 1.0 at TT after its release) |
+| clock switch | 6 clk_b cycles (11.26 ns) | at most 9.381 ns, narrowest phase 0.625 ns; 18 core resets inside switches pass | at most 9.381 ns, narrowest phase 0.625 ns; 18 core resets inside switches pass | switch run on the routed netlist, cases switch, resets, reset_switch |
+| clock switch with the layout's delays | 6 clk_b cycles, whole pulses | all six runs pass; at most 10.628 ns as the bench counts it (9.378 ns from the loading edge), narrowest phase 0.595 ns at SS, gate outputs never high together | all six runs pass; at most 10.631 ns as the bench counts it, narrowest phase 0.593 ns at SS, gate outputs never high together | make final-switch-sdf, SS and FF (release 1.0: runs/release-1.0.rst) |
+| SLVT share | 32% of cells | 16.4% | 16.4% | scripts/slvt_share.tcl |
+| starting utilization | 53% (release 1.0), 65% (compact) | 52.5% routed | 64.2% routed | scripts/utilization.tcl |
+| die area | 27,421.4 um2 (release 1.0), 22,459.3 um2 (compact) | 27,421 um2 | 22,459 um2 | signoff goals |
+| size | about 48,000 cells | 77,790 synthesized at WINDOW 8, 81,599 placed | the same netlist, 81,238 placed | signoff size |
+| global route | no overflow | 0 overflow, 24.3% of the tracks | 0 overflow, 28.4% of the tracks; channel columns 67.4% against 63.5% on release 1.0's tree | flow, make pictures |
+| detailed route | no violations | 0 after eight iterations; the ECO's router 0 after four | 0 after six iterations; the ECO's router 0 after four | flow, flow/eco_signoff.tcl |
+| hold buffers | recorded for every build | 3,528 at the tree, 227 at global route, 2 in the ECO | 3,499 at the tree, 178 at global route, 12 in the ECO | flow logs |
+| DRC and LVS | clean | pass (DRC on 258 rules; LVS traces metal to pins, the kit has no LVS deck) | pass, the same | signoff |
+| static IR drop | 3% per rail | VDD 2.15%, VSS 2.47% from feed points on M9, one per base-die bump on a 40 um grid per rail (15 on VDD, 20 on VSS; estimate) | VDD 2.12%, VSS 2.63% from 15 feed points per rail at the compact offset (estimate) | signoff ir (compact: runs/compact-build.rst) |
+| power | recorded | 112.9 mW at TT on the workload test, 90.3 mW of it the macros' abstract figure (estimate) | 112.5 mW at TT (estimate) | signoff power |
+| scan chains | 16 core chains and one ring chain | 17 chains shift and capture, 0 unknown response bits | 17 chains shift and capture, 0 unknown response bits | scan shift run, routed netlist |
+| reset to known outputs | no unknown control output | pass | pass | four-state reset run, routed netlist |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (the same RTL and bench) | signoff coverage |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants |
+
+Release 1.0's minimum pulse width was not recorded by its runs, which kept
+only the command's verdict (the slack check passed in every mode and corner,
+pulse width included). Its figures per mode and corner come from the base
+variant's clean rebuild.
 
 What is still open or was not run:
 
@@ -79,15 +96,27 @@ What is still open or was not run:
   clk_b edge follows (doc/simulation.rst, section Reset cases). It passes in
   the sign-off command's bench, coverage and mutant checks (272 of 272 lines,
   96 of 96 branches, 30 of 30 and 20 of 20 mutants) and in its gate-level
-  runs on the synthesized netlist (12 runs from four starts each); the
-  gate-level runs on the final netlist have not been made with it.
+  runs on the synthesized netlist (12 runs from four starts each). On the
+  compact build's final netlist its 12 gate-level runs pass (sign-off
+  gatesim, 24 of 24); on release 1.0's final netlist they come with the base
+  variant's clean rebuild, which has not finished yet.
 - A shift that the ring samples later in the eight-cycle wait after an
   update, and an update at the third ring edge of a ring reset, have outcomes
   that the interface specification leaves free, and no test drives them.
 - The release run's `equiv` and `rtl` checks compare the netlists with
   `scan_en` low and leave the scan outputs out; 320 of 45,543 compare points
   of `rtl` rest on 20,000 random cycles instead of a proof (the command's
-  notes). The scan shift run covers the chains.
+  notes). The scan shift run covers the chains. The compact build's runs
+  give the same notes.
+- The compact variant's drop depends on where the feed points sit against
+  the M8 straps: 0.25 um further off in y raised one rail from 2.1% to 3.3%
+  on the same database (runs/compact-build.rst). The integration notes state
+  the offset on the bump grid and that tolerance, and a base die that cannot
+  hold it needs a grid whose M8 straps suit both rails' bump rows, which has
+  not been built.
+- Release 1.0's minimum pulse width per mode and corner, and the base
+  variant's clean rebuild that shows release 1.0 still building to its
+  verdict, were not finished in a run of this project yet.
 
 ## Documents
 
@@ -119,8 +148,9 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/adour_pcx.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement with its checks, `signoff run --early` on the
-placed database, and the floorplan and scan check.
+and for each variant the flow through global placement with its checks,
+`signoff run --early` on the placed database, and the floorplan and scan
+check, the compact variant's beside the base one's.
 
     make signoff
 
@@ -137,7 +167,8 @@ at the same corners,
 utilization, the SLVT share, the four-state reset run, the scan shift run, and
 the gate-level clock switch run in its three cases, without delays and with
 the layout's delays at SS and at FF. It
-takes about four and a half hours on 12 threads. `make views` writes the hand-off views
+took about four and a half hours on 12 threads for release 1.0, and about
+two and a half for the compact build on a later machine. `make views` writes the hand-off views
 (GDS, abstract LEF, Liberty for each functional mode at SS, TT and FF,
 netlist, SPEF for each corner and SDC for each mode) into `build/views` and
 reads each back (doc/views.rst).
@@ -146,8 +177,18 @@ reads each back (doc/views.rst).
 the command write its figures to runs/signoff.csv. Figures of a sign-off run
 that stand in runs/ name the variant that gave them.
 
+`FLOW_VARIANT=compact` selects release 1.1's outline for every target: its
+settings (flow/config_compact.mk), feed points
+(signoff/adour_pcx_compact.power.toml, written by `make power-sources`),
+sign-off configuration, utilization target and hold allowance, and its own
+folders for results, sign-off runs, own checks and views
+(`build/views_compact`). Without it the targets build release 1.0. `make
+stage-hashes` prints each stage's input hash without running one, which
+shows that a change left release 1.0's stages alone.
+
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make extract`, `make eco`, `make ecocheck`, `make gds`, `make insertion` (insertion delay and skew on the
+`make route` (the compact variant saves its global route as `make grt`
+first), `make extract`, `make eco`, `make ecocheck`, `make gds`, `make insertion` (insertion delay and skew on the
 tree before repair), `make reset-x`, `make switch-sim` and `make scan-sim`
 (own simulations on the synthesized or placed netlist), `make pictures` and
 `make final-pictures`, and `make model` (rumur, outside CI). Each flow stage
