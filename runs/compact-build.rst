@@ -259,9 +259,31 @@ switch run, case switch         longest switch 9.381 ns, narrowest phase 0.625 n
 switch run, case resets         longest switch 8.876 ns                             pass
 switch run, case reset_switch   18 core resets inside switches, longest switch      pass
                                 9.296 ns
-switch runs with the layout's   see below                                           see
-delays                                                                              below
+switch runs with the layout's   all three cases at SS and FF (table below)          pass
+delays
 ==============================  ==================================================  ======
+
+The chain ended ``signoff: FAIL in signoff-command``, on the drop and the
+record alone.
+
+``make final-switch-sdf`` ran the three cases at SS (late values) and FF
+(early values) with the delays of the switch's cells and the clock port
+buffers, from the command's SPEF:
+
+============  ======  ======  ===========================================================
+case          corner  result  figures
+============  ======  ======  ===========================================================
+switch        SS      PASS    longest switch 10.631 ns as counted, narrowest phase
+                              0.657 ns high and 0.593 ns low
+switch        FF      PASS    9.405 ns, 0.640 and 0.610 ns
+resets        SS      PASS    9.066 ns
+resets        FF      PASS    8.880 ns
+reset_switch  SS      PASS    9.326 ns, 18 core resets inside switches
+reset_switch  FF      PASS    9.234 ns
+============  ======  ======  ===========================================================
+
+Every gate pulse was 0.625 to 0.627 ns on clk_a and 0.938 to 0.939 ns on
+clk_b, and the gate outputs were never high together.
 
 The interface check's worst slacks in ps, in FAST (SLOW has more setup slack
 and the same hold slack), with the tiles' tree at this build's own targets
@@ -283,6 +305,24 @@ FF      -25     hold   11.7         73.5          13.2        57.0
 FF      +25     setup  294.9        398.9         627.7       453.9
 FF      +25     hold   59.2         21.0          60.7        4.5
 ======  ======  =====  ===========  ============  ==========  ===========
+
+Record and release runs
+-----------------------
+
+With the feed points at the compact offset (commit 7d0c93a) the command ran
+twice more on the same database, each in a folder of its own::
+
+    signoff run signoff/adour_pcx_compact.toml --record --out build/signoff/compact_record
+    SIGNOFF PASS adour_pcx-compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    signoff run signoff/adour_pcx_compact.toml -D variant=compact --release --out build/release/v1.1
+    SIGNOFF PASS adour_pcx-compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The first wrote the variant's rows into runs/signoff.csv (commit 5b9716a),
+at which the second ran. Its ir items read ``drop/VDD 2.1194 %`` and
+``drop/VSS 2.6287 %``, and its gate-level check ran the block testbench,
+with the restart on clk_scan, on the final netlist (24 of 24).
+``make views FLOW_VARIANT=compact`` then ended ``write_views: PASS``.
 
 Pictures
 --------
