@@ -124,10 +124,11 @@ STAGES := synth floorplan globalplace place cts $(if $(grt_steps),grt) route ext
 # Run a stage when the content of its inputs changes
 # Each stage's hash stamp is rewritten only when its inputs' content changes,
 # and the stage depends on the stamp alone, because a fresh checkout gives
-# every file a new date.
+# every file a new date. The hash runs under make -n too, so that a dry run
+# lists only the stages whose inputs changed.
 define stage
 $$(STAMPS)/$(1).hash: FORCE $$(filter $$(STAMPS)/%.done,$$($(1)_inputs))
-	@scripts/stage_hash.sh $$@ $$($(1)_output) "$$(SETTINGS)" $$($(1)_inputs)
+	+@scripts/stage_hash.sh $$@ $$($(1)_output) "$$(SETTINGS)" $$($(1)_inputs)
 
 $$(STAMPS)/$(1).done: $$(STAMPS)/$(1).hash
 	@echo "stage $(1): running"
