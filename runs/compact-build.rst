@@ -132,6 +132,35 @@ Every other check passed: setup and hold in FAST, SLOW and shift at SS, TT and
 FF, pulse width, slew, capacitance, clocks, DRC on 258 rules, LVS, routing,
 power and the goals, the die area among them (22,459 um2 against 22,459.3).
 
+Figures by class against release 1.0, from each build's own sign-off run
+and own checks (the compact drop with the feed points at the compact
+offset):
+
+==================================  ==============  ==============
+figure                              release 1.0     compact
+==================================  ==============  ==============
+die area                            27,421 um2      22,459 um2
+utilization, routed                 52.5%           64.2%
+cells placed                        81,599          81,238
+wire length                         519,754 um      490,306 um
+setup, FAST, SS                     +29.0 ps        +24.6 ps
+setup, SLOW, SS                     +29.7 ps        +29.4 ps
+setup, shift, SS                    +120.6 ps       +114.8 ps
+hold, worst (FF)                    +5.0 ps         +5.8 ps
+hold, shift, FF                     +4.3 ps         +5.8 ps
+worst slew at SS                    0.315 ns        0.309 ns
+worst capacitance                   15.6 fF         18.7 fF
+port-register skew, SS              13.4 ps         17.6 ps
+insertion, FAST, SS                 270.6 ps        267.1 ps
+skew within clk_core, SS            36.7 ps         36.3 ps
+``clk_core_out`` latency, FAST, SS  100.0 ps        98.3 ps
+static drop, VDD                    2.15%           2.12%
+static drop, VSS                    2.47%           2.63%
+power at TT                         112.9 mW        112.5 mW
+SLVT share                          16.4%           16.4%
+interface, least slack              +2.0 ps         +4.2 ps
+==================================  ==============  ==============
+
 Worst slacks in ns from the command's report:
 
 =====  ========  ========  ========  ========  ========  ========  ===========
