@@ -34,7 +34,9 @@ command but the static drop on VSS (4.66%), which came from feed points that
 missed their M8 straps by 0.01 um. With the block's offset on the bump grid
 moved by 2.24 um the same database drops 2.12% on VDD and 2.63% on VSS.
 `signoff run signoff/adour_pcx_compact.toml --record` on it ended `SIGNOFF
-PASS adour_pcx-compact: 28 passed`, and every own check passes on the
+PASS adour_pcx-compact: 28 passed`, the release run with `--release` at
+commit 5b9716a ended `SIGNOFF PASS adour_pcx-compact: 29 passed`
+(doc/release.rst, section Release 1.1), and every own check passes on the
 compact build, the switch runs with the layout's delays included.
 
 Figures that involve the queue macros rest on their abstract views and are
