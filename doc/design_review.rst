@@ -415,7 +415,9 @@ sign-off command's help in the same way.
        goal on its own die area) for the compact variant, picked by
        ``FLOW_VARIANT``.
      - ``make stage-hashes`` on the base variant, equal to commit 2aa3128's
-       hashes; ``make -n signoff`` in a folder holding the base build
+       hashes; the base variant's rebuild, ``SIGNOFF PASS adour_pcx: 28
+       passed``, and ``make -n signoff`` in its folder, which lists no stage
+       (runs/base-rebuild.rst)
    * - D3
      - scripts/check_floorplan.tcl held 53% as a constant and failed a placed
        compact design at 61.9% against 50.6% within 3 points, and

@@ -247,6 +247,16 @@ Open items
 
 The limits of verification listed for release 1.0 stand for release 1.1. In
 addition, the drop depends on the feed points touching their M8 straps, which
-holds only within 0.25 um of the stated offset in y. The base variant's clean
-rebuild, which shows that release 1.0 still builds to its verdict, is listed
-in the README.
+holds only within 0.25 um of the stated offset in y.
+
+Release 1.0 after release 1.1
+-----------------------------
+
+Release 1.1's commits after 2aa3128 change no stage input of the base
+variant. The base variant, rebuilt by ``make signoff`` from an empty build
+folder at commit b20c6cf, ended ``SIGNOFF PASS adour_pcx: 28 passed; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults`` with release
+1.0's figures, its record check included, and ``make -n signoff`` in that
+folder at commit e05be71 lists no stage (runs/base-rebuild.rst). Commits
+after 5b9716a, where the release run of 1.1 was made, change documents, run
+records and the Makefile's dry run only.

@@ -37,7 +37,10 @@ moved by 2.24 um the same database drops 2.12% on VDD and 2.63% on VSS.
 PASS adour_pcx-compact: 28 passed`, the release run with `--release` at
 commit 5b9716a ended `SIGNOFF PASS adour_pcx-compact: 29 passed`
 (doc/release.rst, section Release 1.1), and every own check passes on the
-compact build, the switch runs with the layout's delays included.
+compact build, the switch runs with the layout's delays included. The base
+variant, rebuilt from an empty folder at commit b20c6cf, ended `SIGNOFF PASS
+adour_pcx: 28 passed` with release 1.0's figures, and `make -n signoff` in
+that folder at a later commit lists no stage (runs/base-rebuild.rst).
 
 Figures that involve the queue macros rest on their abstract views and are
 estimates. The release 1.0 column comes from the token-switch build and the
@@ -48,7 +51,7 @@ compact column from the compact build, unless the run column names another.
 | setup, FAST and SLOW, every corner | slack 0 or more | +29.0 ps (FAST, SS, a host input), +29.7 ps (SLOW, SS, a bounded crossing; core paths +637 ps) | +24.6 ps (FAST, SS, a host input), +29.4 ps (SLOW, SS, the same crossing) | signoff |
 | hold, FAST and SLOW, every corner | slack 0 or more | +5.0 ps (FF) | +5.8 ps (FF) | signoff |
 | setup and hold, shift | slack 0 or more | setup +120.6 ps, hold +4.3 ps (FF) | setup +114.8 ps, hold +5.8 ps (FF) | signoff |
-| minimum pulse width, every clock pin | slack 0 or more in FAST and SLOW | not read per mode and corner in a run of this project (see below) | FAST +536.2, +557.3 and +571.5 ps, SLOW +585.5, +597.7 and +604.4 ps at SS, TT and FF | signoff, slack pulse_width items |
+| minimum pulse width, every clock pin | slack 0 or more in FAST and SLOW | FAST +530.2, +552.8 and +564.8 ps, SLOW +585.7, +597.8 and +604.4 ps at SS, TT and FF (rebuild, runs/base-rebuild.rst) | FAST +536.2, +557.3 and +571.5 ps, SLOW +585.5, +597.7 and +604.4 ps at SS, TT and FF | signoff, slack pulse_width items |
 | slew and capacitance | Liberty limits | 0 pins over; worst slew 0.315 ns of 0.32 ns, capacitance 15.6 fF of 23.0 fF | 0 pins over; worst slew 0.309 ns of 0.32 ns, capacitance 18.7 fF of 23.0 fF | signoff |
 | throughput, FAST | 6.4 G requests/s | 6.400 (random banks: 5.788) | 6.400 (random banks: 5.788) | signoff bench, test=workload and test=random_load |
 | idle latency | 8 cycles at most | 7 | 7 | signoff bench, test=latency |
@@ -74,10 +77,9 @@ compact column from the compact build, unless the run column names another.
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (the same RTL and bench) | signoff coverage |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants |
 
-Release 1.0's minimum pulse width was not recorded by its runs, which kept
-only the command's verdict (the slack check passed in every mode and corner,
-pulse width included). Its figures per mode and corner come from the base
-variant's clean rebuild.
+Release 1.0's own runs kept only the slack check's verdict for pulse width,
+so its figures come from the base variant's rebuild, which gave release 1.0's
+figures in every recorded class.
 
 What is still open or was not run:
 
@@ -98,10 +100,9 @@ What is still open or was not run:
   clk_b edge follows (doc/simulation.rst, section Reset cases). It passes in
   the sign-off command's bench, coverage and mutant checks (272 of 272 lines,
   96 of 96 branches, 30 of 30 and 20 of 20 mutants) and in its gate-level
-  runs on the synthesized netlist (12 runs from four starts each). On the
-  compact build's final netlist its 12 gate-level runs pass (sign-off
-  gatesim, 24 of 24); on release 1.0's final netlist they come with the base
-  variant's clean rebuild, which has not finished yet.
+  runs on the synthesized netlist (12 runs from four starts each). Its 12
+  gate-level runs on the final netlist pass too, on release 1.0's rebuilt
+  netlist and on the compact build's (sign-off gatesim, 24 of 24 each).
 - A shift that the ring samples later in the eight-cycle wait after an
   update, and an update at the third ring edge of a ring reset, have outcomes
   that the interface specification leaves free, and no test drives them.
@@ -116,9 +117,7 @@ What is still open or was not run:
   the offset on the bump grid and that tolerance, and a base die that cannot
   hold it needs a grid whose M8 straps suit both rails' bump rows, which has
   not been built.
-- Release 1.0's minimum pulse width per mode and corner, and the base
-  variant's clean rebuild that shows release 1.0 still building to its
-  verdict, were not finished in a run of this project yet.
+- REBUILD_OWN_CHECKS
 
 ## Documents
 
