@@ -407,19 +407,17 @@ The shorter tree moves the tiles' target tree, the mean arrival at this
 block's registers less the midpoint of the latency of `clk_core_out`. Build
 the tiles' interface registers to these figures within 25 ps either way:
 
-======================================  ======  =========  =========  =========
-figure                                  budget  SS         TT         FF
-======================================  ======  =========  =========  =========
-`clk_core_out` latency, late, FAST      150 ps  98.3 ps    69.4 ps    53.6 ps
-`clk_core_out` latency, midpoint, FAST          96.3 ps    68.0 ps    52.5 ps
-mean arrival at this block's registers,         239.9 ps   187.9 ps   161.2 ps
-FAST
-tiles' tree after `clk_core_out`,       200 ps  143.5 ps   119.9 ps   108.6 ps
-FAST and SLOW (the tiles' target)
-insertion at this block's registers,    350 ps  267.1 ps   213.4 ps   186.4 ps
-FAST
-skew within clk_core                    80 ps   36.3 ps    34.2 ps    33.9 ps
-======================================  ======  =========  =========  =========
+==========================================  ======  =========  =========  =========
+figure, FAST                                budget  SS         TT         FF
+==========================================  ======  =========  =========  =========
+`clk_core_out` latency, late                150 ps  98.3 ps    69.4 ps    53.6 ps
+`clk_core_out` latency, midpoint                    96.3 ps    68.0 ps    52.5 ps
+mean arrival at this block's registers              239.9 ps   187.9 ps   161.2 ps
+tiles' tree after `clk_core_out` (the       200 ps  143.5 ps   119.9 ps   108.6 ps
+tiles' target, FAST and SLOW)
+insertion at this block's registers         350 ps  267.1 ps   213.4 ps   186.4 ps
+skew within clk_core                        80 ps   36.3 ps    34.2 ps    33.9 ps
+==========================================  ======  =========  =========  =========
 
 In SLOW the latency of `clk_core_out` is 100.0, 70.6 and 54.7 ps late and
 the mean arrival 241.9, 189.4 and 162.6 ps at SS, TT and FF, which gives the

@@ -227,7 +227,7 @@ insertion and skew              267.1 ps and 36.3 ps at SS, 213.4 and 34.2 ps at
                                 1.7 ps of them
 ``clk_core_out`` latency        98.3, 69.4 and 53.6 ps (FAST), 100.0, 70.6 and      pass
                                 54.7 ps (SLOW) at SS, TT and FF
-interface with the tiles        every group at -25 and +25 ps of the variant's     pass
+interface with the tiles        every group at -25 and +25 ps of the variant's      pass
                                 own targets in FAST and SLOW at SS, TT and FF,
                                 least +4.2 ps
 utilization                     64.2% routed (65% planned at the start)             n/a

@@ -40,7 +40,7 @@ sign-off ECO            21 min   see below
 ECO check               1.5 min  0 slew and 0 capacitance violations at SS and FF
 final report, GDS       3.5 min
 sign-off command        19 min   SIGNOFF FAIL on ir (VSS 4.66%) and record
-own checks              see below
+own checks                       see below
 ======================  =======  ======================================================
 
 Global route by layer, in the flow's own global route with timing repair:
@@ -84,20 +84,23 @@ what the router cleared in six iterations.
 Timing before routing
 ---------------------
 
-======================================  ==========  =============
-figure                                  compact     release 1.0
-======================================  ==========  =============
-placed, FAST at SS, worst core path     +64.1 ps    +49.9 ps
-(host input to the ingress buffer)
-global route, setup WNS before repair   -64.6 ps    -73.1 ps
-global route, setup WNS after repair    +0.16 ps    +0.011 ps
-tree, insertion at SS (FAST), placement 290.1 ps    299.7 ps
+=========================================  ==========  =============
+figure                                     compact     release 1.0
+=========================================  ==========  =============
+placed, FAST at SS, worst core path (host  +64.1 ps    +49.9 ps
+input to the ingress buffer)
+global route, setup WNS before repair      -64.6 ps    -73.1 ps
+global route, setup WNS after repair       +0.16 ps    +0.011 ps
+tree, insertion at SS (FAST), placement    290.1 ps    299.7 ps
 parasitics
-tree, skew within clk_core at SS        36.8 ps     40.2 ps
-tree, ``clk_core_out`` latency at SS    117.2 ps    118.5 ps
-======================================  ==========  =============
+tree, skew within clk_core at SS           36.8 ps     40.2 ps
+tree, ``clk_core_out`` latency at SS       117.2 ps    118.5 ps
+=========================================  ==========  =============
 
-The worst endpoint before the repair at global route was a scheduler's
+Release 1.0's placed figure comes from the clean clone in
+runs/place-window8.rst, its global route figures from runs/token-build.rst and
+its tree figures from the rebuild at commit 2aa3128. The worst endpoint
+before the repair at global route was a scheduler's
 registered bank-free flag (``g_channel[11]...bank_free_q[3]``), the pick loop,
 and after it a host input into an ingress buffer
 (``g_ingress[5].u_ingress.head_channel[12]``). The flow's slacks include the
