@@ -256,7 +256,9 @@ Release 1.1's commits after 2aa3128 change no stage input of the base
 variant. The base variant, rebuilt by ``make signoff`` from an empty build
 folder at commit b20c6cf, ended ``SIGNOFF PASS adour_pcx: 28 passed; not
 applicable: lock, frozen, antenna, rebuilt, levels, faults`` with release
-1.0's figures, its record check included, and ``make -n signoff`` in that
-folder at commit e05be71 lists no stage (runs/base-rebuild.rst). Commits
+1.0's figures, its record check included. Its own checks passed with the
+same figures, the switch runs with the layout's delays included, so the chain
+ended ``signoff: PASS``, and ``make -n signoff`` in that folder at commit
+e05be71 lists no stage (runs/base-rebuild.rst). Commits
 after 5b9716a, where the release run of 1.1 was made, change documents, run
 records and the Makefile's dry run only.

@@ -55,4 +55,24 @@ stage.
 Own checks
 ----------
 
-OWN_CHECKS
+The chain then ran every own check on the rebuilt database and netlist and
+ended ``signoff: PASS``. Each figure equals release 1.0's:
+
+==============================  ==================================================
+check                           result
+==============================  ==================================================
+insertion and skew, FAST        270.6 ps and 36.7 ps (SS), 213.0 and 30.9 ps (TT),
+                                184.2 and 28.5 ps (FF)
+``clk_core_out`` latency, FAST  100.0, 70.3 and 54.0 ps at SS, TT and FF
+interface with the tiles        every group at -25 and +25 ps in FAST and SLOW at
+                                SS, TT and FF, least +2.0 ps (PHY outputs, hold,
+                                FF, +25 ps)
+utilization                     52.5%
+SLVT share                      16.4% of 81,599 cells
+four-state reset run            pass
+scan shift run                  pass, 0 unknown response bits
+switch runs without delays      pass in all three cases
+switch runs with the layout's   pass in all six runs: 10.628, 9.063 and 9.323 ns
+delays                          at SS, 9.339, 8.882 and 9.232 ns at FF (cases
+                                switch, resets and reset_switch)
+==============================  ==================================================

@@ -76,6 +76,9 @@ token-build.rst     make signoff of the token switch with the test ports
 release-1.0.rst     the release run on that build (SIGNOFF PASS, 29 checks) and
                     the switch runs with the layout's delays, all six passing
                     with the gate checks
+base-rebuild.rst    release 1.0 rebuilt from an empty folder after the compact
+                    variant joined: SIGNOFF PASS and every own check with
+                    release 1.0's figures, and its pulse width per mode
 compact-build.rst   the compact variant from an empty folder: congestion by
                     region, the VSS drop of 4.66% traced to feed points off
                     their M8 straps, and the row height that gives 2.12% and

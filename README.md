@@ -39,8 +39,9 @@ commit 5b9716a ended `SIGNOFF PASS adour_pcx-compact: 29 passed`
 (doc/release.rst, section Release 1.1), and every own check passes on the
 compact build, the switch runs with the layout's delays included. The base
 variant, rebuilt from an empty folder at commit b20c6cf, ended `SIGNOFF PASS
-adour_pcx: 28 passed` with release 1.0's figures, and `make -n signoff` in
-that folder at a later commit lists no stage (runs/base-rebuild.rst).
+adour_pcx: 28 passed` with release 1.0's figures, every own check passed
+again with them (`signoff: PASS`), and `make -n signoff` in that folder at a
+later commit lists no stage (runs/base-rebuild.rst).
 
 Figures that involve the queue macros rest on their abstract views and are
 estimates. The release 1.0 column comes from the token-switch build and the
@@ -117,7 +118,6 @@ What is still open or was not run:
   the offset on the bump grid and that tolerance, and a base die that cannot
   hold it needs a grid whose M8 straps suit both rails' bump rows, which has
   not been built.
-- REBUILD_OWN_CHECKS
 
 ## Documents
 
@@ -168,8 +168,9 @@ at the same corners,
 utilization, the SLVT share, the four-state reset run, the scan shift run, and
 the gate-level clock switch run in its three cases, without delays and with
 the layout's delays at SS and at FF. It
-took about four and a half hours on 12 threads for release 1.0, and about
-two and a half for the compact build on a later machine. `make views` writes the hand-off views
+took about four and a half hours on 12 threads for release 1.0's build, and
+about two and a half for each of the compact build and release 1.0's
+rebuild on a later machine. `make views` writes the hand-off views
 (GDS, abstract LEF, Liberty for each functional mode at SS, TT and FF,
 netlist, SPEF for each corner and SDC for each mode) into `build/views` and
 reads each back (doc/views.rst).
