@@ -26,7 +26,7 @@ else
 CONFIG := flow/config.mk
 CONFIG_FILES := flow/config.mk
 SIGNOFF_CONFIG := signoff/adour_pcx.toml
-POWER_SOURCES := signoff/adour_pcx.power.toml
+POWER_SOURCES := signoff/adour_pcx_base.power.toml
 UTILIZATION := 53
 HOLD_ALLOWANCE := 2.4
 BUMP_STRAP := 4

@@ -215,7 +215,7 @@ check_floorplan.tcl  global placement database,                  ``check_floorpl
 check_floorplan.tcl  compact variant's placed database,          ``check_floorplan: PASS``, utilization
                      ``flow/config_compact.mk``, 65 and 2.9      61.9% against 62.1%
 power_sources.tcl    floorplan database                          file identical to
-                                                                 ``signoff/adour_pcx.power.toml``
+                                                                 ``signoff/adour_pcx_base.power.toml``
 power_sources.tcl    compact floorplan database at the           15 feed points on each rail, 668 per mm2
                      compact phase
 ir_estimate.tcl      compact clock tree database, its feed       VDD 5.02 mV, VSS 11.70 mV at 54.0 mW,

@@ -325,7 +325,7 @@ The static drop is computed at that power from feed points that stand for the
 base die's bumps, one per rail on a 40 um grid on M9, with the two rails offset
 by half a pitch (15 points on VDD and 20 on VSS). scripts/power_sources.tcl
 places them on the M9 straps of the floorplan database and writes them into
-signoff/adour_pcx.power.toml, which the sign-off configuration includes.
+signoff/adour_pcx_base.power.toml, which the sign-off configuration includes.
 
 Because the drops of the chip's levels add up, the specification's limit of 3%
 per rail is divided between the levels. It applies to this block's own share,

@@ -1,6 +1,6 @@
 # Static drop estimate before routing
 #
-# Usage: ODB=4_cts.odb SOURCES=signoff/adour_pcx.power.toml OUT=DIR \
+# Usage: ODB=4_cts.odb SOURCES=signoff/adour_pcx_base.power.toml OUT=DIR \
 #          openroad -exit -no_init scripts/ir_estimate.tcl
 # Solves each supply net of a placed database with OpenROAD's grid analysis,
 # fed at the feed points of SOURCES, at TT with the timer's default switching

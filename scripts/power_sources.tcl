@@ -1,6 +1,6 @@
 # Supply feed points on M9
 #
-# Usage: ODB=2_floorplan.odb OUT=signoff/adour_pcx.power.toml BUMP_STRAP=4 BUMP_ROW=25.88 \
+# Usage: ODB=2_floorplan.odb OUT=signoff/adour_pcx_base.power.toml BUMP_STRAP=4 BUMP_ROW=25.88 \
 #          openroad -exit -no_init scripts/power_sources.tcl
 # BUMP_STRAP is the M9 strap (counted from the west) of the first VDD bump
 # column and BUMP_ROW the height of the first VDD bump row above the die's
