@@ -438,3 +438,113 @@ sign-off command's help in the same way.
        integration notes and views, and the interface check runs at 25 ps
        either side of them.
      - ``make final-interface FLOW_VARIANT=compact`` on the compact build
+
+First draft of a functional ECO
+-------------------------------
+
+The first change planned after release 1.0 was a functional ECO that raised
+the default refresh busy time from 64 to 160 core cycles. It was read against
+the requirements and the released project, then deferred behind the compact
+derivative. Its findings hold for any functional ECO, and ECO 1 (release 1.2)
+carries their fixes. The runs that cover them are those of release 1.2, and
+runs/eco1.rst records them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - tests/cases/ring_defaults.hex holds the release's defaults, and every
+       case of the switch run compares ``ring_out`` with it when it first
+       programs the ring. An ECO that changes a default fails all three cases
+       on its netlist and keeps programming the old value.
+     - high
+     - The ring image is part of an ECO's patch, and the ECO's switch runs use
+       the patched copy, while the release's file stays. ECO 1 changes no
+       default, so its ring image is the release's.
+     - the switch runs of release 1.2 on each patched netlist, with the
+       unchanged ring image
+   * - L2
+     - At 160 cycles a refresh outlasts the 130-cycle interval. The conflict
+       run's refresh-free phase never finds a window and fails at seed 1, the
+       order and latency runs have 64 built in, and the workload's eight
+       requests a cycle are at risk.
+     - high
+     - A change of a default timing is first run on the bench with the
+       one-line RTL change, the bench's windows are derived from the defaults,
+       and throughput is settled before any layout work. ECO 1 changes no
+       default, so the refresh windows and the throughput stay.
+     - the sign-off command's bench, the workload run included, on the patched
+       copy of release 1.2
+   * - L3
+     - The frozen check compares the tree's cells, places and sinks, while the
+       ECO's router moves neighbouring wires and clock trunks. Hold has 4.3 ps
+       and the tile interface 2.0 ps to spare.
+     - medium
+     - The clock nets are held as special wires while the ECO routes, their
+       wires are compared with the start database, and the insertion and
+       interface checks are among the ECO's own checks.
+     - scripts/check_clock_wires.tcl on each database of release 1.2, and the
+       insertion and interface checks on the same databases
+
+ECO 1
+-----
+
+The plan for ECO 1 (release 1.2), in which busy times below four act as four,
+was read against the requirements, the released project and the sign-off
+command's help in the same way. The change itself held. The timers space two
+commands to one bank by exactly the busy time from two upwards, the defaults
+and both ring images stay, and the bench's checks follow the reference model's
+least busy time. The runs that cover the findings are those of release 1.2,
+and runs/eco1.rst records them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The first plan removed the gates that no longer drive anything and gave
+       no ``except`` list, while the frozen check counts a removed start cell
+       as a placement change. The two outlines' cell names differ, so one list
+       cannot serve both, and an entry that matches nothing fails too.
+     - high
+     - The new gates go between the ring registers and the existing gates, so
+       that no start cell need be removed. A cell that is removed is listed
+       per outline under ``except`` with its reason, from a list that
+       flow/eco1.tcl writes, and the cells removed are bounded at that count.
+     - the frozen check of each sign-off run of release 1.2
+   * - E2
+     - flow/eco_signoff.tcl buffers the flops on the clk_a and clk_b ports and
+       stops when it finds none, as on a final database, where they already
+       sit behind their buffer. Past that step it would let resized cells
+       move, strip the wires near every touched cell, clock nets included, and
+       rebuild the grid. It is also a stage input of both releases.
+     - high
+     - A separate script, flow/eco1.tcl, locks every start cell, mends hold
+       and slew only with new buffers at load pins, has no port, clock or grid
+       step, and routes with the clock nets held. flow/eco_signoff.tcl stays
+       as released.
+     - the frozen check and the clock-wire check of each database of release
+       1.2
+   * - E3
+     - The plan expected 24 changed registers. Since max(x, 4) keeps bits 7 to
+       3 of x, only bits 2 to 0 of each busy time change, which makes nine.
+       Patching 24 cones would rewrite 15 unchanged ones and add their nets to
+       the reroute.
+     - medium
+     - The nine registers are expected (eco/eco1.registers) and confirmed by
+       comparing each register's fan-in cone with release 1.0's synthesized
+       netlist. A missing or an extra register is a finding to explain before
+       the layout is touched.
+     - the cone comparison (scripts/compare_cones.sh) in the build of release
+       1.2, and the sign-off command's equiv check

@@ -150,15 +150,31 @@ bits        width   setting                default
 ==========  ======  =====================  =======
 
 Mask bit n stands for address bit 8 + n. Clock select 0 is clk_a (FAST) and 1 is
-clk_b (SLOW). Busy times count core cycles and are programmed for the 800 MHz
-clock. The refresh interval counts core cycles between per-bank refreshes and is
-programmed for the 533 MHz clock. An interval of zero stops refresh. Busy times
-below 2 act as 2. New busy times apply to commands that the scheduler picks
-after the load edge. A command is picked two core edges before it appears at
-its PHY port, so a command that appears at the first or second edge after the
-load still holds its bank for the old busy time. A new refresh interval
-applies from the next refresh raise. Once an interval of zero has stopped
-refresh, the first raise comes at once when a new interval is loaded.
+clk_b (SLOW).
+
+Busy times count core cycles and are programmed for the 800 MHz clock. A read,
+write or refresh busy time below the least busy time of the release acts as
+that least. The defaults are the same in every release.
+
+========  ===============
+release   least busy time
+========  ===============
+1.0, 1.1  2 cycles
+1.2       4 cycles
+========  ===============
+
+The least is applied between the ring and the applied settings, so `ring_out`
+reads back the value that was shifted in. In release 1.2 a read busy time of 1,
+for example, reads back as 1 and acts as 4. New busy times apply to commands
+that the scheduler picks after the load edge. A command is picked two core
+edges before it appears at its PHY port, so a command that appears at the first
+or second edge after the load still holds its bank for the old busy time.
+
+The refresh interval counts core cycles between per-bank refreshes and is
+programmed for the 533 MHz clock. An interval of zero stops refresh. A new
+refresh interval applies from the next refresh raise. Once an interval of zero
+has stopped refresh, the first raise comes at once when a new interval is
+loaded.
 
 Order and outcomes
 ------------------
@@ -189,7 +205,7 @@ channel full                                a channel holds at most 32 requests,
 same bank of one channel                    requests issue in the order that the arbiter         `order`, `ring`
                                             granted them. Two commands to one bank, refreshes
                                             included, are at least the busy time of the first
-                                            apart
+                                            apart, or the least busy time where that is larger
 different banks of one channel              one command leaves a cycle. Only the channel's       `order`, `conflict`
                                             oldest requests are candidates, the eight oldest
                                             (WINDOW), or the seven oldest in a cycle that

@@ -156,7 +156,8 @@ Bank timers
     registered bank-free flag for the next cycle is set when the timer is at most
     two, the bank is not issued to in this cycle, and no refresh is waiting for
     it. Two commands to one bank are therefore at least the busy time apart, and
-    a busy time below 2 acts as 2.
+    a busy time below 2 acts as 2. Release 1.2 raises that least to four ahead
+    of the scheduler (section ECO 1).
 Refresh
     A 12-bit interval counter per channel counts core cycles. When it expires,
     a refresh is raised for the next bank in round-robin order (0 to 15). From
@@ -851,3 +852,112 @@ With realistic closed-page busy times (about 36 cycles for a row cycle) no
 window can serve half a request a cycle on random banks, so the 6.4 G figure is
 a property of the crossbar and the queues, and random-bank rates are reported
 separately.
+
+ECO 1
+-----
+
+Release 1.2 changes the specification late. Read, write and refresh busy times
+below four act as four, so that no ring setting can send two commands to one
+bank closer than the four core cycles of the PHY sequencer's bank turnaround.
+Releases 1.0 and 1.1 stay as released, so the change is made as a functional
+ECO on each of their final databases.
+
+Change
+~~~~~~
+
+In `pcx_config` each applied busy time takes the ring's value or four,
+whichever is larger. The compare sits on the ring side of the applied-settings
+registers, between the held shift register and their inputs. The scheduler and
+its bank timers do not change. They space two commands to one bank by exactly
+the busy time for any value of two or more (section Scheduler), so the clamp
+gives four cycles for settings 0 to 4 and leaves larger settings alone. The
+defaults (16, 20 and 64 cycles) and the ring map stay, and so do the bench's
+refresh windows, the throughput figures and the switch bench's ring image.
+
+The new logic lies inside the ring-to-core crossing, which the constraints bound
+at 1,250 ps, and away from the pick loop. For any value x, max(x, 4) keeps bits
+7 to 3 of x, so only bits 2 to 0 of each applied busy time change. Nine
+registers change:
+
+===========================  ======
+register                     bits
+===========================  ======
+``u_config.read_busy``       2:0
+``u_config.write_busy``      2:0
+``u_config.refresh_busy``    2:0
+===========================  ======
+
+Patch and synthesis
+~~~~~~~~~~~~~~~~~~~
+
+The change to the RTL, the reference model and the testbench is one patch,
+``eco/eco1.patch``. Make applies it to a copy under ``build/eco1/src``, so
+``rtl/``, ``model/`` and ``tb/`` stay as released and releases 1.0 and 1.1
+rebuild unchanged. In the copy the reference model's least busy time goes from
+two to four, and the ring test gains bank-spacing cases at busy times 0 to 5
+for reads, writes and refreshes while keeping every existing check. Six short
+ring loads give each busy time once to each kind, and each load is checked on
+three channels at once: same-bank reads, same-bank writes, and a queue of
+same-bank requests across a refresh, whose spacing after the refresh is the
+refresh busy time.
+
+The copy is synthesized with the release's script and settings, and both
+outlines share that netlist, as their releases do. ``scripts/compare_cones.sh``
+then compares the fan-in cone of every register with the same register in
+release 1.0's synthesized netlist. The registers whose cones differ must be
+exactly the nine listed in ``eco/eco1.registers``. A missing or an extra
+register is a finding to explain before the layout is touched.
+
+Layout patch
+~~~~~~~~~~~~
+
+``flow/eco1.tcl`` runs on the released final database of each outline. It
+does the following:
+
+* locks every start cell and leaves it untouched,
+* inserts the new gates, about ten cells, between the ring registers and the
+  existing gates in front of the nine registers, so that no start cell is
+  removed,
+* places them in free sites next to their loads,
+* mends hold and slew only with new buffers at load pins,
+* routes the touched nets incrementally, with every clock net held as special
+  wires,
+* adds fill and connects the supplies of the new cells.
+
+The release flow's ``flow/eco_signoff.tcl`` is not used. It buffers the clock
+ports, lets resized cells move and rebuilds the grid, and it is a stage input
+of both releases (design review, finding E2). The clock nets are held because
+a frozen tree keeps its cells but not its wires, and release 1.0 has only
+4.3 ps of hold slack in shift and 2.0 ps at the tile interface to spare.
+``scripts/check_clock_wires.tcl`` compares the wires of every clock net in the
+patched database with the start database.
+
+Sign-off
+~~~~~~~~
+
+``signoff/adour_pcx_eco1.toml`` judges each outline under the name
+``adour_pcx-eco1-base`` or ``adour_pcx-eco1-compact``. It includes the locked
+limits and the outline's feed points, takes the patched copy as the design and
+the ECO's synthesis as the synthesized netlist. ``equiv`` therefore runs
+against the ECO's synthesis, ``rtl`` against the patched copy, and bench,
+coverage and mutants on the patched copy.
+
+Its ``[frozen]`` table starts at the outline's released final database and
+keeps ports, pins, pin_order, outline, placement and clock_tree. A start cell
+that the patch does remove must be listed under ``except`` with its reason.
+The list is kept per outline, because the two databases' cell names differ,
+and ``flow/eco1.tcl`` writes it. The configuration adds these goals:
+
+=======================  ==============================================
+item                     goal
+=======================  ==============================================
+start cells moved        none
+start cells removed      at most the number listed under ``except``
+cells added              at most the new gates plus the hold buffers
+=======================  ==============================================
+
+The own checks of the releases run on each patched database as well:
+insertion and skew, ``clk_core_out`` latency, the interface at the outline's
+own tile targets, the SLVT share, utilization, the four-state reset run, the
+scan shift run and the switch run in its three cases, with and without the
+layout's delays at SS and FF. The clock-wire check is added to them.

@@ -11,6 +11,12 @@ from commit fa5befd, where the release run below was made, only in documents,
 run records and the stage hash script (scripts/stage_hash.sh), none of which
 the sign-off command reads.
 
+One RTL change was made after the RTL freeze. The clock switch became a token
+handshake, so that a core reset or a select change inside a switch cannot
+open both clock gates (design review, findings S6 and S10 to S17). The
+outline is the one fixed from the frozen netlist at 53% starting
+utilization.
+
 Every figure comes from one database, the clean build of the token switch
 (runs/token-build.rst), unless a row names another run. Figures that involve
 the queue macros rest on the platform's abstract register file and are
@@ -172,7 +178,8 @@ Build
 
 The build is ``make signoff FLOW_VARIANT=compact`` from an empty build
 folder on 12 threads, its stages run at the inputs of commit 17e6e07, which
-no later commit changed (runs/compact-build.rst). The first run of the
+no later commit changed (runs/compact-build.rst). It took about two and a
+half hours. The first run of the
 command failed on the static drop of VSS (4.66%), whose feed points missed
 their M8 straps by 0.01 um. Commit 7d0c93a moved the block's offset on the
 bump grid by 2.24 um in y, which changes the feed points alone, and the same
@@ -259,6 +266,222 @@ applicable: lock, frozen, antenna, rebuilt, levels, faults`` with release
 1.0's figures, its record check included. Its own checks passed with the
 same figures, the switch runs with the layout's delays included, so the chain
 ended ``signoff: PASS``, and ``make -n signoff`` in that folder at commit
-e05be71 lists no stage (runs/base-rebuild.rst). Commits
+e05be71 lists no stage (runs/base-rebuild.rst). The rebuild took about two
+and a half hours, on a later machine than release 1.0's build. Commits
 after 5b9716a, where the release run of 1.1 was made, change documents, run
 records and the Makefile's dry run only.
+
+Figures of releases 1.0 and 1.1
+===============================
+
+The table gives the measured figures of both releases against the statement
+of work's targets. The release 1.0 column comes from the token-switch build and
+the compact column from the compact build, unless the run column names
+another run. Figures that involve the queue macros rest on their abstract
+views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 26 26 20
+
+   * - target
+     - limit
+     - release 1.0
+     - compact (release 1.1)
+     - run
+   * - setup, FAST and SLOW, every corner
+     - slack 0 or more
+     - +29.0 ps (FAST, SS, a host input), +29.7 ps (SLOW, SS, a bounded
+       crossing; core paths +637 ps)
+     - +24.6 ps (FAST, SS, a host input), +29.4 ps (SLOW, SS, the same
+       crossing)
+     - signoff
+   * - hold, FAST and SLOW, every corner
+     - slack 0 or more
+     - +5.0 ps (FF)
+     - +5.8 ps (FF)
+     - signoff
+   * - setup and hold, shift
+     - slack 0 or more
+     - setup +120.6 ps, hold +4.3 ps (FF)
+     - setup +114.8 ps, hold +5.8 ps (FF)
+     - signoff
+   * - minimum pulse width, every clock pin
+     - slack 0 or more in FAST and SLOW
+     - FAST +530.2, +552.8 and +564.8 ps, SLOW +585.7, +597.8 and +604.4 ps at
+       SS, TT and FF (rebuild, runs/base-rebuild.rst)
+     - FAST +536.2, +557.3 and +571.5 ps, SLOW +585.5, +597.7 and +604.4 ps at
+       SS, TT and FF
+     - signoff, slack pulse_width items
+   * - slew and capacitance
+     - Liberty limits
+     - 0 pins over; worst slew 0.315 ns of 0.32 ns, capacitance 15.6 fF of 23.0
+       fF
+     - 0 pins over; worst slew 0.309 ns of 0.32 ns, capacitance 18.7 fF of 23.0
+       fF
+     - signoff
+   * - throughput, FAST
+     - 6.4 G requests/s
+     - 6.400 (random banks: 5.788)
+     - 6.400 (random banks: 5.788)
+     - signoff bench, test=workload and test=random_load
+   * - idle latency
+     - 8 cycles at most
+     - 7
+     - 7
+     - signoff bench, test=latency
+   * - clock insertion
+     - 350 ps
+     - 270.6 ps at SS, 213.0 ps at TT, 184.2 ps at FF (FAST)
+     - 267.1 ps at SS, 213.4 ps at TT, 186.4 ps at FF (FAST)
+     - scripts/clock_insertion.tcl with the command's SPEF
+   * - skew within clk_core
+     - 80 ps
+     - 36.7 ps at SS, 28.5 ps at FF (FAST)
+     - 36.3 ps at SS, 33.9 ps at FF (FAST)
+     - scripts/clock_insertion.tcl
+   * - clk_core_out latency
+     - 150 ps
+     - 100.0 ps at SS, 54.0 ps at FF (FAST); 99.9 and 54.3 ps (SLOW)
+     - 98.3 ps at SS, 53.6 ps at FF (FAST); 100.0 and 54.7 ps (SLOW)
+     - scripts/clock_insertion.tcl
+   * - port-register skew
+     - 62.5 ps in FAST
+     - 13.4 ps at SS
+     - 17.6 ps at SS
+     - signoff clocks
+   * - interface with the tiles
+     - slack 0 or more with the tiles 25 ps either side of the block's own
+       target
+     - every group met in both modes at SS, TT and FF, least +2.0 ps (PHY
+       output hold, FF, +25 ps)
+     - every group met in both modes at SS, TT and FF, least +4.2 ps (host
+       input setup, SS, +25 ps)
+     - scripts/interface_timing.tcl, make final-interface (release 1.0 at TT
+       after its release)
+   * - clock switch
+     - 6 clk_b cycles (11.26 ns)
+     - at most 9.381 ns, narrowest phase 0.625 ns; 18 core resets inside
+       switches pass
+     - at most 9.381 ns, narrowest phase 0.625 ns; 18 core resets inside
+       switches pass
+     - switch run on the routed netlist, cases switch, resets, reset_switch
+   * - clock switch with the layout's delays
+     - 6 clk_b cycles, whole pulses
+     - all six runs pass; at most 10.628 ns as the bench counts it (9.378 ns
+       from the loading edge), narrowest phase 0.595 ns at SS, gate outputs
+       never high together
+     - all six runs pass; at most 10.631 ns as the bench counts it, narrowest
+       phase 0.593 ns at SS, gate outputs never high together
+     - make final-switch-sdf, SS and FF (release 1.0: runs/release-1.0.rst)
+   * - SLVT share
+     - 32% of cells
+     - 16.4%
+     - 16.4%
+     - scripts/slvt_share.tcl
+   * - starting utilization
+     - 53% (release 1.0), 65% (compact)
+     - 52.5% routed
+     - 64.2% routed
+     - scripts/utilization.tcl
+   * - die area
+     - 27,421.4 um2 (release 1.0), 22,459.3 um2 (compact)
+     - 27,421 um2
+     - 22,459 um2
+     - signoff goals
+   * - size
+     - about 48,000 cells
+     - 77,790 synthesized at WINDOW 8, 81,599 placed
+     - the same netlist, 81,238 placed
+     - signoff size
+   * - global route
+     - no overflow
+     - 0 overflow, 24.3% of the tracks
+     - 0 overflow, 28.4% of the tracks; channel columns 67.4% against 63.5% on
+       release 1.0's tree
+     - flow, make pictures
+   * - detailed route
+     - no violations
+     - 0 after eight iterations; the ECO's router 0 after four
+     - 0 after six iterations; the ECO's router 0 after four
+     - flow, flow/eco_signoff.tcl
+   * - hold buffers
+     - recorded for every build
+     - 3,528 at the tree, 227 at global route, 2 in the ECO
+     - 3,499 at the tree, 178 at global route, 12 in the ECO
+     - flow logs
+   * - DRC and LVS
+     - clean
+     - pass (DRC on 258 rules; LVS traces metal to pins, the kit has no LVS
+       deck)
+     - pass, the same
+     - signoff
+   * - static IR drop
+     - 3% per rail
+     - VDD 2.15%, VSS 2.47% from feed points on M9, one per base-die bump on a
+       40 um grid per rail (15 on VDD, 20 on VSS; estimate)
+     - VDD 2.12%, VSS 2.63% from 15 feed points per rail at the compact offset
+       (estimate)
+     - signoff ir (compact: runs/compact-build.rst)
+   * - power
+     - recorded
+     - 112.9 mW at TT on the workload test, 90.3 mW of it the macros' abstract
+       figure (estimate)
+     - 112.5 mW at TT (estimate)
+     - signoff power
+   * - scan chains
+     - 16 core chains and one ring chain
+     - 17 chains shift and capture, 0 unknown response bits
+     - 17 chains shift and capture, 0 unknown response bits
+     - scan shift run, routed netlist
+   * - reset to known outputs
+     - no unknown control output
+     - pass
+     - pass
+     - four-state reset run, routed netlist
+   * - coverage
+     - 90% of lines and branches
+     - 100% and 100%
+     - 100% and 100% (the same RTL and bench)
+     - signoff coverage
+   * - mutants
+     - 26 of 30, 14 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - signoff mutants
+
+Release 1.0's own runs kept only the slack check's verdict for pulse width,
+so its figures come from the base variant's rebuild, which gave release 1.0's
+figures in every recorded class.
+
+Release 1.2
+===========
+
+Release 1.2 is ECO 1 on both outlines. Read, write and refresh busy times
+below four act as four, where releases 1.0 and 1.1 let those below two act as
+two (doc/interface.rst, section Configuration ring). The defaults and all
+other behaviour stay. The change is made as a functional ECO on the final
+databases of releases 1.0 and 1.1, as doc/plan.rst describes in section ECO 1,
+and each outline has its own sign-off run of signoff/adour_pcx_eco1.toml,
+named ``adour_pcx-eco1-base`` and ``adour_pcx-eco1-compact``.
+
+Build
+-----
+
+Each outline is built and judged by its own command:
+
+::
+
+    make signoff FLOW_VARIANT=base ECO=eco1
+    make signoff FLOW_VARIANT=compact ECO=eco1
+
+Both commands share the patched copy under build/eco1/src and its synthesis.
+Each then compares the register cones with the release's synthesized netlist,
+patches that outline's released final database with flow/eco1.tcl, writes the
+GDS, and runs the sign-off command and the own checks, the clock-wire check
+included. If the released database is missing, make first builds it with the
+release's own stages. The ECO's results, sign-off runs, own checks and views
+go to folders named after ``eco1_base`` and ``eco1_compact``, and eco/eco1.patch
+is applied to the copy only, so ``make`` without ``ECO`` still builds releases
+1.0 and 1.1 from their own inputs. The ECO's runs are recorded in
+runs/eco1.rst.

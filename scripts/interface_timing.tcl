@@ -212,6 +212,18 @@ foreach value [list $measured_min $measured_max $mean] {
 set failed 0
 set forward_mid [expr {($measured_min + $measured_max) / 2.0}]
 set tile_nominal [expr {$mean - $forward_mid + $tile_offset}]
+
+# Take the published target where one is given
+# An ECO is judged against the tiles built for its release, so TILE_TARGET
+# (ps) replaces the tree measured here.
+if {[info exists ::env(TILE_TARGET)] && $::env(TILE_TARGET) ne ""} {
+  if {![string is double -strict $::env(TILE_TARGET)] || $::env(TILE_TARGET) <= 0} {
+    fail "TILE_TARGET is not a delay in ps: $::env(TILE_TARGET)"
+  }
+  puts [format "interface_timing: published tiles' tree %.1f ps, %.1f ps measured here" \
+    $::env(TILE_TARGET) [expr {$mean - $forward_mid}]]
+  set tile_nominal [expr {$::env(TILE_TARGET) + $tile_offset}]
+}
 set late_tree [expr {$tile_nominal * 1.05}]
 set early_tree [expr {$tile_nominal * 0.95}]
 puts [format "interface_timing: mean arrival of clk_core %.1f ps, clk_core_out %.1f ps (mid), tile tree %.1f ps nominal with offset %+.1f ps, %.1f late, %.1f early" \

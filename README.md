@@ -11,43 +11,41 @@ settings. The block is one flat level in ASAP7.
 
 ![Routed layout of the token-switch build after the sign-off ECO (M1 to M7, commit 9ae912a)](runs/token-build_routed.png)
 
-Release 1.0 (tag `v1.0` on commit ca1bdd2, doc/release.rst) is the signed-off
-token-switch build. `make signoff` on a clean clone, from synthesis through
-the sign-off ECO and GDS, ended `SIGNOFF PASS adour_pcx: 27 passed`
-(runs/token-build.rst), and the release run with `--release` on the same
-database at commit fa5befd ended `SIGNOFF PASS adour_pcx: 29 passed`
-(runs/release-1.0.rst). Every own check passes, the gate-level switch runs
-with the layout's delays included, in all three cases at SS and FF. Its
-outline is fixed from the frozen netlist at 53% starting utilization: a die
-of 208.116 x 131.760 um (27,421 um2) around a core of 203.796 x 127.440 um.
-One RTL change has been made since the freeze: the clock switch is a token
-handshake, so that a core reset or a select change inside a switch cannot
-open both gates (design review S6, S10 to S17).
+## Releases
+
+Release 1.0 (tag `v1.0` on commit ca1bdd2) is the token-switch build, in a
+die of 208.116 x 131.760 um (27,421 um2) at 53% starting utilization. Its
+release run at commit fa5befd ended `SIGNOFF PASS adour_pcx: 29 passed`, and
+every own check passes (doc/release.rst).
 
 Release 1.1 is the same netlist in a smaller die, the compact variant
 (`FLOW_VARIANT=compact`): 188.190 x 119.340 um (22,459 um2, 18% less) at 65%
 starting utilization, with its own settings, feed points and sign-off
-configuration (`adour_pcx-compact`). No stage input of the base variant
-changed: `make stage-hashes` gives commit 2aa3128's hashes. The compact
-variant's first build (runs/compact-build.rst) passed every check of the
-command but the static drop on VSS (4.66%), which came from feed points that
-missed their M8 straps by 0.01 um. With the block's offset on the bump grid
-moved by 2.24 um the same database drops 2.12% on VDD and 2.63% on VSS.
-`signoff run signoff/adour_pcx_compact.toml --record` on it ended `SIGNOFF
-PASS adour_pcx-compact: 28 passed`, the release run with `--release` at
-commit 5b9716a ended `SIGNOFF PASS adour_pcx-compact: 29 passed`
-(doc/release.rst, section Release 1.1), and every own check passes on the
-compact build, the switch runs with the layout's delays included. The base
-variant, rebuilt from an empty folder at commit b20c6cf, ended `SIGNOFF PASS
-adour_pcx: 28 passed` with release 1.0's figures, every own check passed
-again with them (`signoff: PASS`), and `make -n signoff` in that folder at a
-later commit lists no stage (runs/base-rebuild.rst).
+configuration. Its release run at commit 5b9716a ended `SIGNOFF PASS
+adour_pcx-compact: 29 passed`, and every own check passes. No stage input of
+the base variant changed, and a rebuild of the base variant from an empty
+folder gave release 1.0's figures again (doc/release.rst, section Release 1.1).
 
-Figures that involve the queue macros rest on their abstract views and are
-estimates. The release 1.0 column comes from the token-switch build and the
-compact column from the compact build, unless the run column names another.
+Release 1.2 is ECO 1, a late change to the specification. Read, write and
+refresh busy times below four act as four, where releases 1.0 and 1.1 let
+those below two act as two, so that no ring setting can send two commands to
+one bank closer than the four core cycles of the PHY sequencer's bank
+turnaround. The defaults and all other behaviour are unchanged. The ECO is
+made on both released final databases. A patch in eco/ is applied to a copy of
+the RTL, reference model and testbench under build/eco1/src, the copy is
+synthesized with the release's script and settings, and flow/eco1.tcl adds the
+new gates to each outline's final database with every start cell locked. Each
+outline is judged by its own run of signoff/adour_pcx_eco1.toml (doc/plan.rst,
+section ECO 1).
 
-| target | limit | release 1.0 | compact (release 1.1) | run |
+## Targets
+
+The base column holds release 1.0's figures, from the token-switch build, and
+the compact column holds release 1.1's, from the compact build, unless the run
+column names another run. Figures that involve the queue macros rest on their
+abstract views and are estimates.
+
+| target | limit | base | compact | run |
 |---|---|---|---|---|
 | setup, FAST and SLOW, every corner | slack 0 or more | +29.0 ps (FAST, SS, a host input), +29.7 ps (SLOW, SS, a bounded crossing; core paths +637 ps) | +24.6 ps (FAST, SS, a host input), +29.4 ps (SLOW, SS, the same crossing) | signoff |
 | hold, FAST and SLOW, every corner | slack 0 or more | +5.0 ps (FF) | +5.8 ps (FF) | signoff |
@@ -64,8 +62,8 @@ compact column from the compact build, unless the run column names another.
 | clock switch | 6 clk_b cycles (11.26 ns) | at most 9.381 ns, narrowest phase 0.625 ns; 18 core resets inside switches pass | at most 9.381 ns, narrowest phase 0.625 ns; 18 core resets inside switches pass | switch run on the routed netlist, cases switch, resets, reset_switch |
 | clock switch with the layout's delays | 6 clk_b cycles, whole pulses | all six runs pass; at most 10.628 ns as the bench counts it (9.378 ns from the loading edge), narrowest phase 0.595 ns at SS, gate outputs never high together | all six runs pass; at most 10.631 ns as the bench counts it, narrowest phase 0.593 ns at SS, gate outputs never high together | make final-switch-sdf, SS and FF (release 1.0: runs/release-1.0.rst) |
 | SLVT share | 32% of cells | 16.4% | 16.4% | scripts/slvt_share.tcl |
-| starting utilization | 53% (release 1.0), 65% (compact) | 52.5% routed | 64.2% routed | scripts/utilization.tcl |
-| die area | 27,421.4 um2 (release 1.0), 22,459.3 um2 (compact) | 27,421 um2 | 22,459 um2 | signoff goals |
+| starting utilization | 53% (base), 65% (compact) | 52.5% routed | 64.2% routed | scripts/utilization.tcl |
+| die area | 27,421.4 um2 (base), 22,459.3 um2 (compact) | 27,421 um2 | 22,459 um2 | signoff goals |
 | size | about 48,000 cells | 77,790 synthesized at WINDOW 8, 81,599 placed | the same netlist, 81,238 placed | signoff size |
 | global route | no overflow | 0 overflow, 24.3% of the tracks | 0 overflow, 28.4% of the tracks; channel columns 67.4% against 63.5% on release 1.0's tree | flow, make pictures |
 | detailed route | no violations | 0 after eight iterations; the ECO's router 0 after four | 0 after six iterations; the ECO's router 0 after four | flow, flow/eco_signoff.tcl |
@@ -78,58 +76,52 @@ compact column from the compact build, unless the run column names another.
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (the same RTL and bench) | signoff coverage |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants |
 
-Release 1.0's own runs kept only the slack check's verdict for pulse width,
-so its figures come from the base variant's rebuild, which gave release 1.0's
-figures in every recorded class.
+## Open items
 
-What is still open or was not run:
+These limits of the verification stand:
 
 - The gate-level switch runs with the layout's delays annotate only the
-  switch's cells and the clk_a and clk_b port buffers, because Icarus cannot
-  annotate the whole netlist in useful time. They model no metastability and
-  no timing check at the handshake flops (doc/simulation.rst, section
+  switch's cells and the clk_a and clk_b port buffers, model no metastability
+  and run no timing check at the handshake flops (doc/simulation.rst, section
   Annotated runs). The switch bench's gate checks read the three gate outputs
   only, not the enables or the tokens.
-- No view of the adapter or PHY tile was used in the interface check
-  (timing constraints, section Interface timing with the tiles). Release 1.0
-  ran it at SS and FF; it has since run at TT too, and passed (least slack
-  +18.3 ps, runs/release-1.0.rst).
+- The interface check uses no view of the adapter or PHY tile (timing
+  constraints, section Interface timing with the tiles). Release 1.0 ran it at
+  SS and FF, and its later run at TT passed too (least slack +18.3 ps,
+  runs/release-1.0.rst).
 - Release 1.0's testbench checked that `clk_core_out` stops when `scan_mode`
   rises inside a switch with clk_scan held low, not that it restarts on
-  clk_scan. Since release 1.0 the `switch` run also lets clk_scan pulse and
-  checks that each pulse reaches `clk_core_out` whole and that no clk_a or
-  clk_b edge follows (doc/simulation.rst, section Reset cases). It passes in
-  the sign-off command's bench, coverage and mutant checks (272 of 272 lines,
-  96 of 96 branches, 30 of 30 and 20 of 20 mutants) and in its gate-level
-  runs on the synthesized netlist (12 runs from four starts each). Its 12
-  gate-level runs on the final netlist pass too, on release 1.0's rebuilt
-  netlist and on the compact build's (sign-off gatesim, 24 of 24 each).
+  clk_scan. The `switch` run now checks that too (doc/simulation.rst, section
+  Reset cases). It passes in the command's bench, coverage and mutant checks
+  (272 of 272 lines, 96 of 96 branches, 30 of 30 and 20 of 20 mutants), in 12
+  gate-level runs on the synthesized netlist, and in the gate-level runs on the
+  final netlists of the base rebuild and the compact build (sign-off gatesim,
+  24 of 24 each).
 - A shift that the ring samples later in the eight-cycle wait after an
   update, and an update at the third ring edge of a ring reset, have outcomes
   that the interface specification leaves free, and no test drives them.
-- The release run's `equiv` and `rtl` checks compare the netlists with
-  `scan_en` low and leave the scan outputs out; 320 of 45,543 compare points
-  of `rtl` rest on 20,000 random cycles instead of a proof (the command's
-  notes). The scan shift run covers the chains. The compact build's runs
-  give the same notes.
-- The compact variant's drop depends on where the feed points sit against
-  the M8 straps: 0.25 um further off in y raised one rail from 2.1% to 3.3%
-  on the same database (runs/compact-build.rst). The integration notes state
-  the offset on the bump grid and that tolerance, and a base die that cannot
-  hold it needs a grid whose M8 straps suit both rails' bump rows, which has
-  not been built.
+- The command's `equiv` and `rtl` checks compare the netlists with `scan_en`
+  low and leave the scan outputs out, and 320 of 45,543 compare points of
+  `rtl` rest on 20,000 random cycles instead of a proof. The scan shift run
+  covers the chains. The compact build gives the same notes.
+- The compact variant's drop depends on where the feed points sit against the
+  M8 straps. On the same database, 0.25 um further off in y raised one rail
+  from 2.1% to 3.3% (runs/compact-build.rst). The integration notes state the
+  offset on the bump grid and its tolerance. A base die that cannot hold it
+  needs a grid whose M8 straps suit both rails' bump rows, which has not been
+  built.
 
 ## Documents
 
 | document | contents |
 |---|---|
-| doc/plan.rst | the specification: address mapping, pipeline, scheduler, clocks, resets, ring, scan, floorplan, clock tree, model checking, sizing and throughput |
+| doc/plan.rst | the specification: address mapping, pipeline, scheduler, clocks, resets, ring, scan, floorplan and the compact outline, clock tree, model checking, sizing, throughput and ECO 1 |
 | doc/interface.rst | ports, data words, handshakes, ring map and the outcome wherever requests meet |
 | doc/constraints.rst | clocks, modes, port budgets and every timing exception |
 | doc/integration.rst | what the chip must provide: clocks, reset rules, PHY, power |
 | doc/simulation.rst | the four-state reset run, the gate-level clock switch run and the scan shift run |
 | doc/views.rst | the hand-off views, how they are written and how each was read back |
-| doc/release.rst | release 1.0: the build, its sign-off verdicts, the own checks and what is open |
+| doc/release.rst | each release: its build, sign-off verdicts, own checks and open items, and the figures of releases 1.0 and 1.1 |
 | doc/checks.rst | the project's own layout checks and the inputs that each was seen to fail on |
 | doc/design_review.rst | review findings, their fixes and the tests or runs that cover them |
 | runs/ | the run table and a record of each run that decided something |
@@ -160,24 +152,21 @@ routed wires (flow/eco_extract.tcl), the sign-off ECO (flow/eco_signoff.tcl,
 which repairs with those parasitics, splits nets that the routed wires take
 over the slew limit and routes what it changed, stopping on any violation left
 by its router), the ECO check (flow/eco_check.tcl, which stops the chain on any
-slew or capacitance violation with the ECO's extracted wires) and GDS, and
-runs the sign-off command, then the project's own checks on the final
-database and netlist: insertion delay and skew in both functional modes at
-SS, TT and FF, the interface with the tiles at both ends of their tolerance
-at the same corners,
-utilization, the SLVT share, the four-state reset run, the scan shift run, and
-the gate-level clock switch run in its three cases, without delays and with
-the layout's delays at SS and at FF. It
-took about four and a half hours on 12 threads for release 1.0's build, and
-about two and a half for each of the compact build and release 1.0's
-rebuild on a later machine. `make views` writes the hand-off views
-(GDS, abstract LEF, Liberty for each functional mode at SS, TT and FF,
-netlist, SPEF for each corner and SDC for each mode) into `build/views` and
-reads each back (doc/views.rst).
+slew or capacitance violation with the ECO's extracted wires) and GDS. It then
+runs the sign-off command and the project's own checks on the final database
+and netlist: insertion delay and skew in both functional modes at SS, TT and
+FF, the interface with the tiles at both ends of their tolerance at the same
+corners, utilization, the SLVT share, the four-state reset run, the scan shift
+run, and the gate-level clock switch run in its three cases, without delays
+and with the layout's delays at SS and at FF. The chain ends `signoff: PASS`
+only when the command ends SIGNOFF PASS and every own check passes. A build
+takes two and a half to four and a half hours on 12 threads. `make views`
+writes the hand-off views (GDS, abstract LEF, Liberty for each functional mode
+at SS, TT and FF, netlist, SPEF for each corner and SDC for each mode) into
+`build/views` and reads each back (doc/views.rst).
 
-`RECORD=1` makes
-the command write its figures to runs/signoff.csv. Figures of a sign-off run
-that stand in runs/ name the variant that gave them.
+`RECORD=1` makes the command write its figures to runs/signoff.csv. Figures of
+a sign-off run that stand in runs/ name the variant that gave them.
 
 `FLOW_VARIANT=compact` selects release 1.1's outline for every target: its
 settings (flow/config_compact.mk), feed points
@@ -186,16 +175,38 @@ sign-off configuration, utilization target and hold allowance, and its own
 folders for results, sign-off runs, own checks and views
 (`build/views_compact`). Without it the targets build release 1.0. `make
 stage-hashes` prints each stage's input hash without running one, which
-shows that a change left release 1.0's stages alone.
+shows that a change left a release's stages alone.
+
+Release 1.2 is built and judged per outline:
+
+    make signoff FLOW_VARIANT=base ECO=eco1
+    make signoff FLOW_VARIANT=compact ECO=eco1
+
+Each applies eco/eco1.patch to a copy of the RTL, model and testbench under
+build/eco1/src and synthesizes the copy with the release's script and settings,
+once for both outlines. It then compares the fan-in cone of every register with
+the release's synthesized netlist and checks the changed registers against the
+expected list eco/eco1.registers (scripts/compare_cones.sh), patches the
+variant's released final database with flow/eco1.tcl and writes its GDS. Last
+it runs signoff/adour_pcx_eco1.toml and the own checks on the patched database,
+with the clock-wire check (scripts/check_clock_wires.tcl) added to them. The
+released database is built first if it is missing, by the release's own stages.
+`make views ECO=eco1 FLOW_VARIANT=base` (or `compact`) writes the patched
+database's views into `build/views_eco1_base` (or `build/views_eco1_compact`).
+The stages of the ECO can also be run one at a time with `make eco1-source`,
+`make eco1-synth`, `make eco1-cones`, `make eco1-layout` and `make eco1-gds`.
+Without `ECO`, make builds releases 1.0 and 1.1 exactly as they were released,
+because the patch touches only the copy.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route` (the compact variant saves its global route as `make grt`
-first), `make extract`, `make eco`, `make ecocheck`, `make gds`, `make insertion` (insertion delay and skew on the
-tree before repair), `make reset-x`, `make switch-sim` and `make scan-sim`
-(own simulations on the synthesized or placed netlist), `make pictures` and
-`make final-pictures`, and `make model` (rumur, outside CI). Each flow stage
-runs again only when the content of its inputs changes (the files' names
-within the project count, not their paths on the machine), on `NUM_CORES` threads
-(12 unless set, pinned so that a run repeats exactly; runs recorded before the ECO joined the chain used 6 up to the
-clock tree and 12 for detailed routing). The build folder is
-`build/`.
+first), `make extract`, `make eco`, `make ecocheck`, `make gds`, `make
+insertion` (insertion delay and skew on the tree before repair), `make
+reset-x`, `make switch-sim` and `make scan-sim` (own simulations on the
+synthesized or placed netlist), `make pictures` and `make final-pictures`, and
+`make model` (rumur, outside CI). Each flow stage runs again only when the
+content of its inputs changes (the files' names within the project count, not
+their paths on the machine), on `NUM_CORES` threads (12 unless set, pinned so
+that a run repeats exactly; runs recorded before the sign-off ECO joined the
+chain used 6 up to the clock tree and 12 for detailed routing). The build
+folder is `build/`.
