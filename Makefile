@@ -265,11 +265,111 @@ scan-sim: $(STAMPS)/place.done
 	ODB=$(RESULTS)/3_place.odb OUT=build/scan/placed.v $(OPENROAD) scripts/write_netlist.tcl
 	CHAIN_REPORT=$(REPORTS)/scan_chains.txt tests/scan/run.sh build/scan/placed.v
 
+# ECO 1: busy times below four act as four
+# Release 1.2 is a functional ECO on each released final database. The RTL,
+# model and testbench change by one patch, applied to a copy under build/,
+# and the copy is synthesized with the release's script and settings. The
+# layout patch (flow/eco1.tcl) then edits the released final database of
+# FLOW_VARIANT without touching its stages. Give ECO=eco1 to make signoff,
+# views and the own checks to judge the ECO's database in place of the
+# release's.
+ECO_SRC := build/eco1/src
+ECO_SYNTH_DIR := $(WORK_HOME)/results/asap7/adour_pcx/eco1
+ECO_VARIANT := eco1_$(FLOW_VARIANT)
+ECO_RESULTS := $(WORK_HOME)/results/asap7/adour_pcx/$(ECO_VARIANT)
+ECO_REPORTS := $(WORK_HOME)/reports/asap7/adour_pcx/$(ECO_VARIANT)
+ECO_STAMPS := $(WORK_HOME)/stamps/$(ECO_VARIANT)
+# The layout patch's detailed routing holds the whole design: at 12 threads
+# it took 32 GB, so it runs at 8 beside nothing else heavy.
+ECO_ROUTE_CORES := 8
+ECO_SETTINGS := eco1 $(SETTINGS) $(ECO_ROUTE_CORES)
+ECO_SHARED_STAMPS := $(WORK_HOME)/stamps/eco1
+ECO_SHARED_SETTINGS := eco1 $(WINDOW) $(DONT_USE) $(NUM_CORES)
+ECO_RTL := $(patsubst rtl/%,$(CURDIR)/$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+ECO_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(1) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(2) \
+  SDC_FILE=$(CURDIR)/$(SDC) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+  $(if $(WINDOW),WINDOW=$(WINDOW))
+
+# Patched copy of the RTL, model and testbench
+eco1_source_inputs := eco/eco1.patch scripts/eco_source.sh design.json $(sort $(wildcard rtl/*.sv)) \
+  model/pcx_reference_pkg.sv tb/adour_pcx_tb.sv
+eco1_source_output := $(ECO_SRC)/design.json
+eco1_source_command := scripts/eco_source.sh eco/eco1.patch $(ECO_SRC)
+
+# Synthesis of the copy, with the release's script and settings
+# Both outlines share one netlist, as their releases do.
+eco1_synth_inputs := $(ECO_SHARED_STAMPS)/eco1_source.done flow/config.mk $(SDC)
+eco1_synth_output := $(ECO_SYNTH_DIR)/1_2_yosys.v
+eco1_synth_command := $(call ECO_ORFS,flow/config.mk,eco1) VERILOG_FILES="$(ECO_RTL)" do-yosys-canonicalize do-yosys
+
+# Registers whose fan-in cone differs from the release's netlist
+eco1_cones_inputs := $(ECO_SHARED_STAMPS)/eco1_synth.done $(STAMPS)/synth.done eco/eco1.registers \
+  scripts/compare_cones.sh scripts/compare_cones.ys
+eco1_cones_output := $(ECO_REPORTS)/cones.txt
+eco1_cones_command := mkdir -p $(ECO_REPORTS) && scripts/compare_cones.sh $(RESULTS)/1_2_yosys.v $(eco1_synth_output) \
+  eco/eco1.registers $(ECO_REPORTS)/cones.txt
+
+# Layout patch on the released final database
+eco1_layout_inputs := $(ECO_STAMPS)/eco1_cones.done $(STAMPS)/gds.done flow/eco1.tcl
+eco1_layout_output := $(ECO_RESULTS)/6_1_fill.odb
+eco1_layout_command := mkdir -p $(ECO_RESULTS) && cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
+  START_ODB=$(RESULTS)/6_final.odb START_SPEF=$(RESULTS)/6_final.spef \
+  $(call ECO_ORFS,$(CONFIG),$(ECO_VARIANT)) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl \
+  RUN_LOG_NAME_STEM=eco1
+
+# Final report and GDS of the patched database
+eco1_gds_inputs := $(ECO_STAMPS)/eco1_layout.done
+eco1_gds_output := $(ECO_RESULTS)/6_final.gds
+eco1_gds_command := $(call ECO_ORFS,$(CONFIG),$(ECO_VARIANT)) do-6_final.sdc do-6_report do-gds
+
+# The source and synthesis stages serve both outlines, so their stamps and
+# settings leave the variant out.
+define eco_stage
+$(2)/$(1).hash: FORCE $$(filter %.done,$$($(1)_inputs))
+	+@scripts/stage_hash.sh $$@ $$($(1)_output) "$(3)" $$($(1)_inputs)
+
+$(2)/$(1).done: $(2)/$(1).hash
+	@echo "stage $(1): running"
+	$$($(1)_command)
+	@scripts/stage_hash.sh $(2)/$(1).hash $$($(1)_output) "$(3)" $$($(1)_inputs)
+	cp $(2)/$(1).hash $$@
+endef
+$(foreach name,eco1_source eco1_synth,$(eval $(call eco_stage,$(name),$(ECO_SHARED_STAMPS),$(ECO_SHARED_SETTINGS))))
+$(foreach name,eco1_cones eco1_layout eco1_gds,$(eval $(call eco_stage,$(name),$(ECO_STAMPS),$(ECO_SETTINGS))))
+
+.PHONY: eco1-source eco1-synth eco1-cones eco1-layout eco1-gds
+eco1-source: $(ECO_SHARED_STAMPS)/eco1_source.done
+eco1-synth: $(ECO_SHARED_STAMPS)/eco1_synth.done
+eco1-cones: $(ECO_STAMPS)/eco1_cones.done
+eco1-layout: $(ECO_STAMPS)/eco1_layout.done
+eco1-gds: $(ECO_STAMPS)/eco1_gds.done
+
 # Sign-off of the final design
 # The command runs first, then the project's own checks on the final database
 # and netlist. Every check runs even when an earlier one fails, and only
 # SIGNOFF PASS from the command counts as signed off.
-FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_ODB_RELEASE := $(RESULTS)/6_final.odb
+OWN_CHECKS := final-insertion final-interface final-utilization final-slvt-share final-reset-x final-scan-sim final-switch-sim final-switch-sdf
+ifeq ($(ECO),eco1)
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+FINAL_DEP ?= $(ECO_STAMPS)/eco1_gds.done
+FINAL_NETLIST := build/final/adour_pcx_$(ECO_VARIANT).v
+FINAL_LOGS := build/final/$(ECO_VARIANT)
+SIM_OUT := build/sim/$(ECO_VARIANT)
+SIGNOFF_CONFIG := signoff/adour_pcx_eco1.toml
+SIGNOFF_OUT := build/signoff/adour_pcx_$(ECO_VARIANT)
+VIEWS := build/views_$(ECO_VARIANT)
+VIEWS_NAME := $(ECO_VARIANT)
+OWN_CHECKS += final-clock-wires
+# The tiles' targets published for the outline at SS, TT and FF
+ifeq ($(FLOW_VARIANT),compact)
+TILE_TARGETS := 143.5 119.9 108.6
+else
+TILE_TARGETS := 145.3 121.4 110.3
+endif
+else
+FINAL_ODB := $(FINAL_ODB_RELEASE)
 # The final design's stage chain, the sign-off ECO included. A variant
 # copied in by hand has no stages of its own: give FINAL_DEP= (empty).
 FINAL_DEP ?= $(STAMPS)/gds.done
@@ -277,9 +377,10 @@ FINAL_NETLIST := build/final/adour_pcx_$(FLOW_VARIANT).v
 FINAL_LOGS := build/final/$(FLOW_VARIANT)
 SIM_OUT := build/sim/$(FLOW_VARIANT)
 SIGNOFF_OUT := build/signoff/adour_pcx_$(FLOW_VARIANT)
-OWN_CHECKS := final-insertion final-interface final-utilization final-slvt-share final-reset-x final-scan-sim final-switch-sim final-switch-sdf
+VIEWS_NAME := $(FLOW_VARIANT)
+endif
 
-.PHONY: signoff signoff-command own-checks $(OWN_CHECKS)
+.PHONY: signoff signoff-command own-checks $(OWN_CHECKS) final-clock-wires
 signoff: $(FINAL_DEP)
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-command || failed="$$failed signoff-command"; \
@@ -306,18 +407,24 @@ final-insertion: $(FINAL_DEP)
 # Tiles' interface registers at both ends of their balance tolerance
 # The integration notes allow the chip to clock them up to TILE_TOLERANCE ps
 # from this block's mean register arrival. One mode, corner and end a session.
+# An ECO takes its release's published targets (TILE_TARGETS) instead.
 TILE_TOLERANCE := 25
 final-interface: $(FINAL_DEP)
 	@mkdir -p $(FINAL_LOGS); pids=""; logs=""; \
 	for mode in fast slow; do for corner in slow typical fast; do for offset in -$(TILE_TOLERANCE) $(TILE_TOLERANCE); do \
 	  spef=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
+	  target=$$(set -- $(TILE_TARGETS); case $$corner in slow) echo $${1:-};; typical) echo $${2:-};; fast) echo $${3:-};; esac); \
 	  log=$(FINAL_LOGS)/interface_$${mode}_$${corner}_$${offset}.log; logs="$$logs $$log"; \
-	  CORNERS=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef ODB=$(FINAL_ODB) SDC=$(SDC) MODE=$$mode TILE_OFFSET=$$offset \
+	  CORNERS=$$corner SPEF=$(SIGNOFF_OUT)/parasitics/$$spef.spef ODB=$(FINAL_ODB) SDC=$(SDC) MODE=$$mode TILE_OFFSET=$$offset TILE_TARGET=$$target \
 	    $(OPENROAD) scripts/interface_timing.tcl > $$log 2>&1 & pids="$$pids $$!"; \
 	done; done; done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	for log in $$logs; do grep "^interface_timing:" $$log || { echo "final-interface: $$log has no result"; failed=1; }; done; \
 	exit $$failed
+
+# Clock wires of the ECO's database against the released one
+final-clock-wires: $(FINAL_DEP)
+	START=$(FINAL_ODB_RELEASE) ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_clock_wires.tcl
 
 final-utilization: $(FINAL_DEP)
 	ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl
@@ -380,4 +487,4 @@ final-switch-sdf: $(FINAL_NETLIST)
 # Liberty view comes from a session with its corner alone.
 .PHONY: views
 views: $(FINAL_DEP)
-	FLOW_HOME=$(FLOW_HOME) scripts/write_views.sh $(FLOW_VARIANT) $(VIEWS)
+	FLOW_HOME=$(FLOW_HOME) scripts/write_views.sh $(VIEWS_NAME) $(VIEWS)

@@ -59,6 +59,14 @@ check_floorplan.tcl    ``ODB``, ``CONFIG``,     outline, routing layers,        
                                                 settings                        (statement of work,
                                                                                 Verification and sign-off),
                                                                                 with the rules below
+check_clock_wires.tcl  ``START``, ``ODB``,      wire segments, patches and      no change (design review,
+                       ``OUT`` (optional)       vias of every clock net in      finding L3): each clock net of
+                                                ``ODB`` against the same net    ``START`` is in ``ODB``, of
+                                                in ``START``, compared as       type CLOCK and routed, with the
+                                                sorted sets                     same shapes, and ``ODB`` has no
+                                                                                other clock net. It also fails
+                                                                                when ``START`` has no clock
+                                                                                net
 power_sources.tcl      ``ODB``, ``OUT``,        writes the M9 feed points of    fewer feed points per mm2 of die
                        ``BUMP_STRAP``,          the IR-drop run, one for each   on either rail than release 1.0
                        ``BUMP_ROW``             bump of a 40 um grid per rail   had on its sparser rail (15 VDD
@@ -74,6 +82,13 @@ ir_estimate.tcl        ``ODB``, ``SOURCES``,    static drop of a placed         
                                                 file, at TT with the timer's    missing input, a net without
                                                 default activity                feed points or a solve that
                                                                                 reports no drop
+compare_cones.sh       arguments ``OLD``,       next-state function of every    the registers that differ are
+                       ``NEW``, ``EXPECTED``    register in two synthesized     exactly those in ``EXPECTED``
+                       and ``REPORT``           netlists, proved against the    (design review, finding E3),
+                                                register of the same name,      and no cell or port is
+                                                with the inputs of clock gates  unmatched or undecided
+                                                and macros and the output
+                                                ports
 =====================  =======================  ==============================  ================================
 
 ``MODE`` is ``fast`` or ``slow``. ``clock_insertion.tcl`` should be run with one
@@ -128,100 +143,177 @@ with odb commands and written back with ``write_db``:
 * one inverter set to UNPLACED,
 * the channel 3 macro moved 13 um east.
 
+The clock-wire check's broken databases are copies of the base variant's final
+database (``6_final.odb``), changed in the same way. Where a shape is moved,
+the net's wire was decoded and encoded again with ``dbWireEncoder``, and its
+other shapes are as released.
+
 The broken flow settings are copies of ``flow/config.mk`` with one line changed.
 The clock tree runs use a trial tree of the placed design (flow variant e12),
 timed in mode fast at the slow corner.
 
-===================  ==================================  ===============================================
-script               broken input                        failure reported
-===================  ==================================  ===============================================
-utilization.tcl      one instance unplaced               ``utilization: FAIL 1 instances are not
-                                                         placed``
-utilization.tcl      synthesized database (no            ``utilization: FAIL 77822 instances are not
-                     floorplan)                          placed``
-utilization.tcl      missing database                    ``utilization: FAIL cannot read the database
-                                                         named by ODB``
-slvt_share.tcl       RVT cells swapped to SLVT           ``SLVT 73.5% (limit 32%)``, then
-                                                         ``slvt_share: FAIL``
-slvt_share.tcl       missing database                    ``slvt_share: FAIL cannot read the database
-                                                         named by ODB``
-clock_insertion.tcl  trial clock tree                    ``clock_insertion: mode fast  corner slow clock
-                                                         clk_core  insertion  402.4 ps  skew  139.1 ps
-                                                         FAIL``, then ``clock_insertion: FAIL (insertion
-                                                         limit 350.0 ps, skew limit 80.0 ps)``
-clock_insertion.tcl  placed database, no clock tree      ``clk_core  insertion 14301.7 ps  skew 10396.7
-                                                         ps  FAIL`` and ``clk_ring  insertion  990.2 ps
-                                                         skew  917.8 ps  FAIL``
-clock_insertion.tcl  missing SPEF                        ``Error: clock_insertion.tcl, 8 open_timing:
-                                                         cannot read build/faults_flow/no_such.spef``
-clock_insertion.tcl  empty SPEF                          ``[ERROR STA-1670] build/faults_flow/empty.spef
-                                                         line 1, syntax error``
-clock_insertion.tcl  SPEF holding one net that is not    ``Error: clock_insertion.tcl, 8 open_timing:
-                     in the design                       build/faults_flow/foreign.spef leaves 78620
-                                                         drivers without parasitics and 0 in part``
-clock_insertion.tcl  SPEF written by                     ``... estimated_slow.spef leaves 1371 drivers
-                     ``estimate_parasitics``, which      without parasitics and 0 in part``
-                     leaves out the clock nets
-clock_insertion.tcl  constraints in which clk_core_out    ``FAIL no latency of clk_core_out``
-                     is not a clock
-clock_insertion.tcl  50 ps of source latency added on    ``clk_core_out latency 156.6 ps FAIL``, and
-                     clk_a                               insertion 50 ps higher
-check_floorplan.tcl  ``DIE_AREA`` 170 x 105 um and       ``check_floorplan: FAIL die or core differ from
-                     ``CORE_AREA`` to match              DIE_AREA and CORE_AREA in the flow settings``
-check_floorplan.tcl  ``MAX_ROUTING_LAYER`` M9            ``check_floorplan: FAIL MAX_ROUTING_LAYER is M9,
-                                                         not M7``
-check_floorplan.tcl  channel 3 macro moved               ``check_floorplan: FAIL channel 3 macro lies
-                                                         outside column 3``, ``rows between channels 3
-                                                         and 5 are 4.4 um wide``, ``67 rows and 609
-                                                         cells inside the macro keep-outs``, then
-                                                         ``check_floorplan: FAIL (3)``
-check_floorplan.tcl  missing flow settings               ``check_floorplan: FAIL cannot read the file
-                                                         named by CONFIG``
-check_floorplan.tcl  compact variant's placed database   ``check_floorplan: FAIL utilization 61.9%,
-                     with the base variant's targets     target 50.6% +- 3``
-                     (53 and 2.4)
-check_floorplan.tcl  base variant's placed database      ``check_floorplan: FAIL utilization 50.5%,
-                     with the compact variant's targets  target 62.1% +- 3``
-                     (65 and 2.9)
-power_sources.tcl    compact floorplan at release 1.0's  ``power_sources: VSS 10 feed points, 445 per
-                     phase (rows from the core's         mm2`` and ``power_sources: FAIL VSS below 547
-                     middle: ``BUMP_STRAP=4``,           feed points per mm2``
-                     ``BUMP_ROW=19.67``)
-power_sources.tcl    synthesized database (no power      ``power_sources: FAIL fewer than two M9 straps
-                     grid)                               on VDD``
-power_sources.tcl    missing database                    ``power_sources: FAIL cannot read the database
-                                                         named by ODB``
-ir_estimate.tcl      missing feed point file             ``ir_estimate: FAIL cannot read
-                                                         build/no_such.toml``
-ir_estimate.tcl      feed point file with an empty VSS   ``ir_estimate: FAIL no feed points for VSS in
-                     list                                /tmp/novss.toml``
-write_netlist.tcl    missing database                    ``write_netlist: FAIL cannot read
-                                                         build/faults_flow/no_such.odb``
-write_netlist.tcl    empty file as database              ``[ERROR ORD-0054] odb file
-                                                         build/faults_flow/empty.odb is invalid:
-                                                         basic_ios::clear: iostream error``
-===================  ==================================  ===============================================
+=====================  ==================================  ===============================================
+script                 broken input                        failure reported
+=====================  ==================================  ===============================================
+utilization.tcl        one instance unplaced               ``utilization: FAIL 1 instances are not
+                                                           placed``
+utilization.tcl        synthesized database (no            ``utilization: FAIL 77822 instances are not
+                       floorplan)                          placed``
+utilization.tcl        missing database                    ``utilization: FAIL cannot read the database
+                                                           named by ODB``
+slvt_share.tcl         RVT cells swapped to SLVT           ``SLVT 73.5% (limit 32%)``, then
+                                                           ``slvt_share: FAIL``
+slvt_share.tcl         missing database                    ``slvt_share: FAIL cannot read the database
+                                                           named by ODB``
+clock_insertion.tcl    trial clock tree                    ``clock_insertion: mode fast  corner slow clock
+                                                           clk_core  insertion  402.4 ps  skew  139.1 ps
+                                                           FAIL``, then ``clock_insertion: FAIL (insertion
+                                                           limit 350.0 ps, skew limit 80.0 ps)``
+clock_insertion.tcl    placed database, no clock tree      ``clk_core  insertion 14301.7 ps  skew 10396.7
+                                                           ps  FAIL`` and ``clk_ring  insertion  990.2 ps
+                                                           skew  917.8 ps  FAIL``
+clock_insertion.tcl    missing SPEF                        ``Error: clock_insertion.tcl, 8 open_timing:
+                                                           cannot read build/faults_flow/no_such.spef``
+clock_insertion.tcl    empty SPEF                          ``[ERROR STA-1670] build/faults_flow/empty.spef
+                                                           line 1, syntax error``
+clock_insertion.tcl    SPEF holding one net that is not    ``Error: clock_insertion.tcl, 8 open_timing:
+                       in the design                       build/faults_flow/foreign.spef leaves 78620
+                                                           drivers without parasitics and 0 in part``
+clock_insertion.tcl    SPEF written by                     ``... estimated_slow.spef leaves 1371 drivers
+                       ``estimate_parasitics``, which      without parasitics and 0 in part``
+                       leaves out the clock nets
+clock_insertion.tcl    constraints in which clk_core_out    ``FAIL no latency of clk_core_out``
+                       is not a clock
+clock_insertion.tcl    50 ps of source latency added on    ``clk_core_out latency 156.6 ps FAIL``, and
+                       clk_a                               insertion 50 ps higher
+check_floorplan.tcl    ``DIE_AREA`` 170 x 105 um and       ``check_floorplan: FAIL die or core differ from
+                       ``CORE_AREA`` to match              DIE_AREA and CORE_AREA in the flow settings``
+check_floorplan.tcl    ``MAX_ROUTING_LAYER`` M9            ``check_floorplan: FAIL MAX_ROUTING_LAYER is M9,
+                                                           not M7``
+check_floorplan.tcl    channel 3 macro moved               ``check_floorplan: FAIL channel 3 macro lies
+                                                           outside column 3``, ``rows between channels 3
+                                                           and 5 are 4.4 um wide``, ``67 rows and 609
+                                                           cells inside the macro keep-outs``, then
+                                                           ``check_floorplan: FAIL (3)``
+check_floorplan.tcl    missing flow settings               ``check_floorplan: FAIL cannot read the file
+                                                           named by CONFIG``
+check_floorplan.tcl    compact variant's placed database   ``check_floorplan: FAIL utilization 61.9%,
+                       with the base variant's targets     target 50.6% +- 3``
+                       (53 and 2.4)
+check_floorplan.tcl    base variant's placed database      ``check_floorplan: FAIL utilization 50.5%,
+                       with the compact variant's targets  target 62.1% +- 3``
+                       (65 and 2.9)
+check_clock_wires.tcl  base final database, one M2         ``check_clock_wires: net
+                       segment of a clock net moved one    g_ingress\[7\].u_ingress.head_clk_clone7 has
+                       track (36 nm) north                 1 shapes only in START and 1 only in ODB``,
+                                                           ``START rect M2 141732 69876 142002 69894``
+                                                           and ``ODB rect M2 141732 69912 142002
+                                                           69930``, then ``check_clock_wires: FAIL 1
+                                                           of 1714 clock nets changed, 0 missing, 0 of
+                                                           another type, 0 without wire, 0 clock nets
+                                                           added``
+check_clock_wires.tcl  as above, one patch (``RECT``) of   ``START rect M2 141898 69876 141921 69894``
+                       the same net moved instead          and ``ODB rect M2 141898 69912 141921
+                                                           69930`` on the same net, then the same
+                                                           ``FAIL`` line
+check_clock_wires.tcl  base final database with ``clk_a``  ``1 clock nets missing in ODB``, ``of another
+                       set to SIGNAL, the wire of          signal type: clk_a (SIGNAL)``, ``without
+                       ``clk_b`` removed, the net of the   wire: clk_b (ODB)`` and ``added in ODB:
+                       rows above removed and a net        scratch_clock``, then ``FAIL 0 of 1714 clock
+                       ``scratch_clock`` of type CLOCK     nets changed, 1 missing, 1 of another type, 1
+                       added                               without wire, 1 clock nets added``
+check_clock_wires.tcl  placed database (no routing) as     ``FAIL 0 of 888 clock nets changed, 0 missing,
+                       ``START``                           0 of another type, 888 without wire, 826
+                                                           clock nets added``
+check_clock_wires.tcl  synthesized database (no clock      ``check_clock_wires: FAIL no clock net in
+                       tree) as ``START``                  .../base/1_synth.odb``
+check_clock_wires.tcl  empty file as ``ODB``               ``check_clock_wires: FAIL cannot read
+                                                           ...clockwire_empty.odb (odb file ... is
+                                                           invalid: basic_ios::clear: iostream error:
+                                                           iostream error)``
+check_clock_wires.tcl  missing ``START``                   ``check_clock_wires: FAIL cannot read the
+                                                           database named by START``
+power_sources.tcl      compact floorplan at release 1.0's  ``power_sources: VSS 10 feed points, 445 per
+                       phase (rows from the core's         mm2`` and ``power_sources: FAIL VSS below 547
+                       middle: ``BUMP_STRAP=4``,           feed points per mm2``
+                       ``BUMP_ROW=19.67``)
+power_sources.tcl      synthesized database (no power      ``power_sources: FAIL fewer than two M9 straps
+                       grid)                               on VDD``
+power_sources.tcl      missing database                    ``power_sources: FAIL cannot read the database
+                                                           named by ODB``
+ir_estimate.tcl        missing feed point file             ``ir_estimate: FAIL cannot read
+                                                           build/no_such.toml``
+ir_estimate.tcl        feed point file with an empty VSS   ``ir_estimate: FAIL no feed points for VSS in
+                       list                                /tmp/novss.toml``
+write_netlist.tcl      missing database                    ``write_netlist: FAIL cannot read
+                                                           build/faults_flow/no_such.odb``
+write_netlist.tcl      empty file as database              ``[ERROR ORD-0054] odb file
+                                                           build/faults_flow/empty.odb is invalid:
+                                                           basic_ios::clear: iostream error``
+compare_cones.sh       the ECO's netlist, ``EXPECTED``     ``compare_cones: u_config.write_busy[1]$_SDFF_PP0_
+                       holding eight of the nine           differs but is not expected``, then
+                       registers (``write_busy[1]`` left   ``compare_cones: FAIL 1 unexpected
+                       out)                                (u_config.write_busy[1]$_SDFF_PP0_)``
+compare_cones.sh       the ECO's netlist with the AND2     ``compare_cones:
+                       gate at the D pin of channel 3's    g_channel[3].u_channel.command_entry_q[5]$_SDFF_PP0_
+                       ``command_entry_q[5]`` changed to   differs but is not expected``, then
+                       OR2, the nine expected              ``compare_cones: FAIL 1 unexpected
+                                                           (g_channel[3].u_channel.command_entry_q[5]$_SDFF_PP0_)``
+compare_cones.sh       the ECO's netlist with that         ``unmatched`` lines ``only in old`` and ``only in
+                       register renamed                    new``, ``compare_cones: phy3_cmd differs but is
+                       (``command_entry_renamed[5]``)      not expected``, then ``compare_cones: FAIL 1
+                                                           unexpected (phy3_cmd), 2 unmatched``
+compare_cones.sh       ``CONFIRM_LIMIT=8`` on the ECO's    ``compare_cones:
+                       netlist, which leaves nine points   u_config.write_busy[2]$_SDFF_PP1_ is expected to
+                       to confirm                          differ but is undecided``, then
+                                                           ``compare_cones: FAIL 1 missing
+                                                           (u_config.write_busy[2]$_SDFF_PP1_), 1 undecided``
+compare_cones.sh       the ECO's netlist cut after         ``new.v:1: ERROR: syntax error, unexpected end of
+                       200,000 lines                       file, expecting ')' or ','`` in ``prepare.log``,
+                                                           then ``compare_cones: FAIL Yosys preparation
+                                                           ended with code 1 (see .../prepare.log)``
+compare_cones.sh       missing netlist                     ``compare_cones: FAIL cannot read
+                                                           .../faults/no_such.v``
+compare_cones.sh       expected list with two names on     ``compare_cones: FAIL cannot parse
+                       one line                            .../faults/two_per_line.txt``
+compare_cones.sh       ``FLOW_HOME`` not set               ``compare_cones: FAIL FLOW_HOME is not set``
+compare_cones.sh       ``yosys-abc`` not on ``PATH``       ``compare_cones: FAIL yosys-abc is not
+                                                           installed``
+=====================  ==================================  ===============================================
 
 All broken runs ended with exit code 1. The good runs gave these results:
 
-===================  ==========================================  ==========================================
-script               good input                                  result
-===================  ==========================================  ==========================================
-utilization.tcl      placed database                             figures printed, exit code 0
-slvt_share.tcl       placed database                             ``slvt_share: PASS``
-check_floorplan.tcl  placed database, ``flow/config.mk``         ``check_floorplan: PASS``
-check_floorplan.tcl  global placement database,                  ``check_floorplan: PASS``
-                     ``STAGE=global``
-check_floorplan.tcl  compact variant's placed database,          ``check_floorplan: PASS``, utilization
-                     ``flow/config_compact.mk``, 65 and 2.9      61.9% against 62.1%
-power_sources.tcl    floorplan database                          file identical to
-                                                                 ``signoff/adour_pcx_base.power.toml``
-power_sources.tcl    compact floorplan database at the           15 feed points on each rail, 668 per mm2
-                     compact phase
-ir_estimate.tcl      compact clock tree database, its feed       VDD 5.02 mV, VSS 11.70 mV at 54.0 mW,
-                     points at the first row height (9.67 um)    exit code 0
-write_netlist.tcl    placed database                             netlist written, exit code 0
-===================  ==========================================  ==========================================
+=====================  ==========================================  ==========================================
+script                 good input                                  result
+=====================  ==========================================  ==========================================
+utilization.tcl        placed database                             figures printed, exit code 0
+slvt_share.tcl         placed database                             ``slvt_share: PASS``
+check_floorplan.tcl    placed database, ``flow/config.mk``         ``check_floorplan: PASS``
+check_floorplan.tcl    global placement database,                  ``check_floorplan: PASS``
+                       ``STAGE=global``
+check_floorplan.tcl    compact variant's placed database,          ``check_floorplan: PASS``, utilization
+                       ``flow/config_compact.mk``, 65 and 2.9      61.9% against 62.1%
+check_clock_wires.tcl  base final database (release 1.0) as        ``check_clock_wires: PASS 1714 clock nets,
+                       ``START`` and ``ODB``                       113113 shapes unchanged`` in 4.7 s
+check_clock_wires.tcl  compact final database (release 1.1) as     ``check_clock_wires: PASS 1670 clock nets,
+                       ``START`` and ``ODB``                       111741 shapes unchanged`` in 4.7 s
+check_clock_wires.tcl  base final database against a copy in       ``check_clock_wires: PASS 1714 clock nets,
+                       which one clock net's 25 paths are encoded  113113 shapes unchanged``
+                       in reverse order
+power_sources.tcl      floorplan database                          file identical to
+                                                                   ``signoff/adour_pcx_base.power.toml``
+power_sources.tcl      compact floorplan database at the           15 feed points on each rail, 668 per mm2
+                       compact phase
+ir_estimate.tcl        compact clock tree database, its feed       VDD 5.02 mV, VSS 11.70 mV at 54.0 mW,
+                       points at the first row height (9.67 um)    exit code 0
+write_netlist.tcl      placed database                             netlist written, exit code 0
+compare_cones.sh       release 1.0's synthesized netlist against   ``compare_cones: PASS 14350 registers
+                       itself, ``EXPECTED`` empty                  compared, 0 differ as expected`` in 100 s
+compare_cones.sh       release 1.0's synthesized netlist against   ``compare_cones: PASS 14350 registers
+                       the ECO's, ``EXPECTED`` holding the nine    compared, 9 differ as expected`` in 168 s:
+                       registers of ``eco/eco1.registers``         bits 2 to 0 of ``u_config.read_busy``,
+                                                                   ``write_busy`` and ``refresh_busy``
+=====================  ==========================================  ==========================================
 
 SPEF of another netlist
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,6 +362,55 @@ its first 300,185 lines (three nets)       stopped, ``leaves 95427 loaded driver
                                            without parasitics and 0 in part``
 =========================================  ==========================================
 
+Clock wires
+~~~~~~~~~~~
+
+``check_clock_wires.tcl`` reads the segments and vias of each clock net with
+odb's path iterator (``dbWirePathItr``). The iterator leaves out the router's
+patches (``RECT`` in DEF), so the script takes them from the wire decoder. The
+Tcl binding of the decoder's ``getRect`` cannot return the offsets, which are
+therefore read from the encoded wire, and a patch that is not encoded as
+expected stops the run with ``FAIL``. On the base final database the 113,130
+shapes read (113,113 of them distinct) agreed one for one with the clock nets'
+routing in ``6_final.def``. With ``OUT`` set, every shape that differs is
+written to ``clock_wires.diff`` in that folder. The start database is freed before the second one
+is read, so a run holds one database at a time and takes about 5 s and 0.5 GB.
+
+Register cones
+~~~~~~~~~~~~~~
+
+``compare_cones.sh`` checks netlists, not a database, and takes its inputs as
+arguments:
+
+::
+
+    scripts/compare_cones.sh OLD NEW EXPECTED REPORT
+
+``make eco1-cones`` runs it on release 1.0's synthesized netlist and the ECO's,
+with ``eco/eco1.registers`` as ``EXPECTED``. Both netlists are cut at every
+flop, clock gate and macro. Each input pin of those cells and each output port
+is then a compare point, a function of the primary inputs and the outputs of
+the cut cells, and it is compared with the point of the same name in the other
+netlist. Cells are matched by instance name (``u_config.read_busy[0]$_SDFF_PP0_``,
+for example), and a register differs when its D or CLK pin does. ABC proves
+the points by SAT sweeping and then by BDDs, which settle the XOR trees of the
+ingress hash that SAT leaves open. Each point that is still open goes to the
+Yosys SAT solver, which proves it or returns a counterexample. At most 64
+points go to the solver (``CONFIRM_LIMIT``), and the rest count as undecided.
+A run takes two to four minutes and about 2 GB, with Yosys held to four
+threads (``YOSYS_MAX_THREADS``).
+
+``EXPECTED`` holds one instance name per line, as the report prints them. The
+run passes when the cells and ports that differ are exactly those names and
+none is unmatched or undecided. The report has a table by kind of cell and one
+line for each cell or port that differs, with its old and new value and the
+input values of the counterexample. Note that a flop output is given at its QN
+pin, so it shows the inverted register value. The work files are kept in a
+folder next to the report. The broken inputs above are scratch copies of the
+ECO's netlist and of the expected list outside the checkout. The fallback to
+the result of the SAT pass, which is taken when the BDD pass fails or runs out
+of time, has not run, because no input has made the BDD pass fail.
+
 What was not run
 ~~~~~~~~~~~~~~~~
 
@@ -284,3 +425,7 @@ gives 279.6 ps and 71.5 ps at SS and ends in ``PASS``.
 and its broken inputs were not run with ``STAGE=global``. ``utilization.tcl``
 prints no ``PASS`` line, because it has no limit of its own. The utilization
 target is judged by ``check_floorplan.tcl``.
+``check_clock_wires.tcl`` has not been run on an ECO database, because none
+exists yet. It compares neither mask colors nor the special flag of a net, so
+a clock net left marked special after the ECO's routing, with its wire
+unchanged, passes.

@@ -6,6 +6,8 @@
 # WIDTH sets the picture's width in pixels (480 unless set).
 # With ROUTE=1 and HEATMAP=FILE the routing congestion map is also written to
 # FILE (CSV) and summed up by floorplan region.
+# AREA="x1 y1 x2 y2" (um) draws that part of the die alone, and HIGHLIGHT
+# names cells (a pattern) to highlight in it.
 
 foreach name {ODB OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -16,6 +18,12 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 480}]
 set ::resolution [expr {[ord::dbu_to_microns [[$block getBBox] getDX]] / double($width)}]
+set ::area {}
+if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
+  set ::area [list -area $::env(AREA)]
+  lassign $::env(AREA) x1 y1 x2 y2
+  set ::resolution [expr {($x2 - $x1) / double($width)}]
+}
 set ::route [expr {[info exists ::env(ROUTE)] && $::env(ROUTE)}]
 set ::routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
 
@@ -36,7 +44,10 @@ proc save_pictures {} {
     gui::set_display_controls "Shape Types/Routing/*" visible true
     gui::set_display_controls "Layers/M8" visible false
     gui::set_display_controls "Layers/M9" visible false
-    save_image -resolution $::resolution $::env(OUT)_layout.png
+    if {[info exists ::env(HIGHLIGHT)] && $::env(HIGHLIGHT) ne ""} {
+      select -type Inst -name $::env(HIGHLIGHT) -highlight 0
+    }
+    save_image {*}$::area -resolution $::resolution $::env(OUT)_layout.png
   } else {
     gui::set_display_controls "Shape Types/Routing/*" visible false
     gui::set_display_controls "Heat Maps/Placement Density" visible true
