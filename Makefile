@@ -228,16 +228,17 @@ model:
 	model/run.sh
 
 # Continuous integration
-# The sign-off groups that need only the sources, the flow through global
-# placement with its checks, and the early sign-off run on that database.
-.PHONY: ci ci-function ci-early
+# The sign-off groups that need only the sources, the lock, design and bench
+# checks of ECO 1's patched copy, the flow through global placement with its
+# checks, and the early sign-off run on that database.
+.PHONY: ci ci-function ci-eco1 ci-early
 # The compact variant's flow and early run go side by side with the base
 # variant's checks, and its output is shown when it ends.
 ci:
 	@mkdir -p build/ci; \
 	$(MAKE) --no-print-directory ci-flow ci-early FLOW_VARIANT=compact > build/ci/compact.log 2>&1 & compact=$$!; \
 	failed=""; \
-	$(MAKE) --no-print-directory ci-function ci-flow ci-early FLOW_VARIANT=base || failed="$$failed base"; \
+	$(MAKE) --no-print-directory ci-function ci-eco1 ci-flow ci-early FLOW_VARIANT=base || failed="$$failed base"; \
 	wait $$compact || failed="$$failed compact"; \
 	echo "ci: compact variant"; grep -E "^(stage |check_placed:|check_floorplan:|ci-flow:|SIGNOFF|(PASS|FAIL|N/A) )" build/ci/compact.log; \
 	if [ -n "$$failed" ]; then echo "ci: FAIL in$$failed"; exit 1; fi; \
@@ -245,6 +246,10 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function
+
+# ECO 1's patched copy: the lock, design and bench checks
+ci-eco1: eco1-source
+	signoff run signoff/adour_pcx_eco1.toml --only lock,design,bench --out build/ci/eco1
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early_$(FLOW_VARIANT)

@@ -519,10 +519,13 @@ and runs/eco1.rst records them.
        cannot serve both, and an entry that matches nothing fails too.
      - high
      - The new gates go between the ring registers and the existing gates, so
-       that no start cell need be removed. A cell that is removed is listed
-       per outline under ``except`` with its reason, from a list that
-       flow/eco1.tcl writes, and the cells removed are bounded at that count.
-     - the frozen check of each sign-off run of release 1.2
+       that no start cell need be removed. Each gate takes the place of fill
+       or decap cells of its width, which the frozen check does not count,
+       and flow/eco1.tcl lists them per outline (eco1_removed.txt in the
+       ECO's report folder). The cells removed are bounded at 0.
+     - the frozen check of each sign-off run of release 1.2: 6 of 6 items,
+       15 cells added and none removed, resized or moved on release 1.0's
+       outline (runs/eco1.rst)
    * - E2
      - flow/eco_signoff.tcl buffers the flops on the clk_a and clk_b ports and
        stops when it finds none, as on a final database, where they already

@@ -247,20 +247,20 @@ foreach {field base} $fields {
 
   # Upper bits all high in QN, that is all zero
   set upper [add_cell eco1_${field}_upper AND5x1_ASAP7_75t_R]
-  set upper_net [add_net eco1_${field}_upper]
+  set upper_net [add_net eco1_${field}_upper_out]
   foreach pin {A B C D E} net [lrange $y 3 7] {
     connect $upper $pin $net
   }
   connect $upper Y $upper_net
 
   set not_upper [add_cell eco1_${field}_not_upper INVx1_ASAP7_75t_R]
-  set not_upper_net [add_net eco1_${field}_not_upper]
+  set not_upper_net [add_net eco1_${field}_not_upper_out]
   connect $not_upper A $upper_net
   connect $not_upper Y $not_upper_net
 
   foreach target $targets {
     lassign $target bit pin true_value
-    set out [add_net eco1_${field}_$bit]
+    set out [add_net eco1_${field}_${bit}_out]
     if {$bit == 2} {
       set gate [add_cell eco1_${field}_$bit [expr {$true_value ? "NAND2x1_ASAP7_75t_R" : "AND2x2_ASAP7_75t_R"}]]
       connect $gate A [lindex $y 2]

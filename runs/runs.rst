@@ -36,12 +36,16 @@ clean-build         sign-off ECO, 122    +2.8 ps   0         +5.0 ps    0       
                     routing violations
 compact-build       sign-off (FAIL on    +24.6 ps  0         +5.8 ps    0         0      64.2%
                     VSS drop, 4.66%)
+eco1-base-1         sign-off (FAIL on    +28.8 ps  0         +4.5 ps    n/a       9      52.5%
+                    equiv, routing,
+                    drc)
 ==================  ===================  ========  ========  =========  ========  =====  ===========
 
 The compact-build row gives the sign-off command's figures of the compact
 variant (setup in FAST at SS, the worst hold over every mode and corner, the
 router's count after the ECO) and the routed utilization of its smaller
-core.
+core. The eco1 rows give the command's figures of ECO 1's databases, with
+the routing check's violation count under DRC.
 
 Records:
 
@@ -83,4 +87,8 @@ compact-build.rst   the compact variant from an empty folder: congestion by
                     region, the VSS drop of 4.66% traced to feed points off
                     their M8 straps, and the row height that gives 2.12% and
                     2.63%
+eco1.rst            ECO 1 on both outlines: the nine changed registers, the
+                    15 gates in place of fill, every other wire held while the
+                    router routes the patch, and the corner spacing and equiv
+                    misses of its first sign-off runs
 ==================  =============================================================

@@ -31,3 +31,20 @@ adour_pcx-compact,setup_slack_ns,0.024581
 adour_pcx-compact,synth_cells,77790
 adour_pcx-compact,timed_endpoints,94861
 adour_pcx-compact,wire_length_um,490306
+adour_pcx-eco1-base,bench_accepted_grequests_per_s,6.4
+adour_pcx-eco1-base,bench_idle_latency_cycles,7
+adour_pcx-eco1-base,bench_random_grequests_per_s,5.788
+adour_pcx-eco1-base,cell_area_um2,11869.8
+adour_pcx-eco1-base,core_area_um2,25971.8
+adour_pcx-eco1-base,die_area_um2,27421.4
+adour_pcx-eco1-base,excepted_endpoints,1924
+adour_pcx-eco1-base,exceptions,20
+adour_pcx-eco1-base,hold_slack_ns,0.004489
+adour_pcx-eco1-base,max_delays_ns,1.5
+adour_pcx-eco1-base,period_ns,1.25
+adour_pcx-eco1-base,power_mw,112.859
+adour_pcx-eco1-base,rerouted,47
+adour_pcx-eco1-base,setup_slack_ns,0.028783
+adour_pcx-eco1-base,synth_cells,78345
+adour_pcx-eco1-base,timed_endpoints,94939
+adour_pcx-eco1-base,wire_length_um,519941

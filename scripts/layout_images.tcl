@@ -44,8 +44,11 @@ proc save_pictures {} {
     gui::set_display_controls "Shape Types/Routing/*" visible true
     gui::set_display_controls "Layers/M8" visible false
     gui::set_display_controls "Layers/M9" visible false
+    # Show the highlighted cells and their nets over the other cells alone
     if {[info exists ::env(HIGHLIGHT)] && $::env(HIGHLIGHT) ne ""} {
+      gui::set_display_controls "Shape Types/Routing/*" visible false
       select -type Inst -name $::env(HIGHLIGHT) -highlight 0
+      select -type Net -name $::env(HIGHLIGHT) -highlight 1
     }
     save_image {*}$::area -resolution $::resolution $::env(OUT)_layout.png
   } else {

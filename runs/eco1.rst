@@ -1,0 +1,255 @@
+ECO 1
+=====
+
+ECO 1 makes busy times below four act as four for the read, write and
+refresh busy times. It was built and judged on both released final
+databases with ``make signoff FLOW_VARIANT=base ECO=eco1`` and
+``make signoff FLOW_VARIANT=compact ECO=eco1``, on this machine, with the
+ECO's layout patch on 8 threads. Figures that involve the queue macros rest
+on their abstract views and are estimates.
+
+Sources and bench
+-----------------
+
+``eco/eco1.patch`` changes three files of the copy under ``build/eco1/src``:
+the clamp in ``pcx_config`` (13 lines), the reference model's least busy
+time (2 to 4), and the ring test, which gains six short ring loads that give
+each busy time from 0 to 5 once to reads, writes and refreshes. Each load is
+checked on three channels at once: same-bank reads, same-bank writes, and a
+queue of same-bank requests across a refresh.
+
+The command's checks on the copy, each with its own ``--out``:
+
+====================  ==========================================================
+check                 result
+====================  ==========================================================
+design, bench         PASS, 18 of 18; 12 runs in 11.2 s of simulation time
+                      (ring run 25 us, 20 us before); 6.400 and 5.788 G
+                      requests/s, idle latency 7 cycles, as in release 1.0
+coverage              100% of 275 lines and 102 branches
+mutants               30 of 30 and 20 of 20 caught; one set aside by rule and
+                      one proved equivalent, as in release 1.0's draw
+====================  ==========================================================
+
+The draw of mutants is release 1.0's: no drawn mutant lies in the clamp,
+because the draw follows each expression's text and only two of
+``pcx_config``'s mutants moved by 13 lines. Eight clamp mutants were made by
+hand in scratch copies (least value 0, 5, 6 and 12, no clamp on each kind
+alone, the refresh compare inverted), and the ring run caught all eight.
+They are not part of the command's check.
+
+The patched testbench and model were run once on release 1.0's RTL, with the
+command's bench check on a scratch design description. Two runs failed, as
+they must::
+
+    fail run/test=ring,seed=1: BENCH FAIL channel 1 command to bank 4 at edge 4456, only 2 cycles after the command at edge 4454 (busy 4)
+    fail run/test=switch,seed=1: BENCH FAIL channel 2 command to bank 11 at edge 2968, only 2 cycles after the command at edge 2966 (busy 4)
+
+The ring run stopped at its first new case (read busy time 1), so the write
+and refresh cases were seen failing only on the hand-made mutants. The
+switch run fails because it clears the ring under traffic, which sets every
+busy time to 0.
+
+Register cones
+--------------
+
+The copy was synthesized with release 1.0's script and settings (77,790
+cells before, the same count after is not required). ``scripts/compare_cones.sh``
+compared every register's next state, every clock gate's and macro's inputs
+and every output with release 1.0's netlist, by proof:
+
+=============  ========  =======  ======  =========  =========
+kind           compared  equal    differ  unmatched  undecided
+=============  ========  =======  ======  =========  =========
+register       14,350    14,341   9       0          0
+clock gate     884       884      0       0          0
+macro          16        16       0       0          0
+output         27        27       0       0          0
+=============  ========  =======  ======  =========  =========
+
+The nine are ``u_config.read_busy[2:0]``, ``write_busy[2:0]`` and
+``refresh_busy[2:0]``, exactly ``eco/eco1.registers``. A counterexample
+for ``read_busy[0]``: with ring bits 279 to 272 at 1 or 3, the old next state
+is 1 and the new 0. The comparison took 205 s. It failed when one of the nine
+was left out of the list, and when one gate in an unrelated register's cone
+was swapped (doc/checks.rst).
+
+The cone of each busy register in release 1.0's netlist reads only its own
+ring bit and the reset, so release 1.0's applied registers take the raw ring
+value and its least busy time of two comes from the scheduler's timers.
+
+Layout patch
+------------
+
+``flow/eco1.tcl`` found each register's ring bit at the first input of the
+AND2 in front of it (eight pins take the ring bit's true value through an
+inverter, one, ``write_busy[2]``, its inverted value from the flop), added
+five gates per busy time (AND5 of bits 7 to 3, an inverter, one NAND2 or
+AND2 for bit 2, and one AOI21 for each of bits 1 and 0) and connected each
+bit's gate to that pin. No start cell was removed or resized. Each gate
+took the place of one or two abutting fill or decap cells of its width,
+as near its loads as the wires over the fill allowed (release 1.0's
+database):
+
+=============================  ========  ================  ==========  ======  ===========
+cell                           master    x, y (um)         from its    fill    wire shapes
+                                                           loads (um)  cells   over it
+=============================  ========  ================  ==========  ======  ===========
+eco1_read_busy_0               AOI21x1   82.242, 76.680    2.65        2       1
+eco1_read_busy_1               AOI21x1   87.156, 73.170    3.46        2       1
+eco1_read_busy_2               NAND2x1   84.132, 75.600    2.86        1       1
+eco1_read_busy_not_upper       INVx1     82.944, 75.870    1.54        2       1
+eco1_read_busy_upper           AND5x1    89.262, 75.330    5.28        2       1
+eco1_write_busy_0              AOI21x1   80.838, 77.220    0.92        2       2
+eco1_write_busy_1              AOI21x1   82.404, 79.110    0.43        2       3
+eco1_write_busy_2              AND2x2    87.534, 76.680    4.64        1       1
+eco1_write_busy_not_upper      INVx1     88.776, 76.140    1.70        2       1
+eco1_write_busy_upper          AND5x1    85.536, 78.570    2.65        2       2
+eco1_refresh_busy_0            AOI21x1   84.348, 73.980    1.35        2       3
+eco1_refresh_busy_1            AOI21x1   82.188, 72.090    0.70        2       3
+eco1_refresh_busy_2            NAND2x1   81.054, 74.520    1.67        1       2
+eco1_refresh_busy_not_upper    INVx1     81.756, 73.710    1.43        2       0
+eco1_refresh_busy_upper        AND5x1    88.776, 72.900    6.42        2       2
+=============================  ========  ================  ==========  ======  ===========
+
+.. image:: eco1_base_patch.png
+
+The picture shows release 1.0's database from 77 to 93 um in x and 69 to
+82 um in y, with the 15 new cells and their nets highlighted.
+
+On the compact database the same pins were found (the netlists are equal),
+and the 15 gates went in place of 27 fill and decap cells from 51.5 to
+71.2 um in x and 75.1 to 80.2 um in y, at most 7.28 um from their loads.
+
+.. image:: eco1_compact_patch.png
+
+Routing
+-------
+
+Each patch touches 47 nets: the 15 new ones and 32 that lose their wires
+(the ring flops' QN nets that gain loads and the nets that lost the nine
+pins). The detailed router in this OpenROAD rips up and reroutes every
+existing wire, clock trunks included, so the script holds every other net
+as special boxes, copied from its wire's segments, vias and patches, and the
+router routes the 47 nets alone:
+
+========================  ======================  ======================
+figure                    release 1.0 outline     compact outline
+========================  ======================  ======================
+nets held                 82,730 (1,714 clock)    82,383 (1,670 clock)
+special boxes             1,889,183               1,899,575
+violations by iteration   58, 11, 4, 0            47, 7, 14, 0
+new wire, vias            302 um, 740             335 um, 785
+router peak memory        9.9 GB                  10.5 GB
+========================  ======================  ======================
+
+No hold, slew or capacitance violation was found at the patch's pins before
+routing, so no buffer was added (``eco1: 0 buffers inserted at load pins``).
+The nine busy registers' inputs had 365 to 469 ps of slack under the
+1,250 ps bound at SS with the new nets unextracted.
+
+The script reached this form in thirteen attempts on release 1.0's
+database, each read from its log:
+
+==========================  =====================================================
+attempt                     outcome and the change that followed
+==========================  =====================================================
+clock nets held, guides     DRT-0218 on every held clock net: the router checks
+kept                        the guides of a net that it does not route, so the
+                            held nets' guides are dropped
+guides dropped, 12 threads  killed at 32 GB beside a sign-off run; the patch
+                            routes at 8 threads with nothing heavy beside it
+clock nets alone held       1,637 violations after the first iteration (1,239
+                            end-of-line keep-outs on M2), the router rerouting
+                            every other net; stopped, and every net outside the
+                            patch is held
+every other net held        58 violations falling to 4 shorts on M2 at three new
+                            cells whose pins lay under held wires, then DRT-0300
+                            while the router wrote its result back
+909 nets over the patch     1,665 violations after the first iteration; stopped
+area let go
+stored access points        DRT-0300 gone, the same 4 shorts; letting the three
+cleared                     held nets go with their old guides gave DRT-0218,
+                            and so did new guides from global routing, while
+                            guides over each net's whole box ran out of memory
+cells scored by the wires   0 violations, but every held net had lost its wire:
+over them                   the router clears special nets' wires when it writes
+                            back, so each held net takes its wire back from the
+                            start database
+wires taken back            routed, every held net's wire equal in length and
+                            count to its start, clock wires unchanged
+==========================  =====================================================
+
+The first sign-off runs on that database stopped in every netlist check,
+because each bit's gate and its output net had one name, which Verilog does
+not allow (``Cannot add cell `\eco1_read_busy_0' because a signal with the
+same name was already created``). The output nets were renamed with
+``_out`` and both patches were made again.
+
+Sign-off
+--------
+
+``signoff run signoff/adour_pcx_eco1.toml -D variant=base --record`` on
+release 1.0's patched database (run ``eco1-base-1``) ended::
+
+    SIGNOFF FAIL adour_pcx-eco1-base (not signed off): 26 passed; failed: equiv, routing, drc; not applicable: antenna, rebuilt, levels, faults, record
+
+It wrote the variant's rows in runs/signoff.csv. The frozen check passed on
+all six items it keeps (ports, pins, pin order, outline, placement, clock
+tree), and the goals on its figures passed:
+
+=============  ======  =========================================
+figure         value   goal
+=============  ======  =========================================
+cells_added    15      at most 15, the patch's gates
+cells_removed  0       at most 0
+cells_resized  0       at most 0
+cells_moved    0       at most 0
+nets_rerouted  47      recorded
+=============  ======  =========================================
+
+The replaced fill and decap cells are not counted by the frozen check, so
+no ``except`` entry is needed (an entry that matches nothing fails), and
+flow/eco1.tcl lists them in ``eco1_removed.txt`` of the ECO's report folder
+(27 on each outline).
+
+Three checks failed:
+
+- ``routing``: 9 corner spacing violations, 5 on M2 and 4 on M3, each
+  between a patch net and a held one (for example ``_051341_`` and
+  ``net6602`` at 82.890, 77.967 um). The router had reported none. It does
+  not apply the corner spacing rule between its new wires and the special
+  boxes of the held nets.
+- ``drc``: the deck's M2.S.6 and M3.S.6 (corner-to-corner spacing, 20 nm) at
+  two of the same places.
+- ``equiv``: 320 of 14,353 registers' next states undecided, every one of
+  them in the ingress hash (``g_ingress[*].u_ingress.head_channel``). They
+  are the same 320 points that the ``rtl`` check of every release leaves to
+  20,000 random cycles. Against the release's own synthesis the final
+  netlist keeps the synthesized structure and they are proved, but the
+  ECO's synthesis (78,345 cells against release 1.0's 77,790) maps the hash's
+  XOR trees differently and the proof does not close. The project's cone
+  comparison proved the same registers between the two syntheses with BDDs,
+  which the command's check does not use. ``rtl`` passed (7 of 7, with the
+  release's note on the 320 points).
+
+Before and after on release 1.0's outline, from the release's own run of the
+shared configuration and this run:
+
+==================================  ===============  ===============
+figure                              release 1.0      ECO 1
+==================================  ===============  ===============
+setup, FAST, SS                     +29.0 ps         +28.8 ps
+setup, SLOW, SS                     +29.7 ps         +29.7 ps
+setup, shift, SS                    +120.6 ps        +120.6 ps
+hold, FAST and SLOW, FF             +5.0 ps          +5.0 ps
+hold, shift, FF                     +4.3 ps          +4.5 ps
+clock latency and skew, clk_core    243.6, 34.9 ps   243.5, 34.9 ps
+port-register skew                  18.8 ps          18.8 ps
+power, TT (estimate)                112.86 mW        112.86 mW
+static drop, worst rail (estimate)  2.47%            2.47%
+placed cells                        81,599           81,614
+wire, vias                          519,754 um,      519,941 um,
+                                    962,528          962,922
+router violations                   0                9
+==================================  ===============  ===============

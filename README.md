@@ -26,17 +26,20 @@ adour_pcx-compact: 29 passed`, and every own check passes. No stage input of
 the base variant changed, and a rebuild of the base variant from an empty
 folder gave release 1.0's figures again (doc/release.rst, section Release 1.1).
 
-Release 1.2 is ECO 1, a late change to the specification. Read, write and
-refresh busy times below four act as four, where releases 1.0 and 1.1 let
-those below two act as two, so that no ring setting can send two commands to
-one bank closer than the four core cycles of the PHY sequencer's bank
-turnaround. The defaults and all other behaviour are unchanged. The ECO is
-made on both released final databases. A patch in eco/ is applied to a copy of
-the RTL, reference model and testbench under build/eco1/src, the copy is
-synthesized with the release's script and settings, and flow/eco1.tcl adds the
-new gates to each outline's final database with every start cell locked. Each
-outline is judged by its own run of signoff/adour_pcx_eco1.toml (doc/plan.rst,
-section ECO 1).
+Release 1.2 is ECO 1, a late change to the specification, and is not signed
+off yet. Read, write and refresh busy times below four act as four, where
+releases 1.0 and 1.1 let those below two act as two, so that no ring setting
+can send two commands to one bank closer than the four core cycles of the PHY
+sequencer's bank turnaround. The defaults and all other behaviour are
+unchanged. A patch in eco/ is applied to a copy of the RTL, reference model
+and testbench under build/eco1/src, the copy is synthesized with the
+release's script and settings, and flow/eco1.tcl adds 15 gates to each
+outline's final database with every start cell locked and every clock wire
+held (doc/plan.rst, section ECO 1). On release 1.0's outline the sign-off run
+of signoff/adour_pcx_eco1.toml passed 26 checks, frozen and rtl among them,
+and failed three: equiv (320 registers of the ingress hash undecided against
+the ECO's synthesis), and routing and drc (corner spacing between new and held
+wires at nine places). runs/eco1.rst records the runs.
 
 ## Targets
 
