@@ -6,6 +6,16 @@ if {![info exists ::env(START_ODB)] || ![file readable $::env(START_ODB)]} {
 if {![info exists ::env(START_SPEF)] || ![file readable $::env(START_SPEF)]} {
   error "eco1: START_SPEF does not name a readable parasitics file"
 }
+# Check one area of a written database, in a session of its own
+# The router keeps the design that it last routed, held nets and all, so a
+# check in the patching session would judge the held special boxes again.
+if {[info exists ::env(ECO1_CHECK_ODB)]} {
+  read_db $::env(ECO1_CHECK_ODB)
+  drt::check_drc -box $::env(ECO1_CHECK_BOX) -output_file $::env(ECO1_CHECK_REPORT) -marker_name eco1_check
+  puts "eco1: checked $::env(ECO1_CHECK_ODB)"
+  exit 0
+}
+
 file mkdir $::env(RESULTS_DIR) $::env(REPORTS_DIR)
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -516,105 +526,14 @@ puts "eco1: [llength $patch_nets] nets to route, $destroyed of them lose their w
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1.rpt
 
-# Hold every wire that the patch does not touch
+# Route some nets with every other wire held
 # The detailed router rips up and reroutes existing wires, clock trunks
 # included, and a FIXED wire type does not stop it. A special net is never
-# routed and its special boxes are obstacles, so every net outside the patch,
-# each clock net among them, gets a copy of its wire as special boxes while the
-# router runs, and the router routes the patch's nets alone. The copies go
-# after routing.
-set patch_names [dict create]
-foreach net $patch_nets {
-  dict set patch_names [$net getName] 1
-}
-foreach net $clock_nets {
-  if {[$net getWire] eq "NULL"} {
-    error "eco1: clock net [$net getName] has no wire"
-  }
-}
-set held [dict create]
-set held_guides [dict create]
-set held_boxes 0
-set path_itr [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set decoder [odb::dbWireDecoder]
-foreach net [$block getNets] {
-  if {[dict exists $patch_names [$net getName]] || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set swire [odb::dbSWire_create $net ROUTED]
-  $path_itr begin $wire
-  while {[$path_itr getNextPath $path]} {
-    while {[$path_itr getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set point [odb::dbWirePathShape_point_get $path_shape]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-      incr held_boxes
-    }
-  }
-
-  # Copy the router's patches, which the path iterator leaves out
-  # Tcl cannot take getRect's results, so each patch's offsets are read from
-  # the encoded wire: opcode 14 with the first offset, then three operands.
-  $decoder begin $wire
-  set point {}
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_POINT} {
-      set point [lrange [$decoder getPoint] 0 1]
-    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint_ext] 0 1]
-    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-      set index [$decoder getJunctionId]
-      set opcodes [lmap offset {0 1 2 3} {expr {[$wire getOpcode [expr {$index + $offset}]] & 31}}]
-      if {![llength $point] || $opcodes ne {14 11 11 11}} {
-        error "eco1: cannot decode the patch at opcode $index of net [$net getName]"
-      }
-      lassign $point x y
-      lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x1 y1 x2 y2
-      odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
-      incr held_boxes
-    }
-  }
-
-  # Drop the net's guides, which the router would check against a net it
-  # does not route (DRT-0218), and keep them for a net that is let go
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  dict set held_guides [$net getName] $guides
-  $net clearGuides
-  $net setSpecial
-  dict set held [$net getName] [list $swire [$wire length] [$wire count]]
-}
-puts "eco1: [dict size $held] nets, [llength $clock_nets] clock nets among them, held as $held_boxes special boxes"
-
-# Clear the stored access points
-# The router reads the pins' preferred access points saved by the release's
-# routing, and on this database it stopped with DRT-0300 when it wrote its
-# result back, after the held nets' pins had been left out. Cleared, every
-# access point is computed again, as in a session read from DEF.
-set cleared 0
-foreach inst [$block getInsts] {
-  foreach it [$inst getITerms] {
-    if {[llength [$it getPrefAccessPoints]]} {
-      $it clearPrefAccessPoints
-      incr cleared
-    }
-  }
-}
-puts "eco1: preferred access points of $cleared pins cleared"
-
-# Route in detail as the flow does
+# routed and its special boxes are obstacles, so every other net, each clock
+# net among them, gets a copy of its wire as special boxes while the router
+# runs. The router clears the wire of every special net when it writes its
+# result, so each held net then takes its wire back from a copy of the
+# database written just before, whose cells and pins keep their ids.
 set drt_args {}
 append_env_var drt_args dbProcessNode -db_process_node 1
 append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -622,103 +541,269 @@ append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
 lappend drt_args -droute_end_iter 8
 set drc_report $::env(REPORTS_DIR)/eco1_route_drc.rpt
-proc route_in_detail {} {
-  upvar #0 drt_args drt_args drc_report drc_report
-  file delete -force $drc_report
-  detailed_route -output_drc $drc_report {*}$drt_args -verbose 1
-}
-route_in_detail
 
-# Route again the nets that the router left with violations
-# A held signal net in a violation is let go: it loses its special boxes and
-# its wire, gets its guides back and is routed with the patch's nets. A held
-# clock net is never let go, so a violation between clock nets and nothing
-# that can be routed again stops the script.
-proc violation_nets {report} {
+proc report_violations {report} {
   if {![file readable $report]} {
     error "eco1: no router report $report"
   }
   set channel [open $report]
   set text [read $channel]
   close $channel
-  set nets {}
-  foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
-    lappend nets $name
-  }
-  return [list [regexp -all {violation type:} $text] [lsort -unique $nets]]
-}
-set released {}
-for {set round 1} {1} {incr round} {
-  lassign [violation_nets $drc_report] violations nets
-  puts "eco1: the router left $violations violations on [llength $nets] nets"
-  if {$violations == 0} break
-  if {$round > 3} {
-    error "eco1: $violations routing violations left after three more routes (report $drc_report)"
-  }
-  set removed 0
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
+  set violations {}
+  foreach {all type sources x1 y1 x2 y2 layer} [regexp -all -inline \
+    {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\) on Layer (\S+)} $text] {
+    set nets {}
+    foreach {any name} [regexp -all -inline {net:(\S+)} $sources] {
+      lappend nets [string map {\\ {}} $name]
     }
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net isSpecial]} {
-      if {[$net getSigType] eq "CLOCK" || ![dict exists $held [$net getName]]} continue
-      odb::dbSWire_destroy [lindex [dict get $held [$net getName]] 0]
-      dict unset held [$net getName]
-      $net clearSpecial
-      foreach guide [dict get $held_guides [$net getName]] {
-        lassign $guide layer via_layer x1 y1 x2 y2 congested to_term jumper
-        set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-        $restored setIsConnectedToTerm $to_term
-        $restored setIsJumper $jumper
-      }
-      lappend released [$net getName]
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr removed
-    }
+    lappend violations [list $type $nets $x1 $y1 $x2 $y2 $layer]
   }
-  if {$removed == 0} {
-    error "eco1: $violations routing violations touch held clock nets alone (report $drc_report)"
+  if {[llength $violations] != [regexp -all {violation type:} $text]} {
+    error "eco1: cannot read every violation in $report"
   }
-  puts "eco1: route $round again: $removed nets, [llength $released] held nets let go so far"
-  route_in_detail
+  return $violations
 }
 
-# Release the held nets
-# The router clears the wire of every special net when it writes its result,
-# so each held net takes its wire back from the start database, whose cells
-# and pins keep their ids in this one.
-set start_db [odb::dbDatabase_create]
-odb::read_db $start_db $::env(START_ODB)
-set start_block [[$start_db getChip] getBlock]
-set changed 0
-dict for {name entry} $held {
-  lassign $entry swire length count
+proc find_net {name} {
+  set block [ord::get_db_block]
   set net [$block findNet $name]
-  odb::dbSWire_destroy $swire
-  $net clearSpecial
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
   }
-  set wire [odb::dbWire_create $net]
-  $wire append [[$start_block findNet $name] getWire]
-  if {[$wire length] != $length || [$wire count] != $count} {
-    if {$changed < 5} {
-      puts "eco1: held net $name has a changed wire: length $length to [$wire length], count $count to [$wire count]"
+  return $net
+}
+
+proc route_with_others_held {routable} {
+  upvar #0 drt_args drt_args drc_report drc_report clock_nets clock_nets
+  set block [ord::get_db_block]
+  set copy $::env(RESULTS_DIR)/eco1_before_route.odb
+  write_db $copy
+
+  set routable_names [dict create]
+  foreach net $routable {
+    dict set routable_names [$net getName] 1
+  }
+  set held [dict create]
+  set boxes 0
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[dict exists $routable_names [$net getName]] || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set point [odb::dbWirePathShape_point_get $path_shape]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr boxes
+      }
     }
-    incr changed
+
+    # Copy the router's patches, which the path iterator leaves out
+    # Tcl cannot take getRect's results, so each patch's offsets are read
+    # from the encoded wire: opcode 14 with the first offset, then three
+    # operands.
+    $decoder begin $wire
+    set point {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_POINT} {
+        set point [lrange [$decoder getPoint] 0 1]
+      } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+      } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+        set index [$decoder getJunctionId]
+        set opcodes [lmap offset {0 1 2 3} {expr {[$wire getOpcode [expr {$index + $offset}]] & 31}}]
+        if {![llength $point] || $opcodes ne {14 11 11 11}} {
+          error "eco1: cannot decode the patch at opcode $index of net [$net getName]"
+        }
+        lassign $point x y
+        lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x1 y1 x2 y2
+        odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+        incr boxes
+      }
+    }
+
+    # Drop the guides, which the router checks even on a net that it does
+    # not route (DRT-0218)
+    $net clearGuides
+    $net setSpecial
+    dict set held [$net getName] [list $swire [$wire length] [$wire count]]
+  }
+  puts "eco1: [dict size $held] nets, [llength $clock_nets] clock nets among them, held as $boxes special boxes"
+
+  # Clear the stored access points
+  # The router reads the pins' preferred access points saved by the
+  # release's routing, and stopped with DRT-0300 when it wrote its result
+  # back, after the held nets' pins had been left out. Cleared, every access
+  # point is computed again, as in a session read from DEF.
+  foreach inst [$block getInsts] {
+    foreach it [$inst getITerms] {
+      if {[llength [$it getPrefAccessPoints]]} {
+        $it clearPrefAccessPoints
+      }
+    }
+  }
+
+  # Route, and route again the routable nets left with violations
+  for {set round 1} {1} {incr round} {
+    file delete -force $drc_report
+    detailed_route -output_drc $drc_report {*}$drt_args -verbose 1
+    set violations [report_violations $drc_report]
+    puts "eco1: the router left [llength $violations] violations"
+    if {![llength $violations]} break
+    if {$round > 3} {
+      error "eco1: [llength $violations] routing violations left after three more routes (report $drc_report)"
+    }
+    set removed 0
+    foreach violation $violations {
+      foreach name [lindex $violation 1] {
+        set net [find_net $name]
+        if {$net eq "NULL" || ![dict exists $routable_names [$net getName]]} continue
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr removed
+        }
+      }
+    }
+    if {$removed == 0} {
+      error "eco1: [llength $violations] routing violations touch held nets alone (report $drc_report)"
+    }
+    puts "eco1: route again: $removed nets"
+  }
+
+  # Give the held nets their wires back
+  set before_db [odb::dbDatabase_create]
+  odb::read_db $before_db $copy
+  set before_block [[$before_db getChip] getBlock]
+  set changed 0
+  dict for {name entry} $held {
+    lassign $entry swire length count
+    set net [$block findNet $name]
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    $wire append [[$before_block findNet $name] getWire]
+    if {[$wire length] != $length || [$wire count] != $count} {
+      if {$changed < 5} {
+        puts "eco1: held net $name has a changed wire: length $length to [$wire length], count $count to [$wire count]"
+      }
+      incr changed
+    }
+  }
+  odb::dbDatabase_destroy $before_db
+  file delete $copy
+  if {$changed} {
+    error "eco1: $changed held nets changed their wires"
+  }
+  puts "eco1: [dict size $held] held nets have their wires back"
+}
+
+route_with_others_held $patch_nets
+
+# Check the patch's area with every wire in place
+# The router applies no corner spacing rule between its new wires and the
+# held special boxes: on release 1.0's database the sign-off routing check
+# found nine corner spacing violations on M2 and M3 between the patch's nets
+# and held ones. The area is therefore checked, in a session of its own, with
+# every net back in place, and each violation of a patch net gets a routing obstruction over its
+# marker, 20 nm larger all round, while that net is routed again, at most
+# three times.
+set area_x1 {}
+foreach net $patch_nets {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {$area_x1 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] area_x1 area_y1 area_x2 area_y2
+    }
+    set area_x1 [expr {min($area_x1, [$box xMin])}]
+    set area_y1 [expr {min($area_y1, [$box yMin])}]
+    set area_x2 [expr {max($area_x2, [$box xMax])}]
+    set area_y2 [expr {max($area_y2, [$box yMax])}]
   }
 }
-odb::dbDatabase_destroy $start_db
-if {$changed} {
-  error "eco1: $changed held nets changed their wires"
+set margin [ord::microns_to_dbu 0.5]
+set check_box [list [expr {$area_x1 - $margin}] [expr {$area_y1 - $margin}] [expr {$area_x2 + $margin}] [expr {$area_y2 + $margin}]]
+set check_report $::env(REPORTS_DIR)/eco1_check_drc.rpt
+set patch_names [dict create]
+foreach net $patch_nets {
+  dict set patch_names [$net getName] 1
 }
-puts "eco1: [dict size $held] held nets have their wires back"
+set grow [ord::microns_to_dbu 0.02]
+for {set round 1} {1} {incr round} {
+  file delete -force $check_report
+  set check_odb $::env(RESULTS_DIR)/eco1_check.odb
+  write_db $check_odb
+  set ::env(ECO1_CHECK_ODB) $check_odb
+  set ::env(ECO1_CHECK_BOX) $check_box
+  set ::env(ECO1_CHECK_REPORT) $check_report
+  if {[catch {exec openroad -exit -no_init -threads 4 [info script] 2>@1} text] || ![string match "*eco1: checked*" $text]} {
+    puts $text
+    error "eco1: the area check did not run"
+  }
+  unset ::env(ECO1_CHECK_ODB)
+  file delete $check_odb
+  set found {}
+  foreach violation [report_violations $check_report] {
+    lassign $violation type nets
+    foreach name $nets {
+      set net [find_net $name]
+      if {$net ne "NULL" && [dict exists $patch_names [$net getName]]} {
+        lappend found $violation
+        break
+      }
+    }
+  }
+  puts [format "eco1: check of the patch's area (%.2f %.2f %.2f %.2f um): %d violations on the patch's nets" \
+    {*}[lmap value $check_box {ord::dbu_to_microns $value}] [llength $found]]
+  foreach violation $found {
+    puts "eco1:   $violation"
+  }
+  if {![llength $found]} break
+  if {$round > 3} {
+    error "eco1: [llength $found] violations on the patch's nets left in its area (report $check_report)"
+  }
+  set obstructions {}
+  set reroute {}
+  foreach violation $found {
+    lassign $violation type nets x1 y1 x2 y2 layer_name
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    lappend obstructions [odb::dbObstruction_create $block $layer \
+      [expr {[ord::microns_to_dbu $x1] - $grow}] [expr {[ord::microns_to_dbu $y1] - $grow}] \
+      [expr {[ord::microns_to_dbu $x2] + $grow}] [expr {[ord::microns_to_dbu $y2] + $grow}]]
+    foreach name $nets {
+      set net [find_net $name]
+      if {$net ne "NULL" && [dict exists $patch_names [$net getName]]} {
+        lappend reroute $net
+      }
+    }
+  }
+  set reroute [lsort -unique $reroute]
+  foreach net $reroute {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco1: round $round: [llength $reroute] patch nets routed again around [llength $obstructions] obstructions"
+  route_with_others_held $reroute
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log
 if {![design_is_routed]} {
   error "eco1: the design has unrouted nets"
