@@ -485,3 +485,14 @@ go to folders named after ``eco1_base`` and ``eco1_compact``, and eco/eco1.patch
 is applied to the copy only, so ``make`` without ``ECO`` still builds releases
 1.0 and 1.1 from their own inputs. The ECO's runs are recorded in
 runs/eco1.rst.
+
+Status
+------
+
+Release 1.2 is not signed off. The first sign-off runs on both outlines
+passed the frozen, rtl, bench, coverage, mutant, slack and power checks and
+missed three: routing (corner spacing between the patch's wires and the held
+wires beside them), drc on release 1.0's outline (the same corners), and
+equiv (320 registers of the ingress hash undecided against the ECO's
+synthesis). signoff/pending lists them with their figures, and runs/eco1.rst
+records the runs. No release run was made.

@@ -253,3 +253,53 @@ wire, vias                          519,754 um,      519,941 um,
                                     962,528          962,922
 router violations                   0                9
 ==================================  ===============  ===============
+
+Corner spacing after routing
+----------------------------
+
+The router applies no corner spacing rule between its new wires and the
+held special boxes, and a check with ``drt::check_drc`` in the patching
+session finds nothing either, because the router keeps the design that it
+last routed. Run in a session of its own on the written database, over the
+patch's area (77.02 to 92.84 um by 71.32 to 82.01 um), the same check found
+the nine violations of the sign-off routing check. A scratch run of the next
+form of flow/eco1.tcl then routed the patch nets in each violation again,
+every other wire held, with a routing obstruction 20 nm larger than the
+marker over each. The count went from 9 to 7, and stayed at 7 in the second
+and third rounds, because the misses sit where new wires reach start cells'
+pins beside held vias (``_051341_`` at ``net6602``'s via at 82.890,
+77.967 um in every round). That form stops with an error when a violation is
+left, and is the committed script, so ``make signoff ECO=eco1`` now stops at
+the layout patch. Both recorded databases were made by the form before it
+(commit 312660d), whose stage hash they carry.
+
+Own checks
+----------
+
+On the base database, with the command's parasitics of run eco1-base-1:
+
+==============================  =================================================
+check                           result
+==============================  =================================================
+clock wires                     PASS, 1,714 clock nets, 113,113 shapes unchanged
+insertion and skew, clk_core    270.6, 213.0 and 184.2 ps, skew 36.7, 30.9 and
+                                28.5 ps at SS, TT and FF in FAST; 270.4, 213.1
+                                and 184.5 ps in SLOW; release 1.0's figures
+clk_core_out latency            100.0, 70.3 and 54.0 ps in FAST
+utilization, SLVT               52.5% (81,614 cells), SLVT 16.4%
+four-state reset                PASS on the final netlist
+scan shift                      PASS, 17 chains, 0 unknown bits
+switch runs                     PASS in all three cases, longest 9.381 ns
+==============================  =================================================
+
+On the compact database: clock wires PASS (1,670 clock nets, 111,741 shapes
+unchanged), utilization 64.2% (81,253 cells), SLVT 16.4%, four-state reset,
+scan shift and the three switch runs PASS. Its insertion, interface and
+annotated switch runs did not run: the sign-off run that gives their
+parasitics was stopped by a shortage of memory while they ran beside it, and
+was run again.
+
+The interface check at 25 ps either side of the published tile targets
+(145.3, 121.4 and 110.3 ps for release 1.0's outline) did not run on either
+database: its twelve sessions beside a sign-off run took the machine to its
+last 9 MB of memory, and they were stopped. No view was written.

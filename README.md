@@ -45,8 +45,9 @@ wires at nine places). runs/eco1.rst records the runs.
 
 The base column holds release 1.0's figures, from the token-switch build, and
 the compact column holds release 1.1's, from the compact build, unless the run
-column names another run. Figures that involve the queue macros rest on their
-abstract views and are estimates.
+column names another run. Release 1.2 is not signed off, so it replaces none
+of them yet; its figures so far are in runs/eco1.rst. Figures that involve
+the queue macros rest on their abstract views and are estimates.
 
 | target | limit | base | compact | run |
 |---|---|---|---|---|
@@ -80,6 +81,22 @@ abstract views and are estimates.
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants |
 
 ## Open items
+
+Release 1.2 misses three checks of its sign-off runs, listed in
+signoff/pending (runs/eco1.rst):
+
+- routing: corner spacing between the patch's new wires and the held wires
+  next to them, 9 places on release 1.0's outline and 10 on the compact one.
+  The router checks no corner spacing against the special boxes that hold
+  the other wires. flow/eco1.tcl now finds them with a check of its own
+  after routing and stops, since moving the new wires with obstructions left
+  7 of the 9.
+- drc: the deck's corner-to-corner rules (M2.S.6, M3.S.6) at two of the same
+  places on release 1.0's outline.
+- equiv: 320 registers of the ingress hash are undecided against the ECO's
+  synthesis, whose hash logic differs in structure from the release's
+  synthesis. The project's cone comparison proves them between the two
+  syntheses, and the rtl check passes with its usual random cycles on them.
 
 These limits of the verification stand:
 
