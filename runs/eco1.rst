@@ -254,6 +254,36 @@ wire, vias                          519,754 um,      519,941 um,
 router violations                   0                9
 ==================================  ===============  ===============
 
+On the compact outline, ``signoff run signoff/adour_pcx_eco1.toml -D
+variant=compact --record`` (run ``eco1-compact-1``, made again after a first
+run was stopped by a shortage of memory) ended::
+
+    SIGNOFF OPEN adour_pcx-eco1-compact (not signed off): 27 passed; open: equiv, routing; not applicable: antenna, rebuilt, levels, faults, record
+
+with the variant's rows written in runs/signoff.csv. Frozen passed with the
+same figures (15 added, none removed, resized or moved, 47 nets rerouted),
+drc passed on its sampled windows, and the two open checks are on the
+pending list: 10 corner spacing violations (3 on M2, 4 of the 7 on M3 among
+them against ``u_config.applied_clk_clone2`` and ``clone3``, clock nets that
+stayed held) and the same 320 undecided registers.
+
+==================================  ===============  ===============
+figure, compact outline             release 1.1      ECO 1
+==================================  ===============  ===============
+setup, FAST, SS                     +24.6 ps         +24.3 ps
+setup, SLOW, SS                     +29.4 ps         +29.4 ps
+setup, shift, SS                    +114.8 ps        +114.8 ps
+hold, every mode, FF                +5.8 ps          +5.8 ps
+clock latency and skew, clk_core    241.9, 33.7 ps   241.9, 33.7 ps
+port-register skew                  18.7 ps          18.7 ps
+power, TT (estimate)                112.54 mW        112.54 mW
+static drop, worst rail (estimate)  2.63%            2.63%
+placed cells                        81,238           81,253
+wire, vias                          490,306 um,      490,493 um,
+                                    966,188          966,603
+router violations                   0                10
+==================================  ===============  ===============
+
 Corner spacing after routing
 ----------------------------
 
@@ -292,12 +322,16 @@ scan shift                      PASS, 17 chains, 0 unknown bits
 switch runs                     PASS in all three cases, longest 9.381 ns
 ==============================  =================================================
 
+The switch runs with the layout's delays passed in all six runs on the base
+database: at most 10.628 ns at SS and 9.339 ns at FF as the bench counts
+them, narrowest clk_core_out phase 0.595 ns at SS, release 1.0's figures.
+
 On the compact database: clock wires PASS (1,670 clock nets, 111,741 shapes
 unchanged), utilization 64.2% (81,253 cells), SLVT 16.4%, four-state reset,
-scan shift and the three switch runs PASS. Its insertion, interface and
-annotated switch runs did not run: the sign-off run that gives their
-parasitics was stopped by a shortage of memory while they ran beside it, and
-was run again.
+scan shift and the three switch runs PASS. Its insertion and annotated
+switch runs did not run: the sign-off run that gives their parasitics was
+stopped by a shortage of memory while they ran beside it, and was run
+again.
 
 The interface check at 25 ps either side of the published tile targets
 (145.3, 121.4 and 110.3 ps for release 1.0's outline) did not run on either

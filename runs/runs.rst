@@ -39,6 +39,8 @@ compact-build       sign-off (FAIL on    +24.6 ps  0         +5.8 ps    0       
 eco1-base-1         sign-off (FAIL on    +28.8 ps  0         +4.5 ps    n/a       9      52.5%
                     equiv, routing,
                     drc)
+eco1-compact-1      sign-off (OPEN on    +24.3 ps  0         +5.8 ps    n/a       10     64.2%
+                    equiv, routing)
 ==================  ===================  ========  ========  =========  ========  =====  ===========
 
 The compact-build row gives the sign-off command's figures of the compact

@@ -39,7 +39,8 @@ held (doc/plan.rst, section ECO 1). On release 1.0's outline the sign-off run
 of signoff/adour_pcx_eco1.toml passed 26 checks, frozen and rtl among them,
 and failed three: equiv (320 registers of the ingress hash undecided against
 the ECO's synthesis), and routing and drc (corner spacing between new and held
-wires at nine places). runs/eco1.rst records the runs.
+wires at nine places). On the compact outline it passed 27 and left equiv and
+routing (ten places) open. runs/eco1.rst records the runs.
 
 ## Targets
 
@@ -86,7 +87,8 @@ Release 1.2 misses three checks of its sign-off runs, listed in
 signoff/pending (runs/eco1.rst):
 
 - routing: corner spacing between the patch's new wires and the held wires
-  next to them, 9 places on release 1.0's outline and 10 on the compact one.
+  next to them, 9 places on release 1.0's outline and 10 on the compact one
+  (runs eco1-base-1 and eco1-compact-1).
   The router checks no corner spacing against the special boxes that hold
   the other wires. flow/eco1.tcl now finds them with a check of its own
   after routing and stops, since moving the new wires with obstructions left
