@@ -316,7 +316,7 @@ eco1_cones_command := mkdir -p $(ECO_REPORTS) && scripts/compare_cones.sh $(RESU
   eco/eco1.registers $(ECO_REPORTS)/cones.txt
 
 # Layout patch on the released final database
-eco1_layout_inputs := $(ECO_STAMPS)/eco1_cones.done $(STAMPS)/gds.done flow/eco1.tcl
+eco1_layout_inputs := $(ECO_STAMPS)/eco1_cones.done $(STAMPS)/gds.done flow/eco1.tcl flow/eco1_route.tcl
 eco1_layout_output := $(ECO_RESULTS)/6_1_fill.odb
 eco1_layout_command := mkdir -p $(ECO_RESULTS) && cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
   START_ODB=$(RESULTS)/6_final.odb START_SPEF=$(RESULTS)/6_final.spef \
@@ -366,7 +366,8 @@ SIGNOFF_CONFIG := signoff/adour_pcx_eco1.toml
 SIGNOFF_OUT := build/signoff/adour_pcx_$(ECO_VARIANT)
 VIEWS := build/views_$(ECO_VARIANT)
 VIEWS_NAME := $(ECO_VARIANT)
-OWN_CHECKS += final-clock-wires
+OWN_CHECKS += final-clock-wires final-cones
+RELEASE_NETLIST := build/final/adour_pcx_$(FLOW_VARIANT).v
 # The tiles' targets published for the outline at SS, TT and FF
 ifeq ($(FLOW_VARIANT),compact)
 TILE_TARGETS := 143.5 119.9 108.6
@@ -430,6 +431,21 @@ final-interface: $(FINAL_DEP)
 # Clock wires of the ECO's database against the released one
 final-clock-wires: $(FINAL_DEP)
 	START=$(FINAL_ODB_RELEASE) ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_clock_wires.tcl
+
+# Fan-in cones of the ECO's final netlist against its release's, cell for cell
+# The sign-off command's equiv leaves the ingress hash's registers undecided
+# against the ECO's synthesis; their cones must be the release's own, which
+# the release's sign-off proved against its synthesis.
+ifeq ($(ECO),eco1)
+$(RELEASE_NETLIST): $(FINAL_ODB_RELEASE)
+	ODB=$(FINAL_ODB_RELEASE) OUT=$@ $(OPENROAD) scripts/write_netlist.tcl
+
+final-cones: $(FINAL_NETLIST) $(RELEASE_NETLIST)
+	@mkdir -p $(FINAL_LOGS)
+	python3 scripts/compare_final_cones.py $(RELEASE_NETLIST) $(FINAL_NETLIST) eco/eco1.registers \
+	  $(FINAL_LOGS)/final_cones.txt $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef)
+endif
 
 final-utilization: $(FINAL_DEP)
 	ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl

@@ -1,11 +1,5 @@
 # ECO 1 layout patch
 
-if {![info exists ::env(START_ODB)] || ![file readable $::env(START_ODB)]} {
-  error "eco1: START_ODB does not name a readable database"
-}
-if {![info exists ::env(START_SPEF)] || ![file readable $::env(START_SPEF)]} {
-  error "eco1: START_SPEF does not name a readable parasitics file"
-}
 # Check one area of a written database, in a session of its own
 # The router keeps the design that it last routed, held nets and all, so a
 # check in the patching session would judge the held special boxes again.
@@ -16,6 +10,62 @@ if {[info exists ::env(ECO1_CHECK_ODB)]} {
   exit 0
 }
 
+# Route some patch nets again, in a session of its own
+# The router keeps the design that it last routed and takes no new routing
+# obstruction into it: in the patching session, rounds with obstructions
+# gave the same wires to the last nanometre. Each later round therefore
+# reads the database written by the one before, with a file that lists the
+# nets to route and the obstructions.
+if {[info exists ::env(ECO1_ROUND_ODB)]} {
+  source [file join [file dirname [info script]] eco1_route.tcl]
+  read_db $::env(ECO1_ROUND_ODB)
+  source $::env(ECO1_GUIDES)
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set drt_args $::env(ECO1_DRT_ARGS)
+  set drc_report $::env(ECO1_ROUND_REPORT)
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_nets $net
+    }
+  }
+  set routable {}
+  set obstructions {}
+  set channel [open $::env(ECO1_ROUND_PLAN)]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq ""} continue
+    switch -- [lindex $line 0] {
+      net {
+        set net [$block findNet [lindex $line 1]]
+        if {$net eq "NULL"} { error "eco1: no net [lindex $line 1]" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend routable $net
+      }
+      obstruction {
+        lassign $line kind layer x1 y1 x2 y2
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2]
+      }
+      default { error "eco1: cannot read the round's plan line: $line" }
+    }
+  }
+  close $channel
+  puts "eco1: [llength $routable] patch nets routed again around [llength $obstructions] obstructions"
+  route_with_others_held $routable
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  write_db $::env(ECO1_ROUND_OUT)
+  puts "eco1: round routed"
+  exit 0
+}
+
+if {![info exists ::env(START_ODB)] || ![file readable $::env(START_ODB)]} {
+  error "eco1: START_ODB does not name a readable database"
+}
+if {![info exists ::env(START_SPEF)] || ![file readable $::env(START_SPEF)]} {
+  error "eco1: START_SPEF does not name a readable parasitics file"
+}
 file mkdir $::env(RESULTS_DIR) $::env(REPORTS_DIR)
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -526,14 +576,8 @@ puts "eco1: [llength $patch_nets] nets to route, $destroyed of them lose their w
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1.rpt
 
-# Route some nets with every other wire held
-# The detailed router rips up and reroutes existing wires, clock trunks
-# included, and a FIXED wire type does not stop it. A special net is never
-# routed and its special boxes are obstacles, so every other net, each clock
-# net among them, gets a copy of its wire as special boxes while the router
-# runs. The router clears the wire of every special net when it writes its
-# result, so each held net then takes its wire back from a copy of the
-# database written just before, whose cells and pins keep their ids.
+# Route the patch's nets with every other wire held
+source [file join [file dirname [info script]] eco1_route.tcl]
 set drt_args {}
 append_env_var drt_args dbProcessNode -db_process_node 1
 append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -542,175 +586,6 @@ append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
 lappend drt_args -droute_end_iter 8
 set drc_report $::env(REPORTS_DIR)/eco1_route_drc.rpt
 
-proc report_violations {report} {
-  if {![file readable $report]} {
-    error "eco1: no router report $report"
-  }
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set violations {}
-  foreach {all type sources x1 y1 x2 y2 layer} [regexp -all -inline \
-    {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\) on Layer (\S+)} $text] {
-    set nets {}
-    foreach {any name} [regexp -all -inline {net:(\S+)} $sources] {
-      lappend nets [string map {\\ {}} $name]
-    }
-    lappend violations [list $type $nets $x1 $y1 $x2 $y2 $layer]
-  }
-  if {[llength $violations] != [regexp -all {violation type:} $text]} {
-    error "eco1: cannot read every violation in $report"
-  }
-  return $violations
-}
-
-proc find_net {name} {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-  }
-  return $net
-}
-
-proc route_with_others_held {routable} {
-  upvar #0 drt_args drt_args drc_report drc_report clock_nets clock_nets
-  set block [ord::get_db_block]
-  set copy $::env(RESULTS_DIR)/eco1_before_route.odb
-  write_db $copy
-
-  set routable_names [dict create]
-  foreach net $routable {
-    dict set routable_names [$net getName] 1
-  }
-  set held [dict create]
-  set boxes 0
-  set path_itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set decoder [odb::dbWireDecoder]
-  foreach net [$block getNets] {
-    if {[dict exists $routable_names [$net getName]] || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set swire [odb::dbSWire_create $net ROUTED]
-    $path_itr begin $wire
-    while {[$path_itr getNextPath $path]} {
-      while {[$path_itr getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          set point [odb::dbWirePathShape_point_get $path_shape]
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} { set via [$shape getVia] }
-          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-        incr boxes
-      }
-    }
-
-    # Copy the router's patches, which the path iterator leaves out
-    # Tcl cannot take getRect's results, so each patch's offsets are read
-    # from the encoded wire: opcode 14 with the first offset, then three
-    # operands.
-    $decoder begin $wire
-    set point {}
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$opcode == $odb::dbWireDecoder_POINT} {
-        set point [lrange [$decoder getPoint] 0 1]
-      } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-        set point [lrange [$decoder getPoint_ext] 0 1]
-      } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-        set index [$decoder getJunctionId]
-        set opcodes [lmap offset {0 1 2 3} {expr {[$wire getOpcode [expr {$index + $offset}]] & 31}}]
-        if {![llength $point] || $opcodes ne {14 11 11 11}} {
-          error "eco1: cannot decode the patch at opcode $index of net [$net getName]"
-        }
-        lassign $point x y
-        lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x1 y1 x2 y2
-        odb::dbSBox_create $swire [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
-        incr boxes
-      }
-    }
-
-    # Drop the guides, which the router checks even on a net that it does
-    # not route (DRT-0218)
-    $net clearGuides
-    $net setSpecial
-    dict set held [$net getName] [list $swire [$wire length] [$wire count]]
-  }
-  puts "eco1: [dict size $held] nets, [llength $clock_nets] clock nets among them, held as $boxes special boxes"
-
-  # Clear the stored access points
-  # The router reads the pins' preferred access points saved by the
-  # release's routing, and stopped with DRT-0300 when it wrote its result
-  # back, after the held nets' pins had been left out. Cleared, every access
-  # point is computed again, as in a session read from DEF.
-  foreach inst [$block getInsts] {
-    foreach it [$inst getITerms] {
-      if {[llength [$it getPrefAccessPoints]]} {
-        $it clearPrefAccessPoints
-      }
-    }
-  }
-
-  # Route, and route again the routable nets left with violations
-  for {set round 1} {1} {incr round} {
-    file delete -force $drc_report
-    detailed_route -output_drc $drc_report {*}$drt_args -verbose 1
-    set violations [report_violations $drc_report]
-    puts "eco1: the router left [llength $violations] violations"
-    if {![llength $violations]} break
-    if {$round > 3} {
-      error "eco1: [llength $violations] routing violations left after three more routes (report $drc_report)"
-    }
-    set removed 0
-    foreach violation $violations {
-      foreach name [lindex $violation 1] {
-        set net [find_net $name]
-        if {$net eq "NULL" || ![dict exists $routable_names [$net getName]]} continue
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr removed
-        }
-      }
-    }
-    if {$removed == 0} {
-      error "eco1: [llength $violations] routing violations touch held nets alone (report $drc_report)"
-    }
-    puts "eco1: route again: $removed nets"
-  }
-
-  # Give the held nets their wires back
-  set before_db [odb::dbDatabase_create]
-  odb::read_db $before_db $copy
-  set before_block [[$before_db getChip] getBlock]
-  set changed 0
-  dict for {name entry} $held {
-    lassign $entry swire length count
-    set net [$block findNet $name]
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set wire [odb::dbWire_create $net]
-    $wire append [[$before_block findNet $name] getWire]
-    if {[$wire length] != $length || [$wire count] != $count} {
-      if {$changed < 5} {
-        puts "eco1: held net $name has a changed wire: length $length to [$wire length], count $count to [$wire count]"
-      }
-      incr changed
-    }
-  }
-  odb::dbDatabase_destroy $before_db
-  file delete $copy
-  if {$changed} {
-    error "eco1: $changed held nets changed their wires"
-  }
-  puts "eco1: [dict size $held] held nets have their wires back"
-}
 
 route_with_others_held $patch_nets
 
@@ -719,9 +594,17 @@ route_with_others_held $patch_nets
 # held special boxes: on release 1.0's database the sign-off routing check
 # found nine corner spacing violations on M2 and M3 between the patch's nets
 # and held ones. The area is therefore checked, in a session of its own, with
-# every net back in place, and each violation of a patch net gets a routing obstruction over its
-# marker, 20 nm larger all round, while that net is routed again, at most
-# three times.
+# every net back in place. Each patch net in a violation is then routed
+# again in a session of its own, at most six rounds, with every patch net on
+# the same new cell, and with a routing obstruction over each marker between
+# a patch net and a held start net, of this round and every earlier one,
+# 20 nm larger all round; the held net keeps its wire, clock or not. In the
+# patching session itself, rounds with obstructions gave the same wires to
+# the last nanometre, since the router works on the design that it last
+# routed. Obstructions over the other net's shapes near each marker, 40 nm
+# larger, blocked the new cells' pins (13 violations). Letting the other
+# signal net go with the guides that global routing gave it stopped the
+# router with DRT-0218 (guide not connected) and DRT-0215 (pin not covered).
 set area_x1 {}
 foreach net $patch_nets {
   foreach guide [$net getGuides] {
@@ -742,12 +625,22 @@ set patch_names [dict create]
 foreach net $patch_nets {
   dict set patch_names [$net getName] 1
 }
-set grow [ord::microns_to_dbu 0.02]
+set new_cell_names [dict create]
+foreach cell $new_cells {
+  dict set new_cell_names [$cell getName] 1
+}
+
+set keep_out [ord::microns_to_dbu 0.02]
+set guides_file $::env(RESULTS_DIR)/eco1_patch_guides.tcl
+write_saved_guides $patch_nets $guides_file
+set first_odb $::env(RESULTS_DIR)/eco1_round_0.odb
+set round_odb $first_odb
+write_db $round_odb
+set rerouted [dict create]
+set obstruction_plan {}
 for {set round 1} {1} {incr round} {
   file delete -force $check_report
-  set check_odb $::env(RESULTS_DIR)/eco1_check.odb
-  write_db $check_odb
-  set ::env(ECO1_CHECK_ODB) $check_odb
+  set ::env(ECO1_CHECK_ODB) $round_odb
   set ::env(ECO1_CHECK_BOX) $check_box
   set ::env(ECO1_CHECK_REPORT) $check_report
   if {[catch {exec openroad -exit -no_init -threads 4 [info script] 2>@1} text] || ![string match "*eco1: checked*" $text]} {
@@ -755,7 +648,6 @@ for {set round 1} {1} {incr round} {
     error "eco1: the area check did not run"
   }
   unset ::env(ECO1_CHECK_ODB)
-  file delete $check_odb
   set found {}
   foreach violation [report_violations $check_report] {
     lassign $violation type nets
@@ -773,36 +665,105 @@ for {set round 1} {1} {incr round} {
     puts "eco1:   $violation"
   }
   if {![llength $found]} break
-  if {$round > 3} {
-    error "eco1: [llength $found] violations on the patch's nets left in its area (report $check_report)"
+  if {$round > 6} {
+    error "eco1: [llength $found] violations on the patch's nets left in its area after six rounds (report $check_report)"
   }
-  set obstructions {}
+
+  # Plan the round: the patch nets in a violation, with every patch net on
+  # the same new cell, since the nets on one cell's pins reach them side by
+  # side; and an obstruction over each marker that a patch net shares with
+  # a held start net, this round's and every earlier round's. Markers between
+  # patch nets get none, since the router sees those nets as its own. With
+  # only the nets in a violation routed, and obstructions over every marker,
+  # the five nets on the AND5 of one busy time moved their shorts between
+  # them from round to round on release 1.0's outline.
   set reroute {}
   foreach violation $found {
     lassign $violation type nets x1 y1 x2 y2 layer_name
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    lappend obstructions [odb::dbObstruction_create $block $layer \
-      [expr {[ord::microns_to_dbu $x1] - $grow}] [expr {[ord::microns_to_dbu $y1] - $grow}] \
-      [expr {[ord::microns_to_dbu $x2] + $grow}] [expr {[ord::microns_to_dbu $y2] + $grow}]]
+    set held 0
     foreach name $nets {
       set net [find_net $name]
-      if {$net ne "NULL" && [dict exists $patch_names [$net getName]]} {
-        lappend reroute $net
+      if {$net eq "NULL"} {
+        error "eco1: no net $name in the area check's report"
+      }
+      if {[dict exists $patch_names [$net getName]]} {
+        lappend reroute [$net getName]
+        foreach it [$net getITerms] {
+          if {[dict exists $new_cell_names [[$it getInst] getName]]} {
+            foreach cell_it [[$it getInst] getITerms] {
+              set cell_net [$cell_it getNet]
+              if {$cell_net ne "NULL" && [dict exists $patch_names [$cell_net getName]]} {
+                lappend reroute [$cell_net getName]
+              }
+            }
+          }
+        }
+      } else {
+        set held 1
       }
     }
+    if {$held} {
+      lappend obstruction_plan [list obstruction $layer_name \
+        [expr {[ord::microns_to_dbu $x1] - $keep_out}] [expr {[ord::microns_to_dbu $y1] - $keep_out}] \
+        [expr {[ord::microns_to_dbu $x2] + $keep_out}] [expr {[ord::microns_to_dbu $y2] + $keep_out}]]
+    }
   }
-  set reroute [lsort -unique $reroute]
-  foreach net $reroute {
+  set obstruction_plan [lsort -unique $obstruction_plan]
+  set plan $obstruction_plan
+  foreach name [lsort -unique $reroute] {
+    lappend plan [list net $name]
+    dict set rerouted $name 1
+  }
+  set plan_file $::env(RESULTS_DIR)/eco1_round_$round.plan
+  set channel [open $plan_file w]
+  puts $channel [join $plan "\n"]
+  close $channel
+  puts "eco1: round $round: [llength [lsort -unique $reroute]] patch nets, [expr {[llength $plan] - [llength [lsort -unique $reroute]]}] obstructions ($plan_file)"
+
+  set next_odb $::env(RESULTS_DIR)/eco1_round_$round.odb
+  set ::env(ECO1_ROUND_ODB) $round_odb
+  set ::env(ECO1_ROUND_OUT) $next_odb
+  set ::env(ECO1_ROUND_PLAN) $plan_file
+  set ::env(ECO1_GUIDES) $guides_file
+  set ::env(ECO1_DRT_ARGS) $drt_args
+  set ::env(ECO1_ROUND_REPORT) $::env(REPORTS_DIR)/eco1_round_${round}_drc.rpt
+  set round_log $::env(REPORTS_DIR)/eco1_round_$round.log
+  if {[catch {exec openroad -exit -no_init -threads $::env(NUM_CORES) [info script] > $round_log 2>@1}] \
+      || [catch {exec grep -c "eco1: round routed" $round_log}]} {
+    error "eco1: round $round did not route (log $round_log)"
+  }
+  unset ::env(ECO1_ROUND_ODB)
+  foreach line [split [exec grep "^eco1:" $round_log] "\n"] {
+    puts $line
+  }
+  if {$round_odb ne $first_odb} {
+    file delete $round_odb
+  }
+  set round_odb $next_odb
+}
+
+# Take the rerouted patch nets' wires from the last round's database
+# Cells, pins and nets keep their ids and names from one round to the next.
+if {[dict size $rerouted]} {
+  set round_db [odb::dbDatabase_create]
+  odb::read_db $round_db $round_odb
+  set round_block [[$round_db getChip] getBlock]
+  dict for {name any} $rerouted {
+    set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    set source [[$round_block findNet $name] getWire]
+    set wire [odb::dbWire_create $net]
+    $wire append $source
+    if {[$wire length] != [$source length] || [$wire count] != [$source count]} {
+      error "eco1: net $name did not take its wire whole from $round_odb"
+    }
   }
-  puts "eco1: round $round: [llength $reroute] patch nets routed again around [llength $obstructions] obstructions"
-  route_with_others_held $reroute
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
+  odb::dbDatabase_destroy $round_db
+  puts "eco1: [dict size $rerouted] patch nets take their wires from $round_odb"
 }
+file delete -force $first_odb $round_odb
 
 check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log
 if {![design_is_routed]} {
