@@ -490,9 +490,11 @@ Status
 ------
 
 Release 1.2 is not signed off. The first sign-off runs on both outlines
-passed the frozen, rtl, bench, coverage, mutant, slack and power checks and
-missed three: routing (corner spacing between the patch's wires and the held
-wires beside them), drc on release 1.0's outline (the same corners), and
-equiv (320 registers of the ingress hash undecided against the ECO's
-synthesis). signoff/pending lists them with their figures, and runs/eco1.rst
-records the runs. No release run was made.
+missed routing and drc (corner spacing between the patch's wires and held
+wires) and equiv. flow/eco1.tcl now routes the patch nets in a violation
+again in sessions of their own until its area check is clean, and the second
+runs (eco1-base-2 and eco1-compact-2) ended ``SIGNOFF OPEN`` with 28 checks
+passed on each outline, routing and drc among them, and every own check
+passing. equiv stays open as a ``tool:`` row in signoff/pending, with
+``make final-cones`` standing in, so no release run was made. runs/eco1.rst
+records the runs.

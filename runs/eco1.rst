@@ -186,8 +186,8 @@ not allow (``Cannot add cell `\eco1_read_busy_0' because a signal with the
 same name was already created``). The output nets were renamed with
 ``_out`` and both patches were made again.
 
-Sign-off
---------
+First sign-off runs
+-------------------
 
 ``signoff run signoff/adour_pcx_eco1.toml -D variant=base --record`` on
 release 1.0's patched database (run ``eco1-base-1``) ended::
@@ -292,19 +292,132 @@ held special boxes, and a check with ``drt::check_drc`` in the patching
 session finds nothing either, because the router keeps the design that it
 last routed. Run in a session of its own on the written database, over the
 patch's area (77.02 to 92.84 um by 71.32 to 82.01 um), the same check found
-the nine violations of the sign-off routing check. A scratch run of the next
-form of flow/eco1.tcl then routed the patch nets in each violation again,
-every other wire held, with a routing obstruction 20 nm larger than the
-marker over each. The count went from 9 to 7, and stayed at 7 in the second
-and third rounds, because the misses sit where new wires reach start cells'
-pins beside held vias (``_051341_`` at ``net6602``'s via at 82.890,
-77.967 um in every round). That form stops with an error when a violation is
-left, and is the committed script, so ``make signoff ECO=eco1`` now stops at
-the layout patch. Both recorded databases were made by the form before it
-(commit 312660d), whose stage hash they carry.
+the nine violations of the sign-off routing check.
 
-Own checks
-----------
+The next forms of flow/eco1.tcl routed the patch nets in each violation
+again, every other wire held. The attempts, on release 1.0's database, each
+read from its log:
+
+==============================  =================================================
+attempt                         outcome
+==============================  =================================================
+obstruction over each marker,   9, then 7, 7 and 7 violations, the last seven at
+20 nm larger, rerouted in the   the same coordinates to the nanometre in every
+patching session                round: the router in that session works on the
+                                design that it last routed and took in neither
+                                the obstructions nor the new wires
+the other signal net let go     the router stopped with DRT-0218 (guide not
+with its guides, flags kept     connected) and DRT-0215 (pins of the 51-pin
+                                scan-enable net ``net8365`` not covered)
+obstructions over the other     13 router violations around the new cells' pins,
+net's shapes near each marker,  then more with each route in the same session
+40 nm larger, in a session of
+its own
+marker obstructions in a        round 1 left one net (``_005671_``, an input of
+session of its own for each     the refresh AND5) in violation; rounds 2 to 6
+round, only the nets in a       moved shorts and spacing misses among the five
+violation rerouted              nets of that AND5, under a growing set of
+                                obstructions; stopped
+marker obstructions where a     one round: 18 nets routed again (the nets in a
+patch net meets a held net, in  violation and every patch net on the same new
+a session of its own, with      cells) around 9 obstructions, 132 um of wire and
+every patch net on the same     346 vias, 0 router violations, and the area check
+new cell                        then found none on the patch's nets
+==============================  =================================================
+
+The last form is the committed one: flow/eco1.tcl routes the 47 nets with
+every other wire held in the patching session, checks the patch's area in a
+session of its own, and while a patch net has a violation runs a round in a
+further session (flow/eco1_route.tcl holds the routing procedures that both
+sessions use), at most six rounds. The rerouted nets then take their wires
+from the last round's database, each checked for the same length and shape
+count. Markers between two patch nets get no obstruction, since the router
+sees both as its own. The round on release 1.0's outline took about four
+minutes and 9.9 GB.
+
+Second sign-off runs
+--------------------
+
+With the committed flow/eco1.tcl (commit c96bdef) both outlines were patched
+again from their released databases, and ``make signoff FLOW_VARIANT=base
+ECO=eco1 RECORD=1`` and ``make signoff FLOW_VARIANT=compact ECO=eco1 RECORD=1``
+ran the command with ``--record`` and then the own checks (runs
+``eco1-base-2`` and ``eco1-compact-2``). On the compact outline the area check
+found 10 violations after the first route, then 6, 2, 1 and 0 after rounds 1
+to 4 (34, 22, 9 and a last set of patch nets routed again); 37 patch nets
+took their wires from the fourth round's database. Both runs ended::
+
+    SIGNOFF OPEN adour_pcx-eco1-base (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN adour_pcx-eco1-compact (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+
+routing, drc, frozen, rtl, lvs, slack, power and ir passed on both. The
+frozen figures were those of the first runs: 15 cells added, none removed,
+resized or moved, 47 nets rerouted, on each outline.
+
+==================================  ===============  ===============
+figure (command)                    eco1-base-2      eco1-compact-2
+==================================  ===============  ===============
+setup, FAST, SS                     +28.8 ps         +24.2 ps
+hold, every mode, FF                +4.5 ps          +5.8 ps
+power, TT (estimate)                112.86 mW        112.54 mW
+wire                                519,943 um       490,493 um
+routing check violations            0                0
+==================================  ===============  ===============
+
+equiv stays open with the same 320 ingress-hash registers undecided against
+the ECO's synthesis. The command's own miter from the first base run
+(``abc.aig`` in its equiv folder), given to yosys-abc with the command's
+script and two hours, ended after 27 minutes with 298 of its 14,381 outputs
+still open, so more patience does not close it: the engine cannot decide the
+35-input XOR trees, which the ECO's synthesis brackets unlike release 1.0's
+(2 of 136 XOR nodes of one channel bit's cone in common). The row in
+signoff/pending is therefore a ``tool:`` row, and
+``scripts/compare_final_cones.py`` (``make final-cones``) stands in: every
+end point's cone of each ECO final netlist is cell for cell that of its
+release's final netlist except the nine busy registers (63,655 of 63,664 end
+points on the base outline, 63,577 of 63,586 on the compact one), so the
+ingress registers keep the cones that the releases' own sign-off proved
+against their synthesis, and scripts/compare_cones.sh proved the two
+syntheses equal on them by BDD. No ``--release`` run was made, since the
+release bars allow no open item.
+
+Own checks of the second runs
+-----------------------------
+
+Every own check passed on both ECO databases, with the command's parasitics
+of runs eco1-base-2 and eco1-compact-2:
+
+==============================  ==============================  ==============================
+check                           base                            compact
+==============================  ==============================  ==============================
+clock wires                     1,714 nets, 113,113 shapes      1,670 nets, 111,741 shapes
+                                unchanged                       unchanged
+final cones                     9 of 63,664 end points differ,  9 of 63,586 differ, the nine
+                                the nine expected               expected
+insertion, skew (FAST)          270.6/213.0/184.2 ps, skew      267.1/213.4/186.4 ps, skew
+                                36.7/30.9/28.5 ps (SS/TT/FF)    36.3/34.2/33.9 ps
+clk_core_out (FAST)             100.0/70.3/54.0 ps              98.3/69.4/53.6 ps
+interface, published targets    all 12 sessions pass, least     all 12 pass, least +4.2 ps
++-25 ps                         +2.0 ps (PHY output hold, FF,   (host input setup, SS, +25 ps)
+                                +25 ps)
+utilization, SLVT               52.5% (81,614 cells), 16.4%     64.2% (81,253 cells), 16.4%
+four-state reset, scan shift    PASS, PASS                      PASS, PASS
+switch runs                     3 of 3, longest 9.381 ns        3 of 3
+switch runs, layout's delays    6 of 6                          6 of 6
+==============================  ==============================  ==============================
+
+``make views ECO=eco1 FLOW_VARIANT=base`` wrote and read back the base ECO
+database's views (``write_views: PASS``). The compact ECO database's views
+were not written in this session.
+
+The interface runs took release 1.0's published tile targets (145.3, 121.4
+and 110.3 ps at SS, TT and FF) and release 1.1's (143.5, 119.9 and 108.6 ps).
+The picture eco1_base_patch.png above is of the second base database (77.0
+to 92.9 um by 71.3 to 82.0 um); eco1_compact_patch.png is of the first
+compact one, whose cells sit where the second one's do.
+
+Own checks of the first runs
+----------------------------
 
 On the base database, with the command's parasitics of run eco1-base-1:
 

@@ -41,6 +41,10 @@ eco1-base-1         sign-off (FAIL on    +28.8 ps  0         +4.5 ps    n/a     
                     drc)
 eco1-compact-1      sign-off (OPEN on    +24.3 ps  0         +5.8 ps    n/a       10     64.2%
                     equiv, routing)
+eco1-base-2         sign-off (OPEN on    +28.8 ps  0         +4.5 ps    n/a       0      52.5%
+                    equiv)
+eco1-compact-2      sign-off (OPEN on    +24.2 ps  0         +5.8 ps    n/a       0      64.2%
+                    equiv)
 ==================  ===================  ========  ========  =========  ========  =====  ===========
 
 The compact-build row gives the sign-off command's figures of the compact

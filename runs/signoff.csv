@@ -47,7 +47,7 @@ adour_pcx-eco1-base,rerouted,47
 adour_pcx-eco1-base,setup_slack_ns,0.028783
 adour_pcx-eco1-base,synth_cells,78345
 adour_pcx-eco1-base,timed_endpoints,94939
-adour_pcx-eco1-base,wire_length_um,519941
+adour_pcx-eco1-base,wire_length_um,519943
 adour_pcx-eco1-compact,bench_accepted_grequests_per_s,6.4
 adour_pcx-eco1-compact,bench_idle_latency_cycles,7
 adour_pcx-eco1-compact,bench_random_grequests_per_s,5.788
@@ -61,7 +61,7 @@ adour_pcx-eco1-compact,max_delays_ns,1.5
 adour_pcx-eco1-compact,period_ns,1.25
 adour_pcx-eco1-compact,power_mw,112.543
 adour_pcx-eco1-compact,rerouted,47
-adour_pcx-eco1-compact,setup_slack_ns,0.024348
+adour_pcx-eco1-compact,setup_slack_ns,0.024233
 adour_pcx-eco1-compact,synth_cells,78345
 adour_pcx-eco1-compact,timed_endpoints,94861
 adour_pcx-eco1-compact,wire_length_um,490493

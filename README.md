@@ -35,12 +35,12 @@ unchanged. A patch in eco/ is applied to a copy of the RTL, reference model
 and testbench under build/eco1/src, the copy is synthesized with the
 release's script and settings, and flow/eco1.tcl adds 15 gates to each
 outline's final database with every start cell locked and every clock wire
-held (doc/plan.rst, section ECO 1). On release 1.0's outline the sign-off run
-of signoff/adour_pcx_eco1.toml passed 26 checks, frozen and rtl among them,
-and failed three: equiv (320 registers of the ingress hash undecided against
-the ECO's synthesis), and routing and drc (corner spacing between new and held
-wires at nine places). On the compact outline it passed 27 and left equiv and
-routing (ten places) open. runs/eco1.rst records the runs.
+held (doc/plan.rst, section ECO 1). The second sign-off runs of
+signoff/adour_pcx_eco1.toml (runs eco1-base-2 and eco1-compact-2, recorded in the
+commit after c96bdef) ended `SIGNOFF OPEN` with 28 checks passed on each outline, frozen,
+rtl, routing and drc among them, and every own check passed; equiv stays open
+as a `tool:` row (below). No release run was made. runs/eco1.rst records the
+runs.
 
 ## Targets
 
@@ -83,22 +83,19 @@ the queue macros rest on their abstract views and are estimates.
 
 ## Open items
 
-Release 1.2 misses three checks of its sign-off runs, listed in
+Release 1.2 leaves one check of the sign-off command open, listed in
 signoff/pending (runs/eco1.rst):
 
-- routing: corner spacing between the patch's new wires and the held wires
-  next to them, 9 places on release 1.0's outline and 10 on the compact one
-  (runs eco1-base-1 and eco1-compact-1).
-  The router checks no corner spacing against the special boxes that hold
-  the other wires. flow/eco1.tcl now finds them with a check of its own
-  after routing and stops, since moving the new wires with obstructions left
-  7 of the 9.
-- drc: the deck's corner-to-corner rules (M2.S.6, M3.S.6) at two of the same
-  places on release 1.0's outline.
-- equiv: 320 registers of the ingress hash are undecided against the ECO's
-  synthesis, whose hash logic differs in structure from the release's
-  synthesis. The project's cone comparison proves them between the two
-  syntheses, and the rtl check passes with its usual random cycles on them.
+- equiv (a `tool:` row): the command's equivalence engine leaves 320
+  registers of the ingress hash undecided against the ECO's synthesis, whose
+  35-input XOR trees are bracketed unlike release 1.0's; given the command's
+  own miter and script with two hours, it still left them open. The own check
+  `make final-cones ECO=eco1` (scripts/compare_final_cones.py) stands in: each
+  ECO final netlist's cones are cell for cell its release's, which the
+  release's sign-off proved, except the nine busy registers, and
+  scripts/compare_cones.sh proves the two syntheses equal on them by BDD.
+  With this row open the release runs (`--release`) cannot pass and were not
+  made. The compact ECO database's views were not written.
 
 These limits of the verification stand:
 
