@@ -364,8 +364,9 @@ wire                                519,943 um       490,493 um
 routing check violations            0                0
 ==================================  ===============  ===============
 
-equiv stays open with the same 320 ingress-hash registers undecided against
-the ECO's synthesis. The command's own miter from the first base run
+equiv stays open with ingress-hash registers undecided against the ECO's
+synthesis: 320 of 14,353 on the base outline and 287 on the compact one,
+all of them head and skid channel and bank bits. The command's own miter from the first base run
 (``abc.aig`` in its equiv folder), given to yosys-abc with the command's
 script and two hours, ended after 27 minutes with 298 of its 14,381 outputs
 still open, so more patience does not close it: the engine cannot decide the
@@ -378,8 +379,8 @@ release's final netlist except the nine busy registers (63,655 of 63,664 end
 points on the base outline, 63,577 of 63,586 on the compact one), so the
 ingress registers keep the cones that the releases' own sign-off proved
 against their synthesis, and scripts/compare_cones.sh proved the two
-syntheses equal on them by BDD. No ``--release`` run was made, since the
-release bars allow no open item.
+syntheses equal on them by BDD. The release runs that followed are in
+section Release runs.
 
 Own checks of the second runs
 -----------------------------
@@ -406,15 +407,62 @@ switch runs                     3 of 3, longest 9.381 ns        3 of 3
 switch runs, layout's delays    6 of 6                          6 of 6
 ==============================  ==============================  ==============================
 
-``make views ECO=eco1 FLOW_VARIANT=base`` wrote and read back the base ECO
-database's views (``write_views: PASS``). The compact ECO database's views
-were not written in this session.
+``make views ECO=eco1 FLOW_VARIANT=base`` and ``make views ECO=eco1
+FLOW_VARIANT=compact`` wrote and read back both ECO databases' views
+(``write_views: PASS`` each). On the compact database the six Liberty views
+read back (``read_views: PASS`` for fast and slow at SS, TT and FF), flat
+timing passed in mode fast at SS, shift at FF and slow at TT, and the GDS
+top cell is adour_pcx, 188.190 x 119.340 um, with the queue macro's empty
+stub (``build/views_eco1_compact``).
 
 The interface runs took release 1.0's published tile targets (145.3, 121.4
 and 110.3 ps at SS, TT and FF) and release 1.1's (143.5, 119.9 and 108.6 ps).
 The picture eco1_base_patch.png above is of the second base database (77.0
-to 92.9 um by 71.3 to 82.0 um); eco1_compact_patch.png is of the first
-compact one, whose cells sit where the second one's do.
+to 92.9 um by 71.3 to 82.0 um); eco1_compact_patch.png is of the second
+compact database (50.0 to 72.5 um by 71.5 to 83.5 um), drawn from its
+final database with ``scripts/layout_images.tcl`` (``ROUTED=1 WIDTH=900
+HIGHLIGHT="eco1_*"``).
+
+Release runs
+------------
+
+With the databases of runs eco1-base-2 and eco1-compact-2, each variant was
+run once more with ``--release``, each with its own ``--out``
+(``signoff run signoff/adour_pcx_eco1.toml -D variant=base --release --out
+build/signoff/eco1_release_base``, and the same for ``compact``; runs
+``eco1-base-release`` and ``eco1-compact-release``; equiv, the last check,
+ended after 35 and 25 minutes). Both ended::
+
+    SIGNOFF FAIL adour_pcx-eco1-base (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL adour_pcx-eco1-compact (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+
+Every release bar but equiv passed on both, record among them (19 of 19
+rows equal to runs/signoff.csv). equiv failed on the same ingress-hash
+registers as before (320 on the base outline, 287 on the compact one),
+since the release bars take no pending row. The figures equal those of the
+second runs: setup +28.8 and +24.2 ps, hold +4.5 and
++5.8 ps, 112.86 and 112.54 mW.
+
+equiv was also run alone once more on the base database (``--only equiv
+--out build/signoff/eco1_equiv_retry_base``, 31 minutes): ``OPEN equiv 5 of
+6 items passed``, the same 320 registers undecided. In all, seven runs of
+the command on the two outlines (eco1-base-1, eco1-compact-1, eco1-base-2,
+eco1-compact-2, the retry and the two release runs) and the two-hour run of
+its engine on its own miter left these registers open. The rtl check of
+the same runs could not prove them either (``not a full proof: 320 of 45543
+compare points rest on 20000 random cycles`` on both outlines), and passed
+on its random runs.
+
+Why the syntheses differ: release 1.0's RTL, copied to a folder of the same
+depth as the patched copy and synthesized with the same command
+(``do-yosys-canonicalize do-yosys``, 2.5 minutes), gave a netlist equal to
+release 1.0's line for line once the source paths were taken out (77,790
+cells each). The ECO's synthesis has 78,345 cells: the 13 changed lines of
+``pcx_config`` alone move ABC's choices across the flat design (its script
+computes structural choices and sizes gates over the whole netlist), which
+rebrackets the hash's XOR trees. The plan fixes the ECO's synthesis to the
+release's script and settings, so no run of this project can give the
+command a synthesis whose hash matches the final netlist's.
 
 Own checks of the first runs
 ----------------------------

@@ -45,6 +45,10 @@ eco1-base-2         sign-off (OPEN on    +28.8 ps  0         +4.5 ps    n/a     
                     equiv)
 eco1-compact-2      sign-off (OPEN on    +24.2 ps  0         +5.8 ps    n/a       0      64.2%
                     equiv)
+eco1-base-release   release run (FAIL    +28.8 ps  0         +4.5 ps    n/a       0      52.5%
+                    on equiv)
+eco1-compact-       release run (FAIL    +24.2 ps  0         +5.8 ps    n/a       0      64.2%
+release             on equiv)
 ==================  ===================  ========  ========  =========  ========  =====  ===========
 
 The compact-build row gives the sign-off command's figures of the compact

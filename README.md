@@ -39,8 +39,10 @@ held (doc/plan.rst, section ECO 1). The second sign-off runs of
 signoff/adour_pcx_eco1.toml (runs eco1-base-2 and eco1-compact-2, recorded in the
 commit after c96bdef) ended `SIGNOFF OPEN` with 28 checks passed on each outline, frozen,
 rtl, routing and drc among them, and every own check passed; equiv stays open
-as a `tool:` row (below). No release run was made. runs/eco1.rst records the
-runs.
+as a `tool:` row (below). The release runs on the same databases
+(eco1-base-release and eco1-compact-release) ended `SIGNOFF FAIL` with 29
+bars passed on each outline and equiv alone failed. runs/eco1.rst records
+the runs.
 
 ## Targets
 
@@ -86,16 +88,20 @@ the queue macros rest on their abstract views and are estimates.
 Release 1.2 leaves one check of the sign-off command open, listed in
 signoff/pending (runs/eco1.rst):
 
-- equiv (a `tool:` row): the command's equivalence engine leaves 320
-  registers of the ingress hash undecided against the ECO's synthesis, whose
-  35-input XOR trees are bracketed unlike release 1.0's; given the command's
-  own miter and script with two hours, it still left them open. The own check
-  `make final-cones ECO=eco1` (scripts/compare_final_cones.py) stands in: each
-  ECO final netlist's cones are cell for cell its release's, which the
-  release's sign-off proved, except the nine busy registers, and
-  scripts/compare_cones.sh proves the two syntheses equal on them by BDD.
-  With this row open the release runs (`--release`) cannot pass and were not
-  made. The compact ECO database's views were not written.
+- equiv (a `tool:` row): the command's equivalence engine leaves registers
+  of the ingress hash undecided against the ECO's synthesis (best figures:
+  14,033 of 14,353 registers proved on the base outline, run eco1-base-2,
+  and 14,066 on the compact one, run eco1-compact-2), whose 35-input XOR
+  trees are bracketed unlike release 1.0's: the 13 changed RTL lines move
+  ABC's choices across the flat design, while the unpatched RTL synthesizes
+  to release 1.0's netlist again.
+  Seven runs of the command and a two-hour run of its engine on its own
+  miter left them open. The own check `make final-cones ECO=eco1`
+  (scripts/compare_final_cones.py) stands in: each ECO final netlist's cones
+  are cell for cell its release's, which the release's sign-off proved,
+  except the nine busy registers, and scripts/compare_cones.sh proves the two
+  syntheses equal on them by BDD. With this row open the release runs
+  (`--release`) fail on equiv alone.
 
 These limits of the verification stand:
 
