@@ -524,8 +524,8 @@ and runs/eco1.rst records them.
        and flow/eco1.tcl lists them per outline (eco1_removed.txt in the
        ECO's report folder). The cells removed are bounded at 0.
      - the frozen check of each sign-off run of release 1.2: 6 of 6 items,
-       15 cells added and none removed, resized or moved on release 1.0's
-       outline (runs/eco1.rst)
+       15 cells added and none removed, resized or moved on each outline
+       (runs eco1-base-2 and eco1-compact-2, runs/eco1.rst)
    * - E2
      - flow/eco_signoff.tcl buffers the flops on the clk_a and clk_b ports and
        stops when it finds none, as on a final database, where they already
@@ -550,4 +550,8 @@ and runs/eco1.rst records them.
        netlist. A missing or an extra register is a finding to explain before
        the layout is touched.
      - the cone comparison (scripts/compare_cones.sh) in the build of release
-       1.2, and the sign-off command's equiv check
+       1.2, 9 of 14,350 registers differing, and the final netlists' cone
+       comparison (``make final-cones ECO=eco1``) on both outlines. The
+       sign-off command's equiv check is open: its engine leaves the ingress
+       hash's registers undecided (a ``tool:`` row in signoff/pending,
+       runs/eco1.rst, section Release runs)
