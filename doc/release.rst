@@ -496,8 +496,10 @@ again in sessions of their own until its area check is clean, and the second
 runs (eco1-base-2 and eco1-compact-2) ended ``SIGNOFF OPEN`` with 28 checks
 passed on each outline, routing and drc among them, and every own check
 passing. equiv stays open as a ``tool:`` row in signoff/pending, with
-``make final-cones`` standing in. The release runs on the same databases
-(eco1-base-release and eco1-compact-release) ended ``SIGNOFF FAIL`` with 29
+``make final-cones`` standing in. The release runs on the same databases, at
+commit 85f43d5 (eco1-base-release and eco1-compact-release), ended ``SIGNOFF FAIL`` with 29
 bars passed on each outline and equiv alone failed: the release bars take no
 pending row. Both ECO databases' views were written and read back
-(``make views ECO=eco1``). runs/eco1.rst records the runs.
+(``make views ECO=eco1``). The README's targets table gives release 1.2's
+figures on both outlines, and runs/eco1.rst records the runs. Release 1.2 is
+handed on from these two databases, not signed off, with the equiv row open.

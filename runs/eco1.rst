@@ -407,6 +407,14 @@ switch runs                     3 of 3, longest 9.381 ns        3 of 3
 switch runs, layout's delays    6 of 6                          6 of 6
 ==============================  ==============================  ==============================
 
+``make final-insertion ECO=eco1`` was run again on both databases for the
+SLOW mode's figures, with the same parasitics, and passed in all twelve
+sessions. In SLOW at SS, TT and FF, clk_core's insertion was 270.4, 213.1 and
+184.5 ps (skew 36.7, 30.9 and 28.5 ps) on the base outline and 268.8, 214.6
+and 187.6 ps (skew 36.3, 34.2 and 33.9 ps) on the compact one, and
+clk_core_out's latency 99.9, 70.3 and 54.3 ps and 100.0, 70.6 and 54.7 ps.
+The FAST figures were those of the table.
+
 ``make views ECO=eco1 FLOW_VARIANT=base`` and ``make views ECO=eco1
 FLOW_VARIANT=compact`` wrote and read back both ECO databases' views
 (``write_views: PASS`` each). On the compact database the six Liberty views

@@ -26,62 +26,64 @@ adour_pcx-compact: 29 passed`, and every own check passes. No stage input of
 the base variant changed, and a rebuild of the base variant from an empty
 folder gave release 1.0's figures again (doc/release.rst, section Release 1.1).
 
-Release 1.2 is ECO 1, a late change to the specification, and is not signed
-off yet. Read, write and refresh busy times below four act as four, where
-releases 1.0 and 1.1 let those below two act as two, so that no ring setting
-can send two commands to one bank closer than the four core cycles of the PHY
-sequencer's bank turnaround. The defaults and all other behaviour are
-unchanged. A patch in eco/ is applied to a copy of the RTL, reference model
-and testbench under build/eco1/src, the copy is synthesized with the
-release's script and settings, and flow/eco1.tcl adds 15 gates to each
-outline's final database with every start cell locked and every clock wire
-held (doc/plan.rst, section ECO 1). The second sign-off runs of
-signoff/adour_pcx_eco1.toml (runs eco1-base-2 and eco1-compact-2, recorded in the
-commit after c96bdef) ended `SIGNOFF OPEN` with 28 checks passed on each outline, frozen,
-rtl, routing and drc among them, and every own check passed; equiv stays open
-as a `tool:` row (below). The release runs on the same databases
-(eco1-base-release and eco1-compact-release) ended `SIGNOFF FAIL` with 29
-bars passed on each outline and equiv alone failed. runs/eco1.rst records
-the runs.
+Release 1.2 is ECO 1, a late change to the specification, on both outlines,
+and is not signed off. Read, write and refresh busy times below four act as
+four (releases 1.0 and 1.1: below two act as two), so that no ring setting
+can send two commands to one bank closer than the PHY sequencer's bank
+turnaround of four core cycles. A patch in eco/ changes a copy of the RTL,
+reference model and testbench, the copy is synthesized with the release's
+script and settings, and flow/eco1.tcl adds 15 gates to each released final
+database with every start cell locked and every clock wire held (doc/plan.rst,
+section ECO 1). Its release runs at commit 85f43d5 (eco1-base-release and
+eco1-compact-release) ended `SIGNOFF FAIL` with 29 bars passed on each
+outline and equiv alone failed, which is open as a `tool:` row (below).
+Every own check passes on both databases (runs/eco1.rst).
 
 ## Targets
 
-The base column holds release 1.0's figures, from the token-switch build, and
-the compact column holds release 1.1's, from the compact build, unless the run
-column names another run. Release 1.2 is not signed off, so it replaces none
-of them yet; its figures so far are in runs/eco1.rst. Figures that involve
-the queue macros rest on their abstract views and are estimates.
+The columns hold release 1.2's figures, ECO 1 on each outline: the sign-off
+command's from runs eco1-base-2 and eco1-compact-2 (the release runs
+eco1-base-release and eco1-compact-release gave the same), and the own
+checks' on the same databases with those runs' parasitics (runs/eco1.rst).
+Release 1.2 is not signed off, because equiv is open (below). Where the ECO
+did not run a stage, the run column names the release build that did.
+doc/release.rst, section Figures of releases 1.0 and 1.1, keeps the earlier
+releases' figures. Figures that involve the queue macros rest on their
+abstract views and are estimates.
 
 | target | limit | base | compact | run |
 |---|---|---|---|---|
-| setup, FAST and SLOW, every corner | slack 0 or more | +29.0 ps (FAST, SS, a host input), +29.7 ps (SLOW, SS, a bounded crossing; core paths +637 ps) | +24.6 ps (FAST, SS, a host input), +29.4 ps (SLOW, SS, the same crossing) | signoff |
+| setup, FAST and SLOW, every corner | slack 0 or more | +28.8 ps (FAST, SS, a host input), +29.7 ps (SLOW, SS, a bounded crossing) | +24.2 ps (FAST, SS, a host input), +29.4 ps (SLOW, SS, the same crossing) | signoff |
 | hold, FAST and SLOW, every corner | slack 0 or more | +5.0 ps (FF) | +5.8 ps (FF) | signoff |
-| setup and hold, shift | slack 0 or more | setup +120.6 ps, hold +4.3 ps (FF) | setup +114.8 ps, hold +5.8 ps (FF) | signoff |
-| minimum pulse width, every clock pin | slack 0 or more in FAST and SLOW | FAST +530.2, +552.8 and +564.8 ps, SLOW +585.7, +597.8 and +604.4 ps at SS, TT and FF (rebuild, runs/base-rebuild.rst) | FAST +536.2, +557.3 and +571.5 ps, SLOW +585.5, +597.7 and +604.4 ps at SS, TT and FF | signoff, slack pulse_width items |
+| setup and hold, shift | slack 0 or more | setup +120.6 ps, hold +4.5 ps (FF) | setup +114.8 ps, hold +5.8 ps (FF) | signoff |
+| minimum pulse width, every clock pin | slack 0 or more in FAST and SLOW | FAST +530.2, +552.8 and +564.8 ps, SLOW +585.7, +597.8 and +604.4 ps at SS, TT and FF | FAST +536.2, +557.3 and +571.5 ps, SLOW +585.5, +597.7 and +604.4 ps at SS, TT and FF | signoff, slack pulse_width items |
 | slew and capacitance | Liberty limits | 0 pins over; worst slew 0.315 ns of 0.32 ns, capacitance 15.6 fF of 23.0 fF | 0 pins over; worst slew 0.309 ns of 0.32 ns, capacitance 18.7 fF of 23.0 fF | signoff |
-| throughput, FAST | 6.4 G requests/s | 6.400 (random banks: 5.788) | 6.400 (random banks: 5.788) | signoff bench, test=workload and test=random_load |
+| throughput, FAST | 6.4 G requests/s | 6.400 (random banks: 5.788) | 6.400 (random banks: 5.788) | signoff bench on the patched copy, test=workload and test=random_load |
 | idle latency | 8 cycles at most | 7 | 7 | signoff bench, test=latency |
+| least bank busy time | 4 core cycles for every ring setting | busy times 0 to 5 for read, write and refresh give at least 4 | the same RTL and bench | signoff bench, test=ring |
 | clock insertion | 350 ps | 270.6 ps at SS, 213.0 ps at TT, 184.2 ps at FF (FAST) | 267.1 ps at SS, 213.4 ps at TT, 186.4 ps at FF (FAST) | scripts/clock_insertion.tcl with the command's SPEF |
 | skew within clk_core | 80 ps | 36.7 ps at SS, 28.5 ps at FF (FAST) | 36.3 ps at SS, 33.9 ps at FF (FAST) | scripts/clock_insertion.tcl |
 | clk_core_out latency | 150 ps | 100.0 ps at SS, 54.0 ps at FF (FAST); 99.9 and 54.3 ps (SLOW) | 98.3 ps at SS, 53.6 ps at FF (FAST); 100.0 and 54.7 ps (SLOW) | scripts/clock_insertion.tcl |
 | port-register skew | 62.5 ps in FAST | 13.4 ps at SS | 17.6 ps at SS | signoff clocks |
-| interface with the tiles | slack 0 or more with the tiles 25 ps either side of the block's own target | every group met in both modes at SS, TT and FF, least +2.0 ps (PHY output hold, FF, +25 ps) | every group met in both modes at SS, TT and FF, least +4.2 ps (host input setup, SS, +25 ps) | scripts/interface_timing.tcl, make final-interface (release 1.0 at TT after its release) |
+| interface with the tiles | slack 0 or more with the tiles 25 ps either side of the release's published target | every group met in both modes at SS, TT and FF, least +2.0 ps (PHY output hold, FF, +25 ps) | every group met in both modes at SS, TT and FF, least +4.2 ps (host input setup, SS, +25 ps) | make final-interface ECO=eco1 |
 | clock switch | 6 clk_b cycles (11.26 ns) | at most 9.381 ns, narrowest phase 0.625 ns; 18 core resets inside switches pass | at most 9.381 ns, narrowest phase 0.625 ns; 18 core resets inside switches pass | switch run on the routed netlist, cases switch, resets, reset_switch |
-| clock switch with the layout's delays | 6 clk_b cycles, whole pulses | all six runs pass; at most 10.628 ns as the bench counts it (9.378 ns from the loading edge), narrowest phase 0.595 ns at SS, gate outputs never high together | all six runs pass; at most 10.631 ns as the bench counts it, narrowest phase 0.593 ns at SS, gate outputs never high together | make final-switch-sdf, SS and FF (release 1.0: runs/release-1.0.rst) |
+| clock switch with the layout's delays | 6 clk_b cycles, whole pulses | all six runs pass; at most 10.628 ns as the bench counts it, narrowest clk_core_out phase 0.595 ns at SS, gate outputs never high together | all six runs pass; at most 10.631 ns as the bench counts it, narrowest phase 0.593 ns at SS, gate outputs never high together | make final-switch-sdf ECO=eco1, SS and FF |
+| ECO's layout | no start cell moved, removed or resized; clock wires kept | 15 cells added, 0 removed, resized or moved, 47 nets rerouted; 1,714 clock nets' wires unchanged | 15 added, 0 removed, resized or moved, 47 rerouted; 1,670 clock nets' wires unchanged | signoff frozen, scripts/check_clock_wires.tcl |
+| equivalence | final netlist against the ECO's synthesis | open: 14,033 of 14,353 registers proved, 320 ingress-hash registers undecided | open: 14,066 proved, 287 undecided | signoff equiv (a `tool:` row), make final-cones stands in |
 | SLVT share | 32% of cells | 16.4% | 16.4% | scripts/slvt_share.tcl |
 | starting utilization | 53% (base), 65% (compact) | 52.5% routed | 64.2% routed | scripts/utilization.tcl |
 | die area | 27,421.4 um2 (base), 22,459.3 um2 (compact) | 27,421 um2 | 22,459 um2 | signoff goals |
-| size | about 48,000 cells | 77,790 synthesized at WINDOW 8, 81,599 placed | the same netlist, 81,238 placed | signoff size |
-| global route | no overflow | 0 overflow, 24.3% of the tracks | 0 overflow, 28.4% of the tracks; channel columns 67.4% against 63.5% on release 1.0's tree | flow, make pictures |
-| detailed route | no violations | 0 after eight iterations; the ECO's router 0 after four | 0 after six iterations; the ECO's router 0 after four | flow, flow/eco_signoff.tcl |
-| hold buffers | recorded for every build | 3,528 at the tree, 227 at global route, 2 in the ECO | 3,499 at the tree, 178 at global route, 12 in the ECO | flow logs |
+| size | about 48,000 cells | ECO's synthesis 78,345 at WINDOW 8 (release 1.0's 77,790), 81,614 placed | the same synthesis, 81,253 placed | signoff size |
+| global route | no overflow | 0 overflow, 24.3% of the tracks | 0 overflow, 28.4% of the tracks; channel columns 67.4% against 63.5% on release 1.0's tree | release builds (the ECO routes its 47 nets alone) |
+| detailed route | no violations | 0; the patch nets' area check clean after one further round | 0; the area check clean after four further rounds | signoff routing, flow/eco1.tcl |
+| hold buffers | recorded for every build | none added by the ECO (release 1.0: 3,528 at the tree, 227 at global route, 2 in its ECO) | none added by the ECO (release 1.1: 3,499, 178 and 12) | flow logs |
 | DRC and LVS | clean | pass (DRC on 258 rules; LVS traces metal to pins, the kit has no LVS deck) | pass, the same | signoff |
-| static IR drop | 3% per rail | VDD 2.15%, VSS 2.47% from feed points on M9, one per base-die bump on a 40 um grid per rail (15 on VDD, 20 on VSS; estimate) | VDD 2.12%, VSS 2.63% from 15 feed points per rail at the compact offset (estimate) | signoff ir (compact: runs/compact-build.rst) |
+| static IR drop | 3% per rail | VDD 2.15%, VSS 2.47% from feed points on M9, one per base-die bump on a 40 um grid per rail (15 on VDD, 20 on VSS; estimate) | VDD 2.12%, VSS 2.63% from 15 feed points per rail at the compact offset (estimate) | signoff ir |
 | power | recorded | 112.9 mW at TT on the workload test, 90.3 mW of it the macros' abstract figure (estimate) | 112.5 mW at TT (estimate) | signoff power |
 | scan chains | 16 core chains and one ring chain | 17 chains shift and capture, 0 unknown response bits | 17 chains shift and capture, 0 unknown response bits | scan shift run, routed netlist |
 | reset to known outputs | no unknown control output | pass | pass | four-state reset run, routed netlist |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (the same RTL and bench) | signoff coverage |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (the same RTL and bench) | signoff coverage on the patched copy |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants on the patched copy |
 
 ## Open items
 
