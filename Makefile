@@ -308,18 +308,33 @@ eco1_synth_inputs := $(ECO_SHARED_STAMPS)/eco1_source.done flow/config.mk $(SDC)
 eco1_synth_output := $(ECO_SYNTH_DIR)/1_2_yosys.v
 eco1_synth_command := $(call ECO_ORFS,flow/config.mk,eco1) VERILOG_FILES="$(ECO_RTL)" do-yosys-canonicalize do-yosys
 
-# Registers whose fan-in cone differs from the release's netlist
-eco1_cones_inputs := $(ECO_SHARED_STAMPS)/eco1_synth.done $(STAMPS)/synth.done eco/eco1.registers \
-  scripts/compare_cones.sh scripts/compare_cones.ys
-eco1_cones_output := $(ECO_REPORTS)/cones.txt
+# ECO netlist: the release's synthesized netlist with the patch's gates
+# The gates come from eco/eco1.gates through flow/eco1_gates.tcl, as in the
+# layout patch. It is the reference of the command's equivalence check.
+ECO_NETLIST := $(ECO_RESULTS)/eco1_netlist.v
+eco1_netlist_inputs := $(STAMPS)/synth.done eco/eco1.gates flow/eco1_gates.tcl flow/eco1_netlist.tcl
+eco1_netlist_output := $(ECO_NETLIST)
+eco1_netlist_command := mkdir -p $(ECO_RESULTS) && \
+  ECO1_SYNTH=$(RESULTS)/1_2_yosys.v ECO1_GATES=$(CURDIR)/eco/eco1.gates ECO1_NETLIST=$(ECO_NETLIST) \
+  $(call ECO_ORFS,$(CONFIG),$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco1_netlist.tcl \
+  RUN_LOG_NAME_STEM=eco1_netlist
+
+# Fan-in cones against the full synthesis of the patched copy
+# The release's netlist must differ in the registers of eco/eco1.registers
+# alone, and the ECO netlist in none.
+eco1_cones_inputs := $(ECO_SHARED_STAMPS)/eco1_synth.done $(STAMPS)/synth.done $(ECO_STAMPS)/eco1_netlist.done \
+  eco/eco1.registers eco/eco1_netlist.registers scripts/compare_cones.sh scripts/compare_cones.ys
+eco1_cones_output := $(ECO_REPORTS)/cones_netlist.txt
 eco1_cones_command := mkdir -p $(ECO_REPORTS) && scripts/compare_cones.sh $(RESULTS)/1_2_yosys.v $(eco1_synth_output) \
-  eco/eco1.registers $(ECO_REPORTS)/cones.txt
+  eco/eco1.registers $(ECO_REPORTS)/cones.txt && \
+  scripts/compare_cones.sh $(ECO_NETLIST) $(eco1_synth_output) eco/eco1_netlist.registers $(ECO_REPORTS)/cones_netlist.txt
 
 # Layout patch on the released final database
-eco1_layout_inputs := $(ECO_STAMPS)/eco1_cones.done $(STAMPS)/gds.done flow/eco1.tcl flow/eco1_route.tcl
+eco1_layout_inputs := $(ECO_STAMPS)/eco1_cones.done $(STAMPS)/gds.done flow/eco1.tcl flow/eco1_route.tcl \
+  flow/eco1_gates.tcl eco/eco1.gates
 eco1_layout_output := $(ECO_RESULTS)/6_1_fill.odb
 eco1_layout_command := mkdir -p $(ECO_RESULTS) && cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
-  START_ODB=$(RESULTS)/6_final.odb START_SPEF=$(RESULTS)/6_final.spef \
+  START_ODB=$(RESULTS)/6_final.odb START_SPEF=$(RESULTS)/6_final.spef ECO1_GATES=$(CURDIR)/eco/eco1.gates \
   $(call ECO_ORFS,$(CONFIG),$(ECO_VARIANT)) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl \
   RUN_LOG_NAME_STEM=eco1
 
@@ -341,11 +356,12 @@ $(2)/$(1).done: $(2)/$(1).hash
 	cp $(2)/$(1).hash $$@
 endef
 $(foreach name,eco1_source eco1_synth,$(eval $(call eco_stage,$(name),$(ECO_SHARED_STAMPS),$(ECO_SHARED_SETTINGS))))
-$(foreach name,eco1_cones eco1_layout eco1_gds,$(eval $(call eco_stage,$(name),$(ECO_STAMPS),$(ECO_SETTINGS))))
+$(foreach name,eco1_netlist eco1_cones eco1_layout eco1_gds,$(eval $(call eco_stage,$(name),$(ECO_STAMPS),$(ECO_SETTINGS))))
 
-.PHONY: eco1-source eco1-synth eco1-cones eco1-layout eco1-gds
+.PHONY: eco1-source eco1-synth eco1-netlist eco1-cones eco1-layout eco1-gds
 eco1-source: $(ECO_SHARED_STAMPS)/eco1_source.done
 eco1-synth: $(ECO_SHARED_STAMPS)/eco1_synth.done
+eco1-netlist: $(ECO_STAMPS)/eco1_netlist.done
 eco1-cones: $(ECO_STAMPS)/eco1_cones.done
 eco1-layout: $(ECO_STAMPS)/eco1_layout.done
 eco1-gds: $(ECO_STAMPS)/eco1_gds.done
@@ -366,8 +382,7 @@ SIGNOFF_CONFIG := signoff/adour_pcx_eco1.toml
 SIGNOFF_OUT := build/signoff/adour_pcx_$(ECO_VARIANT)
 VIEWS := build/views_$(ECO_VARIANT)
 VIEWS_NAME := $(ECO_VARIANT)
-OWN_CHECKS += final-clock-wires final-cones
-RELEASE_NETLIST := build/final/adour_pcx_$(FLOW_VARIANT).v
+OWN_CHECKS += final-clock-wires
 # The tiles' targets published for the outline at SS, TT and FF
 ifeq ($(FLOW_VARIANT),compact)
 TILE_TARGETS := 143.5 119.9 108.6
@@ -431,21 +446,6 @@ final-interface: $(FINAL_DEP)
 # Clock wires of the ECO's database against the released one
 final-clock-wires: $(FINAL_DEP)
 	START=$(FINAL_ODB_RELEASE) ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_clock_wires.tcl
-
-# Fan-in cones of the ECO's final netlist against its release's, cell for cell
-# The sign-off command's equiv leaves the ingress hash's registers undecided
-# against the ECO's synthesis; their cones must be the release's own, which
-# the release's sign-off proved against its synthesis.
-ifeq ($(ECO),eco1)
-$(RELEASE_NETLIST): $(FINAL_ODB_RELEASE)
-	ODB=$(FINAL_ODB_RELEASE) OUT=$@ $(OPENROAD) scripts/write_netlist.tcl
-
-final-cones: $(FINAL_NETLIST) $(RELEASE_NETLIST)
-	@mkdir -p $(FINAL_LOGS)
-	python3 scripts/compare_final_cones.py $(RELEASE_NETLIST) $(FINAL_NETLIST) eco/eco1.registers \
-	  $(FINAL_LOGS)/final_cones.txt $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
-	  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef)
-endif
 
 final-utilization: $(FINAL_DEP)
 	ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl

@@ -6,8 +6,12 @@ design = "build/eco1/src/design.json"
 [vars]
 variant = "base"
 
+# The equivalence reference is the ECO netlist: release 1.0's synthesized
+# netlist with the patch's gates (make eco1-netlist), the netlist that the
+# patched layout implements. The full synthesis of the patched copy is the
+# reference of the cone comparison (make eco1-cones) instead.
 [files]
-synth = "build/flow/results/asap7/adour_pcx/eco1/1_2_yosys.v"
+synth = "build/flow/results/asap7/adour_pcx/eco1_$variant/eco1_netlist.v"
 odb = "build/flow/results/asap7/adour_pcx/eco1_$variant/6_final.odb"
 gds = "build/flow/results/asap7/adour_pcx/eco1_$variant/6_final.gds"
 
