@@ -45,7 +45,7 @@ adour_pcx-eco1-base,period_ns,1.25
 adour_pcx-eco1-base,power_mw,112.859
 adour_pcx-eco1-base,rerouted,47
 adour_pcx-eco1-base,setup_slack_ns,0.028783
-adour_pcx-eco1-base,synth_cells,78345
+adour_pcx-eco1-base,synth_cells,77805
 adour_pcx-eco1-base,timed_endpoints,94939
 adour_pcx-eco1-base,wire_length_um,519943
 adour_pcx-eco1-compact,bench_accepted_grequests_per_s,6.4
