@@ -62,6 +62,6 @@ adour_pcx-eco1-compact,period_ns,1.25
 adour_pcx-eco1-compact,power_mw,112.543
 adour_pcx-eco1-compact,rerouted,47
 adour_pcx-eco1-compact,setup_slack_ns,0.024233
-adour_pcx-eco1-compact,synth_cells,78345
+adour_pcx-eco1-compact,synth_cells,77805
 adour_pcx-eco1-compact,timed_endpoints,94861
 adour_pcx-eco1-compact,wire_length_um,490493
