@@ -192,7 +192,7 @@ clk_ring to the core clock                      all           ring update reques
                                                               synchronized request
 core clock to clk_ring                          all           acknowledge into the two-flop
                                                               ``u_ack_sync``
-clk_core to clk_b (FAST), to clk_a (SLOW),     fast, slow,   clock select into the idle source's
+clk_core to clk_b (FAST), to clk_a (SLOW),      fast, slow,   clock select into the idle source's
 250 ps                                          flow          select synchronizer
 clk_a to clk_b and clk_b to clk_a, 250 ps       all           each source's token into the other
                                                               source's token synchronizer, and

@@ -381,14 +381,14 @@ change in the copy                                      first error of the ``swi
 ======================================================  ==================================================
 clk_scan gate enable tied low                           ``clk_core_out missed the clk_scan rise at
                                                         12502.000 ns in test mode``
-a clk_a flop holds the clk_scan pulse into              ``clk_core_out did not fall with clk_scan at
-`clk_core_out` until the next clk_a rise                12507.000 ns in test mode``
+clk_scan pulse held by a clk_a flop to the next rise    ``clk_core_out did not fall with clk_scan at
+                                                        12507.000 ns in test mode``
 clk_a gate reopened in test mode once clk_scan rose     ``clk_core_out did not fall with clk_scan at
                                                         12507.000 ns in test mode``
 clk_a gate left open in test mode                       ``functional gates passed 48 clk_a and 0 clk_b
                                                         edges after scan_mode rose``
-one clk_a pulse passed inside each clk_scan low         ``clk_core_out gave 4 clk_a and 0 clk_b rises
-phase once clk_scan has pulsed                          after clk_scan started in test mode``
+a clk_a pulse in each low phase once clk_scan pulsed    ``clk_core_out gave 4 clk_a and 0 clk_b rises
+                                                        after clk_scan started in test mode``
 ======================================================  ==================================================
 
 With these checks, ``signoff run --only bench,coverage,mutants,gatesim``

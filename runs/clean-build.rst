@@ -35,7 +35,7 @@ detailed route          106 min  37,569, 7,195, 6,036, 326, 11, 3, 3 and 0 viola
                                  eight iterations; 519,886 um of wire, 955,568 vias,
                                  0 antenna violations; 52% utilization
 extraction              5 min    82,348 nets (OpenRCX, the kit's rules)
-sign-off ECO            see below
+sign-off ECO            n/a      see below
 ======================  =======  ==========================================================
 
 The hold buffers at the tree fell from 13,736 in variant p2

@@ -53,7 +53,8 @@ grid   straps                                                       VDD        V
 p2f    M5 and M6 every 5.4 um, M7 0.544 um every 20 um,              8.43%      8.62%
        M8 and M9 1.8 um every 8 um
 g2r    M5 every 2.7 um, M7 every 5.4 um, M8 and M9 as p2f            5.09%      4.42%
-g1r    M5 every 2.7 um, M7 every 5.4 um, M8 and M9 1.5 um every 5 um 2.65%      2.98%
+g1r    M5 every 2.7 um, M7 every 5.4 um, M8 and M9 1.5 um            2.65%      2.98%
+       every 5 um
 g3r    g1r, and M5 straps every 1.35 um over each queue macro       2.17%      2.47%
 =====  ===========================================================  =========  =========
 

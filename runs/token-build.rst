@@ -61,7 +61,7 @@ sign-off ECO            49 min   see below
 ECO check               3 min    0 slew and 0 capacitance violations at SS and FF
 final report, GDS       8 min
 sign-off command        38 min
-own checks              see below
+own checks              n/a      see below
 ======================  =======  ==========================================================
 
 The flow's hold repair after the tree added 3,528 buffers, 560 more than in
