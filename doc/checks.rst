@@ -89,12 +89,6 @@ compare_cones.sh       arguments ``OLD``,       next-state function of every    
                                                 with the inputs of clock gates  unmatched or undecided
                                                 and macros and the output
                                                 ports
-compare_final_cones.py arguments ``OLD``,       fan-in cone of every input pin  exactly the instances in
-                       ``NEW``, ``EXPECTED``,   of a register, clock gate or    ``EXPECTED`` differ, each in at
-                       ``REPORT`` and the LEF   macro and of every output port  least one pin, and no end point
-                       files                    in two final netlists, cell     is in one netlist alone
-                                                for cell: instance names,
-                                                masters and every pin's net
 =====================  =======================  ==============================  ================================
 
 ``MODE`` is ``fast`` or ``slow``. ``clock_insertion.tcl`` should be run with one
@@ -285,18 +279,18 @@ compare_cones.sh       expected list with two names on     ``compare_cones: FAIL
 compare_cones.sh       ``FLOW_HOME`` not set               ``compare_cones: FAIL FLOW_HOME is not set``
 compare_cones.sh       ``yosys-abc`` not on ``PATH``       ``compare_cones: FAIL yosys-abc is not
                                                            installed``
-compare_final_cones.py ECO 1's final netlist on release   ``compare_final_cones: 41 differ, 0 only in the
-                       1.0's outline with its first        old netlist, 0 only in the new``, then
-                       XNOR2x2_ASAP7_75t_R changed to      ``compare_final_cones: FAIL 32 end points differ
-                       XOR2x2_ASAP7_75t_R (a gate of       that are not expected:
-                       ingress 7's hash)                   g_ingress[7].u_ingress.head_channel[0]$_DFF_P_/D,
-                                                           ...``
-compare_final_cones.py release 1.0's final netlist against ``compare_final_cones: FAIL 9 expected instances
-                       itself, the nine registers of       do not differ: u_config.read_busy[0]$_SDFF_PP0_,
-                       ``eco/eco1.registers`` expected     ...``
-compare_final_cones.py missing netlist                     ``compare_final_cones: FAIL cannot read
-                                                           /tmp/nonexist.v: [Errno 2] No such file or
-                                                           directory``
+compare_cones.sh       an ECO netlist written from a       ``compare_cones: u_config.read_busy[0]$_SDFF_PP0_
+                       scratch copy of eco/eco1.gates      differs but is not expected``, then
+                       whose first gate takes ring bit     ``compare_cones: FAIL 1 unexpected
+                       271 for 272, against the full       (u_config.read_busy[0]$_SDFF_PP0_)``
+                       synthesis with
+                       eco/eco1_netlist.registers
+eco1_gates.tcl         a scratch copy of eco/eco1.gates    ``eco1: the pin of u_config.write_busy[2] that
+                       with ``write_busy[2]``'s polarity   takes ring[282] sees the inverted value, and the
+                       given as ``true`` (through          description says true``; no netlist written
+                       flow/eco1_netlist.tcl)
+eco1_gates.tcl         the same with one ``place`` line    ``eco1: .../noplace.gates: the place lines do not
+                       left out                            name each cell once``; no netlist written
 =====================  ==================================  ===============================================
 
 All broken runs ended with exit code 1. The good runs gave these results:
@@ -394,6 +388,11 @@ routing in ``6_final.def``. With ``OUT`` set, every shape that differs is
 written to ``clock_wires.diff`` in that folder. The start database is freed before the second one
 is read, so a run holds one database at a time and takes about 5 s and 0.5 GB.
 
+The ECO's routing script (``flow/eco1_route.tcl``) reads the router's patches
+from the decoder in the same way, to copy held wires. The check keeps its own
+decoding all the same: a check must not share the code that it checks, or a
+fault in that code would pass both.
+
 Register cones
 ~~~~~~~~~~~~~~
 
@@ -404,8 +403,10 @@ arguments:
 
     scripts/compare_cones.sh OLD NEW EXPECTED REPORT
 
-``make eco1-cones`` runs it on release 1.0's synthesized netlist and the ECO's,
-with ``eco/eco1.registers`` as ``EXPECTED``. Both netlists are cut at every
+``make eco1-cones`` runs it twice against the full synthesis of ECO 1's
+patched copy: with release 1.0's synthesized netlist and ``eco/eco1.registers``
+(the nine busy registers) as ``EXPECTED``, and with the ECO netlist and
+``eco/eco1_netlist.registers``, which names no register. Both netlists are cut at every
 flop, clock gate and macro. Each input pin of those cells and each output port
 is then a compare point, a function of the primary inputs and the outputs of
 the cut cells, and it is compared with the point of the same name in the other
@@ -429,37 +430,6 @@ ECO's netlist and of the expected list outside the checkout. The fallback to
 the result of the SAT pass, which is taken when the BDD pass fails or runs out
 of time, has not run, because no input has made the BDD pass fail.
 
-Final netlists' cones
-~~~~~~~~~~~~~~~~~~~~~
-
-``compare_final_cones.py`` stands in for the sign-off command's ``equiv``
-check on the ingress hash's registers of an ECO's database, which the
-command leaves undecided against the ECO's synthesis (signoff/pending, a
-``tool:`` row). ``make final-cones ECO=eco1`` runs it on the release's final
-netlist and the ECO's, both written by ``write_netlist.tcl``:
-
-::
-
-    python3 scripts/compare_final_cones.py OLD NEW EXPECTED REPORT LEF...
-
-It reads each master's pin directions from the LEF files and takes a master
-with a ``CLK`` pin, or a LEF ``CLASS BLOCK``, as a cut: registers, clock gates
-and the queue macros. Every input pin of a cut cell and every output port is
-an end point. Its cone runs back through combinational cells, clock buffers
-and hold buffers included, to cut cells and input ports, and its signature is
-a SHA-1 hash over every cell of the cone (instance name, master, and each
-input pin's net with that net's own signature) and the net, cell and pin
-where the cone stops. Equal signatures mean the same cells wired the same
-way, so an end point that is equal in both netlists has the next-state
-function it had in the release, whose sign-off ``equiv`` proved it against
-the release's synthesis. The check passes when exactly the instances in
-``EXPECTED`` differ, each in at least one pin, and no end point is in one
-netlist alone. It is a structural check: a cell swapped for an equivalent one,
-or a buffer added, makes an end point differ, and the check then fails. It
-reads a netlist in about 2 s and fails on an ``assign`` or ``inout``, a master
-or pin that no LEF names, a net with two drivers, a combinational loop and a
-line it cannot parse.
-
 What was not run
 ~~~~~~~~~~~~~~~~
 
@@ -474,7 +444,7 @@ gives 279.6 ps and 71.5 ps at SS and ends in ``PASS``.
 and its broken inputs were not run with ``STAGE=global``. ``utilization.tcl``
 prints no ``PASS`` line, because it has no limit of its own. The utilization
 target is judged by ``check_floorplan.tcl``.
-``check_clock_wires.tcl`` has not been run on an ECO database, because none
-exists yet. It compares neither mask colors nor the special flag of a net, so
+``check_clock_wires.tcl`` compares neither mask colors nor the special flag
+of a net, so
 a clock net left marked special after the ECO's routing, with its wire
 unchanged, passes.

@@ -501,7 +501,8 @@ command's help in the same way. The change itself held. The timers space two
 commands to one bank by exactly the busy time from two upwards, the defaults
 and both ring images stay, and the bench's checks follow the reference model's
 least busy time. The runs that cover the findings are those of release 1.2,
-and runs/eco1.rst records them.
+and runs/eco1.rst records them. Finding E4 came from the first sign-off runs
+of release 1.2, not from the reading of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -550,8 +551,25 @@ and runs/eco1.rst records them.
        netlist. A missing or an extra register is a finding to explain before
        the layout is touched.
      - the cone comparison (scripts/compare_cones.sh) in the build of release
-       1.2, 9 of 14,350 registers differing, and the final netlists' cone
-       comparison (``make final-cones ECO=eco1``) on both outlines. The
-       sign-off command's equiv check is open: its engine leaves the ingress
-       hash's registers undecided (a ``tool:`` row in signoff/pending,
-       runs/eco1.rst, section Release runs)
+       1.2, 9 of 14,350 registers differing, and the sign-off command's equiv
+       check of each outline against the ECO netlist (finding E4)
+   * - E4
+     - The plan took a full synthesis of the patched copy as the layout's
+       equivalence reference, a netlist that the layout does not implement.
+       It brackets the ingress hash's 35-input XOR trees unlike release
+       1.0's, so the command's equiv left 320 (base) and 287 (compact) hash
+       registers undecided, and more runs or time did not close them.
+     - high
+     - The reference is the ECO netlist, release 1.0's synthesized netlist
+       with the patch's gates, written from the description that the layout
+       patch reads too (eco/eco1.gates, through flow/eco1_gates.tcl). The rtl
+       check ties the layout to the patched RTL as in the releases, and the
+       cone comparison ties the ECO netlist to the full synthesis, with no
+       register allowed to differ.
+     - the sign-off command's equiv against the ECO netlist in the record and
+       release runs of both outlines (eco1-base-3, eco1-compact-3,
+       eco1-base-release-2 and eco1-compact-release-2): 14,353 of 14,353
+       registers, 778 outputs and 1,696 macro inputs proved on each; and
+       ``make eco1-cones`` on each outline: the ECO netlist equal to the full
+       synthesis in 14,350 of 14,350 registers (runs/eco1.rst, section
+       Equivalence reference)

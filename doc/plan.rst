@@ -905,8 +905,10 @@ The copy is synthesized with the release's script and settings, and both
 outlines share that netlist, as their releases do. ``scripts/compare_cones.sh``
 then compares the fan-in cone of every register with the same register in
 release 1.0's synthesized netlist. The registers whose cones differ must be
-exactly the nine listed in ``eco/eco1.registers``. A missing or an extra
-register is a finding to explain before the layout is touched.
+exactly the nine listed in ``eco/eco1.registers``. It then compares the ECO
+netlist (section Sign-off) with the same synthesis, where no register may
+differ. A missing or an extra register is a finding to explain before the
+layout is touched.
 
 Layout patch
 ~~~~~~~~~~~~
@@ -915,9 +917,9 @@ Layout patch
 does the following:
 
 * locks every start cell and leaves it untouched,
-* inserts the new gates, about ten cells, between the ring registers and the
-  existing gates in front of the nine registers, so that no start cell is
-  removed,
+* inserts the 15 gates of ``eco/eco1.gates`` (through ``flow/eco1_gates.tcl``)
+  between the ring registers and the existing gates in front of the nine
+  registers, so that no start cell is removed,
 * places them in free sites next to their loads,
 * mends hold and slew only with new buffers at load pins,
 * routes the touched nets incrementally, with every clock net held as special
@@ -932,15 +934,50 @@ a frozen tree keeps its cells but not its wires, and release 1.0 has only
 ``scripts/check_clock_wires.tcl`` compares the wires of every clock net in the
 patched database with the start database.
 
+Two pieces of ``flow/eco1.tcl`` repeat code that stays where it is. Its list
+of slew and capacitance violators repeats the parse in
+``flow/eco_signoff.tcl``: that script is a stage input of both releases, so it
+cannot be changed to share the parse without changing the releases' stages.
+Its decoding of the router's wire patches (``flow/eco1_route.tcl``) repeats
+the clock-wire check's, which keeps its own, since a check must not share the
+code that it checks (doc/checks.rst, section Clock wires).
+
 Sign-off
 ~~~~~~~~
 
 ``signoff/adour_pcx_eco1.toml`` judges each outline under the name
 ``adour_pcx-eco1-base`` or ``adour_pcx-eco1-compact``. It includes the locked
 limits and the outline's feed points, takes the patched copy as the design and
-the ECO's synthesis as the synthesized netlist. ``equiv`` therefore runs
-against the ECO's synthesis, ``rtl`` against the patched copy, and bench,
-coverage and mutants on the patched copy.
+the ECO netlist as the synthesized netlist. ``rtl``, bench, coverage and
+mutants therefore run on the patched copy, and ``equiv`` against the ECO
+netlist.
+
+The ECO netlist is release 1.0's synthesized netlist (the one both releases
+were built from) with the patch's gates, the netlist that the patched layout
+implements. ``flow/eco1_netlist.tcl`` writes it (``make eco1-netlist``) from
+the one description of the gates, ``eco/eco1.gates``, which the layout patch
+reads too, through the same code (``flow/eco1_gates.tcl``), so the netlist
+and the layout cannot carry different patches. The first plan took the full
+synthesis of the patched copy as the reference instead. That synthesis
+brackets the ingress hash's 35-input XOR trees unlike release 1.0's, and
+``equiv`` left 320 (base) and 287 (compact) of the hash's registers undecided
+against it (design review, finding E4). The proof that the patched layout
+implements the patched RTL has three links, as in any netlist ECO:
+
+========================================  ============================================
+link                                      check
+========================================  ============================================
+layout against the ECO netlist            the command's ``equiv``
+layout against the patched RTL            the command's ``rtl``: the nine busy
+                                          registers proved, and the 320 hash
+                                          points on random runs that releases
+                                          1.0 and 1.1 had too
+ECO netlist against the full synthesis    ``scripts/compare_cones.sh`` in ``make eco1-cones``,
+                                          with no register allowed to differ
+========================================  ============================================
+
+The full synthesis stays as the cone comparison's reference, in which release
+1.0's synthesized netlist must differ in the nine registers alone.
 
 Its ``[frozen]`` table starts at the outline's released final database and
 keeps ports, pins, pin_order, outline, placement and clock_tree. A start cell

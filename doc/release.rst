@@ -476,10 +476,13 @@ Each outline is built and judged by its own command:
     make signoff FLOW_VARIANT=compact ECO=eco1
 
 Both commands share the patched copy under build/eco1/src and its synthesis.
-Each then compares the register cones with the release's synthesized netlist,
-patches that outline's released final database with flow/eco1.tcl, writes the
-GDS, and runs the sign-off command and the own checks, the clock-wire check
-included. If the released database is missing, make first builds it with the
+Each then writes the ECO netlist, release 1.0's synthesized netlist with the
+gates of eco/eco1.gates (flow/eco1_netlist.tcl), compares the register cones
+of release 1.0's netlist and of the ECO netlist with the full synthesis of
+the copy, patches that outline's released final database with the same gates
+(flow/eco1.tcl), writes the GDS, and runs the sign-off command, whose
+equivalence reference is the ECO netlist, and the own checks, the clock-wire
+check included (doc/build.rst, section ECO 1). If the released database is missing, make first builds it with the
 release's own stages. The ECO's results, sign-off runs, own checks and views
 go to folders named after ``eco1_base`` and ``eco1_compact``, and eco/eco1.patch
 is applied to the copy only, so ``make`` without ``ECO`` still builds releases
@@ -489,17 +492,67 @@ runs/eco1.rst.
 Status
 ------
 
-Release 1.2 is not signed off. The first sign-off runs on both outlines
-missed routing and drc (corner spacing between the patch's wires and held
-wires) and equiv. flow/eco1.tcl now routes the patch nets in a violation
-again in sessions of their own until its area check is clean, and the second
-runs (eco1-base-2 and eco1-compact-2) ended ``SIGNOFF OPEN`` with 28 checks
-passed on each outline, routing and drc among them, and every own check
-passing. equiv stays open as a ``tool:`` row in signoff/pending, with
-``make final-cones`` standing in. The release runs on the same databases, at
-commit 85f43d5 (eco1-base-release and eco1-compact-release), ended ``SIGNOFF FAIL`` with 29
-bars passed on each outline and equiv alone failed: the release bars take no
-pending row. Both ECO databases' views were written and read back
-(``make views ECO=eco1``). The README's targets table gives release 1.2's
-figures on both outlines, and runs/eco1.rst records the runs. Release 1.2 is
-handed on from these two databases, not signed off, with the equiv row open.
+Release 1.2 is signed off on both outlines. The first sign-off runs missed
+routing and drc (corner spacing between the patch's wires and held wires)
+and equiv. flow/eco1.tcl now routes the patch nets in a violation again in
+sessions of their own until its area check is clean, and the second runs
+(eco1-base-2 and eco1-compact-2) passed every check but equiv, whose engine
+left 320 (base) and 287 (compact) ingress-hash registers undecided against
+the full synthesis of the patched copy. That synthesis is not the netlist
+that the layout implements, so the reference became the ECO netlist
+(design review, finding E4). With it, and with both releases and both ECO
+databases built again from an empty build folder, the record runs
+eco1-base-3 and eco1-compact-3 ended SIGNOFF PASS, and the release runs
+ended::
+
+    SIGNOFF PASS adour_pcx-eco1-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS adour_pcx-eco1-compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+(eco1-base-release-2 at commit c4ba2b5, eco1-compact-release-2 at commit
+2a7c660, each at the commit of its outline's record). equiv proved 14,353
+of 14,353 registers, 778 outputs and 1,696 macro inputs on each outline, and the cone comparison proved the ECO
+netlist equal to the full synthesis in all 14,350 registers. Every own check
+passed on both ECO databases with the parasitics of the record runs. The
+views were written and read back (``make views ECO=eco1``) from the second
+runs' databases, and not again from the rebuilt ones, whose recorded
+figures equal those of the second runs. The README's targets table gives
+release 1.2's figures on both outlines, and runs/eco1.rst records the runs.
+
+Limits of the verification
+==========================
+
+These limits stand for releases 1.0, 1.1 and 1.2.
+
+* The gate-level switch runs with the layout's delays annotate only the
+  switch's cells and the clk_a and clk_b port buffers, model no metastability
+  and run no timing check at the handshake flops (doc/simulation.rst, section
+  Annotated runs). The switch bench's gate checks read the three gate outputs
+  only, not the enables or the tokens.
+* The interface check uses no view of the adapter or PHY tile (timing
+  constraints, section Interface timing with the tiles). Release 1.0 ran it at
+  SS and FF, and its later run at TT passed too (least slack +18.3 ps,
+  runs/release-1.0.rst).
+* Release 1.0's testbench checked that ``clk_core_out`` stops when
+  ``scan_mode`` rises inside a switch with clk_scan held low, not that it
+  restarts on clk_scan. The ``switch`` run now checks that too
+  (doc/simulation.rst, section Reset cases). It passes in the command's bench,
+  coverage and mutant checks (272 of 272 lines, 96 of 96 branches, 30 of 30
+  and 20 of 20 mutants), in 12 gate-level runs on the synthesized netlist, and
+  in the gate-level runs on the final netlists of the base rebuild and the
+  compact build (sign-off gatesim, 24 of 24 each).
+* A shift that the ring samples later in the eight-cycle wait after an update,
+  and an update at the third ring edge of a ring reset, have outcomes that the
+  interface specification leaves free, and no test drives them.
+* The command's ``equiv`` and ``rtl`` checks compare the netlists with
+  ``scan_en`` low and leave the scan outputs out, and 320 of 45,543 compare
+  points of ``rtl`` rest on 20,000 random cycles instead of a proof. The scan
+  shift run covers the chains. The compact build gives the same notes, and
+  so do release 1.2's runs on both outlines, where ``equiv`` compares the
+  layout with the ECO netlist (runs/eco1.rst, section Equivalence
+  reference).
+* The compact variant's drop depends on where the feed points sit against the
+  M8 straps. On the same database, 0.25 um further off in y raised one rail
+  from 2.1% to 3.3% (runs/compact-build.rst). The integration notes state the
+  offset on the bump grid and its tolerance. A base die that cannot hold it
+  needs a grid whose M8 straps suit both rails' bump rows, which has not been
+  built.

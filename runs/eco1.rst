@@ -372,15 +372,17 @@ script and two hours, ended after 27 minutes with 298 of its 14,381 outputs
 still open, so more patience does not close it: the engine cannot decide the
 35-input XOR trees, which the ECO's synthesis brackets unlike release 1.0's
 (2 of 136 XOR nodes of one channel bit's cone in common). The row in
-signoff/pending is therefore a ``tool:`` row, and
-``scripts/compare_final_cones.py`` (``make final-cones``) stands in: every
+signoff/pending was therefore a ``tool:`` row, and
+``scripts/compare_final_cones.py`` (``make final-cones``) stood in until the
+reference changed (section Equivalence reference): every
 end point's cone of each ECO final netlist is cell for cell that of its
 release's final netlist except the nine busy registers (63,655 of 63,664 end
 points on the base outline, 63,577 of 63,586 on the compact one), so the
 ingress registers keep the cones that the releases' own sign-off proved
 against their synthesis, and scripts/compare_cones.sh proved the two
 syntheses equal on them by BDD. The release runs that followed are in
-section Release runs.
+section Release runs. The script and its make target have since left the
+project, because equiv now covers what they stood in for.
 
 Own checks of the second runs
 -----------------------------
@@ -471,6 +473,138 @@ computes structural choices and sizes gates over the whole netlist), which
 rebrackets the hash's XOR trees. The plan fixes the ECO's synthesis to the
 release's script and settings, so no run of this project can give the
 command a synthesis whose hash matches the final netlist's.
+
+Equivalence reference
+---------------------
+
+The plan first took the full synthesis of the patched copy (``make
+eco1-synth``, 78,345 cells) as the reference of the command's equiv check.
+That netlist is not the one that the patched layout implements: the layout
+is release 1.0's netlist with 15 gates, and the full synthesis brackets the
+ingress hash's 35-input XOR trees differently (section Release runs). Seven
+runs of the command left 320 (base) and 287 (compact) hash registers
+undecided against it, and its engine, given two hours on its own miter, still
+left 298 outputs open. The difference is not a fault of either netlist or of
+the command, and no run of this project could make the two syntheses match,
+so the reference was changed (design review, finding E4).
+
+The reference is now the ECO netlist: release 1.0's synthesized netlist (the
+one both releases were built from; the compact variant's synthesis is the
+same file byte for byte) with the patch's gates. ``flow/eco1_netlist.tcl``
+(``make eco1-netlist``) writes it, and ``flow/eco1.tcl`` patches the layout,
+both through ``flow/eco1_gates.tcl`` from the one description
+``eco/eco1.gates``: a ``cell`` line for each of the 15 gates, an ``insert``
+line for each of the nine registers with the ring bit that it replaces and
+the polarity that the insertion pin sees, and a ``place`` line for each
+gate. All nine insertion pins are found and their polarity checked before
+the first cell is made. The script read 77,806 instances (the 16 macros
+among them), added 15 cells and patched nine registers, and took 16 s. It
+found the same insertion pins (``_107001_/A`` to ``_106972_/A``) that the
+layout patch finds in both databases, and the base and compact ECO netlists
+are equal byte for byte. ``signoff/adour_pcx_eco1.toml`` names the ECO
+netlist as ``files.synth``. The full synthesis stays as the cone
+comparison's reference.
+
+Sharing the description changed the eco1 layout stage's inputs, so both ECO
+databases were built again (``make eco1-gds``). The base database built from
+it in the folder of the earlier runs was byte for byte the previous one
+(6_final.odb, 6_final.def and 6_final.v; the SPEF differed only in its date
+line). Both releases and both ECO databases were then built once more from
+an empty build folder, by the releases' own stages at their unchanged input
+hashes, for the runs below:
+
+==============================  ==============================  ==============================
+figure                          base                            compact
+==============================  ==============================  ==============================
+release's detailed route,       38,190 falling to 0 (release    42,230, 8,675, 7,129, 346, 4
+violations by iteration         1.0's)                          and 0 (release 1.1's)
+release's sign-off ECO, worst   -9.87 before, +0.80 after       -2.74 before, +2.71 after
+setup slack in its own session  (release 1.0's)                 (release 1.1's)
+patch: places of the 15 gates,  those of section Layout patch,  51.5 to 71.2 um by 75.1 to
+fill and decap cells replaced   27 replaced                     80.2 um, at most 7.28 um from
+                                                                its loads, 27 replaced
+patch: area check by round      9, then 0 (one round, 18 nets)  10, 6, 2, 1 and 0 (rounds of
+                                                                34, 22, 9 and 6 nets; 37 nets
+                                                                from round 4)
+frozen (command)                15 added, 0 moved, removed or   the same
+                                resized, 47 nets rerouted
+==============================  ==============================  ==============================
+
+Every figure that the record runs wrote to runs/signoff.csv equals that of
+runs eco1-base-2 and eco1-compact-2 but ``synth_cells``, which is now the ECO
+netlist's 77,805 cells in place of the full synthesis's 78,345.
+
+The proof that the patched layout implements the patched RTL has three
+links. Each outline's runs gave:
+
+==================================  ==================================  ==================================
+link and check                      base                                compact
+==================================  ==================================  ==================================
+ECO netlist against the full        PASS, 14,350 registers, 884 clock   PASS, the same figures (121 s)
+synthesis: compare_cones.sh,        gates, 16 macros and 27 outputs
+``make eco1-cones``                 compared, 0 differ, 0 unmatched,
+                                    0 undecided (109 s)
+release 1.0's synthesis against     9 of 14,350 registers differ, the   the same (147 s)
+the full synthesis, the same stage  nine of eco/eco1.registers (153 s)
+layout against the ECO netlist:     PASS in eco1-base-3 and             PASS in eco1-compact-3 and
+the command's equiv                 eco1-base-release-2: 14,353 of      eco1-compact-release-2, the same
+                                    14,353 registers' next states, 778  figures (161 s)
+                                    of 778 outputs, 1,696 of 1,696
+                                    macro inputs, 14,350 clocks and
+                                    resets (126 s)
+layout against the patched RTL:     PASS in both runs: 778 of 778       PASS, the same figures (637 s)
+the command's rtl                   outputs, 14,049 of 14,369
+                                    registers proved and the other 320
+                                    on 64 random runs of 20,000
+                                    cycles, 0 differences (626 s)
+==================================  ==================================  ==================================
+
+Both checks note, on both outlines, that they compare with ``scan_en`` low
+and leave the 17 scan outputs out; the scan shift run covers the chains. The
+320 points of rtl that rest on random runs are ingress-hash registers
+(``head_channel`` bits among them), as many as in releases 1.0 and 1.1
+(doc/release.rst, section Limits of the verification), so rtl's link is as
+strong as in the releases, and equiv's link now holds in full. The two
+runs of each outline are the record run (``make signoff-command ECO=eco1
+FLOW_VARIANT=base RECORD=1``, out ``build/signoff/adour_pcx_eco1_base``, 20
+minutes) and the release run (``signoff run signoff/adour_pcx_eco1.toml -D
+variant=base --release --out build/signoff/eco1_release2_base``), and the
+same for ``compact``. The record runs ended::
+
+    SIGNOFF PASS adour_pcx-eco1-base: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS adour_pcx-eco1-compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and the release runs, at commit c4ba2b5 (base) and 2a7c660 (compact), each
+after its outline's record was committed::
+
+    SIGNOFF PASS adour_pcx-eco1-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS adour_pcx-eco1-compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup was +28.8 and +24.2 ps, hold +4.5 and +5.8 ps, and power 112.86 and
+112.54 mW (estimate) on the base and compact outlines, the second runs'
+figures. With equiv passing, the ``tool:`` row left signoff/pending, which
+is now gone, and ``make final-cones`` left the sign-off chain.
+
+Every own check passed on both rebuilt ECO databases, with the parasitics
+of the record runs (the targets of ``make own-checks ECO=eco1``, run in
+three groups beside the other runs), and gave the figures of section Own checks of the
+second runs: clock wires unchanged (1,714 nets and 113,113 shapes; 1,670 and
+111,741), clk_core's insertion 270.6, 213.0 and 184.2 ps (skew 36.7, 30.9
+and 28.5 ps) and 267.1, 213.4 and 186.4 ps (36.3, 34.2 and 33.9 ps) in FAST
+at SS, TT and FF, the twelve interface sessions of each passing with least
+slack +2.0 and +4.2 ps, utilization 52.5% and 64.2%, SLVT 16.4%, the
+four-state reset, scan shift and three switch runs passing, and the six
+annotated switch runs of each passing, at most 10.628 and 10.631 ns at SS
+as the bench counts them.
+
+The checks were seen to fail on bad descriptions, each in a scratch copy:
+with ``write_busy[2]``'s polarity given as ``true``, the script stopped
+before it made a cell (``the pin of u_config.write_busy[2] that takes
+ring[282] sees the inverted value, and the description says true``); with
+one ``place`` line left out, it stopped with ``the place lines do not name
+each cell once``; and with ``eco1_read_busy_0``'s B input given as
+``ring[271]``, it wrote a netlist and the cone comparison then failed with
+``FAIL 1 unexpected (u_config.read_busy[0]$_SDFF_PP0_)`` (373 s).
 
 Own checks of the first runs
 ----------------------------

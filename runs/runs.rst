@@ -15,41 +15,45 @@ on both). The clean-build row gives the ECO session's own figures after its
 repair, in the flow's mode with both corners and the parasitics of the
 extraction stage, and under DRC the ECO router's count.
 
-==================  ===================  ========  ========  =========  ========  =====  ===========
-run                 stage reached        WNS       TNS       hold WNS   overflow  DRC    utilization
-==================  ===================  ========  ========  =========  ========  =====  ===========
-trial-window8       detailed placement   +6.6 ps   0         -12.7 ps   n/a       n/a    47.4%
-trial-window8       clock tree (before   -385 ps   -974 ps   -143 ps    0         n/a    n/a
-                    repair)
-place-window8       detailed placement   +55.1 ps  0         -12.8 ps   n/a       n/a    50.4%
-tree-window8        clock tree (before   n/a       n/a       n/a        0         n/a    n/a
-                    repair)
-tree-window8, 2nd   clock tree (before   n/a       n/a       n/a        n/a       n/a    n/a
-                    repair)
-tree-gates e4-e16   clock tree (before   n/a       n/a       n/a        n/a       n/a    n/a
-                    repair)
-route-window8, p2   detailed route,      n/a       n/a       n/a        0         n/a    55.1% after
-                    stopped (DRT-0255)                                                   the tree
-route-window8, p2e  sign-off (FAIL)      -6.8 ps   -30.6 ps  -36.2 ps   0         0      56.0%
-route-window8, p2f  sign-off (FAIL)      +2.4 ps   0         -10.6 ps   0         0      56.0%
-clean-build         sign-off ECO, 122    +2.8 ps   0         +5.0 ps    0         n/a    52%
-                    routing violations
-compact-build       sign-off (FAIL on    +24.6 ps  0         +5.8 ps    0         0      64.2%
-                    VSS drop, 4.66%)
-eco1-base-1         sign-off (FAIL on    +28.8 ps  0         +4.5 ps    n/a       9      52.5%
-                    equiv, routing,
-                    drc)
-eco1-compact-1      sign-off (OPEN on    +24.3 ps  0         +5.8 ps    n/a       10     64.2%
-                    equiv, routing)
-eco1-base-2         sign-off (OPEN on    +28.8 ps  0         +4.5 ps    n/a       0      52.5%
-                    equiv)
-eco1-compact-2      sign-off (OPEN on    +24.2 ps  0         +5.8 ps    n/a       0      64.2%
-                    equiv)
-eco1-base-release   release run (FAIL    +28.8 ps  0         +4.5 ps    n/a       0      52.5%
-                    on equiv)
-eco1-compact-       release run (FAIL    +24.2 ps  0         +5.8 ps    n/a       0      64.2%
-release             on equiv)
-==================  ===================  ========  ========  =========  ========  =====  ===========
+======================  ===================  ========  ========  =========  ========  =====  ===========
+run                     stage reached        WNS       TNS       hold WNS   overflow  DRC    utilization
+======================  ===================  ========  ========  =========  ========  =====  ===========
+trial-window8           detailed placement   +6.6 ps   0         -12.7 ps   n/a       n/a    47.4%
+trial-window8           clock tree (before   -385 ps   -974 ps   -143 ps    0         n/a    n/a
+                        repair)
+place-window8           detailed placement   +55.1 ps  0         -12.8 ps   n/a       n/a    50.4%
+tree-window8            clock tree (before   n/a       n/a       n/a        0         n/a    n/a
+                        repair)
+tree-window8, 2nd       clock tree (before   n/a       n/a       n/a        n/a       n/a    n/a
+                        repair)
+tree-gates e4-e16       clock tree (before   n/a       n/a       n/a        n/a       n/a    n/a
+                        repair)
+route-window8, p2       detailed route,      n/a       n/a       n/a        0         n/a    55.1% after
+                        stopped (DRT-0255)                                                   the tree
+route-window8, p2e      sign-off (FAIL)      -6.8 ps   -30.6 ps  -36.2 ps   0         0      56.0%
+route-window8, p2f      sign-off (FAIL)      +2.4 ps   0         -10.6 ps   0         0      56.0%
+clean-build             sign-off ECO, 122    +2.8 ps   0         +5.0 ps    0         n/a    52%
+                        routing violations
+compact-build           sign-off (FAIL on    +24.6 ps  0         +5.8 ps    0         0      64.2%
+                        VSS drop, 4.66%)
+eco1-base-1             sign-off (FAIL on    +28.8 ps  0         +4.5 ps    n/a       9      52.5%
+                        equiv, routing,
+                        drc)
+eco1-compact-1          sign-off (OPEN on    +24.3 ps  0         +5.8 ps    n/a       10     64.2%
+                        equiv, routing)
+eco1-base-2             sign-off (OPEN on    +28.8 ps  0         +4.5 ps    n/a       0      52.5%
+                        equiv)
+eco1-compact-2          sign-off (OPEN on    +24.2 ps  0         +5.8 ps    n/a       0      64.2%
+                        equiv)
+eco1-base-release       release run (FAIL    +28.8 ps  0         +4.5 ps    n/a       0      52.5%
+                        on equiv)
+eco1-compact-release    release run (FAIL    +24.2 ps  0         +5.8 ps    n/a       0      64.2%
+                        on equiv)
+eco1-base-3             sign-off (PASS)      +28.8 ps  0         +4.5 ps    n/a       0      52.5%
+eco1-compact-3          sign-off (PASS)      +24.2 ps  0         +5.8 ps    n/a       0      64.2%
+eco1-base-release-2     release run (PASS)   +28.8 ps  0         +4.5 ps    n/a       0      52.5%
+eco1-compact-release-2  release run (PASS)   +24.2 ps  0         +5.8 ps    n/a       0      64.2%
+======================  ===================  ========  ========  =========  ========  =====  ===========
 
 The compact-build row gives the sign-off command's figures of the compact
 variant (setup in FAST at SS, the worst hold over every mode and corner, the
@@ -99,6 +103,8 @@ compact-build.rst   the compact variant from an empty folder: congestion by
                     2.63%
 eco1.rst            ECO 1 on both outlines: the nine changed registers, the
                     15 gates in place of fill, every other wire held while the
-                    router routes the patch, and the corner spacing and equiv
-                    misses of its first sign-off runs
+                    router routes the patch, the corner spacing and equiv
+                    misses of its first sign-off runs, and the ECO netlist as
+                    the equivalence reference, with which both outlines sign
+                    off
 ==================  =============================================================
