@@ -366,13 +366,63 @@ eco1-cones: $(ECO_STAMPS)/eco1_cones.done
 eco1-layout: $(ECO_STAMPS)/eco1_layout.done
 eco1-gds: $(ECO_STAMPS)/eco1_gds.done
 
+# Spare modules: release 1.3
+# One module of eco/spares.module in each tile of a grid over the core,
+# placed in the fill of ECO 1's final database of FLOW_VARIANT, with only the
+# tie nets routed (flow/spares.tcl). Give ECO=spares to make signoff, views
+# and the own checks to judge this database.
+SPARES_VARIANT := spares_$(FLOW_VARIANT)
+SPARES_RESULTS := $(WORK_HOME)/results/asap7/adour_pcx/$(SPARES_VARIANT)
+SPARES_STAMPS := $(WORK_HOME)/stamps/$(SPARES_VARIANT)
+ifeq ($(FLOW_VARIANT),compact)
+SPARES_GRID := 7 5
+else
+SPARES_GRID := 8 5
+endif
+SPARES_SETTINGS := spares $(ECO_SETTINGS) $(SPARES_GRID)
+SPARES_LIST := $(SPARES_RESULTS)/spares.txt
+
+spares_layout_inputs := $(ECO_STAMPS)/eco1_gds.done flow/spares.tcl flow/eco1.tcl flow/eco1_route.tcl eco/spares.module
+spares_layout_output := $(SPARES_RESULTS)/6_1_fill.odb
+spares_layout_command := mkdir -p $(SPARES_RESULTS) && cp $(ECO_RESULTS)/5_route.sdc $(SPARES_RESULTS)/5_route.sdc && \
+  START_ODB=$(ECO_RESULTS)/6_final.odb SPARES_MODULE=$(CURDIR)/eco/spares.module SPARES_GRID="$(SPARES_GRID)" \
+  $(call ECO_ORFS,$(CONFIG),$(SPARES_VARIANT)) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/spares.tcl \
+  RUN_LOG_NAME_STEM=spares
+
+spares_gds_inputs := $(SPARES_STAMPS)/spares_layout.done
+spares_gds_output := $(SPARES_RESULTS)/6_final.gds
+spares_gds_command := $(call ECO_ORFS,$(CONFIG),$(SPARES_VARIANT)) do-6_final.sdc do-6_report do-gds
+
+$(foreach name,spares_layout spares_gds,$(eval $(call eco_stage,$(name),$(SPARES_STAMPS),$(SPARES_SETTINGS))))
+
+.PHONY: spares-layout spares-gds
+spares-layout: $(SPARES_STAMPS)/spares_layout.done
+spares-gds: $(SPARES_STAMPS)/spares_gds.done
+
 # Sign-off of the final design
 # The command runs first, then the project's own checks on the final database
 # and netlist. Every check runs even when an earlier one fails, and only
 # SIGNOFF PASS from the command counts as signed off.
 FINAL_ODB_RELEASE := $(RESULTS)/6_final.odb
 OWN_CHECKS := final-insertion final-interface final-utilization final-slvt-share final-reset-x final-scan-sim final-switch-sim final-switch-sdf
-ifeq ($(ECO),eco1)
+ifeq ($(ECO),spares)
+FINAL_ODB := $(SPARES_RESULTS)/6_final.odb
+FINAL_DEP ?= $(SPARES_STAMPS)/spares_gds.done
+FINAL_NETLIST := build/final/adour_pcx_$(SPARES_VARIANT).v
+FINAL_LOGS := build/final/$(SPARES_VARIANT)
+SIM_OUT := build/sim/$(SPARES_VARIANT)
+SIGNOFF_CONFIG := signoff/adour_pcx_spares.toml
+SIGNOFF_OUT := build/signoff/adour_pcx_$(SPARES_VARIANT)
+VIEWS := build/views_$(SPARES_VARIANT)
+VIEWS_NAME := $(SPARES_VARIANT)
+CLOCK_WIRES_START := $(ECO_RESULTS)/6_final.odb
+OWN_CHECKS += final-clock-wires final-spares
+ifeq ($(FLOW_VARIANT),compact)
+TILE_TARGETS := 143.5 119.9 108.6
+else
+TILE_TARGETS := 145.3 121.4 110.3
+endif
+else ifeq ($(ECO),eco1)
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 FINAL_DEP ?= $(ECO_STAMPS)/eco1_gds.done
 FINAL_NETLIST := build/final/adour_pcx_$(ECO_VARIANT).v
@@ -382,6 +432,7 @@ SIGNOFF_CONFIG := signoff/adour_pcx_eco1.toml
 SIGNOFF_OUT := build/signoff/adour_pcx_$(ECO_VARIANT)
 VIEWS := build/views_$(ECO_VARIANT)
 VIEWS_NAME := $(ECO_VARIANT)
+CLOCK_WIRES_START := $(FINAL_ODB_RELEASE)
 OWN_CHECKS += final-clock-wires
 # The tiles' targets published for the outline at SS, TT and FF
 ifeq ($(FLOW_VARIANT),compact)
@@ -401,7 +452,7 @@ SIGNOFF_OUT := build/signoff/adour_pcx_$(FLOW_VARIANT)
 VIEWS_NAME := $(FLOW_VARIANT)
 endif
 
-.PHONY: signoff signoff-command own-checks $(OWN_CHECKS) final-clock-wires
+.PHONY: signoff signoff-command own-checks $(OWN_CHECKS) final-clock-wires final-spares
 signoff: $(FINAL_DEP)
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-command || failed="$$failed signoff-command"; \
@@ -443,9 +494,14 @@ final-interface: $(FINAL_DEP)
 	for log in $$logs; do grep "^interface_timing:" $$log || { echo "final-interface: $$log has no result"; failed=1; }; done; \
 	exit $$failed
 
-# Clock wires of the ECO's database against the released one
+# Clock wires of the ECO's database against its start
 final-clock-wires: $(FINAL_DEP)
-	START=$(FINAL_ODB_RELEASE) ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_clock_wires.tcl
+	START=$(CLOCK_WIRES_START) ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_clock_wires.tcl
+
+# Spare list against the spares database
+final-spares: $(FINAL_DEP)
+	ODB=$(FINAL_ODB) SPARES=$(SPARES_LIST) MODULE=eco/spares.module GRID="$(SPARES_GRID)" TILE_MARGIN=12 \
+	  $(OPENROAD) scripts/check_spares.tcl
 
 final-utilization: $(FINAL_DEP)
 	ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl

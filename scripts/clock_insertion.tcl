@@ -112,6 +112,37 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend sinks [sta::find_pin "[$inst getName]/$name"]
   }
 }
+
+# Leave out the spare flops' clock pins
+# A spare flop's clock pin is on its module's tie net and sees no clock.
+# Only a net named spare_R_C_tie and driven by TIELO cells alone excuses a
+# pin, and only on a spare of that tile (spare_R_C_*), so that a functional
+# flop whose clock is cut or tied by mistake still fails.
+set tied_pins {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![regexp {^spare_(\d+)_(\d+)_tie$} [$net getName] -> row column]} continue
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      lappend drivers [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {[llength [$net getBTerms]] || ![llength $drivers] || [lsearch -not -regexp $drivers {^TIELOx\d+_}] >= 0} continue
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[string match "spare_${row}_${column}_*" $name]} {
+      dict set tied_pins "$name/[[$iterm getMTerm] getName]" 1
+    }
+  }
+}
+set clocked_sinks {}
+foreach pin $sinks {
+  if {![dict exists $tied_pins [sta::get_full_name $pin]]} {
+    lappend clocked_sinks $pin
+  }
+}
+puts "clock_insertion: [expr {[llength $sinks] - [llength $clocked_sinks]}] clock pins on spare tie nets left out"
+set sinks $clocked_sinks
 puts "clock_insertion: [llength $sinks] clock pins"
 
 # Measure with the constraints' derate first

@@ -64,6 +64,12 @@ for corner in SS TT FF; do
 done
 echo "write_views: GDS and SPEF of SS, TT and FF copied"
 
+# Copy the spare list of a layout with spares
+if [ -e $results/spares.txt ]; then
+  cp $results/spares.txt "$views"/adour_pcx_spares.txt || fail "cannot copy the spare list"
+  echo "write_views: spare list copied, $(grep -vc '^#' "$views"/adour_pcx_spares.txt) spares"
+fi
+
 # Write the abstract, the netlist and each mode's constraints
 start layout ODB=$results/6_final.odb OUT="$views" $openroad scripts/write_views_layout.tcl
 for mode in fast slow shift; do
