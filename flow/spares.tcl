@@ -165,13 +165,13 @@ dict for {name inst} $port_cells {
     }
   }
 }
-set port_margin [ord::microns_to_dbu 2.0]
+set port_margin [ord::microns_to_dbu 1.0]
 foreach inst [concat [dict values $port_cells] [dict values $port_registers]] {
   set box [$inst getBBox]
   lappend excluded [list [expr {[$box xMin] - $port_margin}] [expr {[$box yMin] - $port_margin}] \
     [expr {[$box xMax] + $port_margin}] [expr {[$box yMax] + $port_margin}]]
 }
-puts "spares: $macro_areas macro areas left out, and 2 um round [dict size $port_cells] cells on port nets and [dict size $port_registers] registers near them"
+puts "spares: $macro_areas macro areas left out, and 1 um round [dict size $port_cells] cells on port nets and [dict size $port_registers] registers near them"
 
 # Collect the runs of fill and decap by row
 set fill_rows [dict create]
@@ -326,17 +326,21 @@ proc master_shapes {master orient} {
 # the run lies in an area left out, a held shape comes within a spacing of
 # the cell's own M1, V1 or M2 shapes, or a tied pin has no free track. The
 # flop and the XOR gates draw on M2 inside the cell, so a held M2 wire over
-# them is a short that no routing can mend.
+# them is a short that no routing can mend. Along an M2 track the clearance
+# is one pitch, above the 31 nm end-to-end rule, since a held line end 20 to
+# 30 nm from the end of the cell's own M2 line broke the end-of-line rules,
+# and rerouting the tie nets could not move either.
 set m2_tracks [lsort -integer -unique [[$block findTrackGrid [$tech findLayer M2]] getGridY]]
 set m2_pitch [expr {[lindex $m2_tracks 1] - [lindex $m2_tracks 0]}]
 set spacing [expr {$m2_pitch / 2}]
+set line_end $m2_pitch
 set row_tracks [dict create]
 foreach track $m2_tracks {
   set index [expr {int(floor(($track - $core_y) / double($row_height)))}]
   dict lappend row_tracks [expr {$core_y + $index * $row_height}] $track
 }
 proc taken_over_pins {master orient row left right} {
-  upvar #0 row_areas row_areas row_tracks row_tracks m2_pitch m2_pitch spacing spacing
+  upvar #0 row_areas row_areas row_tracks row_tracks m2_pitch m2_pitch spacing spacing line_end line_end
   if {[dict exists $row_areas $row]} {
     foreach span [dict get $row_areas $row] {
       if {$right > [lindex $span 0] && $left < [lindex $span 1]} {
@@ -348,8 +352,9 @@ proc taken_over_pins {master orient row left right} {
   set shapes [shapes_near $row [expr {$left - $m2_pitch}] [expr {$right + $m2_pitch}]]
   foreach own $drawn {
     lassign $own layer x1 y1 x2 y2
-    set x1 [expr {$left + $x1 - $spacing}]
-    set x2 [expr {$left + $x2 + $spacing}]
+    set along [expr {$layer eq "M2" ? $line_end : $spacing}]
+    set x1 [expr {$left + $x1 - $along}]
+    set x2 [expr {$left + $x2 + $along}]
     set y1 [expr {$row + $y1 - $spacing}]
     set y2 [expr {$row + $y2 + $spacing}]
     foreach shape $shapes {
