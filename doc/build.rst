@@ -106,6 +106,37 @@ database's views into ``build/views_eco1_base`` (or
 1.1 exactly as they were released, because the patch touches only the copy
 and the ECO's stages write to folders of their own.
 
+Spare modules (release 1.3)
+---------------------------
+
+Release 1.3 is release 1.2 with spare modules, built and judged per outline:
+
+::
+
+    make signoff FLOW_VARIANT=base ECO=spares
+    make signoff FLOW_VARIANT=compact ECO=spares
+
+Each command builds ECO 1's database of the outline first if it is missing,
+then runs two stages:
+
+================  ==============================================================
+target            what it does
+================  ==============================================================
+spares-layout     places one module of eco/spares.module in each tile of the
+                  outline's grid in ECO 1's final database, routes the tie nets
+                  with every other net held, and writes the spare list
+                  (flow/spares.tcl)
+spares-gds        writes the database's final report and GDS
+================  ==============================================================
+
+The command then runs signoff/adour_pcx_spares.toml and the own checks of
+release 1.2 on the spares database, with the clock wires compared against ECO
+1's final database and the spare-list check (scripts/check_spares.tcl) added.
+``make views ECO=spares`` writes the views, the spare list among them, into
+``build/views_spares_base`` (or ``build/views_spares_compact``). The stage
+reads ECO 1's scripts and changes none, so ``make`` with ``ECO=eco1`` or
+without ``ECO`` still builds releases 1.0 to 1.2 as released.
+
 Other targets
 -------------
 

@@ -89,7 +89,22 @@ compare_cones.sh       arguments ``OLD``,       next-state function of every    
                                                 with the inputs of clock gates  unmatched or undecided
                                                 and macros and the output
                                                 ports
+check_spares.tcl       ``ODB``, ``SPARES``,     the spare modules of the        one module of ``MODULE`` in each
+                       ``MODULE``, ``GRID``     database against the spare      tile of ``GRID`` (design review,
+                                                list and the module: masters    finding P4), every input on the
+                                                and counts by tile, tie nets,   module's tie net driven by its
+                                                loads, dont_touch, places       TIELOx1 alone, no load on a
+                                                                                spare output, every spare
+                                                                                dont_touch and inside its tile,
+                                                                                and the list equal to the
+                                                                                database
 =====================  =======================  ==============================  ================================
+
+``clock_insertion.tcl`` leaves out the clock pins of the spare flops (design
+review, finding P2). A pin is left out only when its net is named
+``spare_R_C_tie``, has no port and is driven by TIELO cells alone, and the
+pin's cell is a spare of the same tile. The script prints how many pins it
+left out, and any other pin that sees no clock still fails.
 
 ``MODE`` is ``fast`` or ``slow``. ``clock_insertion.tcl`` should be run with one
 corner (``slow`` or ``fast``) in ``CORNERS`` for each session, as the
@@ -291,6 +306,27 @@ eco1_gates.tcl         a scratch copy of eco/eco1.gates    ``eco1: the pin of u_
                        flow/eco1_netlist.tcl)
 eco1_gates.tcl         the same with one ``place`` line    ``eco1: .../noplace.gates: the place lines do not
                        left out                            name each cell once``; no netlist written
+clock_insertion.tcl    ECO 1's base final database with    ``clock_insertion: 0 clock pins on spare tie nets
+                       one functional flop's clock pin     left out``, ``14398 clock pins``, then
+                       disconnected                        ``clock_insertion: FAIL 1 clock pins see no
+                                                           clock``
+clock_insertion.tcl    the same database with a            ``2 clock pins on spare tie nets left out``, then
+                       functional flop's clock moved onto  ``FAIL 2 clock pins see no clock``
+                       a spare tie net and a tie net
+                       driven by a TIEHIx1
+check_spares.tcl       the base spares stage's database    ``module 2_3 has 1 NAND2x1, the module gives 2``,
+                       after its second round (run         ``the database has 759 spares, the list 760``,
+                       spares-base-4) with dont_touch set  then ``check_spares: FAIL 3 faults (1 count, 2
+                       and ``spare_2_3_NAND2x1_1``         list)``
+                       removed, the list unchanged
+check_spares.tcl       scratch modules added to ECO 1's    ``spare_2_2_SDFHx1_0 is SDFHx1_ASAP7_75t_R, the
+                       base database, the R flavour of     module gives SDFHx1_ASAP7_75t_L``
+                       the flop in one module
+check_spares.tcl       the same scratch modules with a     one fault each: ``... drives test_load_buffer/A``,
+                       load on a spare output, a spare     ``... is not dont_touch``, ``.../SE is on net
+                       without dont_touch, a scan enable   test_scan_enable, not on spare_3_0_tie``
+                       off its tie net
+check_spares.tcl       ECO 1's final database, no spares   40 faults ``tile R_C has no module``, then FAIL
 =====================  ==================================  ===============================================
 
 All broken runs ended with exit code 1. The good runs gave these results:
@@ -321,6 +357,15 @@ ir_estimate.tcl        compact clock tree database, its feed       VDD 5.02 mV, 
 write_netlist.tcl      placed database                             netlist written, exit code 0
 compare_cones.sh       release 1.0's synthesized netlist against   ``compare_cones: PASS 14350 registers
                        itself, ``EXPECTED`` empty                  compared, 0 differ as expected`` in 100 s
+check_spares.tcl       the base spares stage's database after its  ``check_spares: 40 modules, 760 cells, 1520
+                       second round (spares-base-4), dont_touch    tie pins, 760 listed``, then
+                       set                                         ``check_spares: PASS``
+clock_insertion.tcl    ECO 1's base database with two scratch      ``2 clock pins on spare tie nets left out``,
+                       spare modules' flops on their tie nets      ``14398 clock pins``, the other figures as
+                                                                   without them, ``clock_insertion: PASS``
+clock_insertion.tcl    the final databases of releases 1.0 to 1.2  every line as printed by the script before
+                       on both outlines, FAST at SS and SLOW at    the change, and ``0 clock pins on spare tie
+                       FF                                          nets left out``
 compare_cones.sh       release 1.0's synthesized netlist against   ``compare_cones: PASS 14350 registers
                        the ECO's, ``EXPECTED`` holding the nine    compared, 9 differ as expected`` in 168 s:
                        registers of ``eco/eco1.registers``         bits 2 to 0 of ``u_config.read_busy``,

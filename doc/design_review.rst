@@ -573,3 +573,65 @@ of release 1.2, not from the reading of the plan.
        ``make eco1-cones`` on each outline: the ECO netlist equal to the full
        synthesis in 14,350 of 14,350 registers (runs/eco1.rst, section
        Equivalence reference)
+
+Spare modules
+-------------
+
+The plan for release 1.3, spare modules added to release 1.2's final database
+of each outline, was read against the requirements, the released project and
+the sign-off command's help in the same way. The runs that cover the findings
+are those of release 1.3, and runs/spares.rst records them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Spares placed by distance alone sit under wires that the router cannot
+       move. With every other net held, ECO 1's router left shorts on M2 where
+       three of its gates lay under held wires, and its area check found
+       corner spacing markers that the router had not. The modules add about
+       1,500 tie pins, and on the base outline one tile row's centres fall in
+       the strips that face the macro pins.
+     - high
+     - Places are searched away from the macros, their keep-outs and the
+       strips that face their pins, the port cells and the command
+       registers. No held M1, V1 or M2 shape may come near the cell's own
+       shapes, and every tied pin needs a free M2 track, fewest taken tracks
+       first (doc/plan.rst, section Spare modules). Each route runs in a
+       session of its own, followed by ECO 1's area check and rerouting
+       rounds on the tie nets.
+     - the area check's log of the spares stage on each outline, and the
+       routing and drc checks of each sign-off run of release 1.3
+       (runs/spares.rst)
+   * - P2
+     - The insertion check takes every register clock pin as a sink and
+       fails on one that sees no clock, so the tied spare flops would fail
+       all twelve sessions.
+     - medium
+     - scripts/clock_insertion.tcl leaves out exactly the clock pins on a
+       spare tie net, driven by TIELO cells alone, of a spare of the same
+       tile, prints their count, and still fails on any other unclocked pin.
+     - the insertion check on each spares database, the check failing on a
+       database with one functional flop's clock cut (doc/checks.rst), and
+       the same figures as before on releases 1.0 to 1.2
+   * - P3
+     - The listed mix was 18 cells, not 19, so a goal of exactly 760 and 665
+       added cells would fail a correct build.
+     - low
+     - A TIEHIx1 joins each module (19 cells), and cells_added is bounded by
+       the outline's spare count, which the spare-list check holds exactly.
+     - the frozen check's cells_added and the spare-list check on each
+       outline
+   * - P4
+     - An R flop is 18 to 27 ps slower from clock to output at SS than the
+       design's L flops, and a metal-only change cannot change the flavour.
+     - low
+     - The spare flop is SDFHx1 in the L flavour; the gates stay R.
+     - the spare-list check, which checks each master and fails on an R flop
+       (doc/checks.rst)

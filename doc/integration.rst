@@ -315,16 +315,50 @@ Power and IR drop
 The sign-off command's power check measured 112.9 mW at the typical corner in
 FAST, on the routed netlist of the token-switch build with its extracted parasitics and
 the activity of the testbench's sustained workload (test=workload, eight
-requests a cycle on distinct channels, each channel's banks in turn). This is
-an estimate. It includes the specification's 1.2 mW for each queue macro
-(19.2 mW), which the command adds to the macros' abstract views. The sign-off
-configuration sets no window on the run, and the reset at its start and the
+requests a cycle on distinct channels, each channel's banks in turn). The
+sign-off configuration sets no window on the run, and the reset at its start and the
 wait for the bank timers after it count in the average.
 
-The static drop is computed at that power from feed points that stand for the
-base die's bumps, one per rail on a 40 um grid on M9, with the two rails offset
-by half a pitch (15 points on VDD and 20 on VSS). scripts/power_sources.tcl
-places them on the M9 straps of the floorplan database and writes them into
+Most of this figure is the queue macros, and most of their share comes from
+their abstract views rather than from the specification. The Liberty view of
+`fakeregfile_32x46` gives each instance 4.45 mW on the workload, nearly all of
+it internal power at the clock pins (4.31 mW) and leakage (0.13 mW). The
+sign-off limits set the command's `macro_mw` to 1.2 mW for that macro, the
+specification's figure for one queue SRAM at 800 MHz, and the command adds it
+to each instance on top of the view's own power rather than in its place. The
+16 macros therefore count 5.64 mW each, 90.3 mW in all, against the 19.2 mW
+that the specification assumes.
+
+The parts below are those of ECO 1's release run on this outline
+(eco1-base-release-2 at commit c4ba2b5), whose total is the token-switch
+build's to within 0.01 mW, and whose record run eco1-base-3 gave the same
+figures. The token-switch build's run also gave 90.3 mW for the macros
+(runs/token-build.rst). Part (a) is the sum of the command's clock, register
+and combinational figures, and part (b) the sum of the 16 macro instances in
+the run's per-instance power table. Figures that rest on the abstract views
+are estimates.
+
+==================================================  ==========
+part                                                power, TT
+==================================================  ==========
+logic and clock tree (a)                            22.54 mW
+queue macros' abstract views (b, estimate)          71.12 mW
+specification's 1.2 mW per queue macro (c)          19.20 mW
+total as signed off, a + b + c (estimate)           112.86 mW
+block at the specification's macro figure, a + c    41.74 mW
+==================================================  ==========
+
+Part (a) is 7.66 mW in the clock tree, 8.62 mW in the registers and 6.26 mW
+in combinational logic. Budget each instance at 41.7 mW (a + c) at chip level,
+and replace part (c) with the real macro's power on this workload once that is
+known.
+
+The static drop is judged at the command's higher figure, 112.9 mW with every
+macro at 5.64 mW. It was not computed at 41.7 mW, where it can only be
+smaller. The drop is computed from feed points that stand for the base die's
+bumps, one per rail on a 40 um grid on M9, with the two rails offset by half a
+pitch (15 points on VDD and 20 on VSS). scripts/power_sources.tcl places them
+on the M9 straps of the floorplan database and writes them into
 signoff/adour_pcx_base.power.toml, which the sign-off configuration includes.
 
 Because the drops of the chip's levels add up, the specification's limit of 3%
@@ -395,10 +429,28 @@ first VDD row         where the feed points sit           VDD     VSS
 11.91 um (the block)  both on, by 0.25 um                 2.12%   2.63%
 ====================  ==================================  ======  ======
 
-The power is 112.5 mW at TT on the workload test, of which the queue macros'
-abstract figure is most (an estimate), so the block draws 5.0 W/mm2 over its
-die against 4.1 W/mm2 in release 1.0. As for release 1.0, the 3% is the
-block's share from the feed points down.
+The power is 112.5 mW at TT on the workload test (an estimate), and every
+macro counts its abstract view's power and the specification's 1.2 mW, as in
+release 1.0. The parts are those of ECO 1's release run on this outline
+(eco1-compact-release-2 at commit 2a7c660), whose total equals the compact
+build's, and whose record run eco1-compact-3 gave the same figures.
+
+==================================================  ==========
+part                                                power, TT
+==================================================  ==========
+logic and clock tree (a)                            22.22 mW
+queue macros' abstract views (b, estimate)          71.12 mW
+specification's 1.2 mW per queue macro (c)          19.20 mW
+total as signed off, a + b + c (estimate)           112.54 mW
+block at the specification's macro figure, a + c    41.42 mW
+==================================================  ==========
+
+Part (a) is 7.46 mW in the clock tree, 8.58 mW in the registers and 6.18 mW
+in combinational logic. Budget each instance at 41.4 mW (a + c). Over its die
+the block draws 5.0 W/mm2 at the command's figure and 1.8 W/mm2 at the
+specification's, against 4.1 and 1.5 W/mm2 on the base outline. The drops in
+the table above are judged at the command's figure. As for release 1.0, the
+3% is the block's share from the feed points down.
 
 Tiles' clock targets
 ~~~~~~~~~~~~~~~~~~~~
@@ -427,6 +479,56 @@ the tolerance of this block too. The interface check at 25 ps either side
 of these targets passed in both modes at every corner, least +4.2 ps (host
 inputs, setup, FAST at SS, +25 ps) and +4.5 ps (PHY outputs, hold, FF,
 +25 ps).
+
+Spare cells
+-----------
+
+Release 1.3 carries spare gates in the base layers of both outlines, so that a
+later functional change that fits them can be made in metal only. One spare
+module sits in each tile of a grid over the core (8 x 5 tiles of about 25 um
+on the base outline, 7 x 5 on the compact one). A module holds 19 cells:
+
+=============================  =====
+master                         count
+=============================  =====
+``INVx2_ASAP7_75t_R``          2
+``BUFx2_ASAP7_75t_R``          2
+``NAND2x1_ASAP7_75t_R``        2
+``NOR2x1_ASAP7_75t_R``         2
+``AND2x2_ASAP7_75t_R``         1
+``OR2x2_ASAP7_75t_R``          1
+``AOI21x1_ASAP7_75t_R``        1
+``OAI21x1_ASAP7_75t_R``        1
+``AOI22x1_ASAP7_75t_R``        1
+``OAI22x1_ASAP7_75t_R``        1
+``XOR2x1_ASAP7_75t_R``         1
+``XNOR2x1_ASAP7_75t_R``        1
+``SDFHx1_ASAP7_75t_L``         1
+``TIELOx1_ASAP7_75t_R``        1
+``TIEHIx1_ASAP7_75t_R``        1
+=============================  =====
+
+A cell is named ``spare_R_C_TYPE_N``, with R and C the tile's row and column
+from the south-west, TYPE the master without its suffix and N counting from 0
+within a type, and the module's tie net is ``spare_R_C_tie``. The TIELOx1
+drives every input of the module, the flop's clock, data, scan input and scan
+enable included. Every output is open, the TIEHIx1's too. Every spare and tie
+net is dont_touch, and the spares are FIRM. The hand-off views carry the spare
+list, ``adour_pcx_spares.txt``, with each spare's name, master, origin,
+orientation and tile.
+
+To use spares in a metal-only change, take the nearest spare of each type by
+name or place, disconnect the inputs that the change needs from the tie net,
+and connect them and the outputs by routing on the metal and via layers only.
+Keep the spare flop's clock on the tie net unless the change needs a register,
+in which case connect it to the nearest clock tree leaf of its domain, and
+scan it into a chain or tie its scan enable low. Sign the change off with a
+``[frozen]`` table that keeps ``base_layers`` (the same cells in the same
+places, fill included) in addition to ``placement``, so that the command
+holds the masks below the first metal unchanged. The spare flops carry no
+clock today, so the insertion check leaves their clock pins out and prints
+their count; a spare flop put into use must then be clocked, or the check
+fails.
 
 Estimates
 ---------

@@ -998,3 +998,178 @@ insertion and skew, ``clk_core_out`` latency, the interface at the outline's
 own tile targets, the SLVT share, utilization, the four-state reset run, the
 scan shift run and the switch run in its three cases, with and without the
 layout's delays at SS and FF. The clock-wire check is added to them.
+
+Spare modules
+-------------
+
+Release 1.3 adds spare gates to the base layers of both outlines, so that a
+later functional change that fits them can be made in metal only. They are
+added to release 1.2's final database of each outline by a stage of their
+own after ECO 1, with every start cell locked and every existing wire held.
+Placing them at global placement instead would mean building the block again
+and reopening closure in every mode and corner for cells that do nothing until
+an ECO uses them. The routed layouts have room to spare (about 47% of the base
+core and 36% of the compact core is fill and decap), so the spares take fill
+and nothing moves. The design, the testbench and the equivalence reference
+stay those of release 1.2.
+
+Module
+~~~~~~
+
+A spare module holds 19 cells, listed in ``eco/spares.module``, which both
+the stage and the spare-list check read:
+
+=============================  =====  ====================================
+master                         count  use in a later change
+=============================  =====  ====================================
+``INVx2_ASAP7_75t_R``          2      inversion, small buffering
+``BUFx2_ASAP7_75t_R``          2      buffering, hold delay
+``NAND2x1_ASAP7_75t_R``        2      enables, masks
+``NOR2x1_ASAP7_75t_R``         2      enables, masks
+``AND2x2_ASAP7_75t_R``         1      gating
+``OR2x2_ASAP7_75t_R``          1      clamps
+``AOI21x1_ASAP7_75t_R``        1      mux and compare terms
+``OAI21x1_ASAP7_75t_R``        1      mux and compare terms
+``AOI22x1_ASAP7_75t_R``        1      two-way mux
+``OAI22x1_ASAP7_75t_R``        1      two-way mux
+``XOR2x1_ASAP7_75t_R``         1      compare, parity
+``XNOR2x1_ASAP7_75t_R``        1      compare, parity
+``SDFHx1_ASAP7_75t_L``         1      one register
+``TIELOx1_ASAP7_75t_R``        1      ties every input of the module
+``TIEHIx1_ASAP7_75t_R``        1      a logic 1 for the change, output open
+=============================  =====  ====================================
+
+The mix covers the gates that a late change to a compare, a clamp, a mask or
+an enable needs (ECO 1 took 15 such gates). The gates are R cells, as ECO 1's
+were. The flop is the L flavour that every register of the design uses,
+because an R flop starts its path about 20 ps later at SS, against 28.8 ps of
+setup slack, and a metal-only change cannot change a cell's flavour. The
+TIELOx1 drives every input of the module, the flop's clock, data, scan input
+and scan enable included, so no input floats. Every output is left open.
+
+Grid and names
+~~~~~~~~~~~~~~
+
+One module sits in each tile of a grid over the core. The tiles are about
+25 um square, so every point of the core lies within about 18 um of a module
+and a patch's gates reach their loads on a short wire:
+
+=========================  ==============  ==============
+item                       base            compact
+=========================  ==============  ==============
+grid (columns x rows)      8 x 5           7 x 5
+tile                       25.47 x 25.49   26.27 x 23.00
+                           um              um
+modules                    40              35
+cells                      760             665
+=========================  ==============  ==============
+
+A cell is named ``spare_R_C_TYPE_N`` and its module's tie net
+``spare_R_C_tie``, where R and C are the tile's row and column counted from
+the south-west, TYPE is the master without its library suffix and N counts
+from 0 within a type. A later ECO finds the nearest spare of a type by
+these names. Every spare instance and every tie net is dont_touch, so no
+repair, resizing or hold fix takes or removes one.
+
+Sites
+~~~~~
+
+A cell takes the place of fill and decap cells, on any site of a stretch of
+abutting fill and decap cells at least as wide as the cell, and new fill and
+decap cells fill what is left of the stretch. No start cell moves, and no fill
+step follows routing. The module's widest cell, the flop, takes the best place
+in its tile, and the other cells, widest first, take the best places nearest
+the flop, so a module stays within a few microns. A place must lie outside
+these areas:
+
+* each macro, its keep-outs, and the strip between its column's west edge and
+  its west keep-out, which faces the macro pins and holds the hold buffers of
+  the macro inputs,
+* 1 um round every cell on a port net, the port buffers among them, and round
+  every register within one gate of such a cell, which takes in the south
+  band's command registers.
+
+No held M1, V1 or M2 shape may come within half an M2 pitch (18 nm) of the
+cell's own M1, V1 and M2 shapes, or within one pitch (36 nm) of the ends of
+its M2 lines along their track, above the kit's 31 nm end-to-end rule. Every
+pin that the tie net reaches (every
+input, and the TIELOx1's output) must have at least one M2 track over it that
+no held wire crosses within one pitch. Among such places the best one has the
+fewest M2 tracks over these pins taken by held wires, and then lies nearest
+the tile's centre (for the flop) or the flop (for the rest). A cell may be
+flipped in x (MY in an R0 row, R180 in an MX row), which moves its pins. A
+cell that finds no place in its tile looks up to 12 um beyond it, 2 um at a
+time.
+
+The plan's first rule took only runs of fill of exactly the cell's width with
+no held M1, V1 or M2 shape over them. On the base outline no such run of the
+flop's width (25 sites) existed in 28 of the 40 tiles, because the M2 tracks
+over the rows are well used. The rule is therefore set on what a held wire
+can actually hit. SDFHx1, XOR2x1 and XNOR2x1 draw on M2 inside the cell (the
+flop on three of the row's seven tracks), so a held M2 wire over those shapes
+is a short that no routing can mend. The router's pin access ignores held
+wires, because it picks an access point on each pin for every cell of a kind
+and orientation alike, so a pin under a held M2 wire can get its via on that
+wire. The runs that led to this rule are in runs/spares.rst, section Sites.
+
+Routing
+~~~~~~~
+
+``flow/spares.tcl`` places the modules, connects the ties and gives the tie
+nets guides by incremental global routing. ECO 1's round session
+(``flow/eco1.tcl`` with ``flow/eco1_route.tcl``) then routes them alone, in a
+session of its own, while every other net is held as special wires. The router
+applies no corner spacing rule between its new wires and held ones, so each
+module's area is checked with every wire in place, in a session of its own.
+Each tie net in a marker is routed again in a further round, around an
+obstruction over every marker that it shares with a held net, until the areas
+are clean, in at most six rounds. Each route runs in its own session because
+the router keeps about 16 GB, and a round with obstructions peaked at 40 GB in
+pin access at eight threads, so the rounds after the first run at four. The
+stage shares ECO 1's scripts without changing them, so ECO 1's stages and
+databases stay as they were. The supplies are connected last, the start cells
+get their statuses back, and the spares are FIRM and dont_touch.
+
+Some steps of ``flow/spares.tcl`` repeat code of ``flow/eco1.tcl``: locking the
+start cells and giving them back their statuses, collecting fill by row,
+reading held wire shapes with the path iterator, the router's settings, and
+planning a round from the area check's markers. ``flow/eco1.tcl`` is a stage
+input of release 1.2, so it cannot be changed to share these steps without
+changing that release's stages. The spares stage calls its round session and
+sources ``flow/eco1_route.tcl`` as they are.
+
+The stage writes the spare list, ``spares.txt`` beside its database, with each
+spare's name, master, origin, orientation and tile. ``scripts/check_spares.tcl``
+reads the final database and the list and fails when a tile has no module, a
+module lacks a type or has a wrong master or count, a spare output has a load,
+a spare input is off its tie net or the tie net has another driver or load, a
+spare is not dont_touch or lies more than 12 um outside its tile, or the
+database and the list disagree. It prints the spares that lie outside their
+tile within that margin.
+
+Sign-off
+~~~~~~~~
+
+``signoff/adour_pcx_spares.toml`` judges each outline under the name
+``adour_pcx-spares-base`` or ``adour_pcx-spares-compact``. It takes ECO 1's
+patched copy as the design and ECO 1's netlist as the synthesized netlist,
+since the function does not change. Its ``[frozen]`` table starts at ECO 1's
+final database of the outline and keeps ports, pins, pin_order, outline,
+placement and clock_tree. Its goals hold the start cells in place and bound
+the added cells by the outline's spare count, which the spare-list check
+holds exactly:
+
+=======================  ==============================================
+item                     goal
+=======================  ==============================================
+start cells moved        none
+start cells resized      none
+start cells removed      none
+cells added              at most 760 (base) or 665 (compact)
+nets rerouted            recorded, the tie nets only
+=======================  ==============================================
+
+Release 1.2's own checks run on each spares database as well, with the clock
+wires compared against ECO 1's final database and the spare-list check added.
+The insertion check leaves out exactly the clock pins on a spare tie net and
+prints their count.

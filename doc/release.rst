@@ -425,8 +425,9 @@ views and are estimates.
      - signoff ir (compact: runs/compact-build.rst)
    * - power
      - recorded
-     - 112.9 mW at TT on the workload test, 90.3 mW of it the macros' abstract
-       figure (estimate)
+     - 112.9 mW at TT on the workload test, 90.3 mW of it the macros: their
+       abstract views' 71.1 mW and the specification's 19.2 mW, which the
+       command adds (estimate)
      - 112.5 mW at TT (estimate)
      - signoff power
    * - scan chains
@@ -517,6 +518,43 @@ views were written and read back (``make views ECO=eco1``) from the second
 runs' databases, and not again from the rebuilt ones, whose recorded
 figures equal those of the second runs. The README's targets table gives
 release 1.2's figures on both outlines, and runs/eco1.rst records the runs.
+
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 with spare modules on both outlines, so that a
+later functional change that fits them can be made in metal only. The design,
+the testbench and the equivalence reference are release 1.2's. doc/plan.rst,
+section Spare modules, gives the module, the grid, the site rule and the
+routing, and doc/integration.rst, section Spare cells, tells a chip team how
+to use them.
+
+Build
+-----
+
+::
+
+    make signoff FLOW_VARIANT=base ECO=spares
+    make signoff FLOW_VARIANT=compact ECO=spares
+
+Each command adds the modules to ECO 1's final database of the outline
+(flow/spares.tcl), writes the GDS, runs signoff/adour_pcx_spares.toml, named
+``adour_pcx-spares-base`` or ``adour_pcx-spares-compact``, and runs release
+1.2's own checks with the clock wires compared against ECO 1's database and
+the spare-list check added (doc/build.rst, section Spare modules). The stage
+hashes of releases 1.0 to 1.2 are unchanged, and ``make -n signoff`` with
+``ECO=eco1`` or without ``ECO`` runs no stage for either outline.
+
+Status
+------
+
+Release 1.3 is not signed off. The stage places all 760 and 665 cells, and
+the spare-list check passes on the base outline's placed database. Routing
+the tie nets with every other wire held leaves end-of-line and corner
+spacing markers at a few spare cells that the rerouting rounds leave in the
+same places, so the stage has not yet written a final database, and no
+sign-off run, own check or view of release 1.3 has been made. runs/spares.rst
+records the runs so far.
 
 Limits of the verification
 ==========================

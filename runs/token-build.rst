@@ -154,8 +154,9 @@ tighter than the specification. The static drop was 2.15% on VDD (15.1 mV) and
 ingress clock gate clone's enable, and capacitance 15.6 fF of 23.0 fF. DRC
 passed on the deck's 258 rules, routing with 0 opens and 0 shorts, and the
 port-register skew was 13.4 ps at SS against 62.5 ps. The power estimate was
-112.9 mW at TT on the workload test (90.3 mW of it the queue macros' abstract
-figure). runs/signoff.csv holds the run's recorded figures.
+112.9 mW at TT on the workload test (90.3 mW of it the queue macros: their
+abstract views' power and the specification's 1.2 mW each, which the command
+adds, doc/integration.rst, section Power and IR drop). runs/signoff.csv holds the run's recorded figures.
 
 Own checks
 ----------

@@ -40,6 +40,16 @@ commits c4ba2b5 (base) and 2a7c660 (compact) ended
 own check passes on both ECO databases (doc/release.rst, section Release
 1.2).
 
+Release 1.3 adds spare modules to release 1.2's layouts on both outlines, so
+that a later change that fits them can be made in metal only: one module of
+19 cells (eco/spares.module) in each tile of an 8 x 5 grid on the base outline
+and a 7 x 5 grid on the compact one, 760 and 665 cells, placed in fill by
+flow/spares.tcl with every start cell locked and every existing wire held
+(doc/plan.rst, section Spare modules). It is not signed off yet: the stage's
+tie-net routing leaves a few markers that its rerouting rounds do not clear,
+and no sign-off run of signoff/adour_pcx_spares.toml has been made
+(runs/spares.rst). The targets below are release 1.2's.
+
 ## Targets
 
 The columns hold release 1.2's figures, ECO 1 on each outline: the sign-off
@@ -79,7 +89,7 @@ involve the queue macros rest on their abstract views and are estimates.
 | hold buffers | recorded for every build | none added by the ECO (release 1.0: 3,528 at the tree, 227 at global route, 2 in its ECO) | none added by the ECO (release 1.1: 3,499, 178 and 12) | flow logs |
 | DRC and LVS | clean | pass (DRC on 258 rules; LVS traces metal to pins, the kit has no LVS deck) | pass, the same | signoff |
 | static IR drop | 3% per rail | VDD 2.15%, VSS 2.47% from feed points on M9, one per base-die bump on a 40 um grid per rail (15 on VDD, 20 on VSS; estimate) | VDD 2.12%, VSS 2.63% from 15 feed points per rail at the compact offset (estimate) | signoff ir |
-| power | recorded | 112.9 mW at TT on the workload test, 90.3 mW of it the macros' abstract figure (estimate) | 112.5 mW at TT (estimate) | signoff power |
+| power | recorded | 112.9 mW at TT on the workload test (estimate): 22.5 mW logic and clock tree, 71.1 mW the macros' abstract views, 19.2 mW the specification's 1.2 mW per macro, so 41.7 mW with the specification's macro figure alone | 112.5 mW (estimate), 41.4 mW with the specification's macro figure alone | signoff power |
 | scan chains | 16 core chains and one ring chain | 17 chains shift and capture, 0 unknown response bits | 17 chains shift and capture, 0 unknown response bits | scan shift run, routed netlist |
 | reset to known outputs | no unknown control output | pass | pass | four-state reset run, routed netlist |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (the same RTL and bench) | signoff coverage on the patched copy |
@@ -126,6 +136,7 @@ Debian package rumur.
     make signoff                               # release 1.0: build, sign-off command and own checks
     make signoff FLOW_VARIANT=compact          # release 1.1
     make signoff FLOW_VARIANT=base ECO=eco1    # release 1.2 on either outline (or compact)
+    make signoff FLOW_VARIANT=base ECO=spares  # release 1.3 on either outline (or compact)
 
 `make signoff` ends `signoff: PASS` only when the command ends SIGNOFF PASS
 and every own check passes. A release build takes two and a half to four and
