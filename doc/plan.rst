@@ -1122,8 +1122,11 @@ session of its own, while every other net is held as special wires. The router
 applies no corner spacing rule between its new wires and held ones, so each
 module's area is checked with every wire in place, in a session of its own.
 Each tie net in a marker is routed again in a further round, around an
-obstruction over every marker that it shares with a held net, until the areas
-are clean, in at most six rounds. Each route runs in its own session because
+obstruction over every marker that it shares with a held net. A marker that a
+round leaves in the same place lies at a spare's pin access, which no reroute
+changes, so the spare nearest to it moves to its next best place, at least
+0.5 um from where it was, and every tie net is routed again around every
+obstruction so far. The rounds go on until the areas are clean, ten at most. Each route runs in its own session because
 the router keeps about 16 GB, and a round with obstructions peaked at 40 GB in
 pin access at eight threads, so the rounds after the first run at four. The
 stage shares ECO 1's scripts without changing them, so ECO 1's stages and

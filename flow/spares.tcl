@@ -483,12 +483,78 @@ set spares {}
 set tie_nets {}
 set taken_total 0
 set removed_fill {}
-set list_lines {}
+set spare_list [dict create]
+set tile_boxes [dict create]
+
+# Place a spare cell in the best place of its tile, creating it or moving it
+# Returns the place's distance from the point.
+proc place_spare {name master x y tile} {
+  upvar #0 fill_rows fill_rows tile_boxes tile_boxes tile_margin tile_margin margin_step margin_step \
+    taken_total taken_total removed_fill removed_fill spare_list spare_list spares spares
+  set best {}
+  for {set margin 0} {![llength $best] && $margin <= $tile_margin} {incr margin $margin_step} {
+    lassign [dict get $tile_boxes $tile] x1 y1 x2 y2
+    set best [best_place $x $y $master [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+      [expr {$x2 + $margin}] [expr {$y2 + $margin}]]]
+  }
+  if {![llength $best]} {
+    error "spares: no place in fill for $name within [ord::dbu_to_microns $tile_margin] um of its tile"
+  }
+  if {$margin > $margin_step} {
+    puts "spares: $name lies up to [ord::dbu_to_microns [expr {$margin - $margin_step}]] um outside its tile"
+  }
+  lassign $best taken distance row place orient
+  if {$taken} {
+    puts "spares: $name has $taken M2 tracks over its tied pins taken by held wires"
+    incr taken_total $taken
+  }
+
+  # Take out the fill under the cell and fill what is left of it
+  set right [expr {$place + [$master getWidth]}]
+  set kept {}
+  set gaps {}
+  foreach fill [dict get $fill_rows $row] {
+    lassign $fill fill_left fill_right fill_inst
+    if {$fill_right <= $place || $fill_left >= $right} {
+      lappend kept $fill
+      continue
+    }
+    set fill_orient [$fill_inst getOrient]
+    if {$fill_left < $place} {
+      lappend gaps [list $fill_left $place]
+    }
+    if {$fill_right > $right} {
+      lappend gaps [list $right $fill_right]
+    }
+    lappend removed_fill [$fill_inst getName]
+    odb::dbInst_destroy $fill_inst
+  }
+  dict set fill_rows $row $kept
+  foreach gap $gaps {
+    fill_gap $row {*}$gap $fill_orient
+  }
+  dict set fill_rows $row [lsort -integer -index 0 [dict get $fill_rows $row]]
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    lappend spares $inst
+  }
+  $inst setPlacementStatus PLACED
+  $inst setOrient $orient
+  $inst setLocation $place $row
+  $inst setPlacementStatus FIRM
+  dict set spare_list $name [format "%s %s %.3f %.3f %s %s" $name [$master getName] \
+    [ord::dbu_to_microns $place] [ord::dbu_to_microns $row] $orient $tile]
+  return $distance
+}
+
 for {set row_index 0} {$row_index < $rows} {incr row_index} {
   for {set column_index 0} {$column_index < $columns} {incr column_index} {
     set tile "${row_index}_$column_index"
-    set tile_box [list [expr {round([$core xMin] + $column_index * $tile_width)}] [expr {round([$core yMin] + $row_index * $tile_height)}] \
-      [expr {round([$core xMin] + ($column_index + 1) * $tile_width)}] [expr {round([$core yMin] + ($row_index + 1) * $tile_height)}]]
+    dict set tile_boxes $tile [list [expr {round([$core xMin] + $column_index * $tile_width)}] \
+      [expr {round([$core yMin] + $row_index * $tile_height)}] \
+      [expr {round([$core xMin] + ($column_index + 1) * $tile_width)}] \
+      [expr {round([$core yMin] + ($row_index + 1) * $tile_height)}]]
     set x [expr {round([$core xMin] + ($column_index + 0.5) * $tile_width)}]
     set y [expr {round([$core yMin] + ($row_index + 0.5) * $tile_height)}]
     set anchor {}
@@ -501,56 +567,8 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
       regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {} type
       for {set index 0} {$index < $count} {incr index} {
         set name "spare_${tile}_${type}_$index"
-        set best {}
-        for {set margin 0} {![llength $best] && $margin <= $tile_margin} {incr margin $margin_step} {
-          lassign $tile_box x1 y1 x2 y2
-          set best [best_place $x $y $master [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
-            [expr {$x2 + $margin}] [expr {$y2 + $margin}]]]
-        }
-        if {![llength $best]} {
-          error "spares: no run of fill for $name within [ord::dbu_to_microns $tile_margin] um of its tile"
-        }
-        if {$margin > $margin_step} {
-          puts "spares: $name lies up to [ord::dbu_to_microns [expr {$margin - $margin_step}]] um outside its tile"
-        }
-        lassign $best taken distance row place orient
-        if {$taken} {
-          puts "spares: $name has $taken M2 tracks over its tied pins taken by held wires"
-          incr taken_total $taken
-        }
-
-        # Take out the fill under the cell and fill what is left of it
-        set right [expr {$place + [$master getWidth]}]
-        set kept {}
-        set gaps {}
-        foreach fill [dict get $fill_rows $row] {
-          lassign $fill fill_left fill_right fill_inst
-          if {$fill_right <= $place || $fill_left >= $right} {
-            lappend kept $fill
-            continue
-          }
-          set fill_orient [$fill_inst getOrient]
-          if {$fill_left < $place} {
-            lappend gaps [list $fill_left $place]
-          }
-          if {$fill_right > $right} {
-            lappend gaps [list $right $fill_right]
-          }
-          lappend removed_fill [$fill_inst getName]
-          odb::dbInst_destroy $fill_inst
-        }
-        dict set fill_rows $row $kept
-        foreach gap $gaps {
-          fill_gap $row {*}$gap $fill_orient
-        }
-        dict set fill_rows $row [lsort -integer -index 0 [dict get $fill_rows $row]]
-        set inst [odb::dbInst_create $block $master $name]
-        $inst setOrient $orient
-        $inst setLocation $place $row
-        $inst setPlacementStatus FIRM
-        lappend spares $inst
-        lappend list_lines [format "%s %s %.3f %.3f %s %s" $name [$master getName] \
-          [ord::dbu_to_microns $place] [ord::dbu_to_microns $row] $orient $tile]
+        set distance [place_spare $name $master $x $y $tile]
+        set inst [$block findInst $name]
         if {$type eq "TIELOx1"} {
           [$inst findITerm L] connect $tie_net
         } else {
@@ -563,6 +581,7 @@ for {set row_index 0} {$row_index < $rows} {incr row_index} {
 
         # Gather the rest of the module round the first cell
         if {![llength $anchor]} {
+          lassign [$inst getLocation] place row
           set anchor [list $distance [ord::dbu_to_microns $place] [ord::dbu_to_microns $row]]
           set x [expr {$place + [$master getWidth] / 2}]
           set y [expr {$row + $row_height / 2}]
@@ -581,13 +600,18 @@ puts "spares: [llength $spares] spares in [llength $tie_nets] modules, in place 
 puts "spares: $taken_total M2 tracks over tied pins taken by held wires"
 
 # Write the spare list
-set spare_list $::env(RESULTS_DIR)/spares.txt
-set channel [open $spare_list w]
-puts $channel "# Spare cells: name, master, origin x and y (um), orientation, tile (row_column)"
-puts $channel [join $list_lines "\n"]
-close $channel
+proc write_spare_list {} {
+  upvar #0 spare_list spare_list
+  set file $::env(RESULTS_DIR)/spares.txt
+  set channel [open $file w]
+  puts $channel "# Spare cells: name, master, origin x and y (um), orientation, tile (row_column)"
+  puts $channel [join [dict values $spare_list] "\n"]
+  close $channel
+  return $file
+}
+set list_file [write_spare_list]
 if {[info exists ::env(SPARES_PLACE_ONLY)]} {
-  puts "spares: placed only, list in $spare_list"
+  puts "spares: placed only, list in $list_file"
   exit 0
 }
 
@@ -613,7 +637,6 @@ append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
 lappend drt_args -droute_end_iter 8
 set guides_file $::env(RESULTS_DIR)/spares_tie_guides.tcl
-write_saved_guides $tie_nets $guides_file
 
 proc route_round {round plan input threads} {
   upvar #0 guides_file guides_file drt_args drt_args
@@ -639,50 +662,63 @@ proc route_round {round plan input threads} {
   return $output
 }
 
-set start_odb $::env(RESULTS_DIR)/spares_unrouted.odb
-write_db $start_odb
-set plan {}
-foreach net $tie_nets {
-  lappend plan [list net [$net getName]]
-}
-set round_odb [route_round 0 $plan $start_odb $::env(NUM_CORES)]
-file delete $start_odb
-
-# Check each module's area with every wire in place, and route again
-# The router left corner spacing markers between new wires and held ones that
-# only a check with every wire in place finds. Each tie net in a marker is
-# routed again around an obstruction 20 nm larger than each marker that it
-# shares with a held net, of this round and every earlier one, at most six
-# rounds. With obstructions, the round's pin access peaked at 40 GB at eight
-# threads, so later rounds run at four.
-set margin [ord::microns_to_dbu 0.5]
-set boxes {}
-foreach net $tie_nets {
-  set x1 {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    if {$x1 eq ""} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-    }
-    set x1 [expr {min($x1, [$box xMin])}]
-    set y1 [expr {min($y1, [$box yMin])}]
-    set x2 [expr {max($x2, [$box xMax])}]
-    set y2 [expr {max($y2, [$box yMax])}]
-  }
-  lappend boxes [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
-}
+# Write the unrouted design with the tie nets' guides, and the areas to check
+# The area of a module is the box of its tie net's guides, 0.5 um larger.
+set check_margin [ord::microns_to_dbu 0.5]
 set boxes_file $::env(RESULTS_DIR)/spares_check_boxes.txt
-set channel [open $boxes_file w]
-puts $channel [join $boxes "\n"]
-close $channel
+proc write_round_start {} {
+  upvar #0 tie_nets tie_nets saved_guides saved_guides guides_file guides_file check_margin margin boxes_file boxes_file
+  set boxes {}
+  foreach net $tie_nets {
+    dict unset saved_guides [$net getName]
+    set x1 {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {$x1 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      }
+      set x1 [expr {min($x1, [$box xMin])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y2 [expr {max($y2, [$box yMax])}]
+    }
+    lappend boxes [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  }
+  write_saved_guides $tie_nets $guides_file
+  set channel [open $boxes_file w]
+  puts $channel [join $boxes "\n"]
+  close $channel
+  set start $::env(RESULTS_DIR)/spares_unrouted.odb
+  write_db $start
+  return $start
+}
+set start_odb [write_round_start]
+set all_ties {}
+foreach net $tie_nets {
+  lappend all_ties [list net [$net getName]]
+}
+set round_odb [route_round 0 $all_ties $start_odb $::env(NUM_CORES)]
 set tie_names [dict create]
 foreach net $tie_nets {
   dict set tie_names [$net getName] 1
 }
 
+# Check each module's area with every wire in place, and route again
+# The router left corner spacing markers between new wires and held ones that
+# only a check with every wire in place finds. Each tie net in a marker is
+# routed again around an obstruction 20 nm larger than each marker that it
+# shares with a held net, of this round and every earlier one. A marker that
+# a round leaves in the same place lies at a spare's pin access, which no
+# reroute changes, so that spare moves to its next best place, away from
+# where it was, and every tie net is routed again. At most ten rounds. With
+# obstructions, the round's pin access peaked at 40 GB at eight threads, so
+# later rounds run at four.
 set keep_out [ord::microns_to_dbu 0.02]
+set away [ord::microns_to_dbu 0.5]
 set check_report $::env(REPORTS_DIR)/spares_check_drc.rpt
 set obstruction_plan {}
+set previous {}
+set moved 0
 for {set round 1} {1} {incr round} {
   file delete -force $check_report
   set ::env(SPARES_CHECK_ODB) $round_odb
@@ -708,8 +744,59 @@ for {set round 1} {1} {incr round} {
     puts "spares:   $violation"
   }
   if {![llength $found]} break
-  if {$round > 6} {
-    error "spares: [llength $found] violations on the tie nets left after six rounds (report $check_report)"
+  if {$round > 10} {
+    error "spares: [llength $found] violations on the tie nets left after ten rounds (report $check_report)"
+  }
+
+  # Find the spares at markers that the last round left in place
+  set to_move [dict create]
+  foreach violation $found {
+    if {[lsearch -exact $previous $violation] < 0} continue
+    lassign $violation type nets x1 y1 x2 y2
+    set x [expr {([ord::microns_to_dbu $x1] + [ord::microns_to_dbu $x2]) / 2}]
+    set y [expr {([ord::microns_to_dbu $y1] + [ord::microns_to_dbu $y2]) / 2}]
+    foreach name $nets {
+      if {![dict exists $tie_names $name]} continue
+      set nearest {}
+      foreach iterm [[$block findNet $name] getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set gap [expr {max([$box xMin] - $x, $x - [$box xMax], 0) + max([$box yMin] - $y, $y - [$box yMax], 0)}]
+        if {![llength $nearest] || $gap < [lindex $nearest 0]} {
+          set nearest [list $gap [$iterm getInst]]
+        }
+      }
+      dict set to_move [[lindex $nearest 1] getName] [lindex $nearest 1]
+    }
+  }
+  set previous $found
+
+  # Move those spares and route every tie net again
+  if {[dict size $to_move]} {
+    global_route -start_incremental
+    dict for {name inst} $to_move {
+      set box [$inst getBBox]
+      lassign [list [$box xMin] [$box yMin] [$box xMax]] left row right
+      set row_orient [expr {[$inst getOrient] in {R0 MY} ? "R0" : "MX"}]
+      fill_gap $row $left $right $row_orient
+      dict set fill_rows $row [lsort -integer -index 0 [dict get $fill_rows $row]]
+      dict lappend row_areas $row [list [expr {$left - $away}] [expr {$right + $away}]]
+      regexp {^spare_(\d+_\d+)_} $name -> tile
+      place_spare $name [$inst getMaster] [expr {($left + $right) / 2}] [expr {$row + $row_height / 2}] $tile
+      lassign [$inst getLocation] x y
+      puts [format "spares: moved %s from %.3f %.3f to %.3f %.3f" $name \
+        [ord::dbu_to_microns $left] [ord::dbu_to_microns $row] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr moved
+    }
+    global_route -end_incremental
+    check_placement -verbose
+    write_spare_list
+    set start_odb [write_round_start]
+    file delete $round_odb
+    puts "spares: round $round: every tie net, [llength $obstruction_plan] obstructions, after [dict size $to_move] spares moved"
+    set round_odb [route_round $round [concat $obstruction_plan $all_ties] $start_odb 4]
+    file delete $start_odb
+    set previous {}
+    continue
   }
 
   # Plan the round
@@ -741,6 +828,7 @@ for {set round 1} {1} {incr round} {
   file delete $round_odb
   set round_odb $next_odb
 }
+puts "spares: $moved spares moved from markers that rerouting left in place"
 
 # Take the tie nets' wires from the last round's database
 # Cells, pins and nets keep their ids and names from one round to the next.

@@ -32,6 +32,10 @@ spares-base-3     any site, held shapes kept 18 nm    0            27, 18, 12   
                   from the cell's own M1, V1 and M2,               in rounds    same places each round, at the
                   each route in its own session                    0 to 2       ends of the cells' own M2 lines
 spares-compact-2  the same                            2            38, 19       stopped with it
+spares-base-4     36 nm clear of own M2 line ends,    0            18, 10, 4    stopped: two markers in the same
+                  1 um round the port cells and                    in rounds    places in rounds 1 and 2, one of
+                  their registers                                  0 to 2       them on the tie net alone
+spares-compact-3  the same                            0            25, 8        stopped with it
 ================  ==================================  ===========  ===========  ================================
 
 In spares-base-1, 262 of the 275 markers that named a spare net or cell lay
@@ -57,3 +61,14 @@ the same track, under the kit's 31 nm end-to-end rule. The clearance along an
 M2 track is now one pitch (36 nm). With it, the compact outline's flop found
 no place within 12 um of tile 0_1 while the 2 um margin round the 1,388
 registers near its port cells stood, so that margin is now 1 um.
+
+In spares-base-4 the markers left by round 2 were an end-of-line keep-out on
+``spare_1_4_tie`` alone at the west edge of ``spare_1_4_OR2x2_0``, which got
+no obstruction because no held net shared it, and a corner spacing marker
+between ``spare_3_1_tie`` and a held net at the flop of tile 3_1, in the same
+place since spares-base-3 in spite of its obstruction. Both lie at a spare's
+pin access, which no reroute changes. The stage now moves such a spare: a
+marker that a round leaves in the same place moves the spare nearest to it to
+its next best place, at least 0.5 um from where it was, the tie nets get new
+guides, and every tie net is routed again around all obstructions so far, in
+at most ten rounds.
