@@ -53,7 +53,25 @@ eco1-base-3             sign-off (PASS)      +28.8 ps  0         +4.5 ps    n/a 
 eco1-compact-3          sign-off (PASS)      +24.2 ps  0         +5.8 ps    n/a       0      64.2%
 eco1-base-release-2     release run (PASS)   +28.8 ps  0         +4.5 ps    n/a       0      52.5%
 eco1-compact-release-2  release run (PASS)   +24.2 ps  0         +5.8 ps    n/a       0      64.2%
+spares-base-1           spares stage, out    n/a       n/a       n/a        n/a       182    n/a
+                        of memory
+spares-base-2           spares stage         n/a       n/a       n/a        n/a       113    n/a
+                        (stopped)
+spares-compact-1        spares stage         n/a       n/a       n/a        n/a       117    n/a
+                        (stopped)
+spares-base-3           spares stage         n/a       n/a       n/a        n/a       12     n/a
+                        (stopped)
+spares-compact-2        spares stage         n/a       n/a       n/a        n/a       19     n/a
+                        (stopped)
+spares-base-4           spares stage         n/a       n/a       n/a        n/a       4      n/a
+                        (stopped)
+spares-compact-3        spares stage         n/a       n/a       n/a        n/a       8      n/a
+                        (stopped)
 ======================  ===================  ========  ========  =========  ========  =====  ===========
+
+The spares rows give, under DRC, the markers on the tie nets that the spares
+stage's area check found when the run stopped, before any sign-off run
+(runs/spares.rst).
 
 The compact-build row gives the sign-off command's figures of the compact
 variant (setup in FAST at SS, the worst hold over every mode and corner, the
