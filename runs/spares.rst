@@ -72,3 +72,14 @@ marker that a round leaves in the same place moves the spare nearest to it to
 its next best place, at least 0.5 um from where it was, the tie nets get new
 guides, and every tie net is routed again around all obstructions so far, in
 at most ten rounds.
+
+The next runs, spares-base-5 and spares-compact-4, use that rule. In the base
+run the check after round 1 found 10 markers, moved ``spare_1_4_OR2x2_0`` from
+(104.976, 31.860) to (104.382, 31.590) and ``spare_3_1_SDFHx1_0`` from
+(44.334, 90.990) to (46.872, 92.610), and after the full reroute of round 2
+found 6: end-of-line keep-outs at ``spare_1_7_tie`` and at another cell of
+``spare_3_1_tie``, both seen in earlier runs. The compact run moved three
+spares after its round 1 (``spare_0_1_XOR2x1_0``, ``spare_2_4_XOR2x1_0``,
+``spare_4_3_OAI21x1_0``). Both runs were still in their rounds when this
+record was written, so no spares database, sign-off run, own check or view
+exists yet.
