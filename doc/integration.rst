@@ -138,7 +138,8 @@ ring).
 The core loads the select a few core cycles after the update. The old source
 then gives two more edges at `clk_core_out`, which stays low until the first
 edge of the new source. With Ta and Tb the two periods, a switch takes at most
-2 Ta + 3 Tb (8.1 ns) to clk_b and 2 Tb + 3 Ta (7.5 ns) back, against the
+3 Ta + 3 Tb (9.38 ns) in either direction, about 9.7 ns with the crossing
+wires and flop delays (design plan, section Clocks), against the
 specification's six clk_b cycles (11.26 ns). The gate-level switch run on the
 routed netlist of the token-switch build measured at most 9.381 ns in 20
 switches, and 9.296 ns where the switch was loaded at the first edge after a

@@ -96,7 +96,8 @@ Host port
     are both high. Each port buffers two requests. Ready comes from a register.
     It is low in the cycle after a transfer that fills the second entry, and
     high again in the cycle after the older request is granted to its channel.
-    Valid may stay high without a transfer, and the data must then hold. A port
+    Valid may stay high without a transfer, and the data must then hold. Valid
+    may also fall without a transfer, and the request is then not taken. A port
     offers its requests to the crossbar one at a time and in order, so a request
     that waits for its channel also holds back the requests behind it.
 PHY command port
@@ -171,10 +172,14 @@ edges before it appears at its PHY port, so a command that appears at the first
 or second edge after the load still holds its bank for the old busy time.
 
 The refresh interval counts core cycles between per-bank refreshes and is
-programmed for the 533 MHz clock. An interval of zero stops refresh. A new
-refresh interval applies from the next refresh raise. Once an interval of zero
-has stopped refresh, the first raise comes at once when a new interval is
-loaded.
+programmed for the 533 MHz clock. A new interval applies from the first raise
+after its load edge, and a raise at the load edge itself reloads the old
+interval. Once a zero is loaded no refresh is raised after its load edge, and
+one already raised still issues. The counter runs on, so a new interval raises
+at the edge after its load edge if the count has run out, and when it runs out
+otherwise. Each refresh takes the command slot ahead of requests, so an
+interval no longer than the spacing of the PHY's free command slots can leave
+requests no slot.
 
 Order and outcomes
 ------------------
@@ -186,8 +191,7 @@ names the testbench run that checks the outcome.
 ==========================================  ===================================================  ==================
 case                                        outcome                                              testbench
 ==========================================  ===================================================  ==================
-same line, one host port                    requests issue in port order, reads included,        `order`
-                                            unless the hash masks change between them
+same line, one host port                    requests issue in port order, reads included         `order`
 same line, two host ports                   order is free, and each request issues exactly       `order`
                                             once. An adapter that needs an order sends both
                                             on one port
@@ -233,11 +237,12 @@ hash change with requests in flight         requests transferred after the core 
                                             masks are hashed with them, and those accepted
                                             before keep their old channel and bank. A request
                                             transferred at the loading edge itself still takes
-                                            the old masks. Each request issues exactly once,
-                                            but the order between requests hashed with the
-                                            old and the new masks is free, even on one port to
-                                            one line. To keep it, send nothing to such a line
-                                            until the earlier requests to it have issued
+                                            the old masks. Each request issues exactly once.
+                                            Requests from one port that reach one line keep
+                                            port order whichever masks hashed them. A line
+                                            address that the change moves reaches another
+                                            line, so its requests before and after the change
+                                            have no order between them
 clock switch                                no request is lost, repeated or reordered. The       `switch`
                                             select changes at the core edge that loads it. The
                                             old source gives two more edges, and then
@@ -250,11 +255,13 @@ core reset                                  every request whose command has not 
                                             PHY port is discarded, including one transferred
                                             at the edge at which host ready falls. Credits
                                             return to 32, a refresh that was raised but has not
-                                            appeared is dropped, the refresh sequence restarts
-                                            at bank 0 with a full interval, and the settings
-                                            return to their defaults. Every bank timer restarts
-                                            at 255, so the first command appears at the 257th
-                                            core edge after the core reset ends at the earliest
+                                            appeared is dropped, and the settings return to
+                                            their defaults. The first refresh, for bank 0, is
+                                            raised at the 130th core edge after the edge at
+                                            which the core reset ends. Every bank timer
+                                            restarts at 255, so the first command appears at
+                                            the 257th core edge after the core reset ends at
+                                            the earliest
 ring reset                                  the ring returns to its defaults, and an update      `ring_reset`
                                             pulse sampled during the reset is ignored. Applied
                                             settings and traffic are unchanged

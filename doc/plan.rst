@@ -168,8 +168,12 @@ Refresh
     come exactly one interval apart while nothing holds them. When the counter
     expires while a refresh still waits, it holds until that refresh issues,
     and the next refresh is raised on that same edge, so a late refresh delays
-    the next. An interval of zero stops refresh, and a change from zero
-    raises a refresh at once.
+    the next. A new interval applies from the first raise after the edge that
+    loads it, and a raise at that edge itself reloads the old interval. After
+    the edge that loads a zero no refresh is raised, and one already raised
+    still issues. The counter runs on through a zero, which keeps the
+    programmed rate. A new interval then raises at the edge after its load if
+    the count has run out, and otherwise when the count runs out.
 
 The pick loop closes in one cycle: registered bank-free flags, eligibility,
 oldest select and the bank timer load. The refresh hold is folded into the
@@ -299,7 +303,8 @@ A core reset has these effects:
 * every bank timer restarts at 255, the longest busy time that can be
   programmed, because the DRAM behind the PHY was not reset and a bank may
   still be busy;
-* the refresh sequence restarts at bank 0 with a full interval;
+* the first refresh, for bank 0, is raised at the 130th core edge after the
+  edge at which the core reset ends, one default interval;
 * the applied settings return to their defaults (clk_a, identity hash, default
   timings), and the ring keeps its contents.
 
@@ -352,8 +357,10 @@ core reset a request that is already high counts as seen. `ring_shift` and a
 second `ring_update` must wait eight clk_ring cycles after an update pulse. The
 crossing is qualified: the shift register is stable while the core loads it.
 
-Changing a hash mask with requests in flight leaves the order between old and new
-requests to one line undefined.
+Requests from one port that reach one line keep port order whichever hash
+masks were applied to them, because they share a channel and a bank. A line
+address that a mask change moves reaches another line, so its requests from
+before and after the change have no order between them.
 
 Scan and test
 -------------
@@ -681,10 +688,12 @@ The window model leaves out the two-entry ingress buffer (each port has one
 head register), the command register at T6 and the number of commands that
 follow a falling PHY ready, macro data, the refresh interval counter and the
 round robin over banks, resets, clock switches and the ring. The testbench
-covers them. A host can start at any edge but then offers each further request
-as soon as its port is free. Gaps after the start multiplied the states by
-twenty and reach no new alignment, because PHY ready already delays every pick
-by any number of edges.
+covers them. The model also has no crossbar register on the credit return, so
+it counts a returned credit at T6 and can grant with it at T7, one edge before
+the design (section Decisions). A host can start at any edge but then offers
+each further request as soon as its port is free. Gaps after the start
+multiplied the states by twenty and reach no new alignment, because PHY ready
+already delays every pick by any number of edges.
 
 Results
 ~~~~~~~
@@ -725,8 +734,9 @@ Writing the models needed these decisions, which the specification takes:
   waiting refresh has issued.
 * With a full window and a non-empty overflow, the arrival is pushed into the
   overflow and no refill takes place on that edge.
-* The slot and its credit return register are freed at T5 and the credit
-  counter counts the credit at T6, so a grant can use it at T7 at the earliest.
+* The slot and its credit return register are freed at T5, the crossbar
+  registers the credit at T6, and the credit counter counts the credit at T7,
+  so a grant can use it at T8 at the earliest.
 * Bank-free for the next cycle is set when the timer is at most two, which
   spaces two commands to one bank by the busy time of the first.
 * Order is the grant order at the arbiter.

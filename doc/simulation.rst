@@ -953,7 +953,7 @@ FAST to SLOW       7.653 to 9.371 ns      6.403 to 8.121 ns    3.903 to 5.621 ns
 SLOW to FAST       8.159 to 9.357 ns      6.283 to 7.481 ns    2.531 to 3.729 ns
 =================  =====================  ===================  ==================
 
-The plan's worst cases are 8.128 ns (2 Ta + 3 Tb) and 7.502 ns (2 Tb + 3 Ta).
+The plan bounds a switch at 9.38 ns (3 Ta + 3 Tb) in either direction.
 The narrowest phase of `clk_core_out` was 0.625 ns in both directions, half a
 clk_a period, so no switch shortened a pulse. FAST carried 22,840 requests in
 3,101 cycles, which includes the 255-cycle hold of the bank timers after
