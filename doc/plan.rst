@@ -1186,3 +1186,105 @@ Release 1.2's own checks run on each spares database as well, with the clock
 wires compared against ECO 1's final database and the spare-list check added.
 The insertion check leaves out exactly the clock pins on a spare tie net and
 prints their count.
+
+ECO 2
+-----
+
+Release 1.4 mends the exit from test mode in release 1.2's layouts. In scan
+mode each reset synchronizer passes its reset port straight to the registers,
+and its two flops run on the test clock. The integration notes' exit sequence
+asserts both resets with `clk_scan` held low and then lowers `scan_mode`, so
+the flops still hold what they took at the last tester pulse, while the port
+was high. Without a change the synchronizer's output falls with `scan_mode`,
+host ready and command valid come back at once, and requests transfer and
+commands launch at the two core edges that the flops need to take the low
+port. The change holds the reset from the assertion of the port in scan mode
+until the synchronizer's own output is high. Outside test mode both edges of
+the reset stay on clock edges, as section Resets requires.
+
+Exit latch
+~~~~~~~~~~
+
+Each synchronizer (`u_core_reset_sync` and `u_config.u_ring_reset_sync`) gains
+a set-reset latch of two kit cells, instantiated in `pcx_reset_sync` so that
+the RTL, the netlists and the layout share their names:
+
+=================  ========  ===================================================
+cell               type      function
+=================  ========  ===================================================
+``u_exit_set``     OAI21x1   ``exit_hold`` = not ((not `scan_mode` or port) and
+                             ``exit_hold_n``)
+``u_exit_clear``   NAND2x1   ``exit_hold_n`` = not (not ``held`` and
+                             ``exit_hold``)
+=================  ========  ===================================================
+
+A low port sets the latch only while `scan_mode` is high, and the
+synchronizer's output ``held`` clears it. The output outside scan mode is
+``held`` or ``exit_hold``. In functional mode nothing sets the latch, so the
+reset rises and falls with ``held`` alone. A tester that leaves test mode
+without asserting the reset, against the integration notes, finds the latch
+possibly set, and the block then stays in reset until the next core reset.
+
+A latch cell would not serve. Opened by ``held``, a D latch would sample the
+asynchronous port in functional mode and drive the reset tree straight from a
+possibly metastable output. Flops with an asynchronous set would break the rule
+of section Resets that no flop has one, and the kit's only such flop,
+DFFASRHQNx1, is 0.324 um wider than the synchronizer's DFFHQNx1, so the four
+flops would change master and their clock pins would move.
+
+The channel's two checks on slot use and the scheduler's overflow check hold
+in functional mode only: scan shift and capture load every register with tester
+data.
+
+Patch and gates
+~~~~~~~~~~~~~~~
+
+``eco/eco2.patch`` applies to ECO 1's copy (``make eco2-source`` lays both
+patches into ``build/eco2/src``). It holds the latch, the qualified checks and
+the testbench's scan cases (section Sign-off). ``flow/eco2_gates.tcl`` adds the
+gates to a loaded design. It finds each synchronizer's flops by their register
+names, the output gate as the one load of the second flop's QN net, the inverse
+of `scan_mode` at that gate's other input and the port at the first flop's
+inverter, checks each by tracing it to its port, and adds three cells per
+synchronizer: the two latch cells and an AND2 (``u_exit_merge``) that takes the
+place of the QN net at the output gate. ``flow/eco2_netlist.tcl`` applies it to
+ECO 1's netlist to write the ECO netlist (``make eco2-netlist``), and the layout
+patch applies it to ECO 1's final database, so the netlist and the layout carry
+one patch.
+
+Constraints
+~~~~~~~~~~~
+
+Each latch is a combinational loop. ``constraints/eco2_exit_latch.sdc`` cuts
+it at the arc from ``exit_hold_n`` into ``u_exit_set``. Outside scan mode that
+cell only inverts ``exit_hold_n``, which rises only as ``held`` rises, and
+``held`` alone then holds the merged output, so no edge through the cut arc
+reaches the reset. In scan mode the bypass drives the reset. The sign-off modes
+of ECO 2 read the file after the release constraints
+(``signoff/adour_pcx_eco2.modes.toml``), and the configuration lists both loops
+under ``[[allow]]``. The release constraints stay as they are, because they are
+an input of every released stage.
+
+Layout patch
+~~~~~~~~~~~~
+
+``flow/eco2.tcl`` runs on ECO 1's final database of each outline, in the steps
+of ECO 1's patch: every start cell locked, the gates placed in runs of fill of
+their width next to their loads, load-pin buffers for any slew or capacitance
+violation, the touched nets routed with every other wire held, and the area
+checked and rerouted in sessions of ``flow/eco1.tcl``'s own, which the new
+script calls rather than repeats. ``scripts/check_clock_wires.tcl`` compares the
+clock wires with ECO 1's database.
+
+Sign-off
+~~~~~~~~
+
+``signoff/adour_pcx_eco2.toml`` judges each outline as ``adour_pcx-eco2-base``
+or ``adour_pcx-eco2-compact``, with the patched copy as the design, the ECO
+netlist as the synthesized netlist and ECO 1's final database as the frozen
+start: no start cell moved, resized or removed, and at most six cells added.
+ECO 1's cone comparison is not run. It builds a combinational miter of each
+register's fan-in, and Yosys stops on the latch's loop ("Found combinational
+logic loop"). The command's ``rtl`` check, which cuts a loop at cells of one
+name in both designs, compares the patched layout's netlist with the patched
+RTL instead, and ``equiv`` compares it with the ECO netlist.

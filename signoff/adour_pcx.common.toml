@@ -1,4 +1,4 @@
-# Modes, crossings and scan shared by every variant and ECO of the block
+# Crossings and scan shared by every variant and ECO of the block
 
 # Each tool's time-out times three: the flat design has about 93,000 cells
 # after repair, twice the planned size.
@@ -7,19 +7,6 @@ patience = 3
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["model/fakeregfile_32x46.v"]
-
-# Modes, main mode first
-[[mode]]
-name = "fast"
-sdc = ["constraints/adour_pcx.sdc"]
-
-[[mode]]
-name = "slow"
-sdc = ["constraints/adour_pcx.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/adour_pcx.sdc"]
 
 # Crossings and asynchronous inputs
 [[crossing]]

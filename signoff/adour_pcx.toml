@@ -1,4 +1,4 @@
-include = ["signoff/adour_pcx.limits.toml", "signoff/adour_pcx.common.toml", "signoff/adour_pcx_base.power.toml"]
+include = ["signoff/adour_pcx.limits.toml", "signoff/adour_pcx.common.toml", "signoff/adour_pcx.modes.toml", "signoff/adour_pcx_base.power.toml"]
 design = "design.json"
 
 [vars]

@@ -1,5 +1,5 @@
 # Compact outline: the same netlist and limits as release 1.0 in a smaller die
-include = ["signoff/adour_pcx.limits.toml", "signoff/adour_pcx.common.toml", "signoff/adour_pcx_compact.power.toml"]
+include = ["signoff/adour_pcx.limits.toml", "signoff/adour_pcx.common.toml", "signoff/adour_pcx.modes.toml", "signoff/adour_pcx_compact.power.toml"]
 name = "adour_pcx-$variant"
 design = "design.json"
 

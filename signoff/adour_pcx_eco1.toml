@@ -1,5 +1,5 @@
 # ECO 1: busy times below four act as four, patched into a released database
-include = ["signoff/adour_pcx.limits.toml", "signoff/adour_pcx.common.toml", "signoff/adour_pcx_$variant.power.toml"]
+include = ["signoff/adour_pcx.limits.toml", "signoff/adour_pcx.common.toml", "signoff/adour_pcx.modes.toml", "signoff/adour_pcx_$variant.power.toml"]
 name = "adour_pcx-eco1-$variant"
 design = "build/eco1/src/design.json"
 

@@ -1,5 +1,5 @@
 # Release 1.3: spare modules added to ECO 1's final database
-include = ["signoff/adour_pcx.limits.toml", "signoff/adour_pcx.common.toml", "signoff/adour_pcx_$variant.power.toml",
+include = ["signoff/adour_pcx.limits.toml", "signoff/adour_pcx.common.toml", "signoff/adour_pcx.modes.toml", "signoff/adour_pcx_$variant.power.toml",
   "signoff/adour_pcx_spares_$variant.toml"]
 name = "adour_pcx-spares-$variant"
 design = "build/eco1/src/design.json"
