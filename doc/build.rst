@@ -16,7 +16,7 @@ The test command, which CI runs, is:
 
 It runs ``signoff run signoff/adour_pcx.toml --only
 lock,design,bench,coverage,mutants``, the lock, design and bench checks of
-ECO 1's patched copy, and for each variant the flow through global placement
+ECO 1's and ECO 2's patched copies, and for each variant the flow through global placement
 with its checks, ``signoff run --early`` on the placed database, and the
 floorplan and scan check. The compact variant's flow runs beside the base
 one's, and its output is shown when it ends.
@@ -105,6 +105,38 @@ database's views into ``build/views_eco1_base`` (or
 ``build/views_eco1_compact``). Without ``ECO``, make builds releases 1.0 and
 1.1 exactly as they were released, because the patch touches only the copy
 and the ECO's stages write to folders of their own.
+
+ECO 2 (release 1.4)
+-------------------
+
+Release 1.4 is release 1.2 with the resets held across the exit from test
+mode, built and judged per outline:
+
+::
+
+    make signoff FLOW_VARIANT=base ECO=eco2
+    make signoff FLOW_VARIANT=compact ECO=eco2
+
+Each command builds ECO 1's database of the outline first if it is missing,
+then runs these stages:
+
+================  ==============================================================
+target            what it does
+================  ==============================================================
+eco2-source       applies eco/eco1.patch and eco/eco2.patch to a copy of the
+                  RTL, model and testbench under build/eco2/src
+eco2-netlist      writes the ECO netlist, ECO 1's netlist with the exit
+                  latches (flow/eco2_netlist.tcl)
+eco2-layout       patches ECO 1's final database of the outline with the same
+                  gates (flow/eco2.tcl)
+eco2-gds          writes the patched database's final report and GDS
+================  ==============================================================
+
+The command then runs signoff/adour_pcx_eco2.toml and the own checks of
+release 1.2 on the patched database, with the clock wires compared against ECO
+1's final database. ``make views ECO=eco2`` writes the views into
+``build/views_eco2_base`` (or ``build/views_eco2_compact``). The stages read
+ECO 1's scripts and change none of them.
 
 Spare modules (release 1.3)
 ---------------------------

@@ -269,7 +269,13 @@ gate then closes without a pulse, and the clk_a gate reopens on a clk_a edge
 within four clk_a cycles. Keep `clk_scan` low from then on, and hold
 `core_rst_n` low for at least 16 clk_b cycles after `scan_mode` falls, because
 the switch settles its tokens only in a core reset outside scan mode. Release
-the resets as at power-up. The scan shift run does not cover this exit.
+the resets as at power-up. From the reset to its end, host ready and command
+valid stay low (interface specification, section Resets), on release 1.4. On
+releases 1.0 to 1.2 they can rise for two core edges after `scan_mode` falls,
+so keep host valid low and ignore the PHY command ports until the core reset
+has ended. The testbench's `core_reset` run leaves test mode four times with a
+request offered on every port, and its `switch` run once after a session under
+traffic, on the RTL and in the sign-off command's gate-level runs.
 
 Pins and layers
 ---------------

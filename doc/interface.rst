@@ -350,3 +350,12 @@ reset of the ring alone changes nothing in the core.
 `ring_rst_n` must stay low for at least two clk_ring cycles (20 ns). The first
 shift or update pulse taken after it is the one sampled at the third clk_ring
 edge that sees `ring_rst_n` high.
+
+In scan mode both reset ports act on the registers directly, and host ready
+and command valid are low while `core_rst_n` is low. A core reset asserted in
+scan mode lasts through the exit from test mode (integration notes, section
+Scan): from the fall of `core_rst_n` until the core reset ends after it rises,
+host ready and every command valid stay low, whether or not a clock runs, and
+no request transfers. Releases 1.0 to 1.2 release the core reset when
+`scan_mode` falls and take it again two core edges after the clock restarts,
+so their ports can transfer for those two edges.

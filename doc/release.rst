@@ -556,6 +556,36 @@ same places, so the stage has not yet written a final database, and no
 sign-off run, own check or view of release 1.3 has been made. runs/spares.rst
 records the runs so far.
 
+Release 1.4
+===========
+
+Release 1.4 is ECO 2 on release 1.2's final databases: each reset
+synchronizer holds its reset across the exit from test mode, and the design's
+assertions hold in functional mode only. doc/plan.rst, section ECO 2, gives the
+exit latch, its constraints and the layout patch, and runs/eco2.rst the tests
+that fail on release 1.2 and pass on release 1.4.
+
+Build
+-----
+
+::
+
+    make signoff FLOW_VARIANT=base ECO=eco2
+    make signoff FLOW_VARIANT=compact ECO=eco2
+
+Each command adds the six gates to ECO 1's final database of the outline
+(flow/eco2.tcl), writes the GDS, runs signoff/adour_pcx_eco2.toml, named
+``adour_pcx-eco2-base`` or ``adour_pcx-eco2-compact``, and runs release 1.2's
+own checks with the clock wires compared against ECO 1's database (doc/build.rst,
+section ECO 2).
+
+Status
+------
+
+Release 1.4 is not signed off. The patched copy passes the command's design,
+bench and gate-level checks on the ECO netlist, and no patched database has
+been judged yet.
+
 Limits of the verification
 ==========================
 

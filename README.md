@@ -50,6 +50,16 @@ tie-net routing leaves a few markers that its rerouting rounds do not clear,
 and no sign-off run of signoff/adour_pcx_spares.toml has been made
 (runs/spares.rst). The targets below are release 1.2's.
 
+Release 1.4 is ECO 2 on release 1.2's layouts, both outlines. On releases
+1.0 to 1.2 the exit from test mode let the core reset go for two core edges
+while `core_rst_n` was still low, so host ports could accept requests and
+command ports send commands made of scan data. A set-reset latch of two gates
+in each reset synchronizer now holds the reset from the port's assertion in
+scan mode until the synchronizer has taken it, and the design's assertions
+hold in functional mode only (doc/plan.rst, section ECO 2). A patch in eco/
+changes ECO 1's copy, and flow/eco2.tcl adds six gates to each ECO 1 final
+database. It is not signed off yet (runs/eco2.rst).
+
 ## Targets
 
 The columns hold release 1.2's figures, ECO 1 on each outline: the sign-off
