@@ -427,7 +427,7 @@ eco2_source_command := scripts/eco_source.sh eco/eco1.patch $(ECO2_SRC) && \
   ! find $(ECO2_SRC) -name '*.rej' | grep -q .
 
 # ECO netlist: ECO 1's netlist with the exit latches
-eco2_netlist_inputs := $(ECO_STAMPS)/eco1_netlist.done flow/eco2_gates.tcl flow/eco2_netlist.tcl
+eco2_netlist_inputs := $(ECO_STAMPS)/eco1_netlist.done flow/eco2_gates.tcl flow/eco1_gates.tcl flow/eco2_netlist.tcl
 eco2_netlist_output := $(ECO2_NETLIST)
 eco2_netlist_command := mkdir -p $(ECO2_RESULTS) && ECO2_START=$(ECO_NETLIST) ECO2_NETLIST=$(ECO2_NETLIST) \
   $(call ECO_ORFS,$(CONFIG),$(ECO2_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco2_netlist.tcl \
@@ -439,7 +439,7 @@ eco2_netlist_command := mkdir -p $(ECO2_RESULTS) && ECO2_START=$(ECO_NETLIST) EC
 # which cuts a loop at cells of one name in both.
 
 # Layout patch on ECO 1's final database
-eco2_layout_inputs := $(ECO2_STAMPS)/eco2_netlist.done $(ECO_STAMPS)/eco1_gds.done flow/eco2.tcl flow/eco2_gates.tcl \
+eco2_layout_inputs := $(ECO2_STAMPS)/eco2_netlist.done $(ECO_STAMPS)/eco1_gds.done flow/eco2.tcl flow/eco2_gates.tcl flow/eco1_gates.tcl \
   flow/eco1.tcl flow/eco1_route.tcl constraints/eco2_exit_latch.sdc
 eco2_layout_output := $(ECO2_RESULTS)/6_1_fill.odb
 eco2_layout_command := mkdir -p $(ECO2_RESULTS) && cp $(ECO_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc && \

@@ -1273,8 +1273,12 @@ of ECO 1's patch: every start cell locked, the gates placed in runs of fill of
 their width next to their loads, load-pin buffers for any slew or capacitance
 violation, the touched nets routed with every other wire held, and the area
 checked and rerouted in sessions of ``flow/eco1.tcl``'s own, which the new
-script calls rather than repeats. ``scripts/check_clock_wires.tcl`` compares the
-clock wires with ECO 1's database.
+script calls rather than repeats. The gates use ECO 1's cell, net and pin
+helpers (``flow/eco1_gates.tcl``). The placement, mend and round steps repeat
+``flow/eco1.tcl``'s code, because that script is an input of release 1.2's
+stages and cannot be split into shared pieces without changing them.
+``scripts/check_clock_wires.tcl`` compares the clock wires with ECO 1's
+database.
 
 Sign-off
 ~~~~~~~~

@@ -85,7 +85,7 @@ set removed_fill {}
 proc load_centre {cell} {
   set xs {}
   set ys {}
-  foreach load [[eco2_output_net $cell] getITerms] {
+  foreach load [[output_net $cell] getITerms] {
     if {[$load isOutputSignal]} continue
     set load_cell [$load getInst]
     if {[$load_cell getPlacementStatus] eq "NONE"} continue

@@ -13,7 +13,10 @@
 #                      the output gate
 # so the output gate sees the inverse of (held or exit_hold).
 
-# Synchronizers, their reset ports and output gate pins
+# ECO 1's cell, net and pin helpers
+source [file join [file dirname [info script]] eco1_gates.tcl]
+
+# Synchronizers and their reset ports
 set ::eco2_synchronizers {
   u_core_reset_sync core_rst_n
   u_config.u_ring_reset_sync ring_rst_n
@@ -50,15 +53,6 @@ proc eco2_driver {net} {
     }
   }
   return ""
-}
-
-proc eco2_output_net {inst} {
-  foreach it [$inst getITerms] {
-    if {[$it isOutputSignal]} {
-      return [$it getNet]
-    }
-  }
-  error "eco2: [$inst getName] drives no net"
 }
 
 # Trace a net back through buffers and inverters
@@ -145,45 +139,6 @@ proc eco2_find {prefix port} {
   return [list $held_n $scan_mode_n $port_net $gate_pin]
 }
 
-# Add a cell or a net
-proc eco2_cell {name master_name} {
-  upvar #0 new_cells new_cells
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "eco2: no cell $master_name"
-  }
-  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
-    error "eco2: cell $name is already in the design"
-  }
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  lappend new_cells $inst
-  return $inst
-}
-
-proc eco2_net {name} {
-  upvar #0 new_nets new_nets
-  if {[[ord::get_db_block] findNet $name] ne "NULL"} {
-    error "eco2: net $name is already in the design"
-  }
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  lappend new_nets $net
-  return $net
-}
-
-proc eco2_connect {inst pin net} {
-  upvar #0 touched_nets touched_nets
-  set it [$inst findITerm $pin]
-  if {$it eq "NULL"} {
-    error "eco2: [$inst getName] has no pin $pin"
-  }
-  if {[$it getNet] ne "NULL"} {
-    lappend touched_nets [$it getNet]
-    $it disconnect
-  }
-  $it connect $net
-  lappend touched_nets $net
-}
-
 # Apply the gates to the loaded design
 # Every net and pin is found before the first cell is made. Sets new_cells,
 # new_nets, touched_nets and output_gates (the output gate pin of each
@@ -200,23 +155,23 @@ proc eco2_apply_gates {} {
   }
   foreach {prefix port} $::eco2_synchronizers nets $found {
     lassign $nets held_n scan_mode_n port_net gate_pin
-    set exit_hold [eco2_net "$prefix.exit_hold"]
-    set exit_hold_n [eco2_net "$prefix.exit_hold_n"]
-    set merged [eco2_net "$prefix.exit_merge_out"]
-    set exit_set [eco2_cell "$prefix.u_exit_set" OAI21x1_ASAP7_75t_R]
-    eco2_connect $exit_set A1 $scan_mode_n
-    eco2_connect $exit_set A2 $port_net
-    eco2_connect $exit_set B $exit_hold_n
-    eco2_connect $exit_set Y $exit_hold
-    set exit_clear [eco2_cell "$prefix.u_exit_clear" NAND2x1_ASAP7_75t_R]
-    eco2_connect $exit_clear A $held_n
-    eco2_connect $exit_clear B $exit_hold
-    eco2_connect $exit_clear Y $exit_hold_n
-    set exit_merge [eco2_cell "$prefix.u_exit_merge" AND2x2_ASAP7_75t_R]
-    eco2_connect $exit_merge A $held_n
-    eco2_connect $exit_merge B $exit_hold_n
-    eco2_connect $exit_merge Y $merged
-    eco2_connect [$gate_pin getInst] [[$gate_pin getMTerm] getName] $merged
+    set exit_hold [add_net "$prefix.exit_hold"]
+    set exit_hold_n [add_net "$prefix.exit_hold_n"]
+    set merged [add_net "$prefix.exit_merge_out"]
+    set exit_set [add_cell "$prefix.u_exit_set" OAI21x1_ASAP7_75t_R]
+    connect $exit_set A1 $scan_mode_n
+    connect $exit_set A2 $port_net
+    connect $exit_set B $exit_hold_n
+    connect $exit_set Y $exit_hold
+    set exit_clear [add_cell "$prefix.u_exit_clear" NAND2x1_ASAP7_75t_R]
+    connect $exit_clear A $held_n
+    connect $exit_clear B $exit_hold
+    connect $exit_clear Y $exit_hold_n
+    set exit_merge [add_cell "$prefix.u_exit_merge" AND2x2_ASAP7_75t_R]
+    connect $exit_merge A $held_n
+    connect $exit_merge B $exit_hold_n
+    connect $exit_merge Y $merged
+    connect [$gate_pin getInst] [[$gate_pin getMTerm] getName] $merged
     lappend output_gates $gate_pin
   }
   set touched_nets [lsort -unique $touched_nets]
