@@ -1246,8 +1246,10 @@ gates to a loaded design. It finds each synchronizer's flops by their register
 names, the output gate as the one load of the second flop's QN net, the inverse
 of `scan_mode` at that gate's other input and the port at the first flop's
 inverter, checks each by tracing it to its port, and adds three cells per
-synchronizer: the two latch cells and an AND2 (``u_exit_merge``) that takes the
-place of the QN net at the output gate. ``flow/eco2_netlist.tcl`` applies it to
+synchronizer: the two latch cells and an AND2 (``u_exit_merge``) of the
+inverse of `scan_mode` and ``exit_hold_n`` that takes the place of the inverse
+of `scan_mode` at the output gate. The flop's own path to the reset, which
+fans out to every control register, keeps its cells and gains one pin of load. ``flow/eco2_netlist.tcl`` applies it to
 ECO 1's netlist to write the ECO netlist (``make eco2-netlist``), and the layout
 patch applies it to ECO 1's final database, so the netlist and the layout carry
 one patch.
@@ -1255,11 +1257,16 @@ one patch.
 Constraints
 ~~~~~~~~~~~
 
-Each latch is a combinational loop. ``constraints/eco2_exit_latch.sdc`` cuts
-it at the arc from ``exit_hold_n`` into ``u_exit_set``. Outside scan mode that
-cell only inverts ``exit_hold_n``, which rises only as ``held`` rises, and
-``held`` alone then holds the merged output, so no edge through the cut arc
-reaches the reset. In scan mode the bypass drives the reset. The sign-off modes
+Each latch is a combinational loop. ``constraints/eco2_exit_latch.sdc``
+disables every arc of ``u_exit_clear``, which cuts the loop and the path from
+the flop through the latch. Outside scan mode ``exit_hold_n`` changes only
+while ``held`` is high (it rises as ``held`` rises, and ``exit_hold`` then
+falls), and ``held`` alone then forces the output gate, so no edge through the
+cut arcs reaches the reset. In scan mode the inverse of `scan_mode` is low and
+forces the output gate instead. An assertion in ``pcx_reset_sync`` checks at each clock
+edge outside scan mode that ``exit_hold`` changes only while ``held`` is high.
+It stopped both exit runs of the testbench on a scratch copy whose clear gate
+took the first flop instead (runs/eco2.rst). The sign-off modes
 of ECO 2 read the file after the release constraints
 (``signoff/adour_pcx_eco2.modes.toml``), and the configuration lists both loops
 under ``[[allow]]``. The release constraints stay as they are, because they are

@@ -582,9 +582,16 @@ section ECO 2).
 Status
 ------
 
-Release 1.4 is not signed off. The patched copy passes the command's design,
-bench and gate-level checks on the ECO netlist, and no patched database has
-been judged yet.
+Release 1.4 is not signed off, and no patched database exists yet. The
+patched copy passes the command's design and bench checks, and the ECO netlist
+its gate-level runs and the four-state reset run. The layout patch routed
+clean in a trial on the base outline's rebuilt routed database. ECO 1's final
+database, its start, could not be rebuilt: with the installed OpenROAD the base
+chain no longer reproduces release 1.0, and its sign-off ECO stops with 13
+routing violations, 12 of them between supply rails and clock nets with the
+tree's spacing rule (runs/eco2.rst, section Rebuild of the start databases).
+The release stages are not changed to mend that, so releases 1.0 to 1.2 do not
+rebuild on this machine either.
 
 Limits of the verification
 ==========================

@@ -43,7 +43,7 @@ diff -ruN a/rtl/pcx_channel.sv b/rtl/pcx_channel.sv
 diff -ruN a/rtl/pcx_reset_sync.sv b/rtl/pcx_reset_sync.sv
 --- a/rtl/pcx_reset_sync.sv
 +++ b/rtl/pcx_reset_sync.sv
-@@ -17,7 +17,36 @@
+@@ -17,7 +17,44 @@
      held <= meta;
    end
  
@@ -75,6 +75,14 @@ diff -ruN a/rtl/pcx_reset_sync.sv b/rtl/pcx_reset_sync.sv
 +    .B (exit_hold),
 +    .Y (exit_hold_n)
 +  );
++
++  // Check that the latch changes only with the flops' output high
++  // The timing constraints cut the latch on this ground.
++  always_ff @(posedge clk) begin
++    if (!scan_mode && !$past(scan_mode)) begin
++      assert (exit_hold == $past(exit_hold) || held);
++    end
++  end
 +
    // Bypass in scan mode so the tester controls the reset directly
 -  assign reset = scan_mode ? ~reset_n_in : held;

@@ -21,7 +21,6 @@ puts "eco2: start database $::env(START_ODB)"
 
 set ::clock_tree_built 1
 source $::env(PCX_SDC_FILE)
-source $::env(ECO2_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(START_SPEF)
@@ -55,6 +54,7 @@ global_route -start_incremental
 # after the cells that it drives.
 source [file join $flow_dir eco2_gates.tcl]
 eco2_apply_gates
+source $::env(ECO2_SDC)
 set place_order {}
 foreach suffix {u_exit_merge u_exit_clear u_exit_set} {
   foreach cell $new_cells {
@@ -266,7 +266,7 @@ foreach inst $new_cells {
 puts "eco2: $mended buffers inserted at load pins for slew, capacitance or hold"
 foreach pin $output_gates {
   set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-  puts [format "eco2: output gate pin %s slack %s" $name [get_property [get_pins $name] slack_max]]
+  puts [format "eco2: output gate pin %s setup slack %s" $name [get_property [get_pins $name] slack_max]]
 }
 
 # Remove the wires of the nets whose pins changed

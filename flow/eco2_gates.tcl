@@ -6,12 +6,14 @@
 # caller has the design loaded.
 #
 # Each reset synchronizer gets three cells. Both flops are QN-only, and the
-# output gate takes the held flop's QN (held_n) and the inverse of scan_mode:
+# output gate takes the held flop's QN (held_n) and the inverse of scan_mode
+# (scan_mode_n), and gives scan_mode or held:
 #   exit_set    OAI21  A1 = scan_mode_n, A2 = reset port, B = exit_hold_n
 #   exit_clear  NAND2  A = held_n, B = exit_hold
-#   exit_merge  AND2   A = held_n, B = exit_hold_n, in place of held_n at
-#                      the output gate
-# so the output gate sees the inverse of (held or exit_hold).
+#   exit_merge  AND2   A = scan_mode_n, B = exit_hold_n, in place of
+#                      scan_mode_n at the output gate
+# so the output gate gives scan_mode or held or exit_hold. The held flop's
+# path to the reset keeps its cells, because it has little setup slack.
 
 # ECO 1's cell, net and pin helpers
 source [file join [file dirname [info script]] eco1_gates.tcl]
@@ -99,8 +101,8 @@ proc eco2_loads {net} {
 }
 
 # Find the nets and the pin of one synchronizer
-# The held flop's QN net must reach exactly one gate pin, and that gate's
-# other inputs must hold the inverse of scan_mode. The reset port reaches the
+# The held flop's QN net must reach exactly one gate pin, and one other input
+# of that gate must hold the inverse of scan_mode. The reset port reaches the
 # first flop through one inversion.
 proc eco2_find {prefix port} {
   set held [eco2_register "$prefix.held"]
@@ -110,17 +112,17 @@ proc eco2_find {prefix port} {
   if {[llength $loads] != 1} {
     error "eco2: the QN of [$held getName] reaches [llength $loads] pins, expected the output gate alone"
   }
-  set gate_pin [lindex $loads 0]
-  set gate [$gate_pin getInst]
-  set scan_mode_n ""
+  set held_pin [lindex $loads 0]
+  set gate [$held_pin getInst]
+  set gate_pin ""
   foreach it [$gate getITerms] {
-    if {![$it isInputSignal] || [$it getNet] eq "NULL" || $it eq $gate_pin} continue
+    if {![$it isInputSignal] || [$it getNet] eq "NULL" || $it eq $held_pin} continue
     lassign [eco2_source [$it getNet]] source inversions
     if {$source eq "scan_mode" && $inversions % 2 == 1} {
-      set scan_mode_n [$it getNet]
+      set gate_pin $it
     }
   }
-  if {$scan_mode_n eq ""} {
+  if {$gate_pin eq ""} {
     error "eco2: the output gate [$gate getName] of $prefix takes no inverse of scan_mode"
   }
   set port_net ""
@@ -135,14 +137,15 @@ proc eco2_find {prefix port} {
   if {$port_net eq ""} {
     error "eco2: the first flop of $prefix does not take $port through one inversion"
   }
-  puts "eco2: $prefix output gate [$gate getName]/[[$gate_pin getMTerm] getName], scan_mode_n [$scan_mode_n getName], $port [$port_net getName]"
-  return [list $held_n $scan_mode_n $port_net $gate_pin]
+  set scan_mode_n [$gate_pin getNet]
+  puts "eco2: $prefix output gate [$gate getName], held_n at [[$held_pin getMTerm] getName], scan_mode_n [$scan_mode_n getName] at [[$gate_pin getMTerm] getName], $port [$port_net getName]"
+  return [list $held_n $scan_mode_n $port_net $gate_pin $held_pin]
 }
 
 # Apply the gates to the loaded design
 # Every net and pin is found before the first cell is made. Sets new_cells,
-# new_nets, touched_nets and output_gates (the output gate pin of each
-# synchronizer, in the order above).
+# new_nets, touched_nets and output_gates (the output gate's scan_mode_n and
+# held_n pins of each synchronizer, in the order above).
 proc eco2_apply_gates {} {
   upvar #0 new_cells new_cells new_nets new_nets touched_nets touched_nets output_gates output_gates
   set new_cells {}
@@ -154,7 +157,7 @@ proc eco2_apply_gates {} {
     lappend found [eco2_find $prefix $port]
   }
   foreach {prefix port} $::eco2_synchronizers nets $found {
-    lassign $nets held_n scan_mode_n port_net gate_pin
+    lassign $nets held_n scan_mode_n port_net gate_pin held_pin
     set exit_hold [add_net "$prefix.exit_hold"]
     set exit_hold_n [add_net "$prefix.exit_hold_n"]
     set merged [add_net "$prefix.exit_merge_out"]
@@ -168,11 +171,11 @@ proc eco2_apply_gates {} {
     connect $exit_clear B $exit_hold
     connect $exit_clear Y $exit_hold_n
     set exit_merge [add_cell "$prefix.u_exit_merge" AND2x2_ASAP7_75t_R]
-    connect $exit_merge A $held_n
+    connect $exit_merge A $scan_mode_n
     connect $exit_merge B $exit_hold_n
     connect $exit_merge Y $merged
     connect [$gate_pin getInst] [[$gate_pin getMTerm] getName] $merged
-    lappend output_gates $gate_pin
+    lappend output_gates $gate_pin $held_pin
   }
   set touched_nets [lsort -unique $touched_nets]
   puts "eco2: [llength $new_cells] cells and [llength $new_nets] nets added, [llength $touched_nets] nets touched"

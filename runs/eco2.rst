@@ -47,15 +47,88 @@ Gate level
 ----------
 
 The ECO netlist (ECO 1's netlist with the six gates, 77,827 cells on the base
-outline) passes the four-state reset run (``tests/reset_x/run.sh``, 8 s) and
+outline) passes the four-state reset run (``tests/reset_x/run.sh``, 11 s) and
 every run of the bench in the command's gatesim from three random starts and
-from all ones, the exit cases among them (``--only gatesim``, 182 s). The
+from all ones, the exit cases among them (``--only gatesim``, 170 s, on the
+netlist as committed). The
 final netlist's half of that check waits for the patched database. The same
 gatesim on ECO 1's netlist (``--out build/signoff/eco2_gatesim_on_eco1``)
 fails the two exit cases from every start::
 
     fail synth/test=switch,seed=1: fails from seed1, seed2, seed3, ones: BENCH FAIL host ready 11011111 rose at 15760.443 ns, 0.000 ns after scan_mode fell, ...
     fail synth/test=core_reset,seed=1: fails from seed1, seed2, seed3, ones: BENCH FAIL host ready 11111111 rose at 8846.853 ns, 0.000 ns after scan_mode fell, ...
+
+Latch check
+-----------
+
+``pcx_reset_sync`` checks at each clock edge outside scan mode that
+``exit_hold`` changes only while ``held`` is high, the ground on which the
+constraints cut the latch. In a scratch copy whose clear gate took the first
+flop instead of ``held`` (``--out build/signoff/eco2_assert_bad``), both exit
+runs stopped on it::
+
+    fail run/test=switch,seed=1: %Error: pcx_reset_sync.sv:53: Assertion failed in adour_pcx_tb.dut.u_core_reset_sync: 'assert' failed.
+    fail run/test=core_reset,seed=1: %Error: pcx_reset_sync.sv:53: Assertion failed in adour_pcx_tb.dut.u_core_reset_sync: 'assert' failed.
+
+Rebuild of the start databases
+------------------------------
+
+ECO 2's start is ECO 1's final database, which ``make`` rebuilds from the
+release stages when it is missing. The base chain was run from an empty build
+folder on 12 threads. With the installed OpenROAD it did not reproduce
+release 1.0, whose rebuild once gave every figure again (runs/base-rebuild.rst),
+and it stopped in the sign-off ECO:
+
+=========================================  ==================  ==================
+figure                                     release 1.0         this rebuild
+=========================================  ==================  ==================
+first detailed-route iteration             38,190 violations   38,713 violations
+sign-off ECO before repair, setup / hold   -9.87 / +3.26 ps    -9.04 / +0.82 ps
+sign-off ECO after repair, setup / hold    +0.80 / +5.04 ps    +0.42 / +5.32 ps
+sign-off ECO nets, wires removed, cells    82,764, 25, 4       82,754, 27, 12
+sign-off ECO router                        0 violations        13 violations on
+                                                               9 nets after each
+                                                               of three reroutes
+=========================================  ==================  ==================
+
+The chain ends with::
+
+    Error: eco_signoff.tcl, 445 eco_signoff: 13 routing violations left after three more routes (report .../base/eco_route_drc.rpt)
+
+Twelve of the 13 are metal spacing on M1, M2 or M4 between a supply rail and
+a clock net with the tree's double-spacing rule (``clknet_0_clk_core``,
+``clknet_0_clk_ring``, ``clk_core``, ``clk_a``, ``clk_ring``), and one is a
+short between VDD and ``net1162`` on M3. The flow's repair reports changed in
+form too (the hold repair's count of inserted buffers wraps in the log). The
+stage scripts are release inputs and stay as they are, so no ECO 1 database
+exists on this machine, and ECO 2 has not been laid out on one. The compact
+chain reached global routing and was stopped.
+
+Layout trial
+------------
+
+``flow/eco2.tcl`` was run twice on the base rebuild's routed database
+(``5_route.odb`` with its extracted parasitics, before the sign-off ECO), in a
+scratch variant on 8 threads, to try the script. It is not ECO 2's layout.
+The second run, with the gates as committed::
+
+    eco2: placed u_core_reset_sync.u_exit_merge   AND2x2_ASAP7_75t_R     at   30.510   67.230 in place of 1 fill cells, 1.03 um from its loads, under 0 shapes
+    eco2: placed u_core_reset_sync.u_exit_set     OAI21x1_ASAP7_75t_R    at   34.236   68.040 in place of 2 fill cells, 4.27 um from its loads, under 1 shapes
+    eco2: output gate pin _104985_/B setup slack 104.757179
+    eco1: the router left 0 violations
+    eco2: check of the patch's area (14.89 65.05 35.27 69.47 um): 0 violations on the patch's nets
+    eco2: 8 start cells removed (fill and decap), 6 cells added
+
+Six cells took the place of eight fill and decap cells within 4.3 um of their
+loads, and the 11 touched nets routed with no violation in the first round.
+The held flop's pin at the core output gate keeps +104.8 ps of setup slack in
+the flow's mode. Before the patch it had +139.5 ps in FAST at SS with the
+routed parasitics (a session of ``scripts/open_timing.tcl``), a figure of
+another mode, so the two are not a before and after. The first run had the
+AND2 on the held flop's net instead and reported -72.1 ps at that pin. In
+the flow's mode `scan_mode` is free, so that path ran from ``core_rst_n``
+through the latch. The gates were moved so that the latch has no timed path
+to the reset at all, and the constraints disable every arc of the clear gate.
 
 Not tested
 ----------

@@ -16,10 +16,10 @@ odb = "build/flow/results/asap7/adour_pcx/eco2_$variant/6_final.odb"
 gds = "build/flow/results/asap7/adour_pcx/eco2_$variant/6_final.gds"
 
 # Each reset synchronizer's exit latch is a loop of two gates. The timing
-# constraints cut it at the set gate's input from the clear gate.
+# constraints cut it at the clear gate.
 [[allow]]
 what = "loop"
-names = ["u_core_reset_sync.u_exit_set", "u_config.u_ring_reset_sync.u_exit_set"]
+names = ["u_core_reset_sync.u_exit_clear", "u_config.u_ring_reset_sync.u_exit_clear"]
 reason = "each reset synchronizer holds the reset across the exit from scan mode in a set-reset latch of two gates, set only while scan_mode is high"
 
 # Release 1.2's final database is the start

@@ -58,7 +58,9 @@ in each reset synchronizer now holds the reset from the port's assertion in
 scan mode until the synchronizer has taken it, and the design's assertions
 hold in functional mode only (doc/plan.rst, section ECO 2). A patch in eco/
 changes ECO 1's copy, and flow/eco2.tcl adds six gates to each ECO 1 final
-database. It is not signed off yet (runs/eco2.rst).
+database. It is not signed off yet: with the installed OpenROAD the release
+stages no longer rebuild release 1.0's database (the sign-off ECO's router
+stops), so ECO 1's database, the start of ECO 2, is missing (runs/eco2.rst).
 
 ## Targets
 
@@ -120,7 +122,7 @@ section Limits of the verification.
 
 | document | contents |
 |---|---|
-| doc/plan.rst | the specification: address mapping, pipeline, scheduler, clocks, resets, ring, scan, floorplan and the compact outline, clock tree, model checking, sizing, throughput and ECO 1 |
+| doc/plan.rst | the specification: address mapping, pipeline, scheduler, clocks, resets, ring, scan, floorplan and the compact outline, clock tree, model checking, sizing, throughput, ECO 1, the spares and ECO 2 |
 | doc/build.rst | the build guide: make targets, variants, the ECO's stages and threads |
 | doc/interface.rst | ports, data words, handshakes, ring map and the outcome wherever requests meet |
 | doc/constraints.rst | clocks, modes, port budgets and every timing exception |
