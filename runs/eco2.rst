@@ -41,7 +41,12 @@ On the patched copy (``build/eco2/src``) the command's design and bench checks
 pass, 14 of 14 and 18 of 18, with throughput 6.4 and 5.788 G requests/s and
 idle latency 7 cycles, as in release 1.2. The two changed runs simulate 13.8 us
 (core reset, 8.2 us before) and 16.7 us (switch, 15 us before), and both pass
-with seeds 2 to 5 as well.
+with seeds 2 to 5 as well. Coverage and mutants on the copy (``--out build/signoff/eco2_cov_mut``):
+100% of 278 lines and 104 branches, 30 of 30 and 20 of 20 mutants caught (one
+set aside, one proved equivalent). One drawn mutant lies in
+``pcx_reset_sync`` (``held`` stuck at 0), caught by the latency run. make ci
+runs the copy's lock, design and bench checks, and passed on a clean clone in
+26 minutes.
 
 Gate level
 ----------

@@ -67,11 +67,20 @@ spares-base-4           spares stage         n/a       n/a       n/a        n/a 
                         (stopped)
 spares-compact-3        spares stage         n/a       n/a       n/a        n/a       8      n/a
                         (stopped)
+rebuild-base-2          sign-off ECO         -9.04 ps  n/a       +0.82 ps   n/a       13     n/a
+                        (stopped)
+eco2-trial-base         ECO 2 patch on the   n/a       n/a       n/a        n/a       0      n/a
+                        rebuilt route
 ======================  ===================  ========  ========  =========  ========  =====  ===========
 
 The spares rows give, under DRC, the markers on the tie nets that the spares
 stage's area check found when the run stopped, before any sign-off run
 (runs/spares.rst).
+
+The rebuild-base-2 row gives the sign-off ECO's own figures before its repair
+in the flow's mode and its router's count when it stopped, and the
+eco2-trial-base row the area check of ECO 2's layout trial on that rebuild's
+routed database (runs/eco2.rst).
 
 The compact-build row gives the sign-off command's figures of the compact
 variant (setup in FAST at SS, the worst hold over every mode and corner, the
@@ -125,4 +134,8 @@ eco1.rst            ECO 1 on both outlines: the nine changed registers, the
                     misses of its first sign-off runs, and the ECO netlist as
                     the equivalence reference, with which both outlines sign
                     off
+eco2.rst            ECO 2: the scan exit cases that fail on release 1.2 and pass
+                    with the exit latch at RTL and gate level, the latch check,
+                    the layout trial, and the rebuild that no longer reproduces
+                    release 1.0 with the installed OpenROAD
 ==================  =============================================================
