@@ -35,9 +35,23 @@ VIEWS := build/views
 endif
 FLOOR_TARGETS := UTILIZATION=$(UTILIZATION) HOLD_ALLOWANCE=$(HOLD_ALLOWANCE)
 WORK_HOME := $(CURDIR)/build/flow
-RESULTS := $(WORK_HOME)/results/asap7/adour_pcx/$(FLOW_VARIANT)
-REPORTS := $(WORK_HOME)/reports/asap7/adour_pcx/$(FLOW_VARIANT)
-STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+
+# Release 1.4 layout
+# LAYOUT=r14 lays out ECO 2's patched copy (both patches) from synthesis, in
+# FLOW_VARIANT's outline and with its settings, in folders of its own. Its
+# constraints add ECO 2's exit latch cuts to the release's.
+ifeq ($(LAYOUT),r14)
+LAYOUT_VARIANT := r14_$(FLOW_VARIANT)
+SDC := constraints/r14.sdc
+LAYOUT_RTL := $(patsubst rtl/%,$(CURDIR)/build/eco2/src/rtl/%,$(sort $(wildcard rtl/*.sv)))
+LAYOUT_SOURCES := $(WORK_HOME)/stamps/eco2/eco2_source.done constraints/adour_pcx.sdc constraints/eco2_exit_latch.sdc
+else
+LAYOUT_VARIANT := $(FLOW_VARIANT)
+LAYOUT_SOURCES := $(sort $(wildcard rtl/*.sv))
+endif
+RESULTS := $(WORK_HOME)/results/asap7/adour_pcx/$(LAYOUT_VARIANT)
+REPORTS := $(WORK_HOME)/reports/asap7/adour_pcx/$(LAYOUT_VARIANT)
+STAMPS := $(WORK_HOME)/stamps/$(LAYOUT_VARIANT)
 OPENROAD := openroad -exit -no_init
 SHELL := /bin/bash
 
@@ -46,15 +60,18 @@ SHELL := /bin/bash
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 ORFS := env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+  DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(LAYOUT_VARIANT) \
   SDC_FILE=$(CURDIR)/$(SDC) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
-  $(if $(WINDOW),WINDOW=$(WINDOW))
+  $(if $(WINDOW),WINDOW=$(WINDOW)) $(if $(LAYOUT_RTL),VERILOG_FILES="$(LAYOUT_RTL)")
 
 # Settings that change every stage's result
 SETTINGS := $(FLOW_VARIANT) $(WINDOW) $(DONT_USE) $(NUM_CORES)
+ifeq ($(LAYOUT),r14)
+SETTINGS := r14 $(SETTINGS)
+endif
 
 # Stages, their inputs, main output and flow steps
-synth_inputs := $(sort $(wildcard rtl/*.sv)) $(CONFIG_FILES) $(SDC)
+synth_inputs := $(LAYOUT_SOURCES) $(CONFIG_FILES) $(SDC)
 synth_output := $(RESULTS)/1_synth.odb
 synth_steps := do-yosys-canonicalize do-yosys do-1_synth
 
@@ -453,6 +470,11 @@ eco2_gds_command := $(call ECO_ORFS,$(CONFIG),$(ECO2_VARIANT)) do-6_final.sdc do
 
 $(foreach name,eco2_source,$(eval $(call eco_stage,$(name),$(ECO2_SHARED_STAMPS),$(ECO2_SHARED_SETTINGS))))
 $(foreach name,eco2_netlist eco2_layout eco2_gds,$(eval $(call eco_stage,$(name),$(ECO2_STAMPS),$(ECO2_SETTINGS))))
+
+# The release 1.4 layout synthesizes the copy
+ifeq ($(LAYOUT),r14)
+$(STAMPS)/synth.hash: $(ECO2_SHARED_STAMPS)/eco2_source.done
+endif
 
 .PHONY: eco2-source eco2-netlist eco2-layout eco2-gds
 eco2-source: $(ECO2_SHARED_STAMPS)/eco2_source.done

@@ -138,6 +138,15 @@ release 1.2 on the patched database, with the clock wires compared against ECO
 ``build/views_eco2_base`` (or ``build/views_eco2_compact``). The stages read
 ECO 1's scripts and change none of them.
 
+ECO 2 can also be laid out from synthesis. ``LAYOUT=r14`` runs the release
+stages on ECO 2's patched copy, in the outline and with the settings of
+``FLOW_VARIANT``, with constraints/r14.sdc (the release constraints and the exit
+latch cuts), in folders of their own (``r14_base`` or ``r14_compact``)::
+
+    make route FLOW_VARIANT=base LAYOUT=r14
+
+Without ``LAYOUT`` the stages and their hashes are the releases'.
+
 Spare modules (release 1.3)
 ---------------------------
 
