@@ -107,7 +107,8 @@ short between VDD and ``net1162`` on M3. The flow's repair reports changed in
 form too (the hold repair's count of inserted buffers wraps in the log). The
 stage scripts are release inputs and stay as they are, so no ECO 1 database
 exists on this machine, and ECO 2 has not been laid out on one. The compact
-chain reached global routing and was stopped.
+chain ran to global routing beside it and then waited, so that only one full
+detailed route ran at a time.
 
 Layout trial
 ------------
@@ -134,6 +135,18 @@ AND2 on the held flop's net instead and reported -72.1 ps at that pin. In
 the flow's mode `scan_mode` is free, so that path ran from ``core_rst_n``
 through the latch. The gates were moved so that the latch has no timed path
 to the reset at all, and the constraints disable every arc of the clear gate.
+
+Release 1.4 layout from synthesis
+---------------------------------
+
+With no ECO 1 database to patch, ``make route FLOW_VARIANT=base LAYOUT=r14``
+was started on the patched copy (doc/build.rst, section ECO 2). Synthesis gave
+77,970 cells (the release RTL gives 77,806 instances with the installed
+tools), the floorplan read the release constraints and the exit latch cuts
+without error, and the run was stopped in global placement at the end of this
+work. The compact release chain, started again for the same reason, was
+stopped in its detailed routing (42,067 violations at the first iteration).
+Neither has a result yet.
 
 Not tested
 ----------
