@@ -123,6 +123,12 @@ eco_inputs := $(STAMPS)/extract.done flow/eco_signoff.tcl flow/pdn.tcl
 eco_output := $(RESULTS)/6_1_fill.odb
 eco_env := ECO_ODB=$(RESULTS)/5_route.odb ECO_SPEF=$(RESULTS)/5_route.spef
 eco_steps := run RUN_SCRIPT=$(CURDIR)/flow/eco_signoff.tcl RUN_LOG_NAME_STEM=eco_signoff
+# Release 1.4 routes the sign-off ECO's nets with every other wire held
+# (flow/r14_eco_signoff.tcl runs flow/eco_signoff.tcl so).
+ifeq ($(LAYOUT),r14)
+eco_inputs += flow/r14_eco_signoff.tcl flow/eco1_route.tcl
+eco_steps := run RUN_SCRIPT=$(CURDIR)/flow/r14_eco_signoff.tcl RUN_LOG_NAME_STEM=eco_signoff
+endif
 
 # The chain's own check of the ECO's result: slew and capacitance with the
 # filled database's extracted wires (flow/eco_check.tcl). It stops the chain
@@ -270,7 +276,7 @@ ci-eco1: eco1-source
 
 # ECO 2's patched copy: the lock, design and bench checks
 ci-eco2: eco2-source
-	signoff run signoff/adour_pcx_eco2.toml --only lock,design,bench --out build/ci/eco2
+	signoff run signoff/adour_pcx_r14.toml --only lock,design,bench --out build/ci/eco2
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early_$(FLOW_VARIANT)
@@ -421,19 +427,14 @@ spares-layout: $(SPARES_STAMPS)/spares_layout.done
 spares-gds: $(SPARES_STAMPS)/spares_gds.done
 
 # ECO 2: the resets held across the exit from scan mode
-# The patch eco/eco2.patch applies to ECO 1's copy. Its exit latches are
-# added to ECO 1's netlist and final database of FLOW_VARIANT by the one piece
-# of code flow/eco2_gates.tcl. Give ECO=eco2 to make signoff, views and the
-# own checks to judge the patched database.
+# The patch eco/eco2.patch applies to ECO 1's copy. Release 1.4 lays the copy
+# out from synthesis (LAYOUT=r14). The layout patch of ECO 2 on ECO 1's final
+# databases (flow/eco2_gates.tcl, flow/eco2_netlist.tcl, flow/eco2.tcl and
+# signoff/adour_pcx_eco2.toml) is no longer built: README names the commit
+# whose Makefile runs it.
 ECO2_SRC := build/eco2/src
-ECO2_VARIANT := eco2_$(FLOW_VARIANT)
-ECO2_RESULTS := $(WORK_HOME)/results/asap7/adour_pcx/$(ECO2_VARIANT)
-ECO2_REPORTS := $(WORK_HOME)/reports/asap7/adour_pcx/$(ECO2_VARIANT)
-ECO2_STAMPS := $(WORK_HOME)/stamps/$(ECO2_VARIANT)
 ECO2_SHARED_STAMPS := $(WORK_HOME)/stamps/eco2
-ECO2_SETTINGS := eco2 $(ECO_SETTINGS)
 ECO2_SHARED_SETTINGS := eco2 $(ECO_SHARED_SETTINGS)
-ECO2_NETLIST := $(ECO2_RESULTS)/eco2_netlist.v
 
 # Copy with both patches
 eco2_source_inputs := eco/eco1.patch eco/eco2.patch scripts/eco_source.sh design.json $(sort $(wildcard rtl/*.sv)) \
@@ -443,44 +444,15 @@ eco2_source_command := scripts/eco_source.sh eco/eco1.patch $(ECO2_SRC) && \
   patch --batch --forward --no-backup-if-mismatch -p1 -d $(ECO2_SRC) < eco/eco2.patch && \
   ! find $(ECO2_SRC) -name '*.rej' | grep -q .
 
-# ECO netlist: ECO 1's netlist with the exit latches
-eco2_netlist_inputs := $(ECO_STAMPS)/eco1_netlist.done flow/eco2_gates.tcl flow/eco1_gates.tcl flow/eco2_netlist.tcl
-eco2_netlist_output := $(ECO2_NETLIST)
-eco2_netlist_command := mkdir -p $(ECO2_RESULTS) && ECO2_START=$(ECO_NETLIST) ECO2_NETLIST=$(ECO2_NETLIST) \
-  $(call ECO_ORFS,$(CONFIG),$(ECO2_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco2_netlist.tcl \
-  RUN_LOG_NAME_STEM=eco2_netlist
-
-# The register cone comparison of ECO 1 (scripts/compare_cones.sh) builds a
-# combinational miter, which the exit latches' loops stop, so the patched
-# layout's netlist is compared with the copy's RTL by the command's rtl check,
-# which cuts a loop at cells of one name in both.
-
-# Layout patch on ECO 1's final database
-eco2_layout_inputs := $(ECO2_STAMPS)/eco2_netlist.done $(ECO_STAMPS)/eco1_gds.done flow/eco2.tcl flow/eco2_gates.tcl flow/eco1_gates.tcl \
-  flow/eco1.tcl flow/eco1_route.tcl constraints/eco2_exit_latch.sdc
-eco2_layout_output := $(ECO2_RESULTS)/6_1_fill.odb
-eco2_layout_command := mkdir -p $(ECO2_RESULTS) && cp $(ECO_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc && \
-  START_ODB=$(ECO_RESULTS)/6_final.odb START_SPEF=$(ECO_RESULTS)/6_final.spef ECO2_SDC=$(CURDIR)/constraints/eco2_exit_latch.sdc \
-  $(call ECO_ORFS,$(CONFIG),$(ECO2_VARIANT)) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco2.tcl \
-  RUN_LOG_NAME_STEM=eco2
-
-eco2_gds_inputs := $(ECO2_STAMPS)/eco2_layout.done
-eco2_gds_output := $(ECO2_RESULTS)/6_final.gds
-eco2_gds_command := $(call ECO_ORFS,$(CONFIG),$(ECO2_VARIANT)) do-6_final.sdc do-6_report do-gds
-
 $(foreach name,eco2_source,$(eval $(call eco_stage,$(name),$(ECO2_SHARED_STAMPS),$(ECO2_SHARED_SETTINGS))))
-$(foreach name,eco2_netlist eco2_layout eco2_gds,$(eval $(call eco_stage,$(name),$(ECO2_STAMPS),$(ECO2_SETTINGS))))
 
 # The release 1.4 layout synthesizes the copy
 ifeq ($(LAYOUT),r14)
 $(STAMPS)/synth.hash: $(ECO2_SHARED_STAMPS)/eco2_source.done
 endif
 
-.PHONY: eco2-source eco2-netlist eco2-layout eco2-gds
+.PHONY: eco2-source
 eco2-source: $(ECO2_SHARED_STAMPS)/eco2_source.done
-eco2-netlist: $(ECO2_STAMPS)/eco2_netlist.done
-eco2-layout: $(ECO2_STAMPS)/eco2_layout.done
-eco2-gds: $(ECO2_STAMPS)/eco2_gds.done
 
 # Sign-off of the final design
 # The command runs first, then the project's own checks on the final database
@@ -505,23 +477,6 @@ TILE_TARGETS := 143.5 119.9 108.6
 else
 TILE_TARGETS := 145.3 121.4 110.3
 endif
-else ifeq ($(ECO),eco2)
-FINAL_ODB := $(ECO2_RESULTS)/6_final.odb
-FINAL_DEP ?= $(ECO2_STAMPS)/eco2_gds.done $(ECO2_SHARED_STAMPS)/eco2_source.done
-FINAL_NETLIST := build/final/adour_pcx_$(ECO2_VARIANT).v
-FINAL_LOGS := build/final/$(ECO2_VARIANT)
-SIM_OUT := build/sim/$(ECO2_VARIANT)
-SIGNOFF_CONFIG := signoff/adour_pcx_eco2.toml
-SIGNOFF_OUT := build/signoff/adour_pcx_$(ECO2_VARIANT)
-VIEWS := build/views_$(ECO2_VARIANT)
-VIEWS_NAME := $(ECO2_VARIANT)
-CLOCK_WIRES_START := $(ECO_RESULTS)/6_final.odb
-OWN_CHECKS += final-clock-wires
-ifeq ($(FLOW_VARIANT),compact)
-TILE_TARGETS := 143.5 119.9 108.6
-else
-TILE_TARGETS := 145.3 121.4 110.3
-endif
 else ifeq ($(ECO),eco1)
 FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 FINAL_DEP ?= $(ECO_STAMPS)/eco1_gds.done
@@ -535,6 +490,23 @@ VIEWS_NAME := $(ECO_VARIANT)
 CLOCK_WIRES_START := $(FINAL_ODB_RELEASE)
 OWN_CHECKS += final-clock-wires
 # The tiles' targets published for the outline at SS, TT and FF
+ifeq ($(FLOW_VARIANT),compact)
+TILE_TARGETS := 143.5 119.9 108.6
+else
+TILE_TARGETS := 145.3 121.4 110.3
+endif
+else ifeq ($(LAYOUT),r14)
+# Release 1.4: the layout's own stage chain, judged against the tiles'
+# targets published for the outline, so that it replaces release 1.2 in place
+FINAL_ODB := $(FINAL_ODB_RELEASE)
+FINAL_DEP ?= $(STAMPS)/gds.done $(ECO2_SHARED_STAMPS)/eco2_source.done
+FINAL_NETLIST := build/final/adour_pcx_$(LAYOUT_VARIANT).v
+FINAL_LOGS := build/final/$(LAYOUT_VARIANT)
+SIM_OUT := build/sim/$(LAYOUT_VARIANT)
+SIGNOFF_CONFIG := signoff/adour_pcx_r14$(if $(filter compact,$(FLOW_VARIANT)),_compact).toml
+SIGNOFF_OUT := build/signoff/adour_pcx_$(LAYOUT_VARIANT)
+VIEWS := build/views_$(LAYOUT_VARIANT)
+VIEWS_NAME := $(LAYOUT_VARIANT)
 ifeq ($(FLOW_VARIANT),compact)
 TILE_TARGETS := 143.5 119.9 108.6
 else

@@ -16,7 +16,7 @@ The test command, which CI runs, is:
 
 It runs ``signoff run signoff/adour_pcx.toml --only
 lock,design,bench,coverage,mutants``, the lock, design and bench checks of
-ECO 1's and ECO 2's patched copies, and for each variant the flow through global placement
+ECO 1's and ECO 2's patched copies (ECO 2's with signoff/adour_pcx_r14.toml), and for each variant the flow through global placement
 with its checks, ``signoff run --early`` on the placed database, and the
 floorplan and scan check. The compact variant's flow runs beside the base
 one's, and its output is shown when it ends.
@@ -106,46 +106,35 @@ database's views into ``build/views_eco1_base`` (or
 1.1 exactly as they were released, because the patch touches only the copy
 and the ECO's stages write to folders of their own.
 
-ECO 2 (release 1.4)
+Release 1.4 (ECO 2)
 -------------------
 
 Release 1.4 is release 1.2 with the resets held across the exit from test
-mode, built and judged per outline:
+mode (ECO 2), laid out from synthesis in each outline:
 
 ::
 
-    make signoff FLOW_VARIANT=base ECO=eco2
-    make signoff FLOW_VARIANT=compact ECO=eco2
+    make signoff FLOW_VARIANT=base LAYOUT=r14
+    make signoff FLOW_VARIANT=compact LAYOUT=r14
 
-Each command builds ECO 1's database of the outline first if it is missing,
-then runs these stages:
-
-================  ==============================================================
-target            what it does
-================  ==============================================================
-eco2-source       applies eco/eco1.patch and eco/eco2.patch to a copy of the
-                  RTL, model and testbench under build/eco2/src
-eco2-netlist      writes the ECO netlist, ECO 1's netlist with the exit
-                  latches (flow/eco2_netlist.tcl)
-eco2-layout       patches ECO 1's final database of the outline with the same
-                  gates (flow/eco2.tcl)
-eco2-gds          writes the patched database's final report and GDS
-================  ==============================================================
-
-The command then runs signoff/adour_pcx_eco2.toml and the own checks of
-release 1.2 on the patched database, with the clock wires compared against ECO
-1's final database. ``make views ECO=eco2`` writes the views into
-``build/views_eco2_base`` (or ``build/views_eco2_compact``). The stages read
-ECO 1's scripts and change none of them.
-
-ECO 2 can also be laid out from synthesis. ``LAYOUT=r14`` runs the release
-stages on ECO 2's patched copy, in the outline and with the settings of
-``FLOW_VARIANT``, with constraints/r14.sdc (the release constraints and the exit
-latch cuts), in folders of their own (``r14_base`` or ``r14_compact``)::
-
-    make route FLOW_VARIANT=base LAYOUT=r14
-
+``make eco2-source`` applies eco/eco1.patch and eco/eco2.patch to a copy of
+the RTL, model and testbench under build/eco2/src. ``LAYOUT=r14`` then runs the
+release stages on that copy, in the outline and with the settings of
+``FLOW_VARIANT``, with constraints/r14.sdc (the release constraints and the
+exit latch cuts of constraints/eco2_exit_latch.sdc), in folders of their own
+(``r14_base`` or ``r14_compact``). One stage differs: the sign-off ECO runs
+flow/r14_eco_signoff.tcl, which runs flow/eco_signoff.tcl with the clock
+tree's double-spaced nets held while its router runs (design plan, section
+ECO 2). The command then runs signoff/adour_pcx_r14.toml (base) or
+signoff/adour_pcx_r14_compact.toml and release 1.2's own checks, with the
+tiles' targets published for the outline. ``make views LAYOUT=r14`` writes
+the views into ``build/views_r14_base`` (or ``build/views_r14_compact``).
 Without ``LAYOUT`` the stages and their hashes are the releases'.
+
+The layout patch of ECO 2 on ECO 1's final databases (flow/eco2_gates.tcl,
+flow/eco2_netlist.tcl, flow/eco2.tcl and signoff/adour_pcx_eco2.toml) is kept
+in the tree but no longer built: the README names the commit whose Makefile
+runs it.
 
 Spare modules (release 1.3)
 ---------------------------

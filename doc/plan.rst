@@ -1190,7 +1190,7 @@ prints their count.
 ECO 2
 -----
 
-Release 1.4 mends the exit from test mode in release 1.2's layouts. In scan
+Release 1.4 mends the exit from test mode of release 1.2. In scan
 mode each reset synchronizer passes its reset port straight to the registers,
 and its two flops run on the test clock. The integration notes' exit sequence
 asserts both resets with `clk_scan` held low and then lowers `scan_mode`, so
@@ -1236,23 +1236,14 @@ The channel's two checks on slot use and the scheduler's overflow check hold
 in functional mode only: scan shift and capture load every register with tester
 data.
 
-Patch and gates
-~~~~~~~~~~~~~~~
+Patch
+~~~~~
 
 ``eco/eco2.patch`` applies to ECO 1's copy (``make eco2-source`` lays both
 patches into ``build/eco2/src``). It holds the latch, the qualified checks and
-the testbench's scan cases (section Sign-off). ``flow/eco2_gates.tcl`` adds the
-gates to a loaded design. It finds each synchronizer's flops by their register
-names, the output gate as the one load of the second flop's QN net, the inverse
-of `scan_mode` at that gate's other input and the port at the first flop's
-inverter, checks each by tracing it to its port, and adds three cells per
-synchronizer: the two latch cells and an AND2 (``u_exit_merge``) of the
-inverse of `scan_mode` and ``exit_hold_n`` that takes the place of the inverse
-of `scan_mode` at the output gate. The flop's own path to the reset, which
-fans out to every control register, keeps its cells and gains one pin of load. ``flow/eco2_netlist.tcl`` applies it to
-ECO 1's netlist to write the ECO netlist (``make eco2-netlist``), and the layout
-patch applies it to ECO 1's final database, so the netlist and the layout carry
-one patch.
+the testbench's scan cases (section Sign-off). Release 1.4 synthesizes that
+copy and lays it out from the start (section Layout), so the two latch cells
+keep their instance names from the RTL to the layout.
 
 Constraints
 ~~~~~~~~~~~
@@ -1272,30 +1263,43 @@ of ECO 2 read the file after the release constraints
 under ``[[allow]]``. The release constraints stay as they are, because they are
 an input of every released stage.
 
-Layout patch
-~~~~~~~~~~~~
+Layout
+~~~~~~
 
-``flow/eco2.tcl`` runs on ECO 1's final database of each outline, in the steps
-of ECO 1's patch: every start cell locked, the gates placed in runs of fill of
-their width next to their loads, load-pin buffers for any slew or capacitance
-violation, the touched nets routed with every other wire held, and the area
-checked and rerouted in sessions of ``flow/eco1.tcl``'s own, which the new
-script calls rather than repeats. The gates use ECO 1's cell, net and pin
-helpers (``flow/eco1_gates.tcl``). The placement, mend and round steps repeat
-``flow/eco1.tcl``'s code, because that script is an input of release 1.2's
-stages and cannot be split into shared pieces without changing them.
-``scripts/check_clock_wires.tcl`` compares the clock wires with ECO 1's
-database.
+``LAYOUT=r14`` runs the release stages on the patched copy in either
+outline, with the outline's settings and constraints/r14.sdc, which reads the
+release constraints and constraints/eco2_exit_latch.sdc. The stages write to
+folders of their own (``r14_base``, ``r14_compact``), so the stage hashes of
+releases 1.0 and 1.1 stay as they were.
+
+One stage differs. The sign-off ECO runs ``flow/r14_eco_signoff.tcl``, which
+runs ``flow/eco_signoff.tcl`` unchanged but holds the clock tree's
+double-spaced nets (those with a non-default rule: ``clk_core``, ``clk_ring``,
+``clknet_0_clk_core`` and ``clknet_0_clk_ring``) as special wires while its
+router runs, with ECO 1's routing (``flow/eco1_route.tcl``). With the installed
+OpenROAD the sign-off ECO's router also reroutes wires near the nets that it
+routes, and on a rebuild of release 1.0 it left 12 spacing violations between
+those trunks, ``clk_a`` and the supply rails that its own rounds could not
+clear. Holding every wire, or every clock wire, failed in other ways
+(runs/r14.rst).
+
+The layout patch of ECO 2 on ECO 1's final databases (``flow/eco2_gates.tcl``,
+which adds the latch cells and an AND2 at each synchronizer's output gate,
+``flow/eco2_netlist.tcl``, ``flow/eco2.tcl`` and
+``signoff/adour_pcx_eco2.toml``) stays in the tree and is no longer built,
+because ECO 1's databases no longer rebuild with the installed tools
+(runs/eco2.rst). The README names the commit whose Makefile runs it.
 
 Sign-off
 ~~~~~~~~
 
-``signoff/adour_pcx_eco2.toml`` judges each outline as ``adour_pcx-eco2-base``
-or ``adour_pcx-eco2-compact``, with the patched copy as the design, the ECO
-netlist as the synthesized netlist and ECO 1's final database as the frozen
-start: no start cell moved, resized or removed, and at most six cells added.
-ECO 1's cone comparison is not run. It builds a combinational miter of each
-register's fan-in, and Yosys stops on the latch's loop ("Found combinational
-logic loop"). The command's ``rtl`` check, which cuts a loop at cells of one
-name in both designs, compares the patched layout's netlist with the patched
-RTL instead, and ``equiv`` compares it with the ECO netlist.
+``signoff/adour_pcx_r14.toml`` and ``signoff/adour_pcx_r14_compact.toml``
+judge each outline as ``adour_pcx-r14-base`` or ``adour_pcx-r14-compact``,
+with the patched copy as the design, the layout's own synthesized netlist as
+the equivalence reference, the modes of ``signoff/adour_pcx_eco2.modes.toml``
+and both latches' loops under ``[[allow]]``. The compact outline keeps release
+1.1's die-area goal. ECO 1's register cone comparison is not run: it builds a
+combinational miter of each register's fan-in, and Yosys stops on the latch's
+loop ("Found combinational logic loop"). The command's ``rtl`` check, which
+cuts a loop at cells of one name in both designs, compares the layout's
+netlist with the patched RTL instead.

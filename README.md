@@ -50,17 +50,25 @@ tie-net routing leaves a few markers that its rerouting rounds do not clear,
 and no sign-off run of signoff/adour_pcx_spares.toml has been made
 (runs/spares.rst). The targets below are release 1.2's.
 
-Release 1.4 is ECO 2 on release 1.2's layouts, both outlines. On releases
-1.0 to 1.2 the exit from test mode let the core reset go for two core edges
-while `core_rst_n` was still low, so host ports could accept requests and
-command ports send commands made of scan data. A set-reset latch of two gates
-in each reset synchronizer now holds the reset from the port's assertion in
-scan mode until the synchronizer has taken it, and the design's assertions
-hold in functional mode only (doc/plan.rst, section ECO 2). A patch in eco/
-changes ECO 1's copy, and flow/eco2.tcl adds six gates to each ECO 1 final
-database. It is not signed off yet: with the installed OpenROAD the release
-stages no longer rebuild release 1.0's database (the sign-off ECO's router
-stops), so ECO 1's database, the start of ECO 2, is missing (runs/eco2.rst).
+Release 1.4 is ECO 2: release 1.2 with the resets held across the exit from
+test mode, laid out from synthesis on both outlines. On releases 1.0 to 1.2
+the exit from test mode let the core reset go for two core edges while
+`core_rst_n` was still low, so host ports could accept requests and command
+ports send commands made of scan data. A set-reset latch of two gates in each
+reset synchronizer now holds the reset from the port's assertion in scan mode
+until the synchronizer has taken it, and the design's assertions hold in
+functional mode only (doc/plan.rst, section ECO 2). A patch in eco/ changes ECO
+1's copy, and `LAYOUT=r14` runs the release stages on that copy in folders of
+their own (`make signoff FLOW_VARIANT=base LAYOUT=r14`, and the same for
+`compact`). It is not signed off yet (runs/r14.rst).
+
+The layout patch of ECO 2 on release 1.2's final databases (flow/eco2.tcl,
+flow/eco2_gates.tcl, flow/eco2_netlist.tcl and signoff/adour_pcx_eco2.toml)
+is no longer built, because those databases no longer rebuild with the
+installed OpenROAD (runs/eco2.rst). It stays in the tree, and the Makefile of
+commit 6afbead runs it (`make signoff FLOW_VARIANT=base ECO=eco2`). ECO 1's
+layout patch and the spare modules' stage stay in the build, because they
+build releases 1.2 and 1.3.
 
 ## Targets
 
