@@ -233,15 +233,17 @@ grown by 5 ns (design review S16).
 The case analysis on the switch's OR inputs, on ``clk_scan``, ``scan_mode``
 and ``scan_en`` are the other exceptions. Each has its reason in a comment above it in the SDC.
 
-ECO 2 (release 1.4) adds one exception in a file of its own,
-``constraints/eco2_exit_latch.sdc``, which its sign-off modes read after this
-one. It disables every arc of the clear gate of each reset synchronizer's exit
-latch. That cuts the latch's loop and every path from the synchronizer's flop
+ECO 2 (release 1.4) adds exceptions in files of their own. The flow reads
+``constraints/eco2_exit_latch.sdc`` through ``constraints/r14.sdc``, and the
+sign-off modes read ``constraints/r14_exit_latch.sdc`` after this one. Both
+disable every arc of the clear gate of each reset synchronizer's exit latch.
+That cuts the latch's loop and every path from the synchronizer's flop
 through the latch. Outside scan mode the latch changes only while the flop's
-output is high, which holds the reset by itself, and in scan mode the inverse
-of `scan_mode` holds the output gate. An assertion in ``pcx_reset_sync``
-checks the first claim at every clock edge of the testbench (design plan,
-section ECO 2).
+output is high, which holds the reset by itself, and in scan mode the reset
+follows the port and not the latch. An assertion in ``pcx_reset_sync``
+checks the first claim at every clock edge of the testbench. The sign-off
+file also disables the set gate's arc from the clear gate's output, where the
+timer breaks the loop by itself (design plan, section ECO 2).
 
 Interface timing with the tiles
 -------------------------------

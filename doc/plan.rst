@@ -1248,20 +1248,27 @@ keep their instance names from the RTL to the layout.
 Constraints
 ~~~~~~~~~~~
 
-Each latch is a combinational loop. ``constraints/eco2_exit_latch.sdc``
-disables every arc of ``u_exit_clear``, which cuts the loop and the path from
-the flop through the latch. Outside scan mode ``exit_hold_n`` changes only
-while ``held`` is high (it rises as ``held`` rises, and ``exit_hold`` then
-falls), and ``held`` alone then forces the output gate, so no edge through the
-cut arcs reaches the reset. In scan mode the inverse of `scan_mode` is low and
-forces the output gate instead. An assertion in ``pcx_reset_sync`` checks at each clock
-edge outside scan mode that ``exit_hold`` changes only while ``held`` is high.
-It stopped both exit runs of the testbench on a scratch copy whose clear gate
-took the first flop instead (runs/eco2.rst). The sign-off modes
-of ECO 2 read the file after the release constraints
-(``signoff/adour_pcx_eco2.modes.toml``), and the configuration lists both loops
-under ``[[allow]]``. The release constraints stay as they are, because they are
-an input of every released stage.
+Each latch is a combinational loop. Every arc of ``u_exit_clear`` is
+disabled, which cuts the loop and the path from the flop through the latch.
+Outside scan mode ``exit_hold_n`` changes only while ``held`` is high (it rises
+as ``held`` rises, and ``exit_hold`` then falls), and ``held`` high alone holds
+the reset, so no edge through the cut arcs reaches the reset. In scan mode the
+reset follows the port and not the latch. An assertion in ``pcx_reset_sync``
+checks at each clock edge outside scan mode that ``exit_hold`` changes only
+while ``held`` is high. It stopped both exit runs of the testbench on a scratch
+copy whose clear gate took the first flop instead (runs/eco2.rst).
+
+The flow reads the cut from ``constraints/eco2_exit_latch.sdc`` through
+``constraints/r14.sdc``. The sign-off modes
+(``signoff/adour_pcx_r14.modes.toml``) read ``constraints/r14_exit_latch.sdc``
+after the release constraints instead: the same cut, and the arc from B to Y
+of each ``u_exit_set`` disabled too. In the sign-off sessions the timer broke
+each loop at that arc, with the clear gate's arcs already disabled, and the
+command's ``constrained`` check failed on the first record run of the base
+outline because no constraint named that cut (runs/r14.rst). The
+arc's only input is the clear gate's output, so no timed path is lost. The
+configuration lists both loops under ``[[allow]]``. The release constraints
+stay as they are, because they are an input of every released stage.
 
 Layout
 ~~~~~~
@@ -1296,7 +1303,7 @@ Sign-off
 ``signoff/adour_pcx_r14.toml`` and ``signoff/adour_pcx_r14_compact.toml``
 judge each outline as ``adour_pcx-r14-base`` or ``adour_pcx-r14-compact``,
 with the patched copy as the design, the layout's own synthesized netlist as
-the equivalence reference, the modes of ``signoff/adour_pcx_eco2.modes.toml``
+the equivalence reference, the modes of ``signoff/adour_pcx_r14.modes.toml``
 and both latches' loops under ``[[allow]]``. The compact outline keeps release
 1.1's die-area goal. ECO 1's register cone comparison is not run: it builds a
 combinational miter of each register's fan-in, and Yosys stops on the latch's

@@ -559,39 +559,31 @@ records the runs so far.
 Release 1.4
 ===========
 
-Release 1.4 is ECO 2 on release 1.2's final databases: each reset
-synchronizer holds its reset across the exit from test mode, and the design's
-assertions hold in functional mode only. doc/plan.rst, section ECO 2, gives the
-exit latch, its constraints and the layout patch, and runs/eco2.rst the tests
-that fail on release 1.2 and pass on release 1.4.
+Release 1.4 is ECO 2: release 1.2 with each reset synchronizer holding its
+reset across the exit from test mode, and the design's assertions holding in
+functional mode only. It is laid out from synthesis on both outlines.
+doc/plan.rst, section ECO 2, gives the exit latch, its constraints and the
+layout, runs/eco2.rst the tests that fail on release 1.2 and pass on release
+1.4, and runs/r14.rst the layout runs.
 
 Build
 -----
 
 ::
 
-    make signoff FLOW_VARIANT=base ECO=eco2
-    make signoff FLOW_VARIANT=compact ECO=eco2
+    make signoff FLOW_VARIANT=base LAYOUT=r14
+    make signoff FLOW_VARIANT=compact LAYOUT=r14
 
-Each command adds the six gates to ECO 1's final database of the outline
-(flow/eco2.tcl), writes the GDS, runs signoff/adour_pcx_eco2.toml, named
-``adour_pcx-eco2-base`` or ``adour_pcx-eco2-compact``, and runs release 1.2's
-own checks with the clock wires compared against ECO 1's database (doc/build.rst,
-section ECO 2).
+Each command lays out ECO 2's patched copy from synthesis in the outline
+(folders ``r14_base`` and ``r14_compact``), runs signoff/adour_pcx_r14.toml or
+signoff/adour_pcx_r14_compact.toml, named ``adour_pcx-r14-base`` or
+``adour_pcx-r14-compact``, and runs release 1.2's own checks with the tiles'
+targets published for the outline (doc/build.rst, section Release 1.4).
 
 Status
 ------
 
-Release 1.4 is not signed off, and no patched database exists yet. The
-patched copy passes the command's design and bench checks, and the ECO netlist
-its gate-level runs and the four-state reset run. The layout patch routed
-clean in a trial on the base outline's rebuilt routed database. ECO 1's final
-database, its start, could not be rebuilt: with the installed OpenROAD the base
-chain no longer reproduces release 1.0, and its sign-off ECO stops with 13
-routing violations, 12 of them between supply rails and clock nets with the
-tree's spacing rule (runs/eco2.rst, section Rebuild of the start databases).
-The release stages are not changed to mend that, so releases 1.0 to 1.2 do not
-rebuild on this machine either.
+RESULTS
 
 Limits of the verification
 ==========================

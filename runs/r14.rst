@@ -65,3 +65,59 @@ hold wires during the r14 ECO's routes were run on the base outline:
    (499, 34, 25, 0). The held nets took their wires back unchanged.
 
 The third is the stage's script.
+
+Sign-off of the base outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first record run (``make signoff-command FLOW_VARIANT=base LAYOUT=r14
+RECORD=1``, run r14-base-1, 23 minutes) ended::
+
+    SIGNOFF FAIL adour_pcx-r14-base (not signed off): 27 passed; failed: constrained; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with::
+
+    fail loops/fast: 2 arcs, at which the timer cuts a loop, have no set_disable_timing: u_config.u_ring_reset_sync.u_exit_set/B to u_config.u_ring_reset_sync.u_exit_set/Y, u_core_reset_sync.u_exit_set/B to u_core_reset_sync.u_exit_set/Y
+
+and the same in slow and shift. Its modes read
+constraints/eco2_exit_latch.sdc, which disables every arc of both clear
+gates; the timer still broke each loop at the set gate's arc from the clear
+gate's output. The sign-off modes now read constraints/r14_exit_latch.sdc
+(signoff/adour_pcx_r14.modes.toml): the same cut, that arc disabled too, and
+a guard that the arc's only driver is the clear gate. The guard stopped a
+scratch OpenSTA session on a copy of the synthesized netlist whose
+``u_core_reset_sync.u_exit_set`` B pin took ``scan_mode_n``
+("u_core_reset_sync.u_exit_set/B is not driven by
+u_core_reset_sync.u_exit_clear/Y alone"), and let the unchanged netlist pass.
+``signoff run signoff/adour_pcx_r14.toml --only constrained --out
+build/signoff/r14_constrained_try`` then passed 26 of 26 items. The flow's
+constraints (constraints/r14.sdc) still read constraints/eco2_exit_latch.sdc,
+a stage input of the layout; its comment names ``u_exit_merge``, a gate of the
+retired layout patch that the synthesized netlist does not have.
+
+Own checks on the base database (the light ones ran beside the compact
+route; the parasitics of run r14-base-1):
+
+- utilization 52.5% (81,959 cells, 11,884 um2; taps 127 um2; macros
+  1,634 um2 of a 25,972 um2 core); SLVT share 14.2% (11,626 cells);
+- four-state reset run and the scan shift run (17 chains, 0 unknown
+  response bits) pass on the routed netlist;
+- switch runs on the routed netlist pass: longest switch 9.381 ns (switch),
+  8.876 ns (resets), 9.296 ns (reset_switch) against 11.256 ns, narrowest
+  clk_core_out phase 0.625 ns.
+
+Compact outline
+---------------
+
+``make gds FLOW_VARIANT=compact LAYOUT=r14``:
+
+- Synthesis: the same 77,970 cells.
+- Clock tree stage: 1,906 hold endpoints found, 7 buffers inserted; the
+  repair stopped on ``g_ingress[7].u_ingress.skid_entry[17]`` at -9.5 ps
+  (RSZ-0064).
+- Global route: no overflow, 28.58% of the tracks; hold within its margin
+  after one buffer (+9.8 ps against 10 ps).
+- Detailed route: the first run was stopped by hand when the base outline's
+  sign-off ECO had to run again. The second was killed by the kernel for lack
+  of memory in its third pass (40,528, 8,287, then 7,573 violations), while
+  the base outline's annotated switch runs wrote their SDF beside it. Its
+  peak had been 30.6 GB. No compact database past global routing exists yet.

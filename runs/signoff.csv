@@ -65,3 +65,19 @@ adour_pcx-eco1-compact,setup_slack_ns,0.024233
 adour_pcx-eco1-compact,synth_cells,77805
 adour_pcx-eco1-compact,timed_endpoints,94861
 adour_pcx-eco1-compact,wire_length_um,490493
+adour_pcx-r14-base,bench_accepted_grequests_per_s,6.4
+adour_pcx-r14-base,bench_idle_latency_cycles,7
+adour_pcx-r14-base,bench_random_grequests_per_s,5.788
+adour_pcx-r14-base,cell_area_um2,11884.3
+adour_pcx-r14-base,core_area_um2,25971.8
+adour_pcx-r14-base,die_area_um2,27421.4
+adour_pcx-r14-base,excepted_endpoints,1936
+adour_pcx-r14-base,exceptions,22
+adour_pcx-r14-base,hold_slack_ns,0.005996
+adour_pcx-r14-base,max_delays_ns,1.5
+adour_pcx-r14-base,period_ns,1.25
+adour_pcx-r14-base,power_mw,112.876
+adour_pcx-r14-base,setup_slack_ns,0.027077
+adour_pcx-r14-base,synth_cells,77954
+adour_pcx-r14-base,timed_endpoints,94948
+adour_pcx-r14-base,wire_length_um,515815

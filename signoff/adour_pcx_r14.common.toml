@@ -1,6 +1,6 @@
 # Release 1.4: ECO 2's patched copy (both patches) laid out from synthesis in
 # the outline of $variant (make gds LAYOUT=r14). Shared by both outlines.
-include = ["signoff/adour_pcx.limits.toml", "signoff/adour_pcx.common.toml", "signoff/adour_pcx_eco2.modes.toml", "signoff/adour_pcx_$variant.power.toml"]
+include = ["signoff/adour_pcx.limits.toml", "signoff/adour_pcx.common.toml", "signoff/adour_pcx_r14.modes.toml", "signoff/adour_pcx_$variant.power.toml"]
 design = "build/eco2/src/design.json"
 
 [files]
