@@ -583,7 +583,17 @@ targets published for the outline (doc/build.rst, section Release 1.4).
 Status
 ------
 
-RESULTS
+Release 1.4 is not released. The base outline's layout signs off: its
+record run r14-base-2 ended ``SIGNOFF PASS adour_pcx-r14-base: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record``, and the
+own checks run so far pass (README, section Release 1.4, base outline).
+Its release run at commit 160aca8 (``signoff run signoff/adour_pcx_r14.toml
+-D variant=base --release --out build/signoff/r14_release_base``) ended
+``SIGNOFF PASS adour_pcx-r14-base: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``. The compact outline has no database past global routing: its
+detailed route was stopped once by hand and once by the kernel for lack of
+memory beside other runs (runs/r14.rst). Its sign-off, both outlines' views
+and the compact release run remain.
 
 Limits of the verification
 ==========================

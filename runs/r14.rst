@@ -94,8 +94,25 @@ constraints (constraints/r14.sdc) still read constraints/eco2_exit_latch.sdc,
 a stage input of the layout; its comment names ``u_exit_merge``, a gate of the
 retired layout patch that the synthesized netlist does not have.
 
-Own checks on the base database (the light ones ran beside the compact
-route; the parasitics of run r14-base-1):
+The second record run (``make signoff-command FLOW_VARIANT=base LAYOUT=r14
+RECORD=1``, run r14-base-2, 19 minutes) ended::
+
+    SIGNOFF PASS adour_pcx-r14-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +27.1 ps (FAST, SS, host1_data[11] into an ingress register), hold
++6.0 ps (FF), shift setup +119.2 ps, IR drop 2.15% (VDD) and 2.47% (VSS),
+112.9 mW at TT (estimates), 0 DRC violations and 0 router violations. Its
+16 figures went into runs/signoff.csv. The release run at commit 160aca8
+(``signoff run signoff/adour_pcx_r14.toml -D variant=base --release --out
+build/signoff/r14_release_base``, 20 minutes) ended::
+
+    SIGNOFF PASS adour_pcx-r14-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with record 18 of 18 items passed.
+
+Own checks on the base database (those before the second record run used
+run r14-base-1's parasitics, which the second run wrote again from the same
+database):
 
 - utilization 52.5% (81,959 cells, 11,884 um2; taps 127 um2; macros
   1,634 um2 of a 25,972 um2 core); SLVT share 14.2% (11,626 cells);
@@ -103,7 +120,21 @@ route; the parasitics of run r14-base-1):
   response bits) pass on the routed netlist;
 - switch runs on the routed netlist pass: longest switch 9.381 ns (switch),
   8.876 ns (resets), 9.296 ns (reset_switch) against 11.256 ns, narrowest
-  clk_core_out phase 0.625 ns.
+  clk_core_out phase 0.625 ns;
+- switch runs with the layout's delays (make final-switch-sdf): all six
+  pass; longest switch 10.628 ns at SS as the bench counts it, narrowest
+  clk_core_out phase 0.594 ns at SS and 0.609 ns at FF;
+- insertion (make final-insertion): clk_core 266.0, 209.5 and 181.8 ps at
+  SS, TT and FF in FAST with skew 34.4, 29.2 and 27.6 ps; clk_core_out
+  98.9, 69.4 and 53.2 ps (FAST), 98.0, 69.0 and 53.2 ps (SLOW); all 12
+  sessions pass;
+- interface with the tiles (make final-interface), against release 1.0's
+  published tile targets (145.3, 121.4 and 110.3 ps; 143.9, 120.0 and 109.0
+  ps measured on this layout): all 12 sessions pass, least slack +0.9 ps
+  (PHY output hold at FF with the tiles 25 ps late), then +5.4 ps (host
+  input setup at SS, +25 ps).
+
+Not run on the base outline: the views (make views LAYOUT=r14).
 
 Compact outline
 ---------------

@@ -71,6 +71,8 @@ rebuild-base-2          sign-off ECO         -9.04 ps  n/a       +0.82 ps   n/a 
                         (stopped)
 eco2-trial-base         ECO 2 patch on the   n/a       n/a       n/a        n/a       0      n/a
                         rebuilt route
+r14-base                sign-off ECO         +0.37 ps  n/a       +6.00 ps   0         0      n/a
+r14-base-2              routed, sign-off     +27.1 ps  0         +6.0 ps    0         0      52.5%
 ======================  ===================  ========  ========  =========  ========  =====  ===========
 
 The spares rows give, under DRC, the markers on the tie nets that the spares
@@ -80,7 +82,9 @@ stage's area check found when the run stopped, before any sign-off run
 The rebuild-base-2 row gives the sign-off ECO's own figures before its repair
 in the flow's mode and its router's count when it stopped, and the
 eco2-trial-base row the area check of ECO 2's layout trial on that rebuild's
-routed database (runs/eco2.rst).
+routed database (runs/eco2.rst). The r14-base row gives release 1.4's sign-off
+ECO after its repair, in the flow's mode, and its router's count; r14-base-2
+the sign-off command's record run on that layout (runs/r14.rst).
 
 The compact-build row gives the sign-off command's figures of the compact
 variant (setup in FAST at SS, the worst hold over every mode and corner, the
@@ -138,4 +142,8 @@ eco2.rst            ECO 2: the scan exit cases that fail on release 1.2 and pass
                     with the exit latch at RTL and gate level, the latch check,
                     the layout trial, and the rebuild that no longer reproduces
                     release 1.0 with the installed OpenROAD
+r14.rst             release 1.4 laid out from synthesis: the sign-off ECO's
+                    router with the double-spaced clock nets held, the loop
+                    cut that sign-off named, the base outline's record run
+                    and own checks, and the compact route's stops
 ==================  =============================================================

@@ -60,7 +60,11 @@ until the synchronizer has taken it, and the design's assertions hold in
 functional mode only (doc/plan.rst, section ECO 2). A patch in eco/ changes ECO
 1's copy, and `LAYOUT=r14` runs the release stages on that copy in folders of
 their own (`make signoff FLOW_VARIANT=base LAYOUT=r14`, and the same for
-`compact`). It is not signed off yet (runs/r14.rst).
+`compact`). On the base outline its record run r14-base-2 ended
+`SIGNOFF PASS adour_pcx-r14-base: 28 passed`, its release run at commit
+160aca8 ended `SIGNOFF PASS adour_pcx-r14-base: 29 passed`, and the own
+checks that have run pass (table below). The compact outline has no layout past global
+routing yet, so release 1.4 is not released (runs/r14.rst).
 
 The layout patch of ECO 2 on release 1.2's final databases (flow/eco2.tcl,
 flow/eco2_gates.tcl, flow/eco2_netlist.tcl and signoff/adour_pcx_eco2.toml)
@@ -115,12 +119,55 @@ involve the queue macros rest on their abstract views and are estimates.
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (the same RTL and bench) | signoff coverage on the patched copy |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants on the patched copy |
 
+### Release 1.4, base outline
+
+Figures of the sign-off command from record run r14-base-2 and of the own
+checks on the same database with that run's parasitics (runs/r14.rst). The
+queue macros' figures rest on their abstract views and are estimates.
+
+| target | limit | base, release 1.4 | run |
+|---|---|---|---|
+| setup, FAST and SLOW, every corner | slack 0 or more | +27.1 ps (FAST, SS, a host input), +32.4 ps (SLOW, SS, the clock select into the switch) | signoff |
+| hold, FAST and SLOW, every corner | slack 0 or more | +6.0 ps (FF) | signoff |
+| setup and hold, shift | slack 0 or more | setup +119.2 ps, hold +6.0 ps (FF) | signoff |
+| minimum pulse width | slack 0 or more | FAST +535.7, +557.7 and +570.3 ps, SLOW +585.8, +597.8 and +604.4 ps at SS, TT and FF | signoff |
+| slew and capacitance | Liberty limits | 0 pins over; worst slew 0.313 ns of 0.32 ns, capacitance 18.8 fF of 23.0 fF | signoff |
+| throughput, FAST | 6.4 G requests/s | 6.400 (random banks: 5.788) | signoff bench |
+| idle latency | 8 cycles at most | 7 | signoff bench |
+| clock insertion | 350 ps | 266.0 ps at SS, 209.5 ps at TT, 181.8 ps at FF (FAST) | scripts/clock_insertion.tcl |
+| skew within clk_core | 80 ps | 34.4 ps at SS, 27.6 ps at FF (FAST) | scripts/clock_insertion.tcl |
+| clk_core_out latency | 150 ps | 98.9 ps at SS, 53.2 ps at FF (FAST); 98.0 and 53.2 ps (SLOW) | scripts/clock_insertion.tcl |
+| port-register skew | 62.5 ps in FAST | 10.4 ps at SS | signoff clocks |
+| interface with the tiles | slack 0 or more, tiles 25 ps either side of the published target | every group met in both modes at SS, TT and FF, least +0.9 ps (PHY output hold, FF, +25 ps) | make final-interface LAYOUT=r14 |
+| clock switch | 6 clk_b cycles (11.26 ns) | at most 9.381 ns, narrowest phase 0.625 ns | switch runs on the routed netlist |
+| clock switch with the layout's delays | 6 clk_b cycles, whole pulses | all six runs pass; at most 10.628 ns, narrowest clk_core_out phase 0.594 ns at SS | make final-switch-sdf LAYOUT=r14 |
+| equivalence | final netlist against its synthesized netlist | pass | signoff equiv |
+| SLVT share | 32% of cells | 14.2% | scripts/slvt_share.tcl |
+| starting utilization | 53% | 52.5% routed | scripts/utilization.tcl |
+| size | about 48,000 cells | 77,954 cells synthesized at WINDOW 8, 81,959 placed | signoff size |
+| global route | no overflow | 0 overflow, 24.1% of the tracks | flow |
+| detailed route | no violations | 0, and 0 after the sign-off ECO's route | signoff routing |
+| DRC and LVS | clean | pass | signoff |
+| static IR drop | 3% per rail | VDD 2.15%, VSS 2.47% (estimate) | signoff ir |
+| power | recorded | 112.9 mW at TT on the workload test (estimate) | signoff power |
+| scan chains | 16 core chains and one ring chain | 17 chains shift and capture, 0 unknown response bits | scan shift run, routed netlist |
+| reset to known outputs | no unknown control output | pass | four-state reset run, routed netlist |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | signoff |
+
 ## Open items
 
 No check of the sign-off command is open for any release, and
 signoff/pending is gone: equiv, the one row that release 1.2 left open
 against the full synthesis of the patched RTL, passes against the ECO
 netlist on both outlines (runs/eco1.rst, section Equivalence reference).
+
+Release 1.4 is open: the compact outline's layout (its detailed route was
+stopped twice, runs/r14.rst), its sign-off, own checks and release run, and
+the views of both outlines.
+constraints/eco2_exit_latch.sdc, which the release 1.4 flow reads, still
+describes a gate of the retired layout patch (u_exit_merge) in its comment;
+the file is a stage input of the release 1.4 layouts, so its comment changes
+with their next rebuild.
 
 The limits of the verification (what the benches, the gate-level runs and the
 command's equivalence checks leave out) are listed in doc/release.rst,
