@@ -51,7 +51,7 @@ and no sign-off run of signoff/adour_pcx_spares.toml has been made
 (runs/spares.rst). The targets below are release 1.2's.
 
 Release 1.4 is ECO 2: release 1.2 with the resets held across the exit from
-test mode, laid out from synthesis on both outlines. On releases 1.0 to 1.2
+test mode, laid out from synthesis in each outline. On releases 1.0 to 1.2
 the exit from test mode let the core reset go for two core edges while
 `core_rst_n` was still low, so host ports could accept requests and command
 ports send commands made of scan data. A set-reset latch of two gates in each
