@@ -123,10 +123,11 @@ eco_inputs := $(STAMPS)/extract.done flow/eco_signoff.tcl flow/pdn.tcl
 eco_output := $(RESULTS)/6_1_fill.odb
 eco_env := ECO_ODB=$(RESULTS)/5_route.odb ECO_SPEF=$(RESULTS)/5_route.spef
 eco_steps := run RUN_SCRIPT=$(CURDIR)/flow/eco_signoff.tcl RUN_LOG_NAME_STEM=eco_signoff
-# Release 1.4 routes the sign-off ECO's nets with every other wire held
+# Release 1.4 runs each of the sign-off ECO's detailed routes in a session of
+# its own, with the double-spaced clock nets' wires held
 # (flow/r14_eco_signoff.tcl runs flow/eco_signoff.tcl so).
 ifeq ($(LAYOUT),r14)
-eco_inputs += flow/r14_eco_signoff.tcl flow/eco1_route.tcl
+eco_inputs += flow/r14_eco_signoff.tcl flow/r14_route_session.tcl flow/eco1_route.tcl
 eco_steps := run RUN_SCRIPT=$(CURDIR)/flow/r14_eco_signoff.tcl RUN_LOG_NAME_STEM=eco_signoff
 endif
 
@@ -507,6 +508,8 @@ SIGNOFF_CONFIG := signoff/adour_pcx_r14$(if $(filter compact,$(FLOW_VARIANT)),_c
 SIGNOFF_OUT := build/signoff/adour_pcx_$(LAYOUT_VARIANT)
 VIEWS := build/views_$(LAYOUT_VARIANT)
 VIEWS_NAME := $(LAYOUT_VARIANT)
+# The views read the sign-off modes' constraint files, the exit latch cuts too
+VIEWS_SDC := constraints/adour_pcx.sdc constraints/r14_exit_latch.sdc
 ifeq ($(FLOW_VARIANT),compact)
 TILE_TARGETS := 143.5 119.9 108.6
 else
@@ -636,4 +639,4 @@ final-switch-sdf: $(FINAL_NETLIST)
 # Liberty view comes from a session with its corner alone.
 .PHONY: views
 views: $(FINAL_DEP)
-	FLOW_HOME=$(FLOW_HOME) scripts/write_views.sh $(VIEWS_NAME) $(VIEWS)
+	FLOW_HOME=$(FLOW_HOME) VIEWS_SDC="$(VIEWS_SDC)" scripts/write_views.sh $(VIEWS_NAME) $(VIEWS)

@@ -123,12 +123,15 @@ release stages on that copy, in the outline and with the settings of
 ``FLOW_VARIANT``, with constraints/r14.sdc (the release constraints and the
 exit latch cuts of constraints/eco2_exit_latch.sdc), in folders of their own
 (``r14_base`` or ``r14_compact``). One stage differs: the sign-off ECO runs
-flow/r14_eco_signoff.tcl, which runs flow/eco_signoff.tcl with the clock
+flow/r14_eco_signoff.tcl, which runs flow/eco_signoff.tcl with each detailed
+route in an OpenROAD session of its own (flow/r14_route_session.tcl), the clock
 tree's double-spaced nets held while its router runs (design plan, section
 ECO 2). The command then runs signoff/adour_pcx_r14.toml (base) or
 signoff/adour_pcx_r14_compact.toml and release 1.2's own checks, with the
 tiles' targets published for the outline. ``make views LAYOUT=r14`` writes
-the views into ``build/views_r14_base`` (or ``build/views_r14_compact``).
+the views into ``build/views_r14_base`` (or ``build/views_r14_compact``),
+with the exit latch cuts of constraints/r14_exit_latch.sdc in every mode's
+constraints.
 Without ``LAYOUT`` the stages and their hashes are the releases'.
 
 The layout patch of ECO 2 on ECO 1's final databases (flow/eco2_gates.tcl,

@@ -1280,15 +1280,21 @@ folders of their own (``r14_base``, ``r14_compact``), so the stage hashes of
 releases 1.0 and 1.1 stay as they were.
 
 One stage differs. The sign-off ECO runs ``flow/r14_eco_signoff.tcl``, which
-runs ``flow/eco_signoff.tcl`` unchanged but holds the clock tree's
-double-spaced nets (those with a non-default rule: ``clk_core``, ``clk_ring``,
-``clknet_0_clk_core`` and ``clknet_0_clk_ring``) as special wires while its
-router runs, with ECO 1's routing (``flow/eco1_route.tcl``). With the installed
-OpenROAD the sign-off ECO's router also reroutes wires near the nets that it
-routes, and on a rebuild of release 1.0 it left 12 spacing violations between
-those trunks, ``clk_a`` and the supply rails that its own rounds could not
-clear. Holding every wire, or every clock wire, failed in other ways
-(runs/r14.rst).
+runs ``flow/eco_signoff.tcl`` unchanged but runs each of its detailed routes
+in an OpenROAD session of its own (``flow/r14_route_session.tcl``), which holds
+the clock tree's double-spaced nets (those with a non-default rule:
+``clk_core``, ``clk_ring``, ``clknet_0_clk_core`` and ``clknet_0_clk_ring``)
+as special wires while the router runs, with ECO 1's routing
+(``flow/eco1_route.tcl``). The ECO session then takes every signal net's wire
+from the routed database. With the installed OpenROAD the sign-off ECO's
+router also reroutes wires near the nets that it routes, and on a rebuild of
+release 1.0 it left 12 spacing violations between those trunks, ``clk_a`` and
+the supply rails that its own rounds could not clear. Holding every wire, or
+every clock wire, failed in other ways. A route in a session that had already
+run the router worked on the design that the router had last read: on the
+compact outline, after three routes had stopped with DRT-1231, the fourth
+left 3,182 violations, and two more routes of those nets left the same
+3,182 (runs/r14.rst).
 
 The layout patch of ECO 2 on ECO 1's final databases (``flow/eco2_gates.tcl``,
 which adds the latch cells and an AND2 at each synchronizer's output gate,

@@ -64,7 +64,37 @@ hold wires during the r14 ECO's routes were run on the base outline:
    (103 wires around 53 cells), and the next route ended with 0 violations
    (499, 34, 25, 0). The held nets took their wires back unchanged.
 
-The third is the stage's script.
+The third, with one change (next section), is the stage's script.
+
+A routing session for each route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the compact outline the same script (commit ae5b4e9) stopped three times
+with DRT-1231 at scan enable pins
+(``g_ingress[5].u_ingress.head_entry[7]``,
+``g_channel[15].u_channel.u_scheduler.g_bank[0].timer_q[1]`` and
+``g_channel[11].u_channel.u_scheduler.bank_free_q[4]``), freeing 185, 139 and
+119 wires around them. The fourth route, in the same session, started at
+11,999 violations and left 3,182 on 818 nets (shorts and end-of-line
+keep-outs on M2 to M4, clustered around x 90 to 120 um, y 40 to 60 um and
+along y 100 to 115 um), with the count unchanged through every pass. Routing
+those 816 signal nets again from no wire left the same 3,182 twice, starting
+at 11,999 and 11,832. The run was stopped in its last round. ECO 1's routing
+had already recorded that a second router call in one session works on the
+design that the router read first (flow/eco1_route.tcl).
+
+``flow/r14_eco_signoff.tcl`` now writes the database before each route and
+runs the router in a child OpenROAD session (``flow/r14_route_session.tcl``,
+same threads), which holds the four nets, routes, and writes the routed
+database. The ECO session takes every signal net's wire from it and checks
+that each wire's length and shape count came over unchanged. A router error
+in the child comes back as the ECO session's error, so flow/eco_signoff.tcl
+frees pins as before. The held nets' wires no longer need giving back after an
+error, since the ECO session never holds them.
+
+On the compact outline the three DRT-1231 stops came again at the same pins,
+and the fourth route, in a session of its own, went 5,125, 699, 457, 31, 0
+violations; 83,120 wires came back into the ECO session.
 
 Sign-off of the base outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

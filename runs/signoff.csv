@@ -81,3 +81,19 @@ adour_pcx-r14-base,setup_slack_ns,0.027077
 adour_pcx-r14-base,synth_cells,77954
 adour_pcx-r14-base,timed_endpoints,94948
 adour_pcx-r14-base,wire_length_um,515815
+adour_pcx-r14-compact,bench_accepted_grequests_per_s,6.4
+adour_pcx-r14-compact,bench_idle_latency_cycles,7
+adour_pcx-r14-compact,bench_random_grequests_per_s,5.788
+adour_pcx-r14-compact,cell_area_um2,11875.4
+adour_pcx-r14-compact,core_area_um2,21148.7
+adour_pcx-r14-compact,die_area_um2,22458.6
+adour_pcx-r14-compact,excepted_endpoints,1936
+adour_pcx-r14-compact,exceptions,22
+adour_pcx-r14-compact,hold_slack_ns,0.005238
+adour_pcx-r14-compact,max_delays_ns,1.5
+adour_pcx-r14-compact,period_ns,1.25
+adour_pcx-r14-compact,power_mw,112.74
+adour_pcx-r14-compact,setup_slack_ns,0.020467
+adour_pcx-r14-compact,synth_cells,77954
+adour_pcx-r14-compact,timed_endpoints,94909
+adour_pcx-r14-compact,wire_length_um,494035

@@ -12,6 +12,8 @@ variant=${1:?usage: scripts/write_views.sh VARIANT [VIEWS]}
 views=${2:-build/views}
 results=build/flow/results/asap7/adour_pcx/$variant
 parasitics=build/signoff/adour_pcx_$variant/parasitics
+# The sign-off modes' constraint files, read in order
+sdc_files=${VIEWS_SDC:-constraints/adour_pcx.sdc}
 jobs=${VIEW_JOBS:-2}
 openroad="timeout ${VIEW_TIMEOUT:-1800} openroad -exit -no_init -no_splash -threads 1"
 
@@ -22,10 +24,10 @@ fail() {
 
 # Check the inputs
 for file in $results/6_final.odb $results/6_final.gds $parasitics/SS.spef $parasitics/TT.spef \
-  $parasitics/FF.spef constraints/adour_pcx.sdc; do
+  $parasitics/FF.spef $sdc_files; do
   [ -r "$file" ] || fail "cannot read $file"
 done
-echo "write_views: variant $variant into $views"
+echo "write_views: variant $variant into $views, constraints $sdc_files"
 
 # Clear the earlier views
 mkdir -p "$views"
@@ -74,7 +76,7 @@ fi
 start layout ODB=$results/6_final.odb OUT="$views" $openroad scripts/write_views_layout.tcl
 for mode in fast slow shift; do
   start sdc_$mode VIEW=sdc MODE=$mode CORNERS="SS TT FF" ODB=$results/6_final.odb SPEF_DIR=$parasitics \
-    SDC=constraints/adour_pcx.sdc OUT="$views" WORK="$views"/work $openroad scripts/write_views_timing.tcl
+    SDC="$sdc_files" OUT="$views" WORK="$views"/work $openroad scripts/write_views_timing.tcl
 done
 finish || fail "abstract, netlist or constraints"
 

@@ -13,9 +13,18 @@ if {$view ni {sdc liberty}} {
   puts "write_views_timing: FAIL unknown view $view"
   exit 1
 }
-if {$view eq "sdc" && (![info exists ::env(SDC)] || ![file readable $::env(SDC)])} {
-  puts "write_views_timing: FAIL an SDC view needs a readable SDC"
-  exit 1
+# SDC lists the mode's constraint files, read in order
+if {$view eq "sdc"} {
+  if {![info exists ::env(SDC)] || [llength $::env(SDC)] == 0} {
+    puts "write_views_timing: FAIL an SDC view needs a readable SDC"
+    exit 1
+  }
+  foreach file $::env(SDC) {
+    if {![file readable $file]} {
+      puts "write_views_timing: FAIL cannot read the SDC $file"
+      exit 1
+    }
+  }
 }
 if {$view eq "liberty" && [llength $corners] != 1} {
   puts "write_views_timing: FAIL a Liberty view needs exactly one corner, not $corners"
@@ -67,7 +76,10 @@ set ::clock_tree_built 1
 # every corner loaded, so this session loads all three and the written file
 # names that register as the reference pin.
 if {$view eq "sdc"} {
-  read_sdc $::env(SDC)
+  foreach file $::env(SDC) {
+    read_sdc $file
+    puts "write_views_timing: constraints $file"
+  }
   set sdc $::env(OUT)/adour_pcx_$mode.sdc
   write_sdc -no_timestamp $sdc
 
