@@ -583,17 +583,23 @@ targets published for the outline (doc/build.rst, section Release 1.4).
 Status
 ------
 
-Release 1.4 is not released. The base outline's layout signs off: its
-record run r14-base-2 ended ``SIGNOFF PASS adour_pcx-r14-base: 28 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults, record``, and the
-own checks run so far pass (README, section Release 1.4, base outline).
-Its release run at commit 160aca8 (``signoff run signoff/adour_pcx_r14.toml
--D variant=base --release --out build/signoff/r14_release_base``) ended
-``SIGNOFF PASS adour_pcx-r14-base: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults``. The compact outline has no database past global routing: its
-detailed route was stopped once by hand and once by the kernel for lack of
-memory beside other runs (runs/r14.rst). Its sign-off, both outlines' views
-and the compact release run remain.
+Both outlines of release 1.4 sign off. The record runs r14-base-3 and
+r14-compact-1 (``make signoff-command LAYOUT=r14 RECORD=1``) ended
+``SIGNOFF PASS adour_pcx-r14-base: 28 passed`` and ``SIGNOFF PASS
+adour_pcx-r14-compact: 28 passed``, each with ``not applicable: frozen,
+antenna, rebuilt, levels, faults, record``. The release runs at commit
+cc14e32 (``signoff run signoff/adour_pcx_r14.toml -D variant=base --release
+--out build/signoff/r14_release_base`` and ``signoff run
+signoff/adour_pcx_r14_compact.toml -D variant=compact --release --out
+build/signoff/r14_release_compact``) ended ``SIGNOFF PASS
+adour_pcx-r14-base: 29 passed`` and ``SIGNOFF PASS adour_pcx-r14-compact:
+29 passed``, record 18 of 18 each. Every own check passes on both outlines,
+and ``make views LAYOUT=r14`` wrote and read back the views of both
+(README, section Release 1.4). On the base outline the scan, switch and
+annotated switch runs ran on the database of the sign-off ECO before each
+route had a session of its own; the netlist written from the present
+database is byte-identical, and its extracted parasitics differ only in
+their date lines (runs/r14.rst).
 
 Limits of the verification
 ==========================

@@ -75,7 +75,9 @@ Constraints
 -----------
 
 Each SDC view is written by the timer after it has read
-``constraints/adour_pcx.sdc`` with ``SIGNOFF_MODE`` set to the mode, on the
+``constraints/adour_pcx.sdc`` (release 1.4: then ``constraints/r14_exit_latch.sdc``,
+the exit latches' loop cuts, as its sign-off modes read them; the Makefile
+passes the list as ``VIEWS_SDC``) with ``SIGNOFF_MODE`` set to the mode, on the
 final database with the extracted parasitics and with all three corners
 loaded. The constraints count the host, PHY and ring budgets from the register
 nearest the mean clock arrival, so the written file gives each port delay a

@@ -156,7 +156,7 @@ database):
   clk_core_out phase 0.594 ns at SS and 0.609 ns at FF;
 - insertion (make final-insertion): clk_core 266.0, 209.5 and 181.8 ps at
   SS, TT and FF in FAST with skew 34.4, 29.2 and 27.6 ps; clk_core_out
-  98.9, 69.4 and 53.2 ps (FAST), 98.0, 69.0 and 53.2 ps (SLOW); all 12
+  98.9, 69.4 and 53.2 ps (FAST), 98.0, 69.0 and 53.2 ps (SLOW); all six
   sessions pass;
 - interface with the tiles (make final-interface), against release 1.0's
   published tile targets (145.3, 121.4 and 110.3 ps; 143.9, 120.0 and 109.0
@@ -164,7 +164,42 @@ database):
   (PHY output hold at FF with the tiles 25 ps late), then +5.4 ps (host
   input setup at SS, +25 ps).
 
-Not run on the base outline: the views (make views LAYOUT=r14).
+Base outline with a routing session for each route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new ECO script changed the stage's inputs, so ``make gds
+FLOW_VARIANT=base LAYOUT=r14`` ran the sign-off ECO again from the same
+routed database: the same repair (-6.19/-17.62 ps before, +0.37/+6.00 ps
+after, 18 cells), the same DRT-1231 at the same pin, and the same route in
+its own session (499, 34, 25, 0 violations; 83,123 wires taken back). The
+netlist written from the new final database is byte-identical to the one
+before, and the SS parasitics that the sign-off command extracted differ from
+the earlier ones only in their date line.
+
+Record run r14-base-3 (``make signoff-command FLOW_VARIANT=base LAYOUT=r14
+RECORD=1``, beside the compact record run) ended::
+
+    SIGNOFF PASS adour_pcx-r14-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote the same 16 figures as r14-base-2 (runs/signoff.csv unchanged).
+The release run at commit cc14e32 (``signoff run signoff/adour_pcx_r14.toml
+-D variant=base --release --out build/signoff/r14_release_base``) ended::
+
+    SIGNOFF PASS adour_pcx-r14-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with record 18 of 18. Run again on the new database, with r14-base-3's
+parasitics: utilization 52.5% and SLVT share 14.2% (the same counts), the
+four-state reset run (pass), insertion (the same figures, all six sessions
+pass) and the interface check (all 12 sessions pass, least +0.9 ps, then
++5.4 ps, as before). The scan shift run, the switch runs and the annotated
+switch runs were not run again: they ran on the byte-identical netlist, and
+the annotated runs on SDF from parasitics that differ only in their date.
+
+Views (``make views FLOW_VARIANT=base LAYOUT=r14``): each mode's SDC view
+carries the four ``set_disable_timing`` lines of the exit latch cuts; six
+Liberty views, one session a corner; every read-back passed, the flat timing
+in FAST at SS with setup +26.3 ps and hold +28.8 ps; the GDS top cell is
+208.116 x 131.760 um with ``fakeregfile_32x46`` its only empty cell.
 
 Compact outline
 ---------------
@@ -180,5 +215,60 @@ Compact outline
 - Detailed route: the first run was stopped by hand when the base outline's
   sign-off ECO had to run again. The second was killed by the kernel for lack
   of memory in its third pass (40,528, 8,287, then 7,573 violations), while
-  the base outline's annotated switch runs wrote their SDF beside it. Its
-  peak had been 30.6 GB. No compact database past global routing exists yet.
+  the base outline's annotated switch runs wrote their SDF beside it. The
+  third, beside a CI run, ended at 0 violations (40,528, 8,287, 7,196, 433,
+  24, 3, 3, 0) in 51 minutes, at 30.7 GB.
+- Sign-off ECO: the first, at commit ae5b4e9, left 3,182 violations (section
+  A routing session for each route) and was stopped. With each route in its
+  own session: before repair setup -19.81 ps and hold +2.53 ps, after it
+  +0.44 ps and +5.53 ps; 17 cells added (8 repair buffers in 6 nets, 7 hold
+  buffers, the two source-clock buffers) and 104 resized, 92 of them to
+  another Vt; three DRT-1231 stops, then 0 violations.
+- ECO check: no slew or capacitance violation at SS or FF.
+
+Record run r14-compact-1 (``make signoff-command FLOW_VARIANT=compact
+LAYOUT=r14 RECORD=1``, 28 minutes beside r14-base-3) ended::
+
+    SIGNOFF PASS adour_pcx-r14-compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +20.5 ps (FAST, SS, ``u_config.clock_select`` into the switch's
+select synchronizer), hold +5.2 ps (FF, an ingress skid register into its
+head register), shift setup +117.9 ps, port-register skew 24.0 ps at SS,
+IR drop 2.12% (VDD) and 2.63% (VSS), 112.7 mW at TT (estimates), die area
+22,458.6 um2 against the goal of 22,459.3 um2, 0 DRC and 0 router
+violations. Its 16 figures went into runs/signoff.csv. The release run at
+commit cc14e32 (``signoff run signoff/adour_pcx_r14_compact.toml -D
+variant=compact --release --out build/signoff/r14_release_compact``) ended::
+
+    SIGNOFF PASS adour_pcx-r14-compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with record 18 of 18.
+
+Own checks on the compact database, with r14-compact-1's parasitics, all
+passing:
+
+- utilization 64.4% (81,948 cells, 11,875 um2; taps 114 um2; macros
+  1,634 um2 of a 21,149 um2 core); SLVT share 14.3% (11,688 cells);
+- four-state reset run, and the scan shift run (17 chains, 0 unknown
+  response bits), on the routed netlist;
+- switch runs on the routed netlist: longest switch 9.381 ns (switch),
+  8.876 ns (resets) and 9.296 ns (reset_switch), narrowest clk_core_out phase
+  0.625 ns;
+- switch runs with the layout's delays: all six pass; longest switch
+  10.631 ns at SS as the bench counts it, narrowest clk_core_out phase
+  0.593 ns at SS and 0.610 ns at FF;
+- insertion: clk_core 279.2, 223.9 and 196.2 ps at SS, TT and FF in FAST
+  with skew 46.3, 42.7 and 41.7 ps; clk_core_out 98.1, 68.9 and 52.9 ps
+  (FAST), 100.1, 70.2 and 54.0 ps (SLOW); all six sessions pass;
+- interface with the tiles, against the targets published for the compact
+  outline (143.5, 119.9 and 108.6 ps; 146.8, 122.8 and 111.4 ps measured
+  here): all 12 sessions pass, least slack +6.6 ps (PHY output hold at FF,
+  tiles 25 ps late), then +6.7 ps (host input hold at FF, 25 ps early).
+
+Views (``make views FLOW_VARIANT=compact LAYOUT=r14``): the same set as the
+base outline's, every read-back passed; the GDS top cell is 188.190 x
+119.340 um.
+
+The layout picture of each outline's final database is in
+runs/r14_base_routed.png and runs/r14_compact_routed.png (M1 to M7,
+scripts/layout_images.tcl at 500 pixels wide).

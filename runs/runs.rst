@@ -73,6 +73,15 @@ eco2-trial-base         ECO 2 patch on the   n/a       n/a       n/a        n/a 
                         rebuilt route
 r14-base                sign-off ECO         +0.37 ps  n/a       +6.00 ps   0         0      n/a
 r14-base-2              routed, sign-off     +27.1 ps  0         +6.0 ps    0         0      52.5%
+r14-compact             sign-off ECO in one  n/a       n/a       n/a        n/a       3182   n/a
+                        session (stopped)
+r14-compact-2           sign-off ECO, a      +0.44 ps  n/a       +5.53 ps   0         0      n/a
+                        session a route
+r14-base-3              sign-off ECO again,  +27.1 ps  0         +6.0 ps    0         0      52.5%
+                        record run
+r14-compact-1           routed, sign-off     +20.5 ps  0         +5.2 ps    0         0      64.4%
+r14-base-release        release run (PASS)   +27.1 ps  0         +6.0 ps    0         0      52.5%
+r14-compact-release     release run (PASS)   +20.5 ps  0         +5.2 ps    0         0      64.4%
 ======================  ===================  ========  ========  =========  ========  =====  ===========
 
 The spares rows give, under DRC, the markers on the tie nets that the spares
@@ -84,7 +93,11 @@ in the flow's mode and its router's count when it stopped, and the
 eco2-trial-base row the area check of ECO 2's layout trial on that rebuild's
 routed database (runs/eco2.rst). The r14-base row gives release 1.4's sign-off
 ECO after its repair, in the flow's mode, and its router's count; r14-base-2
-the sign-off command's record run on that layout (runs/r14.rst).
+the sign-off command's record run on that layout. The r14-compact row gives
+the compact outline's first sign-off ECO, whose routes shared one session,
+when it was stopped; r14-compact-2 the ECO with each route in a session of
+its own; r14-base-3 and r14-compact-1 the record runs after it, and the
+release rows the release runs at commit cc14e32 (runs/r14.rst).
 
 The compact-build row gives the sign-off command's figures of the compact
 variant (setup in FAST at SS, the worst hold over every mode and corner, the
@@ -143,7 +156,8 @@ eco2.rst            ECO 2: the scan exit cases that fail on release 1.2 and pass
                     the layout trial, and the rebuild that no longer reproduces
                     release 1.0 with the installed OpenROAD
 r14.rst             release 1.4 laid out from synthesis: the sign-off ECO's
-                    router with the double-spaced clock nets held, the loop
-                    cut that sign-off named, the base outline's record run
-                    and own checks, and the compact route's stops
+                    router with the double-spaced clock nets held, each
+                    route in a session of its own, the loop cut that
+                    sign-off named, and both outlines' record runs, release
+                    runs, own checks and views
 ==================  =============================================================

@@ -60,11 +60,17 @@ until the synchronizer has taken it, and the design's assertions hold in
 functional mode only (doc/plan.rst, section ECO 2). A patch in eco/ changes ECO
 1's copy, and `LAYOUT=r14` runs the release stages on that copy in folders of
 their own (`make signoff FLOW_VARIANT=base LAYOUT=r14`, and the same for
-`compact`). On the base outline its record run r14-base-2 ended
-`SIGNOFF PASS adour_pcx-r14-base: 28 passed`, its release run at commit
-160aca8 ended `SIGNOFF PASS adour_pcx-r14-base: 29 passed`, and the own
-checks that have run pass (table below). The compact outline has no layout past global
-routing yet, so release 1.4 is not released (runs/r14.rst).
+`compact`). Each detailed route of its sign-off ECO runs in an OpenROAD
+session of its own (flow/r14_route_session.tcl). The record runs r14-base-3
+and r14-compact-1 ended `SIGNOFF PASS adour_pcx-r14-base: 28 passed` and
+`SIGNOFF PASS adour_pcx-r14-compact: 28 passed`. The release runs at commit
+cc14e32 ended `SIGNOFF PASS adour_pcx-r14-base: 29 passed` and `SIGNOFF PASS
+adour_pcx-r14-compact: 29 passed`. Every own check passes on both outlines,
+and the views of both were written and read back (table below, runs/r14.rst).
+On the base outline, the scan, switch and annotated switch runs ran before
+the sign-off ECO was redone with the routing sessions; its new netlist is
+byte-identical to the one that they ran on, and its extracted parasitics
+differ only in their date lines.
 
 The layout patch of ECO 2 on release 1.2's final databases (flow/eco2.tcl,
 flow/eco2_gates.tcl, flow/eco2_netlist.tcl and signoff/adour_pcx_eco2.toml)
@@ -119,40 +125,43 @@ involve the queue macros rest on their abstract views and are estimates.
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (the same RTL and bench) | signoff coverage on the patched copy |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | signoff mutants on the patched copy |
 
-### Release 1.4, base outline
+### Release 1.4
 
-Figures of the sign-off command from record run r14-base-2 and of the own
-checks on the same database with that run's parasitics (runs/r14.rst). The
-queue macros' figures rest on their abstract views and are estimates.
+Figures of the sign-off command from record runs r14-base-3 and
+r14-compact-1 and of the own checks on the same databases with those runs'
+parasitics (runs/r14.rst). The queue macros' figures rest on their abstract
+views and are estimates.
 
-| target | limit | base, release 1.4 | run |
-|---|---|---|---|
-| setup, FAST and SLOW, every corner | slack 0 or more | +27.1 ps (FAST, SS, a host input), +32.4 ps (SLOW, SS, the clock select into the switch) | signoff |
-| hold, FAST and SLOW, every corner | slack 0 or more | +6.0 ps (FF) | signoff |
-| setup and hold, shift | slack 0 or more | setup +119.2 ps, hold +6.0 ps (FF) | signoff |
-| minimum pulse width | slack 0 or more | FAST +535.7, +557.7 and +570.3 ps, SLOW +585.8, +597.8 and +604.4 ps at SS, TT and FF | signoff |
-| slew and capacitance | Liberty limits | 0 pins over; worst slew 0.313 ns of 0.32 ns, capacitance 18.8 fF of 23.0 fF | signoff |
-| throughput, FAST | 6.4 G requests/s | 6.400 (random banks: 5.788) | signoff bench |
-| idle latency | 8 cycles at most | 7 | signoff bench |
-| clock insertion | 350 ps | 266.0 ps at SS, 209.5 ps at TT, 181.8 ps at FF (FAST) | scripts/clock_insertion.tcl |
-| skew within clk_core | 80 ps | 34.4 ps at SS, 27.6 ps at FF (FAST) | scripts/clock_insertion.tcl |
-| clk_core_out latency | 150 ps | 98.9 ps at SS, 53.2 ps at FF (FAST); 98.0 and 53.2 ps (SLOW) | scripts/clock_insertion.tcl |
-| port-register skew | 62.5 ps in FAST | 10.4 ps at SS | signoff clocks |
-| interface with the tiles | slack 0 or more, tiles 25 ps either side of the published target | every group met in both modes at SS, TT and FF, least +0.9 ps (PHY output hold, FF, +25 ps) | make final-interface LAYOUT=r14 |
-| clock switch | 6 clk_b cycles (11.26 ns) | at most 9.381 ns, narrowest phase 0.625 ns | switch runs on the routed netlist |
-| clock switch with the layout's delays | 6 clk_b cycles, whole pulses | all six runs pass; at most 10.628 ns, narrowest clk_core_out phase 0.594 ns at SS | make final-switch-sdf LAYOUT=r14 |
-| equivalence | final netlist against its synthesized netlist | pass | signoff equiv |
-| SLVT share | 32% of cells | 14.2% | scripts/slvt_share.tcl |
-| starting utilization | 53% | 52.5% routed | scripts/utilization.tcl |
-| size | about 48,000 cells | 77,954 cells synthesized at WINDOW 8, 81,959 placed | signoff size |
-| global route | no overflow | 0 overflow, 24.1% of the tracks | flow |
-| detailed route | no violations | 0, and 0 after the sign-off ECO's route | signoff routing |
-| DRC and LVS | clean | pass | signoff |
-| static IR drop | 3% per rail | VDD 2.15%, VSS 2.47% (estimate) | signoff ir |
-| power | recorded | 112.9 mW at TT on the workload test (estimate) | signoff power |
-| scan chains | 16 core chains and one ring chain | 17 chains shift and capture, 0 unknown response bits | scan shift run, routed netlist |
-| reset to known outputs | no unknown control output | pass | four-state reset run, routed netlist |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | signoff |
+| target | limit | base, release 1.4 | compact, release 1.4 | run |
+|---|---|---|---|---|
+| setup, FAST and SLOW, every corner | slack 0 or more | +27.1 ps (FAST, SS, a host input), +32.4 ps (SLOW, SS, the clock select into the switch) | +20.5 ps (FAST, SS, the clock select into the switch), +21.0 ps (SLOW, SS, the same) | signoff |
+| hold, FAST and SLOW, every corner | slack 0 or more | +6.0 ps (FF) | +5.2 ps (FF) | signoff |
+| setup and hold, shift | slack 0 or more | setup +119.2 ps, hold +6.0 ps (FF) | setup +117.9 ps, hold +5.2 ps (FF) | signoff |
+| minimum pulse width | slack 0 or more | FAST +535.7, +557.7 and +570.3 ps, SLOW +585.8, +597.8 and +604.4 ps at SS, TT and FF | FAST +536.6, +558.0 and +570.8 ps, SLOW +585.5, +597.7 and +604.4 ps | signoff |
+| slew and capacitance | Liberty limits | 0 pins over; worst slew 0.313 ns of 0.32 ns, capacitance 18.8 fF of 23.0 fF | 0 pins over; worst slew 0.311 ns, capacitance 20.9 fF | signoff |
+| throughput, FAST | 6.4 G requests/s | 6.400 (random banks: 5.788) | 6.400 (5.788) | signoff bench |
+| idle latency | 8 cycles at most | 7 | 7 | signoff bench |
+| clock insertion | 350 ps | 266.0 ps at SS, 209.5 ps at TT, 181.8 ps at FF (FAST) | 279.2, 223.9 and 196.2 ps (FAST) | scripts/clock_insertion.tcl |
+| skew within clk_core | 80 ps | 34.4 ps at SS, 27.6 ps at FF (FAST) | 46.3 ps at SS, 41.7 ps at FF (FAST) | scripts/clock_insertion.tcl |
+| clk_core_out latency | 150 ps | 98.9 ps at SS, 53.2 ps at FF (FAST); 98.0 and 53.2 ps (SLOW) | 98.1 and 52.9 ps (FAST); 100.1 and 54.0 ps (SLOW) | scripts/clock_insertion.tcl |
+| port-register skew | 62.5 ps in FAST | 10.4 ps at SS | 24.0 ps at SS, 24.6 ps at FF | signoff clocks |
+| interface with the tiles | slack 0 or more, tiles 25 ps either side of the published target | every group met in both modes at SS, TT and FF, least +0.9 ps (PHY output hold, FF, +25 ps) | every group met, least +6.6 ps (PHY output hold, FF, +25 ps) | make final-interface LAYOUT=r14 |
+| clock switch | 6 clk_b cycles (11.26 ns) | at most 9.381 ns, narrowest phase 0.625 ns | at most 9.381 ns, narrowest phase 0.625 ns | switch runs on the routed netlist |
+| clock switch with the layout's delays | 6 clk_b cycles, whole pulses | all six runs pass; at most 10.628 ns, narrowest clk_core_out phase 0.594 ns at SS | all six pass; at most 10.631 ns, narrowest phase 0.593 ns at SS | make final-switch-sdf LAYOUT=r14 |
+| equivalence | final netlist against its synthesized netlist | pass | pass | signoff equiv |
+| SLVT share | 32% of cells | 14.2% | 14.3% | scripts/slvt_share.tcl |
+| starting utilization | 53% (base), 65% (compact) | 52.5% routed | 64.4% routed | scripts/utilization.tcl |
+| die area | 27,421.4 um2 (base), 22,459.3 um2 (compact) | 27,421 um2 | 22,458.6 um2 | signoff goals |
+| size | about 48,000 cells | 77,954 cells synthesized at WINDOW 8, 81,959 placed | the same netlist, 81,948 placed | signoff size |
+| global route | no overflow | 0 overflow, 24.1% of the tracks | 0 overflow, 28.6% of the tracks | flow |
+| detailed route | no violations | 0, and 0 after the sign-off ECO's route | 0, and 0 after the sign-off ECO's route | signoff routing |
+| DRC and LVS | clean | pass | pass | signoff |
+| static IR drop | 3% per rail | VDD 2.15%, VSS 2.47% (estimate) | VDD 2.12%, VSS 2.63% (estimate) | signoff ir |
+| power | recorded | 112.9 mW at TT on the workload test (estimate) | 112.7 mW (estimate) | signoff power |
+| scan chains | 16 core chains and one ring chain | 17 chains shift and capture, 0 unknown response bits | the same | scan shift run, routed netlist |
+| reset to known outputs | no unknown control output | pass | pass | four-state reset run, routed netlist |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines and branches; 30 of 30, 20 of 20 | the same | signoff |
+| views | written and read back | Liberty per mode and corner, SDC per mode with the exit latch cuts, LEF, GDS, netlist, SPEF; every read-back passes | the same | make views LAYOUT=r14 |
 
 ## Open items
 
@@ -161,13 +170,12 @@ signoff/pending is gone: equiv, the one row that release 1.2 left open
 against the full synthesis of the patched RTL, passes against the ECO
 netlist on both outlines (runs/eco1.rst, section Equivalence reference).
 
-Release 1.4 is open: the compact outline's layout (its detailed route was
-stopped twice, runs/r14.rst), its sign-off, own checks and release run, and
-the views of both outlines.
 constraints/eco2_exit_latch.sdc, which the release 1.4 flow reads, still
 describes a gate of the retired layout patch (u_exit_merge) in its comment;
 the file is a stage input of the release 1.4 layouts, so its comment changes
-with their next rebuild.
+with their next rebuild. In both release 1.4 layouts the flow's hold repair
+stopped on one endpoint at the tree stage (RSZ-0064, runs/r14.rst); the
+sign-off ECO's repair then met hold.
 
 The limits of the verification (what the benches, the gate-level runs and the
 command's equivalence checks leave out) are listed in doc/release.rst,
